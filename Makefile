@@ -1,0 +1,25 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+CONFIG := signoff/lsu.toml
+
+.PHONY: all test ci bench signoff-function signoff-early signoff lock
+
+all: place
+
+include $(wildcard mk/*.mk)
+
+# FUNCTION
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+lock:
+	signoff lock
+
+# CI
+test ci:
+	bash scripts/ci_steps.sh
+
+# SIGN-OFF
+signoff: route
+	signoff run $(CONFIG)

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Runs the CI steps in order, keeps going after a failure, and prints one closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+misses=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        misses+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+# FUNCTION
+step "reference model" python3 -m unittest discover -s model -p 'test_*.py'
+step "signoff function" signoff run signoff/lsu.toml --only lock,design,bench,mutants
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step "flow to global placement" make ci-place
+step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --no-print-directory ci-place-odb)"'
+step "floorplan check" make check-floorplan
+
+for name in "${misses[@]}"; do
+    echo "missed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
