@@ -1,0 +1,79 @@
+// One-line eviction buffer and the eviction port.
+module lsu_evict (
+  input  logic            clk,
+  input  logic            reset_n,
+
+  // VICTIM COPY
+  input  logic            reserve,              // copy issued in S0
+  input  logic            capture_line,         // copy in S2
+  input  logic [25:0]     line,
+  input  logic            capture_data,         // copy in S3
+  input  logic [7:0][63:0] data,
+  output logic            busy,
+  output logic            line_valid,
+  output logic [25:0]     held_line,
+  output logic            finish,
+
+  // EVICTION PORT
+  output logic            evict_valid,
+  input  logic            evict_ready,
+  output logic [25:0]     evict_addr,
+  output logic [63:0]     evict_data,
+  output logic            evict_last
+);
+
+  logic [7:0][63:0] words;
+  logic [3:0]       remaining;
+  logic             beat_accept;
+
+  assign beat_accept = evict_valid & evict_ready;
+  assign finish = beat_accept & evict_last;
+  assign evict_addr = held_line;
+  assign evict_data = words[0];
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      line_valid <= 1'b0;
+      evict_valid <= 1'b0;
+      evict_last <= 1'b0;
+      remaining <= '0;
+    end else begin
+      if (reserve)
+        busy <= 1'b1;
+      else if (finish)
+        busy <= 1'b0;
+      if (capture_line)
+        line_valid <= 1'b1;
+      else if (finish)
+        line_valid <= 1'b0;
+      if (capture_data) begin
+        evict_valid <= 1'b1;
+        evict_last <= 1'b0;
+        remaining <= 4'd8;
+      end else if (beat_accept) begin
+        evict_valid <= ~evict_last;
+        evict_last <= remaining == 4'd2;
+        remaining <= remaining - 4'd1;
+      end
+    end
+  end
+
+  // LINE AND WORDS
+  // The words shift down on every accepted beat, so the port data comes straight from word 0.
+  always_ff @(posedge clk) begin
+    if (capture_line)
+      held_line <= line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_data) begin
+      words <= data;
+    end else if (beat_accept) begin
+      for (int k = 0; k < 7; k++)
+        words[k] <= words[k+1];
+    end
+  end
+
+endmodule
