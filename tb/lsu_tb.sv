@@ -1,0 +1,2327 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the load-store unit, driven and judged at its ports.
+module lsu_tb;
+
+  localparam int FIRST_PASS_LATENCY = 5; // acceptance to response of a load served on its first pass
+  localparam int LARGEST_STORE_QUEUE = 16; // legal SQ_ENTRIES maximum, at least one entry a store
+  localparam int TAG_INIT_CYCLES = 32;
+  localparam int READY_AFTER_RESET_LIMIT = 48;
+  localparam int REGISTER_ROUND_TRIP_LIMIT = 24;
+  localparam bit [31:0] IDENTIFIER = 32'h4C53_5501;
+  localparam bit [7:0] ADDRESS_ID = 8'h00;
+  localparam bit [7:0] ADDRESS_CONTROL = 8'h04;
+
+  // CLOCKS
+
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  real clk_period_ns = 1.176;
+  real clk_rise_ns = -1.0;
+  real clk_fall_ns = -1.0;
+  real clk_reg_rise_ns = -1.0;
+  bit clk_reg_running = 1'b1;
+
+  // The shift run names its own period, because signoff appends the functional one last.
+  initial begin
+    if (!$value$plusargs("shift_period_ns=%f", clk_period_ns))
+      void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = 1'b1;
+      clk_rise_ns = $realtime;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      clk_fall_ns = $realtime;
+    end
+  end
+
+  // Register clock at 10 ns with an odd phase, so its edges drift against clk.
+  initial begin
+    #3.3;
+    forever begin
+      if (clk_reg_running) begin
+        clk_reg = 1'b1;
+        clk_reg_rise_ns = $realtime;
+      end
+      #5.0;
+      clk_reg = 1'b0;
+      #5.0;
+    end
+  end
+
+  // DESIGN
+
+  logic rst_n = '0;
+  logic rst_reg_n = '0;
+  logic req_valid = '0;
+  wire req_ready;
+  logic req_store = '0;
+  logic [3:0] req_tag = '0;
+  logic [31:0] req_addr = '0;
+  logic [19:0] req_next_frame = '0;
+  logic [4:0] req_size = '0;
+  logic req_signed = '0;
+  logic [127:0] req_data = '0;
+  wire resp_valid;
+  wire [3:0] resp_tag;
+  wire [127:0] resp_data;
+  wire [1:0] resp_status0;
+  wire [1:0] resp_status1;
+  logic commit_valid = '0;
+  logic [3:0] commit_tag = '0;
+  wire fill_req_valid;
+  logic fill_req_ready = '0;
+  wire [25:0] fill_req_addr;
+  logic fill_valid = '0;
+  logic [63:0] fill_data = '0;
+  wire fill_credit;
+  wire evict_valid;
+  logic evict_ready = '0;
+  wire [25:0] evict_addr;
+  wire [63:0] evict_data;
+  wire evict_last;
+  logic reg_req = '0;
+  wire reg_ack;
+  logic reg_write = '0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  logic scan_mode = '0;
+  logic scan_enable = '0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  lsu dut (.*);
+
+  // RANDOM NUMBERS
+
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic bit [127:0] random_data();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // VERDICT
+
+  longint cycle = '0;
+  longint cycle_limit = 100000;
+  int failures = '0;
+  bit trace = '0;                       // print every port event
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d cycles, %0d loads, %0d stores, %0d fills, %0d evictions, %0d core resets",
+             cycle, loads_accepted, stores_accepted, fill_log.size(), eviction_log.size(), resets_seen);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  // ADDRESSES
+
+  function automatic bit [25:0] line_at(bit [19:0] tag, bit [5:0] set);
+    return {tag, set};
+  endfunction
+
+  function automatic bit [31:0] base_of(bit [25:0] line);
+    return {line, 6'd0};
+  endfunction
+
+  function automatic bit crosses(bit [31:0] address, int size);
+    return int'(address[5:0]) + size > 64;
+  endfunction
+
+  function automatic bit [25:0] second_line(bit [31:0] address, bit [19:0] frame);
+    return address[11:6] == 6'd63 ? {frame, 6'd0} : address[31:6] + 26'd1;
+  endfunction
+
+  // Byte i of an access, with the second half in the next line or the next page frame.
+  function automatic bit [31:0] byte_address(bit [31:0] address, bit [19:0] frame, int i);
+    int offset = int'(address[5:0]) + i;
+    if (offset < 64)
+      return {address[31:6], 6'(offset)};
+    return {second_line(address, frame), 6'(offset - 64)};
+  endfunction
+
+  // REFERENCE MEMORY
+
+  // golden: program order, every accepted store applied at acceptance
+  // settled: every store known to have left the store queue
+  // backing: the bus side, updated when an eviction's last beat is accepted
+  byte unsigned golden[bit [31:0]];
+  byte unsigned settled[bit [31:0]];
+  byte unsigned backing[bit [31:0]];
+
+  function automatic byte unsigned initial_byte(bit [31:0] address);
+    bit [31:0] mixed = address * 32'h9E37_79B1;
+    return mixed[31:24] ^ address[7:0];
+  endfunction
+
+  function automatic byte unsigned golden_byte(bit [31:0] address);
+    return golden.exists(address) ? golden[address] : initial_byte(address);
+  endfunction
+
+  function automatic byte unsigned settled_byte(bit [31:0] address);
+    return settled.exists(address) ? settled[address] : initial_byte(address);
+  endfunction
+
+  function automatic byte unsigned backing_byte(bit [31:0] address);
+    return backing.exists(address) ? backing[address] : initial_byte(address);
+  endfunction
+
+  // STORES
+
+  typedef struct {
+    longint serial;
+    bit [3:0] tag;
+    int count;
+    bit [15:0][31:0] address;
+    bit [15:0][7:0] data;
+    longint commit_cycle;
+  } store_record_t;
+
+  typedef struct {
+    longint serial;
+    bit [3:0] tag;
+  } commit_entry_t;
+
+  store_record_t pending_stores[$];     // accepted, not known to have drained
+  commit_entry_t uncommitted[$];
+  longint stores_accepted = '0;
+  longint commit_through = '0;          // stores up to this serial may be committed
+  int commit_percent = 100;
+  bit commit_force;                     // drive commit_valid regardless, only while rst_n is low
+  bit [3:0] next_store_tag = '0;
+
+  function automatic void apply_to_settled(store_record_t store);
+    for (int i = 0; i < store.count; i++)
+      settled[store.address[i]] = store.data[i];
+  endfunction
+
+  function automatic void prove_drained(longint serial);
+    while (pending_stores.size() != 0 && pending_stores[0].serial <= serial) begin
+      apply_to_settled(pending_stores[0]);
+      void'(pending_stores.pop_front());
+    end
+  endfunction
+
+  // A byte seen on the bus side must be the settled value or the data of a store committed before cutoff.
+  function automatic bit byte_plausible(bit [31:0] address, byte unsigned value, longint cutoff);
+    if (value == settled_byte(address))
+      return 1'b1;
+    foreach (pending_stores[i]) begin
+      if (pending_stores[i].commit_cycle < 0 || pending_stores[i].commit_cycle >= cutoff)
+        continue;
+      for (int j = 0; j < pending_stores[i].count; j++)
+        if (pending_stores[i].address[j] == address && pending_stores[i].data[j] == value)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_line_image(string what, bit [25:0] line, bit [7:0][63:0] image, longint cutoff);
+    for (int b = 0; b < 64; b++) begin
+      bit [31:0] address = {line, 6'(b)};
+      byte unsigned value = image[b / 8][8 * (b % 8) +: 8];
+      if (!byte_plausible(address, value, cutoff)) begin
+        fail($sformatf("%s of line %h: byte %0d is %h, but memory must hold %h or the byte of a store committed earlier (program order value %h)",
+                       what, line, b, value, settled_byte(address), golden_byte(address)));
+        return;
+      end
+    end
+  endfunction
+
+  // LOADS
+
+  typedef struct {
+    longint id;
+    bit [31:0] address;
+    bit [19:0] frame;
+    int size;
+    bit sign;
+    bit crossing;
+    bit [25:0] line0;
+    bit [25:0] line1;
+    bit [127:0] expected;
+    longint accept_cycle;
+    bit cold0;                      // line certainly not cached when the first pass looked
+    bit cold1;
+    bit forward_disabled;
+    longint control_epoch;
+    longint older_stores;
+    bit overdue;
+  } load_record_t;
+
+  typedef struct {
+    longint accept_cycle;
+    longint response_cycle;
+    int latency;
+    bit [1:0] status0;
+    bit [1:0] status1;
+  } load_result_t;
+
+  load_record_t slot_load[16];          // read only while its slot is busy
+  bit slot_busy[16] = '{default: '0};
+  load_result_t results[longint];
+  longint loads_accepted = '0;
+  longint loads_lost_through = '0;      // loads up to this id were dropped by a core reset
+  int hit_latency_max = -1;
+  int load_bound = 3000;
+  bit touched[bit [25:0]];
+
+  function automatic int busy_slots();
+    int count = 0;
+    for (int i = 0; i < 16; i++)
+      count += slot_busy[i];
+    return count;
+  endfunction
+
+  function automatic bit load_overlaps_store(load_record_t load, store_record_t store);
+    for (int i = 0; i < load.size; i++)
+      for (int j = 0; j < store.count; j++)
+        if (byte_address(load.address, load.frame, i) == store.address[j])
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // BUS SIDE
+
+  typedef struct {
+    bit [25:0] line;
+    bit [7:0][63:0] data;
+    int beats;
+  } fill_record_t;
+
+  typedef struct {
+    bit [25:0] line;
+    longint first_valid_cycle;
+    longint accept_cycle;
+  } fill_log_t;
+
+  typedef struct {
+    bit [25:0] line;
+    bit [7:0][63:0] data;
+    longint start_cycle;
+    longint end_cycle;
+  } eviction_log_t;
+
+  fill_record_t fills[$];               // requested, beats still to send
+  fill_log_t fill_log[$];
+  eviction_log_t eviction_log[$];
+  longint fill_requests_accepted = '0;
+  longint credits_received = '0;
+  longint beats_sent = '0;
+  bit fill_request_pending = '0;
+  bit [25:0] fill_request_line = '0;
+  longint cached_since[bit [25:0]];     // last beat of the line's latest fill, dropped when it is evicted
+  bit filled_since_reset[bit [25:0]];
+  longint fill_done[bit [25:0]];
+  bit evict_active = '0;
+  bit [25:0] evict_line = '0;
+  int evict_beats = '0;
+  longint evict_start = '0;
+  bit [7:0][63:0] evict_image = '0;
+
+  // bus behaviour
+  bit fill_hold = '0;
+  int fill_gap_percent = '0;
+  int fill_starve_percent = '0;
+  int fill_starve_length = 40;
+  int starve_left = '0;
+  bit fill_request_hold = '0;
+  int fill_request_stall_percent = '0;
+  bit evict_hold = '0;
+  int evict_stall_percent = '0;
+
+  logic next_fill_valid = '0;
+  logic [63:0] next_fill_data = '0;
+  logic next_fill_req_ready = '0;
+  logic next_evict_ready = '0;
+
+  // CONTROL REGISTER MODEL
+
+  bit [2:0] control_expected = '0;
+  bit control_known = 1'b1;
+  bit control_writing = '0;
+  longint control_epoch = '0;
+
+  // CORE PORT MONITOR
+
+  int core_reset_low = '0;
+  bit awaiting_ready = 1'b1;
+  int cycles_since_release = '0;
+  longint ready_after_reset_cycle = -1;
+  longint first_accept_after_reset = -1;
+  bit core_reset_active = 1'b1;
+  bit core_reset_settled = '0;
+  bit edge_checks = '0;
+  longint last_accept_cycle = -1;
+  longint last_accept_id = '0;
+  bit last_accept_lost = '0;
+  int request_wait = '0;
+  int request_bound = 3000;
+  bit seen_fill_req_valid = '0;
+  bit seen_evict_valid = '0;
+  longint resets_seen = '0;
+
+  function automatic void track_core_reset();
+    if (!rst_n) begin
+      core_reset_low++;
+      awaiting_ready = 1'b1;
+      cycles_since_release = 0;
+    end else begin
+      core_reset_low = 0;
+      if (awaiting_ready) begin
+        cycles_since_release++;
+        if (req_ready) begin
+          if (cycles_since_release <= TAG_INIT_CYCLES)
+            fail($sformatf("req_ready rose %0d cycles after rst_n, before tag initialization could finish", cycles_since_release));
+          awaiting_ready = 1'b0;
+          ready_after_reset_cycle = cycle;
+          first_accept_after_reset = -1;
+          edge_checks = 1'b1;
+        end else if (cycles_since_release == READY_AFTER_RESET_LIMIT) begin
+          fail($sformatf("req_ready still low %0d cycles after rst_n rose", READY_AFTER_RESET_LIMIT));
+        end
+      end
+    end
+    core_reset_active = !rst_n || awaiting_ready;
+    core_reset_settled = core_reset_low > 3;
+  endfunction
+
+  // The synchronizer lets the unit run for up to three cycles after rst_n falls.
+  function automatic void check_quiet();
+    if (core_reset_low > 3 || (core_reset_low == 0 && awaiting_ready))
+      if (req_ready || resp_valid || fill_req_valid || fill_credit || evict_valid)
+        fail($sformatf("output active during core reset or tag initialization: req_ready %b resp_valid %b fill_req_valid %b fill_credit %b evict_valid %b",
+                       req_ready, resp_valid, fill_req_valid, fill_credit, evict_valid));
+  endfunction
+
+  // A core reset loses undrained stores and dirty lines, so program order restarts from the bus side.
+  function automatic void reset_models();
+    resets_seen++;
+    for (int i = 0; i < 16; i++)
+      slot_busy[i] = 1'b0;
+    loads_lost_through = loads_accepted;
+    golden = backing;
+    settled = backing;
+    pending_stores.delete();
+    uncommitted.delete();
+    fills.delete();
+    credits_received = 0;
+    beats_sent = 0;
+    fill_requests_accepted = 0;
+    fill_request_pending = 1'b0;
+    cached_since.delete();
+    filled_since_reset.delete();
+    fill_done.delete();
+    evict_active = 1'b0;
+    starve_left = 0;
+    control_expected = 3'b000;
+    control_known = !control_writing;
+    control_epoch++;
+  endfunction
+
+  function automatic void observe_commit();
+    commit_entry_t entry = '{default: '0};
+    if (!commit_valid)
+      return;
+    if (uncommitted.size() == 0) begin
+      fail("commit sent with no uncommitted store");
+      return;
+    end
+    entry = uncommitted.pop_front();
+    if (trace)
+      $display("%0d commit store %0d tag %0d", cycle, entry.serial, entry.tag);
+    if (commit_tag != entry.tag)
+      fail($sformatf("bench sent commit tag %0d for store tag %0d", commit_tag, entry.tag));
+    foreach (pending_stores[i])
+      if (pending_stores[i].serial == entry.serial)
+        pending_stores[i].commit_cycle = cycle;
+  endfunction
+
+  function automatic void accept_store();
+    store_record_t store = '{default: '0};
+    commit_entry_t entry = '{default: '0};
+    store.serial = ++stores_accepted;
+    store.tag = req_tag;
+    store.count = int'(req_size);
+    store.commit_cycle = -1;
+    for (int i = 0; i < store.count; i++) begin
+      store.address[i] = byte_address(req_addr, req_next_frame, i);
+      store.data[i] = req_data[8 * i +: 8];
+      golden[store.address[i]] = store.data[i];
+    end
+    pending_stores.push_back(store);
+    if (trace)
+      $display("%0d store %0d tag %0d address %h frame %h size %0d data %h", cycle, store.serial, store.tag, req_addr,
+               req_next_frame, store.count, req_data);
+    entry.serial = store.serial;
+    entry.tag = store.tag;
+    uncommitted.push_back(entry);
+    touched[req_addr[31:6]] = 1'b1;
+    if (crosses(req_addr, store.count))
+      touched[second_line(req_addr, req_next_frame)] = 1'b1;
+    // no queue holds more stores than this, so older ones have drained
+    prove_drained(store.serial - LARGEST_STORE_QUEUE);
+  endfunction
+
+  function automatic void accept_load();
+    load_record_t load = '{default: '0};
+    load.id = ++loads_accepted;
+    load.address = req_addr;
+    load.frame = req_next_frame;
+    load.size = int'(req_size);
+    load.sign = req_signed;
+    load.crossing = crosses(req_addr, load.size);
+    load.line0 = req_addr[31:6];
+    load.line1 = load.crossing ? second_line(req_addr, req_next_frame) : 26'd0;
+    load.accept_cycle = cycle;
+    load.forward_disabled = control_known && !control_writing && control_expected[2];
+    load.control_epoch = control_epoch;
+    load.older_stores = stores_accepted;
+    load.expected = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (i < load.size)
+        load.expected[8 * i +: 8] = golden_byte(byte_address(req_addr, req_next_frame, i));
+      else
+        load.expected[8 * i +: 8] = (load.sign && load.expected[8 * load.size - 1]) ? 8'hFF : 8'h00;
+    end
+    if (slot_busy[req_tag])
+      fail($sformatf("bench reused busy load tag %0d", req_tag));
+    slot_load[req_tag] = load;
+    slot_busy[req_tag] = 1'b1;
+    if (trace)
+      $display("%0d load %0d tag %0d address %h frame %h size %0d", cycle, load.id, req_tag, req_addr, req_next_frame, load.size);
+    last_accept_id = load.id;
+    touched[load.line0] = 1'b1;
+    if (load.crossing)
+      touched[load.line1] = 1'b1;
+  endfunction
+
+  function automatic void observe_request();
+    if (req_valid && req_ready) begin
+      last_accept_cycle = cycle;
+      last_accept_lost = !rst_n;
+      if (rst_n) begin
+        if (first_accept_after_reset < 0)
+          first_accept_after_reset = cycle;
+        if (req_store)
+          accept_store();
+        else
+          accept_load();
+      end
+    end
+    if (req_valid && !req_ready && !core_reset_active) begin
+      request_wait++;
+      if (request_wait == request_bound)
+        fail($sformatf("request offered for %0d cycles without acceptance", request_bound));
+    end else begin
+      request_wait = 0;
+    end
+  endfunction
+
+  function automatic bit line_filled(bit [25:0] line);
+    return fill_done.exists(line) && fill_done[line] < cycle;
+  endfunction
+
+  function automatic void check_status(load_record_t load, int latency);
+    bit first_pass;
+    bit hit0;
+    bit hit1;
+    string name;
+    name = $sformatf("load %0d (tag %0d, address %h, size %0d, accepted cycle %0d)", load.id, resp_tag, load.address, load.size, load.accept_cycle);
+    first_pass = latency == FIRST_PASS_LATENCY;
+    hit0 = resp_status0 == 2'b01;
+    hit1 = resp_status1 == 2'b01;
+    if (resp_status0 == 2'b00)
+      fail($sformatf("%s: status0 is 00", name));
+    if (load.crossing && resp_status1 == 2'b00)
+      fail($sformatf("%s: crosses a line but status1 is 00", name));
+    if (!load.crossing && resp_status1 != 2'b00)
+      fail($sformatf("%s: does not cross a line but status1 is %b", name, resp_status1));
+    if (latency < FIRST_PASS_LATENCY)
+      fail($sformatf("%s: answered after %0d cycles", name, latency));
+    if (first_pass && !(hit0 && (hit1 || !load.crossing)))
+      fail($sformatf("%s: answered on its first pass but status %b %b", name, resp_status0, resp_status1));
+    if (!first_pass && (hit0 || hit1))
+      fail($sformatf("%s: status hit but answered after %0d cycles", name, latency));
+    if (load.cold0 && resp_status0 != 2'b10)
+      fail($sformatf("%s: line %h had not been filled at its first lookup, but status0 %b", name, load.line0, resp_status0));
+    if (load.crossing && load.cold1 && resp_status1 != 2'b10)
+      fail($sformatf("%s: line %h had not been filled at its first lookup, but status1 %b", name, load.line1, resp_status1));
+    if (resp_status0 == 2'b10 && !line_filled(load.line0))
+      fail($sformatf("%s: status0 miss, but no fill of line %h has completed", name, load.line0));
+    if (resp_status1 == 2'b10 && !line_filled(load.line1))
+      fail($sformatf("%s: status1 miss, but no fill of line %h has completed", name, load.line1));
+  endfunction
+
+  function automatic void observe_response();
+    load_record_t load = '{default: '0};
+    load_result_t result = '{default: '0};
+    int latency;
+    if (!resp_valid)
+      return;
+    if (!slot_busy[resp_tag]) begin
+      fail($sformatf("response with tag %0d, which has no load outstanding", resp_tag));
+      return;
+    end
+    load = slot_load[resp_tag];
+    slot_busy[resp_tag] = 1'b0;
+    latency = int'(cycle - load.accept_cycle);
+    if (trace)
+      $display("%0d response load %0d tag %0d status %b %b latency %0d", cycle, load.id, resp_tag, resp_status0, resp_status1, latency);
+    if (resp_data !== load.expected)
+      fail($sformatf("load %0d (tag %0d, address %h, frame %h, size %0d, signed %b, accepted cycle %0d): data %h, expected %h (differing bits %h)",
+                     load.id, resp_tag, load.address, load.frame, load.size, load.sign, load.accept_cycle, resp_data, load.expected,
+                     resp_data ^ load.expected));
+    check_status(load, latency);
+
+    // forwarding disabled
+    if (load.forward_disabled && load.control_epoch == control_epoch)
+      foreach (pending_stores[i])
+        if (pending_stores[i].serial <= load.older_stores && load_overlaps_store(load, pending_stores[i])
+            && (pending_stores[i].commit_cycle < 0 || pending_stores[i].commit_cycle >= cycle))
+          fail($sformatf("load %0d answered with forwarding disabled before the overlapping older store %0d was committed",
+                         load.id, pending_stores[i].serial));
+
+    if (latency == FIRST_PASS_LATENCY && latency - 1 > hit_latency_max)
+      hit_latency_max = latency - 1;
+    result.accept_cycle = load.accept_cycle;
+    result.response_cycle = cycle;
+    result.latency = latency;
+    result.status0 = resp_status0;
+    result.status1 = resp_status1;
+    results[load.id] = result;
+  endfunction
+
+  // A line whose last fill beat had not arrived when the first pass looked cannot have hit, forwarding or not.
+  function automatic bit certainly_missing(bit [25:0] line);
+    return !cached_since.exists(line) || cached_since[line] > cycle;
+  endfunction
+
+  function automatic void classify_first_pass();
+    for (int i = 0; i < 16; i++)
+      if (slot_busy[i] && slot_load[i].accept_cycle + 2 == cycle) begin
+        slot_load[i].cold0 = certainly_missing(slot_load[i].line0);
+        slot_load[i].cold1 = slot_load[i].crossing && certainly_missing(slot_load[i].line1);
+      end
+  endfunction
+
+  function automatic void report_state();
+    $display("  ports: req_ready %b fill_req_valid %b fill_req_addr %h evict_valid %b evict_addr %h",
+             req_ready, fill_req_valid, fill_req_addr, evict_valid, evict_addr);
+    $display("  bench state: control %b (known %b), %0d uncommitted, %0d stores pending, credits %0d, beats %0d, eviction %b line %h beat %0d",
+             control_expected, control_known, uncommitted.size(), pending_stores.size(), credits_received, beats_sent,
+             evict_active, evict_line, evict_beats);
+    foreach (fills[i])
+      $display("  fill of line %h outstanding, %0d beats sent", fills[i].line, fills[i].beats);
+    for (int i = 0; i < 16; i++)
+      if (slot_busy[i])
+        $display("  load %0d tag %0d address %h frame %h size %0d accepted cycle %0d", slot_load[i].id, i, slot_load[i].address,
+                 slot_load[i].frame, slot_load[i].size, slot_load[i].accept_cycle);
+  endfunction
+
+  function automatic void check_bounds();
+    for (int i = 0; i < 16; i++)
+      if (slot_busy[i] && !slot_load[i].overdue && cycle - slot_load[i].accept_cycle > load_bound) begin
+        slot_load[i].overdue = 1'b1;
+        fail($sformatf("load %0d (tag %0d, address %h) not answered within %0d cycles", slot_load[i].id, i, slot_load[i].address, load_bound));
+        report_state();
+      end
+  endfunction
+
+  function automatic void observe_fill_credit();
+    if (!fill_credit)
+      return;
+    credits_received++;
+    if (credits_received > 8 * fill_requests_accepted)
+      fail($sformatf("fill credit %0d returned, but only %0d fills were requested in earlier cycles", credits_received, fill_requests_accepted));
+  endfunction
+
+  function automatic void observe_fill_request();
+    fill_log_t entry = '{default: '0};
+    fill_record_t fill = '{default: '0};
+    if (fill_request_pending && (!fill_req_valid || fill_req_addr != fill_request_line))
+      fail($sformatf("fill request for line %h withdrawn or changed before fill_req_ready", fill_request_line));
+    if (!fill_req_valid) begin
+      fill_request_pending = 1'b0;
+      return;
+    end
+    if (!fill_request_pending) begin
+      entry.line = fill_req_addr;
+      entry.first_valid_cycle = cycle;
+      entry.accept_cycle = -1;
+      fill_log.push_back(entry);
+    end
+    if (evict_active && evict_line == fill_req_addr)
+      fail($sformatf("fill request for line %h while its eviction (started cycle %0d) is still in progress", fill_req_addr, evict_start));
+    if (!fill_req_ready) begin
+      fill_request_pending = 1'b1;
+      fill_request_line = fill_req_addr;
+      return;
+    end
+    fill_request_pending = 1'b0;
+    if (trace)
+      $display("%0d fill request line %h", cycle, fill_req_addr);
+    if (fills.size() >= 2)
+      fail($sformatf("fill request for line %h with two fills already outstanding", fill_req_addr));
+    foreach (fills[i])
+      if (fills[i].line == fill_req_addr)
+        fail($sformatf("line %h requested again while its fill is outstanding", fill_req_addr));
+    fill.line = fill_req_addr;
+    fill.beats = 0;
+    for (int b = 0; b < 64; b++)
+      fill.data[b / 8][8 * (b % 8) +: 8] = backing_byte({fill_req_addr, 6'(b)});
+    check_line_image("fill request", fill_req_addr, fill.data, cycle);
+    fills.push_back(fill);
+    fill_requests_accepted++;
+    filled_since_reset[fill_req_addr] = 1'b1;
+    fill_log[fill_log.size() - 1].accept_cycle = cycle;
+  endfunction
+
+  function automatic void observe_eviction();
+    eviction_log_t entry = '{default: '0};
+    if (!evict_valid)
+      return;
+    if (!evict_active) begin
+      evict_active = 1'b1;
+      evict_line = evict_addr;
+      evict_beats = 0;
+      evict_start = cycle;
+      cached_since.delete(evict_addr);
+      if (!filled_since_reset.exists(evict_addr))
+        fail($sformatf("eviction of line %h, which has not been filled since reset", evict_addr));
+      if (fill_req_valid && fill_req_addr == evict_addr)
+        fail($sformatf("eviction of line %h starts while a fill request for it is presented", evict_addr));
+      foreach (fills[i])
+        if (fills[i].line == evict_addr)
+          fail($sformatf("eviction of line %h while its fill is outstanding", evict_addr));
+    end else if (evict_addr != evict_line) begin
+      fail($sformatf("evict_addr changed from %h to %h within one eviction", evict_line, evict_addr));
+    end
+    if (evict_last != (evict_beats == 7))
+      fail($sformatf("evict_last %b on beat %0d of the eviction of line %h", evict_last, evict_beats, evict_line));
+    if (!evict_ready)
+      return;
+    evict_image[evict_beats] = evict_data;
+    evict_beats++;
+    if (evict_beats < 8)
+      return;
+    if (trace)
+      $display("%0d eviction line %h started cycle %0d", cycle, evict_line, evict_start);
+    check_line_image("eviction", evict_line, evict_image, evict_start);
+    for (int b = 0; b < 64; b++)
+      backing[{evict_line, 6'(b)}] = evict_image[b / 8][8 * (b % 8) +: 8];
+    entry.line = evict_line;
+    entry.data = evict_image;
+    entry.start_cycle = evict_start;
+    entry.end_cycle = cycle;
+    eviction_log.push_back(entry);
+    evict_active = 1'b0;
+  endfunction
+
+  // Beats go out only against credits held, in request order; the bench may hold or starve them.
+  function automatic void plan_bus();
+    next_fill_valid = 1'b0;
+    next_fill_data = {random_word(), random_word()};
+    if (core_reset_low != 0) begin
+      next_fill_req_ready = 1'b0;
+      next_evict_ready = 1'b0;
+      return;
+    end
+    next_fill_req_ready = !fill_request_hold && !chance(fill_request_stall_percent);
+    next_evict_ready = !evict_hold && !chance(evict_stall_percent);
+    if (fill_hold || fills.size() == 0 || credits_received <= beats_sent)
+      return;
+    if (starve_left > 0) begin
+      starve_left--;
+      return;
+    end
+    if (chance(fill_starve_percent)) begin
+      starve_left = 1 + random_below(fill_starve_length);
+      return;
+    end
+    if (chance(fill_gap_percent))
+      return;
+    next_fill_valid = 1'b1;
+    next_fill_data = fills[0].data[fills[0].beats];
+    fills[0].beats++;
+    beats_sent++;
+    if (fills[0].beats == 8) begin
+      if (trace)
+        $display("%0d last beat of line %h", cycle + 1, fills[0].line);
+      fill_done[fills[0].line] = cycle + 1;
+      cached_since[fills[0].line] = cycle + 1;
+      void'(fills.pop_front());
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    seen_fill_req_valid = fill_req_valid;
+    seen_evict_valid = evict_valid;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (scan_mode) begin
+      next_fill_valid = 1'b0;
+      next_fill_req_ready = 1'b0;
+      next_evict_ready = 1'b0;
+    end else begin
+      track_core_reset();
+      if (core_reset_low == 0) begin
+        observe_commit();
+        observe_response();
+      end
+      observe_request();
+      if (core_reset_low == 0) begin
+        observe_fill_credit();
+        observe_fill_request();
+        observe_eviction();
+        classify_first_pass();
+        check_bounds();
+      end else if (core_reset_low == 1) begin
+        reset_models();
+      end
+      check_quiet();
+      plan_bus();
+    end
+  end
+
+  always @(negedge clk) begin
+    fill_valid = next_fill_valid;
+    fill_data = next_fill_data;
+    fill_req_ready = next_fill_req_ready;
+    evict_ready = next_evict_ready;
+  end
+
+  // Commits go to the oldest uncommitted store, never in the cycle of its acceptance.
+  always @(negedge clk) begin
+    commit_valid = commit_force;
+    commit_tag = 4'(random_word());
+    if (!core_reset_active && !scan_mode && uncommitted.size() != 0 && uncommitted[0].serial <= commit_through && chance(commit_percent)) begin
+      commit_valid = 1'b1;
+      commit_tag = uncommitted[0].tag;
+    end
+  end
+
+  // OUTPUT TIMING
+
+  // Every output comes from a flip-flop, so it may change only at a rising edge of its clock.
+  always @(req_ready or resp_valid or resp_tag or resp_data or resp_status0 or resp_status1 or fill_req_valid or fill_req_addr
+           or fill_credit or evict_valid or evict_addr or evict_data or evict_last)
+    if (edge_checks && !scan_mode && $realtime != clk_rise_ns)
+      fail("core output changed away from a rising edge of clk");
+
+  always @(reg_ack or reg_rdata)
+    if (edge_checks && !scan_mode && $realtime != clk_reg_rise_ns)
+      fail("register-port output changed away from a rising edge of clk_reg");
+
+  // REGISTER PORT MONITOR
+
+  bit reg_ack_seen = '0;
+  bit reg_ack_before = '0;
+  bit [31:0] reg_rdata_seen = '0;
+  bit [31:0] reg_rdata_before = '0;
+  int reg_reset_low = '0;
+  int reg_since_reset = 100;
+  int reg_core_reset_cycles = '0;
+  int reg_since_core_reset = 100;
+
+  always @(posedge clk_reg) begin
+    reg_ack_before = reg_ack_seen;
+    reg_rdata_before = reg_rdata_seen;
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+    if (!rst_reg_n) begin
+      reg_reset_low++;
+      reg_since_reset = 0;
+    end else begin
+      reg_reset_low = 0;
+      reg_since_reset++;
+    end
+    if (core_reset_settled) begin
+      reg_core_reset_cycles++;
+      reg_since_core_reset = 0;
+    end else begin
+      reg_core_reset_cycles = 0;
+      reg_since_core_reset++;
+    end
+    if (!scan_mode && edge_checks) begin
+      if (reg_reset_low > 3 && reg_ack)
+        fail("reg_ack high during register-port reset");
+      if (reg_ack && !reg_ack_before && reg_reset_low == 0) begin
+        if (!reg_req)
+          fail("reg_ack rose without a register request");
+        if (reg_core_reset_cycles > 3)
+          fail("register transfer completed while the core domain is in reset");
+      end
+      if (!reg_ack && reg_ack_before && reg_req && reg_since_reset > 3 && reg_since_core_reset > 8)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && reg_ack_before && !reg_write && reg_rdata != reg_rdata_before)
+        fail("reg_rdata changed while reg_ack was high");
+    end
+  end
+
+  // REGISTER PORT AGENT
+
+  bit reg_last_done = '0;
+  bit [31:0] reg_last_rdata = '0;
+
+  // A transfer is abandoned when rst_reg_n falls; immediate starts in the current clk_reg cycle.
+  task automatic register_access(input bit write, input bit [7:0] address, input bit [31:0] data, input bit immediate = 1'b0);
+    int waited;
+    reg_last_done = 1'b0;
+    if (!immediate)
+      @(negedge clk_reg);
+    if (!rst_reg_n)
+      return;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    while (!reg_ack_seen) begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      waited = core_reset_active ? 0 : waited + 1;
+      if (waited > REGISTER_ROUND_TRIP_LIMIT) begin
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for address %h", REGISTER_ROUND_TRIP_LIMIT, address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    reg_last_rdata = reg_rdata_seen;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack_seen) begin
+      @(negedge clk_reg);
+      if (!rst_reg_n)
+        return;
+      waited++;
+      if (waited > REGISTER_ROUND_TRIP_LIMIT) begin
+        fail("reg_ack did not fall after reg_req fell");
+        return;
+      end
+    end
+    reg_last_done = 1'b1;
+  endtask
+
+  task automatic write_control(input bit [31:0] value);
+    bit [2:0] previous;
+    previous = control_expected;
+    control_writing = 1'b1;
+    control_epoch++;
+    register_access(1'b1, ADDRESS_CONTROL, value);
+    control_writing = 1'b0;
+    control_epoch++;
+    if (trace)
+      $display("%0d control write %h %s", cycle, value, reg_last_done ? "done" : "abandoned");
+    if (!reg_last_done)
+      control_known = 1'b0;
+    else if (value[1:0] == 2'b11)
+      control_expected = {value[2], previous[1:0]};
+    else
+      control_expected = value[2:0];
+  endtask
+
+  task automatic read_control_check();
+    register_access(1'b0, ADDRESS_CONTROL, 32'h0);
+    if (!reg_last_done)
+      return;
+    if (reg_last_rdata[31:3] != 0 || reg_last_rdata[1:0] == 2'b11)
+      fail($sformatf("CONTROL reads %h", reg_last_rdata));
+    if (control_known && reg_last_rdata[2:0] != control_expected)
+      fail($sformatf("CONTROL reads %h, expected %h", reg_last_rdata, control_expected));
+    control_expected = reg_last_rdata[2:0];
+    control_known = 1'b1;
+  endtask
+
+  task automatic set_control(input bit [31:0] value);
+    write_control(value);
+    read_control_check();
+  endtask
+
+  task automatic expect_register(input bit [7:0] address, input bit [31:0] value);
+    register_access(1'b0, address, 32'h0);
+    if (reg_last_done && reg_last_rdata != value)
+      fail($sformatf("register %h reads %h, expected %h", address, reg_last_rdata, value));
+  endtask
+
+  // REQUEST DRIVER
+
+  longint sent_cycle = '0;
+  longint sent_id = '0;
+  bit sent_accepted = '0;
+  bit sent_lost = '0;
+  int slot_cursor = '0;
+
+  task automatic align();
+    if ($realtime != clk_fall_ns)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    align();
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void idle_request();
+    req_valid = 1'b0;
+    req_store = 1'b0;
+    req_tag = 4'(random_word());
+    req_addr = random_word();
+    req_next_frame = 20'(random_word());
+    req_size = 5'(random_word());
+    req_signed = 1'(random_word());
+    req_data = random_data();
+  endfunction
+
+  // Drives at the falling edge and returns at the falling edge after acceptance, so calls run back to back.
+  task automatic send_request(input bit store, input bit [3:0] tag, input bit [31:0] address, input bit [19:0] frame,
+                              input int size, input bit sign, input bit [127:0] data, input int patience = 0);
+    int waited;
+    align();
+    req_valid = 1'b1;
+    req_store = store;
+    req_tag = tag;
+    req_addr = address;
+    req_next_frame = frame;
+    req_size = 5'(size);
+    req_signed = sign;
+    req_data = data;
+    waited = 0;
+    sent_accepted = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (last_accept_cycle == cycle) begin
+        sent_accepted = 1'b1;
+        sent_cycle = last_accept_cycle;
+        sent_id = last_accept_id;
+        sent_lost = last_accept_lost;
+        break;
+      end
+      waited++;
+      if (patience != 0 && waited >= patience)
+        break;
+    end
+    idle_request();
+  endtask
+
+  function automatic int free_slot();
+    for (int i = 0; i < 16; i++) begin
+      int slot;
+      slot = (slot_cursor + i) % 16;
+      if (!slot_busy[slot]) begin
+        slot_cursor = slot + 1;
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic issue_load(input bit [31:0] address, input int size, input bit sign = 1'b0, input bit [19:0] frame = 20'h0);
+    int slot;
+    align();
+    slot = free_slot();
+    while (slot < 0) begin
+      @(negedge clk);
+      slot = free_slot();
+    end
+    if (!crosses(address, size) || address[11:6] != 6'd63)
+      frame = 20'(random_word());
+    send_request(1'b0, 4'(slot), address, frame, size, sign, random_data());
+  endtask
+
+  task automatic issue_store(input bit [31:0] address, input int size, input bit [127:0] data, input bit [19:0] frame = 20'h0,
+                             input int patience = 0);
+    if (!crosses(address, size) || address[11:6] != 6'd63)
+      frame = 20'(random_word());
+    send_request(1'b1, next_store_tag, address, frame, size, 1'(random_word()), data, patience);
+    if (sent_accepted && !sent_lost)
+      next_store_tag++;
+  endtask
+
+  // COMMON STEPS
+
+  function automatic bit load_lost(longint id);
+    return id <= loads_lost_through && !results.exists(id);
+  endfunction
+
+  task automatic wait_load(input longint id);
+    align();
+    while (!results.exists(id) && !load_lost(id))
+      @(negedge clk);
+  endtask
+
+  task automatic load_and_wait(input bit [31:0] address, input int size);
+    issue_load(address, size);
+    wait_load(sent_id);
+  endtask
+
+  task automatic commit_all();
+    int waited;
+    commit_through = stores_accepted;
+    align();
+    waited = 0;
+    while (uncommitted.size() != 0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // After this many calm cycles every committed store has drained, so the settled image catches up.
+  task automatic wait_quiet(input int calm_cycles, input int limit = 20000);
+    int calm;
+    int waited;
+    align();
+    calm = 0;
+    waited = 0;
+    while (calm < calm_cycles) begin
+      @(negedge clk);
+      waited++;
+      if (busy_slots() == 0 && fills.size() == 0 && !evict_active && uncommitted.size() == 0 && !seen_fill_req_valid
+          && !seen_evict_valid && !core_reset_active)
+        calm++;
+      else
+        calm = 0;
+      if (waited > limit) begin
+        fail($sformatf("unit not quiet after %0d cycles: %0d loads, %0d fills, eviction %b, %0d uncommitted",
+                       limit, busy_slots(), fills.size(), evict_active, uncommitted.size()));
+        return;
+      end
+    end
+    if (credits_received != 8 * fill_requests_accepted)
+      fail($sformatf("%0d fill credits returned for %0d completed fills", credits_received, fill_requests_accepted));
+    prove_drained(stores_accepted);
+  endtask
+
+  task automatic settle();
+    commit_all();
+    wait_quiet(64);
+  endtask
+
+  task automatic check_line(input bit [25:0] line);
+    longint ids[4] = '{default: '0};
+    for (int i = 0; i < 4; i++) begin
+      issue_load(base_of(line) + 16 * i, 16);
+      ids[i] = sent_id;
+    end
+    for (int i = 0; i < 4; i++)
+      wait_load(ids[i]);
+  endtask
+
+  task automatic make_resident(input bit [25:0] line);
+    load_and_wait(base_of(line), 8);
+  endtask
+
+  task automatic make_dirty(input bit [25:0] line, input int offset);
+    issue_store(base_of(line) + offset, 1, {120'h0, ~golden_byte(base_of(line) + offset)});
+    settle();
+  endtask
+
+  // A committed store stuck at the head stays invisible to loads, which forward from it, so push more
+  // stores than the largest queue through a resident line and require each to be accepted in time.
+  task automatic prove_queue_drains(input string what);
+    bit [25:0] line = line_at(20'h7F000, 6'd61);
+    make_resident(line);
+    for (int i = 0; i < LARGEST_STORE_QUEUE + 4; i++) begin
+      issue_store(base_of(line) + i, 1, random_data(), 20'h0, 400);
+      if (!sent_accepted) begin
+        fail($sformatf("%s: store queue stopped draining", what));
+        break;
+      end
+      commit_through = stores_accepted;
+    end
+    settle();
+  endtask
+
+  function automatic int fill_requests_since(bit [25:0] line, longint since);
+    int count;
+    count = 0;
+    foreach (fill_log[i])
+      if (fill_log[i].line == line && fill_log[i].first_valid_cycle >= since)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint first_fill_request(bit [25:0] line, longint since);
+    foreach (fill_log[i])
+      if (fill_log[i].line == line && fill_log[i].first_valid_cycle >= since)
+        return fill_log[i].first_valid_cycle;
+    return -1;
+  endfunction
+
+  function automatic int find_eviction(bit [25:0] line, longint since);
+    foreach (eviction_log[i])
+      if (eviction_log[i].line == line && eviction_log[i].start_cycle >= since)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic byte unsigned evicted_byte(int index, int offset);
+    return eviction_log[index].data[offset / 8][8 * (offset % 8) +: 8];
+  endfunction
+
+  task automatic final_sweep();
+    bit [25:0] lines[$];
+    longint ids[$];
+    foreach (touched[line])
+      lines.push_back(line);
+    foreach (lines[i])
+      for (int k = 0; k < 4; k++) begin
+        issue_load(base_of(lines[i]) + 16 * k, 16);
+        ids.push_back(sent_id);
+      end
+    foreach (ids[i])
+      wait_load(ids[i]);
+    settle();
+  endtask
+
+  task automatic idle_inputs();
+    idle_request();
+    commit_through = 0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'h0;
+    reg_wdata = 32'h0;
+    scan_mode = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = 16'h0;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_cycles(16);
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    while (core_reset_active)
+      @(negedge clk);
+  endtask
+
+  task automatic core_reset(input int low_cycles);
+    align();
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_latency(input longint id, input int latency, input string what);
+    if (!results.exists(id))
+      fail($sformatf("%s: load %0d has no result", what, id));
+    else if (results[id].latency != latency)
+      fail($sformatf("%s: load %0d answered after %0d cycles, expected %0d", what, id, results[id].latency, latency));
+  endtask
+
+  task automatic expect_answered(input longint id, input string what);
+    if (!results.exists(id))
+      fail($sformatf("%s: load %0d not answered", what, id));
+  endtask
+
+  // REGISTER CASES
+
+  task automatic case_registers();
+    $display("CASE registers");
+    expect_register(ADDRESS_ID, IDENTIFIER);
+    register_access(1'b1, ADDRESS_ID, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_ID, IDENTIFIER);
+    expect_register(8'h08, 32'h0);
+    register_access(1'b1, 8'h08, 32'hFFFF_FFFF);
+    expect_register(8'h08, 32'h0);
+    expect_register(8'hFC, 32'h0);
+    read_control_check();
+    set_control(32'hFFFF_FFF8);
+    set_control(32'h2);
+    set_control(32'h7);
+    set_control(32'h3);
+    set_control(32'h1);
+    set_control(32'h4);
+    set_control(32'h0);
+  endtask
+
+  // FIRST DESIGN REVIEW CASES
+
+  // R1: a store's hit and way follow a victim claim; a clean and a dirty target
+  task automatic case_stale_store_record(input bit dirty, input bit [19:0] tag_base);
+    bit [25:0] target;
+    bit [25:0] other;
+    bit [25:0] intruder;
+    $display("CASE R1 stale store record, %s target", dirty ? "dirty" : "clean");
+    target = line_at(tag_base, 6'd9);
+    other = line_at(tag_base + 1, 6'd9);
+    intruder = line_at(tag_base + 2, 6'd9);
+    set_control(32'h2);
+    make_resident(target);
+    if (dirty)
+      make_dirty(target, 32);
+    set_control(32'h1);
+    make_resident(other);
+    set_control(32'h2);
+    issue_store(base_of(target) + 8, 8, random_data());
+    wait_cycles(8);
+    if (dirty)
+      evict_hold = 1'b1;
+    load_and_wait(base_of(intruder), 8);
+    commit_all();
+    wait_cycles(100);
+    if (dirty && fill_requests_since(target, cycle - 100) != 0)
+      fail("R1: refetch of the dirty target requested while its eviction is held");
+    evict_hold = 1'b0;
+    settle();
+    prove_queue_drains("R1");
+    check_line(target);
+    check_line(intruder);
+    check_line(other);
+    set_control(32'h0);
+  endtask
+
+  // R1: a store that misses with both fill buffers busy must still fetch its line and drain
+  task automatic case_store_without_buffer();
+    bit [25:0] first;
+    bit [25:0] second;
+    bit [25:0] target;
+    bit [25:0] resident;
+    longint released;
+    $display("CASE R1 store miss with no free fill buffer");
+    first = line_at(20'h10100, 6'd15);
+    second = line_at(20'h10100, 6'd16);
+    target = line_at(20'h10100, 6'd17);
+    resident = line_at(20'h10100, 6'd18);
+    make_resident(resident);
+    fill_hold = 1'b1;
+    issue_load(base_of(first), 8);
+    issue_load(base_of(second), 8);
+    wait_cycles(10);
+    issue_store(base_of(target), 8, random_data());
+    for (int i = 0; i < 6; i++)
+      issue_store(base_of(resident) + 8 * i, 8, random_data());
+    commit_all();
+    wait_cycles(30);
+    released = cycle;
+    fill_hold = 1'b0;
+    settle();
+    if (fill_requests_since(target, released - 30) == 0)
+      fail("R1: the committed store that missed never requested its line");
+    prove_queue_drains("R1 store without a fill buffer");
+    check_line(target);
+    check_line(resident);
+    check_line(first);
+    check_line(second);
+  endtask
+
+  // R2: a younger store, one cycle behind the load, never forwards to it
+  task automatic case_younger_store();
+    bit [25:0] cold;
+    bit [25:0] near;
+    bit [25:0] far;
+    $display("CASE R2 younger store behind a load");
+    cold = line_at(20'h10200, 6'd1);
+    issue_load(base_of(cold) + 0, 8);
+    issue_store(base_of(cold) + 0, 8, random_data());
+    commit_all();
+    settle();
+    issue_load(base_of(cold) + 8, 8);
+    issue_store(base_of(cold) + 8, 8, random_data());
+    commit_all();
+    settle();
+    near = line_at(20'h10201, 6'd2);
+    far = line_at(20'h10201, 6'd3);
+    make_resident(near);
+    fill_hold = 1'b1;
+    issue_load(base_of(near) + 56, 16);
+    issue_store(base_of(near) + 56, 8, random_data());
+    commit_all();
+    wait_cycles(40);
+    fill_hold = 1'b0;
+    settle();
+    check_line(cold);
+    check_line(near);
+    check_line(far);
+  endtask
+
+  // R3: refetch of a line whose eviction is held waits for its last beat
+  task automatic case_refetch_during_eviction();
+    bit [25:0] victim;
+    bit [25:0] intruder;
+    longint start;
+    longint id;
+    int index;
+    $display("CASE R3 refetch while the eviction is held");
+    victim = line_at(20'h10300, 6'd22);
+    intruder = line_at(20'h10301, 6'd22);
+    set_control(32'h2);
+    make_resident(victim);
+    make_dirty(victim, 16);
+    start = cycle;
+    evict_hold = 1'b1;
+    load_and_wait(base_of(intruder), 8);
+    set_control(32'h0);
+    issue_load(base_of(victim) + 16, 8);
+    id = sent_id;
+    wait_cycles(150);
+    if (fill_requests_since(victim, start) != 0)
+      fail("R3: refetch requested while the eviction of the line is held");
+    evict_hold = 1'b0;
+    wait_load(id);
+    settle();
+    index = find_eviction(victim, start);
+    if (index < 0)
+      fail("R3: dirty victim never written back");
+    else if (first_fill_request(victim, start) <= eviction_log[index].end_cycle)
+      fail("R3: refetch requested before the evict_last beat was accepted");
+    check_line(victim);
+    check_line(intruder);
+  endtask
+
+  // R4: two misses in one set claim different ways; with one way both still complete
+  task automatic case_two_misses_one_set();
+    bit [25:0] first;
+    bit [25:0] second;
+    longint ids[2] = '{default: '0};
+    longint start;
+    $display("CASE R4 two misses in one set");
+    set_control(32'h0);
+    first = line_at(20'h10400, 6'd5);
+    second = line_at(20'h10401, 6'd5);
+    start = cycle;
+    issue_load(base_of(first), 8);
+    ids[0] = sent_id;
+    issue_load(base_of(second), 8);
+    ids[1] = sent_id;
+    wait_load(ids[0]);
+    wait_load(ids[1]);
+    settle();
+    load_and_wait(base_of(first) + 8, 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "R4 first line kept in its own way");
+    load_and_wait(base_of(second) + 8, 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "R4 second line kept in its own way");
+    if (fill_requests_since(first, start) != 1 || fill_requests_since(second, start) != 1)
+      fail("R4: a line of the pair was fetched more than once");
+
+    set_control(32'h2);
+    first = line_at(20'h10402, 6'd6);
+    second = line_at(20'h10403, 6'd6);
+    issue_load(base_of(first), 8);
+    ids[0] = sent_id;
+    issue_load(base_of(second), 8);
+    ids[1] = sent_id;
+    start = cycle;
+    wait_load(ids[0]);
+    wait_load(ids[1]);
+    if (cycle - start > 400)
+      fail("R4: two misses into one enabled way took more than 400 cycles");
+    check_line(first);
+    check_line(second);
+    set_control(32'h0);
+  endtask
+
+  // WAY AND FORWARDING DISABLES
+
+  task automatic case_way_disable();
+    bit [25:0] kept;
+    bit [25:0] first;
+    bit [25:0] second;
+    longint start;
+    $display("CASE way disable");
+    kept = line_at(20'h10500, 6'd12);
+    set_control(32'h1);
+    make_resident(kept);
+    set_control(32'h2);
+    load_and_wait(base_of(kept) + 8, 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "line in a disabled way still hits");
+    make_resident(line_at(20'h10501, 6'd12));
+    make_resident(line_at(20'h10502, 6'd12));
+    load_and_wait(base_of(kept) + 16, 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "disabled way keeps its line");
+
+    first = line_at(20'h10503, 6'd13);
+    second = line_at(20'h10504, 6'd13);
+    make_resident(first);
+    make_resident(second);
+    start = cycle;
+    load_and_wait(base_of(first) + 8, 8);
+    if (fill_requests_since(first, start) != 1 || results[sent_id].status0 != 2'b10)
+      fail("way 1 disabled: a second line in the set did not replace the first");
+
+    set_control(32'h0);
+    first = line_at(20'h10505, 6'd14);
+    second = line_at(20'h10506, 6'd14);
+    make_resident(first);
+    make_resident(second);
+    load_and_wait(base_of(first) + 8, 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "both ways enabled keep two lines of a set");
+  endtask
+
+  task automatic case_forwarding_disable();
+    bit [25:0] line;
+    longint overlapping;
+    longint apart;
+    $display("CASE forwarding disable");
+    line = line_at(20'h10600, 6'd19);
+    make_resident(line);
+    set_control(32'h4);
+    issue_store(base_of(line) + 4, 4, random_data());
+    issue_load(base_of(line), 8);
+    overlapping = sent_id;
+    issue_load(base_of(line) + 32, 8);
+    apart = sent_id;
+    wait_cycles(60);
+    if (results.exists(overlapping))
+      fail("forwarding disabled: overlapping load answered while the older store is uncommitted");
+    expect_latency(apart, FIRST_PASS_LATENCY, "forwarding disabled: a load apart from the store");
+    commit_all();
+    wait_load(overlapping);
+    settle();
+    set_control(32'h0);
+    issue_store(base_of(line) + 4, 4, random_data());
+    load_and_wait(base_of(line), 8);
+    expect_latency(sent_id, FIRST_PASS_LATENCY, "forwarding from an uncommitted store");
+    settle();
+    check_line(line);
+  endtask
+
+  // commits during a core reset are ignored, and CONTROL returns to zero
+  task automatic case_commit_during_reset();
+    bit [25:0] line;
+    longint id;
+    $display("CASE commits during core reset");
+    line = line_at(20'h10700, 6'd23);
+    set_control(32'h2);
+    align();
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    commit_force = 1'b1;
+    wait_cycles(8);
+    commit_force = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    while (core_reset_active)
+      @(negedge clk);
+    read_control_check();
+    make_resident(line);
+    set_control(32'h4);
+    issue_store(base_of(line) + 8, 8, random_data());
+    issue_load(base_of(line), 16);
+    id = sent_id;
+    wait_cycles(60);
+    if (results.exists(id))
+      fail("commit sent during core reset was applied to a later store");
+    commit_all();
+    wait_load(id);
+    settle();
+    set_control(32'h0);
+  endtask
+
+  task automatic test_review();
+    power_on();
+    case_commit_during_reset();
+    case_registers();
+    case_stale_store_record(1'b0, 20'h10000);
+    case_stale_store_record(1'b1, 20'h10010);
+    case_store_without_buffer();
+    case_younger_store();
+    case_refetch_during_eviction();
+    case_two_misses_one_set();
+    case_way_disable();
+    case_forwarding_disable();
+    final_sweep();
+  endtask
+
+  // SECOND REVIEW CASES
+
+  // 1: a dirty victim is not fetched again before it has been written back
+  task automatic case_victim_fetched_again();
+    bit [25:0] busy;
+    bit [25:0] busy_intruder;
+    bit [25:0] victim;
+    bit [25:0] intruder;
+    longint start;
+    longint intruder_id;
+    longint victim_id;
+    int index;
+    $display("CASE 1 dirty victim fetched again before its write-back");
+    busy = line_at(20'h20000, 6'd20);
+    busy_intruder = line_at(20'h20001, 6'd20);
+    victim = line_at(20'h20000, 6'd21);
+    intruder = line_at(20'h20001, 6'd21);
+    set_control(32'h2);
+    make_resident(busy);
+    make_dirty(busy, 0);
+    make_resident(victim);
+    make_dirty(victim, 8);
+    start = cycle;
+    evict_hold = 1'b1;
+    load_and_wait(base_of(busy_intruder), 8);
+    issue_load(base_of(intruder), 8);
+    intruder_id = sent_id;
+    set_control(32'h0);
+    issue_load(base_of(victim) + 8, 8);
+    victim_id = sent_id;
+    wait_cycles(150);
+    evict_hold = 1'b0;
+    wait_load(intruder_id);
+    wait_load(victim_id);
+    settle();
+    index = find_eviction(victim, start);
+    if (index < 0)
+      fail("case 1: dirty victim never written back");
+    else if (first_fill_request(victim, start) >= 0 && first_fill_request(victim, start) <= eviction_log[index].end_cycle)
+      fail($sformatf("case 1: line %h requested in cycle %0d, before its evict_last was accepted in cycle %0d",
+                     victim, first_fill_request(victim, start), eviction_log[index].end_cycle));
+    check_line(victim);
+    check_line(intruder);
+    check_line(busy);
+    check_line(busy_intruder);
+  endtask
+
+  // 2: beats of a fill whose dirty victim waits do not cost that victim its data
+  task automatic case_credits_across_fills();
+    bit [25:0] busy;
+    bit [25:0] busy_intruder;
+    bit [25:0] dirty_victim;
+    bit [25:0] first;
+    bit [25:0] second;
+    longint start;
+    longint first_id;
+    longint second_id;
+    int index;
+    $display("CASE 2 credits of one fill spent on another");
+    busy = line_at(20'h20100, 6'd24);
+    busy_intruder = line_at(20'h20101, 6'd24);
+    dirty_victim = line_at(20'h20100, 6'd25);
+    first = line_at(20'h20101, 6'd25);
+    second = line_at(20'h20101, 6'd26);
+    set_control(32'h2);
+    make_resident(busy);
+    make_dirty(busy, 0);
+    make_resident(dirty_victim);
+    make_dirty(dirty_victim, 40);
+    make_resident(line_at(20'h20100, 6'd26));
+    start = cycle;
+    evict_hold = 1'b1;
+    load_and_wait(base_of(busy_intruder), 8);
+    issue_load(base_of(first), 8);
+    first_id = sent_id;
+    issue_load(base_of(second), 8);
+    second_id = sent_id;
+    wait_cycles(120);
+    expect_answered(second_id, "case 2: fill with a clean victim behind a waiting dirty victim");
+    if (results.exists(first_id))
+      fail("case 2: fill completed before its dirty victim could be copied");
+    evict_hold = 1'b0;
+    wait_load(first_id);
+    settle();
+    index = find_eviction(dirty_victim, start);
+    if (index < 0)
+      fail("case 2: dirty victim never written back");
+    check_line(dirty_victim);
+    check_line(first);
+    check_line(second);
+    check_line(busy);
+  endtask
+
+  // 3: a younger store committed during the fill waits for the older load
+  task automatic case_younger_store_during_fill();
+    bit [25:0] cold;
+    bit [25:0] near;
+    bit [25:0] far;
+    $display("CASE 3 younger store committed while an older load waits");
+    cold = line_at(20'h20200, 6'd27);
+    fill_hold = 1'b1;
+    issue_load(base_of(cold) + 24, 8);
+    issue_store(base_of(cold) + 24, 8, random_data());
+    commit_all();
+    wait_cycles(40);
+    fill_hold = 1'b0;
+    settle();
+    near = line_at(20'h20201, 6'd28);
+    far = line_at(20'h20201, 6'd29);
+    make_resident(near);
+    fill_hold = 1'b1;
+    issue_load(base_of(near) + 52, 16);
+    issue_store(base_of(near) + 52, 12, random_data());
+    commit_all();
+    wait_cycles(40);
+    fill_hold = 1'b0;
+    settle();
+    check_line(cold);
+    check_line(near);
+    check_line(far);
+  endtask
+
+  // 4: a drain into a refetched line must set the dirty bit again
+  task automatic case_dirty_record_after_refill();
+    bit [25:0] line;
+    bit [25:0] first_intruder;
+    bit [25:0] second_intruder;
+    bit [127:0] data;
+    longint start;
+    int index;
+    bit carried;
+    $display("CASE 4 already-dirty record across eviction and refill");
+    line = line_at(20'h20300, 6'd30);
+    first_intruder = line_at(20'h20301, 6'd30);
+    second_intruder = line_at(20'h20302, 6'd30);
+    set_control(32'h2);
+    make_resident(line);
+    make_dirty(line, 0);
+    data = random_data();
+    issue_store(base_of(line) + 8, 8, data);
+    wait_cycles(8);
+    load_and_wait(base_of(first_intruder), 8);
+    load_and_wait(base_of(line) + 32, 8);
+    commit_all();
+    wait_quiet(64);
+    prove_queue_drains("case 4");
+    start = cycle;
+    load_and_wait(base_of(second_intruder), 8);
+    settle();
+    index = find_eviction(line, start);
+    if (index < 0) begin
+      fail("case 4: line written by a drain after its refill was replaced without a write-back");
+    end else begin
+      carried = 1'b1;
+      for (int i = 0; i < 8; i++)
+        if (evicted_byte(index, 8 + i) != data[8 * i +: 8])
+          carried = 1'b0;
+      if (!carried)
+        fail("case 4: write-back does not carry the drained store");
+    end
+    check_line(line);
+    set_control(32'h0);
+  endtask
+
+  // 5: lookups that overlap the end of a fill never allocate the line a second time
+  task automatic case_lookup_at_fill_end();
+    bit [25:0] line;
+    longint start;
+    longint load_id;
+    $display("CASE 5 lookups at the end of a fill");
+    for (int delta = -6; delta <= 10; delta++) begin
+      line = line_at(20'h20400 + 20'(delta + 6), 6'(32 + delta + 6));
+      start = cycle;
+      fill_hold = 1'b1;
+      issue_load(base_of(line), 8);
+      load_id = sent_id;
+      while (credits_received - beats_sent < 8)
+        @(negedge clk);
+      fill_hold = 1'b0;
+      // beats land in the eight cycles after the release
+      repeat (8 + delta) @(negedge clk);
+      if ((delta & 1) == 0) begin
+        issue_load(base_of(line) + 16, 8);
+        issue_store(base_of(line) + 16, 4, random_data());
+      end else begin
+        issue_store(base_of(line) + 40, 4, random_data());
+        issue_load(base_of(line) + 40, 8);
+      end
+      wait_load(load_id);
+      settle();
+      if (fill_requests_since(line, start) != 1)
+        fail($sformatf("case 5 (offset %0d): line %h requested %0d times", delta, line, fill_requests_since(line, start)));
+      issue_store(base_of(line) + 48, 8, random_data());
+      settle();
+      check_line(line);
+    end
+  endtask
+
+  // 6: two crossing loads fighting over two sets with one way must both finish
+  task automatic case_crossing_loads_one_way(input int variant);
+    bit [19:0] tag_first;
+    bit [19:0] tag_second;
+    longint ids[2] = '{default: '0};
+    longint start;
+    $display("CASE 6 crossing loads with way 1 disabled, variant %0d", variant);
+    tag_first = 20'h20500 + 20'(4 * variant);
+    tag_second = tag_first + 1;
+    core_reset(10);
+    while (core_reset_active)
+      @(negedge clk);
+    set_control(32'h2);
+    fill_gap_percent = variant == 2 ? 50 : 0;
+    make_resident(line_at(tag_first, 6'd1));
+    start = cycle;
+    if (variant == 1) begin
+      issue_load(base_of(line_at(tag_second, 6'd0)) + 56, 16);
+      ids[1] = sent_id;
+      issue_load(base_of(line_at(tag_first, 6'd0)) + 56, 16);
+      ids[0] = sent_id;
+    end else begin
+      issue_load(base_of(line_at(tag_first, 6'd0)) + 56, 16);
+      ids[0] = sent_id;
+      issue_load(base_of(line_at(tag_second, 6'd0)) + 56, 16);
+      ids[1] = sent_id;
+    end
+    wait_load(ids[0]);
+    wait_load(ids[1]);
+    if (cycle - start > 600)
+      fail($sformatf("case 6: crossing loads took %0d cycles", cycle - start));
+    fill_gap_percent = 0;
+    settle();
+  endtask
+
+  task automatic test_second_review();
+    power_on();
+    case_victim_fetched_again();
+    case_credits_across_fills();
+    case_younger_store_during_fill();
+    case_dirty_record_after_refill();
+    case_lookup_at_fill_end();
+    final_sweep();
+    for (int variant = 0; variant < 3; variant++)
+      case_crossing_loads_one_way(variant);
+    final_sweep();
+  endtask
+
+  // WORKLOAD
+
+  int probe_drains[int];
+  bit probe_valid[int];
+
+  // Stores queue up until req_ready falls, which it does with one entry left.
+  task automatic measure_store_queue(output int entries);
+    bit [25:0] scratch;
+    int count;
+    scratch = line_at(20'h3F000, 6'd60);
+    make_resident(scratch);
+    count = 0;
+    forever begin
+      issue_store(base_of(scratch) + count, 1, random_data(), 20'h0, 24);
+      if (!sent_accepted || count > 20)
+        break;
+      count++;
+    end
+    settle();
+    entries = count + 1;
+    $display("store queue holds %0d entries", entries);
+  endtask
+
+  // Drains are not visible at the ports, so each iteration ends its burst with a probe load that misses in
+  // the set of the victim line, to which all backlog stores write. Its claim stops further drains into that
+  // line, and the write-back then shows how many backlog stores had drained. Sweeping the probe offset gives
+  // the cycle of every drain, and drains per cycle is the slope between the first and last drain measured.
+  task automatic workload_iteration(input int offset, input int backlog, input bit [25:0] victim, input bit [25:0] other,
+                                    inout real loads, inout real load_cycles, input bit power_window);
+    bit [25:0] head_line;
+    bit [25:0] tail_line;
+    bit [25:0] probe_line;
+    longint first_backlog;
+    longint burst_start;
+    longint previous;
+    longint probe_id;
+    longint probe_cycle;
+    int index;
+    int drained;
+    real start_ns = 0.0;
+
+    head_line = line_at(20'h3A000 + 20'(offset), 6'd40);
+    tail_line = line_at(20'h3B000 + 20'(offset), 6'd42);
+    probe_line = line_at(20'h3C000 + 20'(offset), 6'd10);
+    make_resident(victim);
+    make_dirty(victim, 0);
+
+    // backlog behind a store whose line is still on its way
+    fill_hold = 1'b1;
+    issue_store(base_of(head_line), 8, random_data());
+    first_backlog = stores_accepted + 1;
+    for (int j = 0; j < backlog; j++)
+      issue_store(base_of(victim) + 64 - backlog + j, 1, {120'h0, ~golden_byte(base_of(victim) + 64 - backlog + j)});
+    issue_store(base_of(tail_line), 8, random_data());
+    commit_through = first_backlog + backlog - 1;
+    align();
+    for (int waited = 0; waited < 600; waited++) begin
+      if (uncommitted.size() == 1 && fills.size() == 2 && credits_received - beats_sent >= 16 && !evict_active && !seen_evict_valid)
+        break;
+      @(negedge clk);
+    end
+    wait_cycles(12);
+
+    // burst
+    fill_hold = 1'b0;
+    start_ns = $realtime;
+    previous = -1;
+    burst_start = -1;
+    for (int j = 0; j < offset; j++) begin
+      issue_load(base_of(j <= offset - 5 ? victim : other) + 49 + (j % 15), 16);
+      if (j == 0)
+        burst_start = sent_cycle;
+      previous = sent_cycle;
+    end
+    loads += offset;
+    load_cycles += real'(previous - burst_start + 1);
+    if (power_window) begin
+      $display("FIGURE workload_start_ns %0.3f", start_ns);
+      $display("FIGURE workload_end_ns %0.3f", $realtime);
+    end
+
+    // probe claims the dirty victim, then crossing loads keep coming while its miss is served
+    issue_load(base_of(probe_line), 8);
+    probe_id = sent_id;
+    probe_cycle = sent_cycle;
+    for (int j = 0; j < 40; j++)
+      issue_load(base_of(other) + 49 + (j % 15), 16);
+    wait_load(probe_id);
+    if (results.exists(probe_id) && results[probe_id].latency > 150)
+      fail($sformatf("R5: miss with a dirty victim under crossing loads took %0d cycles", results[probe_id].latency));
+    settle();
+
+    // drains that reached the victim before the claim
+    index = find_eviction(victim, burst_start);
+    if (index < 0) begin
+      fail($sformatf("workload offset %0d: dirty victim never written back", offset));
+      return;
+    end
+    drained = 0;
+    for (int j = 0; j < backlog; j++) begin
+      bit landed;
+      landed = evicted_byte(index, 64 - backlog + j) == golden_byte(base_of(victim) + 64 - backlog + j);
+      if (landed && drained != j)
+        fail($sformatf("workload offset %0d: store %0d of the backlog drained before store %0d", offset, j, drained));
+      if (landed)
+        drained++;
+    end
+    probe_drains[offset] = drained;
+    probe_valid[offset] = first_fill_request(probe_line, probe_cycle) >= 0
+                          && first_fill_request(probe_line, probe_cycle) <= probe_cycle + 6;
+  endtask
+
+  task automatic test_workload();
+    int entries;
+    int backlog;
+    real loads = 0.0;
+    real load_cycles = 0.0;
+    bit [25:0] victim;
+    bit [25:0] other;
+    int first_offset;
+    int last_offset;
+    int drain_time[int];
+    int low;
+    int high;
+    real drains_per_cycle = 0.0;
+
+    power_on();
+    load_bound = 400;
+    cycle_limit = 60000;
+    set_control(32'h2);
+    measure_store_queue(entries);
+    backlog = entries - 4;
+    if (backlog < 2)
+      fail($sformatf("store queue of %0d entries leaves no backlog", entries));
+
+    // prefill, misses then hits
+    victim = line_at(20'h3D000, 6'd10);
+    other = line_at(20'h3D000, 6'd20);
+    for (int pass = 0; pass < 2; pass++) begin
+      make_resident(victim);
+      make_resident(victim + 1);
+      make_resident(other);
+      make_resident(other + 1);
+    end
+
+    loads = 0.0;
+    load_cycles = 0.0;
+    first_offset = 6;
+    last_offset = 26;
+    for (int offset = first_offset; offset <= last_offset; offset++)
+      workload_iteration(offset, backlog, victim, other, loads, load_cycles, offset == last_offset);
+
+    // Drain times in probe units: store j drained by offset k when the victim's write-back shows it.
+    for (int j = 1; j <= backlog; j++) begin
+      drain_time[j] = -1;
+      for (int k = first_offset + 1; k <= last_offset; k++)
+        if (probe_valid[k] && probe_valid[k - 1] && probe_drains[k] >= j && probe_drains[k - 1] < j) begin
+          drain_time[j] = k;
+          break;
+        end
+    end
+    low = 0;
+    high = 0;
+    for (int j = 1; j <= backlog; j++)
+      if (drain_time[j] >= 0) begin
+        if (low == 0)
+          low = j;
+        high = j;
+      end
+    drains_per_cycle = 0.0;
+    if (low == 0 || high == low)
+      fail("drain rate not measurable: the probe sweep did not bracket the backlog");
+    else
+      drains_per_cycle = real'(high - low) / real'(drain_time[high] - drain_time[low]);
+    for (int k = first_offset; k <= last_offset; k++)
+      $display("probe offset %0d: %0d of %0d backlog stores drained%s", k, probe_drains[k], backlog, probe_valid[k] ? "" : " (claim not on first pass)");
+
+    final_sweep();
+    $display("FIGURE loads_per_cycle %0.3f", loads / load_cycles);
+    $display("FIGURE drains_per_cycle %0.3f", drains_per_cycle);
+    $display("FIGURE load_hit_cycles %0d", hit_latency_max);
+    if (loads / load_cycles < 1.0)
+      fail("loads_per_cycle below 1.0");
+    if (drains_per_cycle < 1.0)
+      fail("drains_per_cycle below 1.0");
+    if (hit_latency_max < 0 || hit_latency_max > 5)
+      fail("load_hit_cycles outside 0 to 5");
+  endtask
+
+  // RANDOM TRAFFIC
+
+  bit [19:0] pool_tags[4] = '{default: '0};
+  bit [5:0] pool_sets[7] = '{default: '0};
+  bit traffic_stop = '0;
+  bit traffic_done = '0;
+  int idle_percent = 10;
+  int store_percent = 45;
+  int crossing_percent = 0;             // extra share of accesses forced across a line
+  int forward_disable_percent = 12;     // share of control writes that disable forwarding
+  int commit_hold_percent = 3;
+
+  function automatic int random_size();
+    case (random_below(6))
+      0: return 1;
+      1: return 2;
+      2: return 4;
+      3: return 8;
+      4: return 16;
+      default: return 1 + random_below(16);
+    endcase
+  endfunction
+
+  task automatic random_operation();
+    bit [31:0] address;
+    bit [19:0] frame;
+    int size;
+    address = {pool_tags[random_below(4)], pool_sets[random_below(7)], 6'(random_below(64))};
+    frame = pool_tags[random_below(4)];
+    size = random_size();
+    if (chance(crossing_percent)) begin
+      size = chance(50) ? 16 : 8 + random_below(9);
+      address[5:0] = 6'(64 - 1 - random_below(size - 1));
+    end
+    if (chance(store_percent))
+      issue_store(address, size, random_data(), frame);
+    else
+      issue_load(address, size, 1'(random_word()), frame);
+  endtask
+
+  task automatic random_traffic(input int operations);
+    traffic_done = 1'b0;
+    for (int n = 0; n < operations && !traffic_stop; n++) begin
+      align();
+      if (!core_reset_active && chance(idle_percent))
+        @(negedge clk);
+      else
+        random_operation();
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic random_commits();
+    while (!traffic_done) begin
+      if (chance(commit_hold_percent)) begin
+        repeat (50 + random_below(300)) @(negedge clk);
+      end else begin
+        commit_through = stores_accepted;
+        commit_percent = 20 + random_below(81);
+        repeat (1 + random_below(20)) @(negedge clk);
+      end
+    end
+    commit_percent = 100;
+  endtask
+
+  task automatic random_registers();
+    while (!traffic_done) begin
+      #(300.0 + real'(random_below(1500)));
+      if (traffic_done)
+        break;
+      write_control({29'h0, chance(forward_disable_percent) ? 1'b1 : 1'b0, 2'(random_below(4))});
+      read_control_check();
+    end
+  endtask
+
+  task automatic setup_pool(input bit [19:0] tag_base);
+    for (int i = 0; i < 4; i++)
+      pool_tags[i] = tag_base + 20'(3 * i);
+    pool_sets = '{6'd0, 6'd1, 6'd2, 6'd9, 6'd33, 6'd62, 6'd63};
+  endtask
+
+  task automatic test_random(input int seed);
+    int operations;
+    power_on();
+    load_bound = 6000;
+    request_bound = 6000;
+    cycle_limit = 90000;
+    setup_pool(20'h40000 + 20'(seed * 16));
+    operations = 4000;
+    case (seed % 5)
+      1: begin
+        fill_gap_percent = 10;
+        fill_request_stall_percent = 20;
+        evict_stall_percent = 30;
+      end
+      2: begin
+        fill_gap_percent = 30;
+        fill_starve_percent = 2;
+        fill_starve_length = 80;
+        fill_request_stall_percent = 50;
+        evict_stall_percent = 70;
+      end
+      3: begin
+        store_percent = 55;
+        fill_starve_percent = 1;
+        evict_stall_percent = 40;
+        pool_sets = '{6'd62, 6'd63, 6'd0, 6'd1, 6'd63, 6'd62, 6'd0};
+      end
+      4: begin
+        forward_disable_percent = 70;
+        fill_gap_percent = 20;
+        evict_stall_percent = 20;
+        pool_sets = '{6'd5, 6'd6, 6'd5, 6'd6, 6'd5, 6'd6, 6'd7};
+      end
+      default: begin
+        crossing_percent = 60;
+        commit_hold_percent = 15;
+        idle_percent = 2;
+        fill_request_stall_percent = 30;
+        evict_stall_percent = 50;
+      end
+    endcase
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    fork
+      random_traffic(operations);
+      random_commits();
+      random_registers();
+    join
+    fill_gap_percent = 0;
+    fill_starve_percent = 0;
+    fill_request_stall_percent = 0;
+    evict_stall_percent = 0;
+    settle();
+    set_control(32'h0);
+    final_sweep();
+  endtask
+
+  // RESETS
+
+  task automatic test_reset();
+    bit [31:0] earlier;
+    longint accepted;
+    power_on();
+    load_bound = 4000;
+    cycle_limit = 60000;
+    setup_pool(20'h50000);
+    fill_gap_percent = 10;
+    evict_stall_percent = 40;
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(1000000);
+      random_commits();
+    join_none
+
+    // core reset with an eviction half sent and a register write held across it
+    wait_cycles(800);
+    $display("CASE core reset in mid-traffic");
+    for (int waited = 0; waited < 3000 && !(evict_active && evict_beats >= 3); waited++)
+      @(negedge clk);
+    if (!(evict_active && evict_beats >= 3))
+      fail("reset case: no eviction in progress to interrupt");
+    evict_hold = 1'b1;
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(40);
+        write_control(32'h5);
+      end
+    join
+    evict_hold = 1'b0;
+    while (core_reset_active)
+      @(negedge clk);
+    wait_cycles(2);
+    if (first_accept_after_reset != ready_after_reset_cycle)
+      fail($sformatf("request offered during tag initialization accepted in cycle %0d, req_ready rose in cycle %0d",
+                     first_accept_after_reset, ready_after_reset_cycle));
+    read_control_check();
+    if (control_expected != 3'h5)
+      fail("register write held across the core reset was not performed after it");
+
+    // second core reset, idle bus, stores still queued
+    wait_cycles(600);
+    core_reset(3);
+    while (core_reset_active)
+      @(negedge clk);
+    if (first_accept_after_reset != ready_after_reset_cycle)
+      fail("request offered during tag initialization not accepted in the first ready cycle");
+
+    // register-port reset in mid-transfer, core traffic running
+    wait_cycles(600);
+    $display("CASE register-port reset in mid-transfer");
+    set_control(32'h5);
+    earlier = {29'h0, control_expected};
+    accepted = loads_accepted + stores_accepted;
+    fork
+      write_control(32'h2);
+      begin
+        while (!reg_req)
+          @(negedge clk_reg);
+        @(negedge clk_reg);
+        #1.7;
+        rst_reg_n = 1'b0;
+      end
+    join
+    repeat (4) @(negedge clk_reg);
+    if (reg_ack_seen)
+      fail("reg_ack high during register-port reset");
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDRESS_CONTROL, 32'h0, 1'b1);
+    if (!reg_last_done)
+      fail("register read in the first clk_reg cycle after reset not served");
+    else if (reg_last_rdata != earlier && reg_last_rdata != 32'h2)
+      fail($sformatf("CONTROL reads %h after an abandoned write, expected %h or 2", reg_last_rdata, earlier));
+    control_expected = reg_last_rdata[2:0];
+    control_known = 1'b1;
+
+    // register-port reset while reg_ack is high
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_req = 1'b1;
+    for (int waited = 0; waited < REGISTER_ROUND_TRIP_LIMIT && !reg_ack_seen; waited++)
+      @(negedge clk_reg);
+    if (!reg_ack_seen)
+      fail("no reg_ack for the identifier read");
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDRESS_ID, 32'h0, 1'b1);
+    if (!reg_last_done || reg_last_rdata != IDENTIFIER)
+      fail("identifier read in the first clk_reg cycle after reset failed");
+    read_control_check();
+    if (loads_accepted + stores_accepted - accepted < 20)
+      fail("core traffic stalled during the register-port reset");
+
+    wait_cycles(400);
+    traffic_stop = 1'b1;
+    while (!traffic_done)
+      @(negedge clk);
+    commit_percent = 100;
+    fill_gap_percent = 0;
+    evict_stall_percent = 0;
+    settle();
+    final_sweep();
+  endtask
+
+  // SHIFT
+
+  task automatic test_shift();
+    real start_ns = 0.0;
+    power_on();
+    load_and_wait(base_of(line_at(20'h60000, 6'd3)), 16);
+    issue_store(base_of(line_at(20'h60000, 6'd3)), 16, random_data());
+    settle();
+    wait_cycles(4);
+    clk_reg_running = 1'b0;
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    scan_enable = 1'b1;
+    start_ns = $realtime;
+    for (int i = 0; i < 400; i++) begin
+      scan_in = i[0] ? 16'hFFFF : 16'h0000;
+      @(negedge clk);
+      if ($isunknown({req_ready, resp_valid, fill_req_valid, fill_credit, evict_valid, reg_ack, scan_out}))
+        fail("unknown value on an output during shift");
+    end
+    $display("FIGURE shift_start_ns %0.3f", start_ns);
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
+    scan_enable = 1'b0;
+    scan_in = 16'h0;
+    wait_cycles(2);
+
+    // shifted state means nothing, so both domains are reset before functional mode returns
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_cycles(2);
+    scan_mode = 1'b0;
+    clk_reg_running = 1'b1;
+    edge_checks = 1'b0;
+    wait_cycles(12);
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    while (core_reset_active)
+      @(negedge clk);
+    expect_register(ADDRESS_ID, IDENTIFIER);
+    check_line(line_at(20'h60000, 6'd3));
+    issue_store(base_of(line_at(20'h60000, 6'd3)) + 60, 8, random_data());
+    settle();
+    check_line(line_at(20'h60000, 6'd3));
+    check_line(line_at(20'h60000, 6'd4));
+  endtask
+
+  // MAIN
+
+  initial begin
+    string test;
+    int seed;
+    idle_inputs();
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    $display("test %s seed %0d clk %0.3f ns", test, seed, clk_period_ns);
+    case (test)
+      "workload": test_workload();
+      "shift": test_shift();
+      "review": test_review();
+      "second_review": test_second_review();
+      "reset": test_reset();
+      "random": test_random(seed);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (busy_slots() != 0)
+      fail($sformatf("%0d loads never answered", busy_slots()));
+    finish_run();
+  end
+
+endmodule
