@@ -37,8 +37,9 @@ The geometry is seen at the ports through the fills and evictions that a sequenc
    * - Replacement
      - one LRU bit per set, reset to 0 (way 0 is replaced first)
 
-The LRU bit of a set names the way to replace next. A load whose pass completes sets it, for each half, to the way
-that the half did not hit. A miss that claims a way sets it to the other way. Nothing else changes it.
+The LRU bit of a set names the way to replace next. A load half that hits sets it to the way that the half did not
+hit, on every pass. A miss that claims a way sets it to the other way, and a claim wins over a hit in the same
+cycle. Nothing else changes it.
 
 A miss replaces the way named by the LRU bit unless that way is already claimed by the other outstanding fill,
 disabled in CONTROL, or holds a line of the oldest incomplete load (see `Load response`_). It then takes the other
@@ -462,7 +463,9 @@ and so are dirty lines in the cache, because the tags are cleared. The bus inter
 holds no credits afterwards. ``rst_n`` must be held low for at least four ``clk`` cycles with ``clk`` running.
 
 After reset ends, the unit writes all 32 words of both tag macros to zero, which takes 32 cycles with ``req_ready``
-low. ``req_ready`` then rises, no later than 40 cycles after the first ``clk`` edge that samples ``rst_n`` high.
+low. ``req_ready`` rises at the end of the last of them. Counting the cycle that ends with the first ``clk`` edge that
+samples ``rst_n`` high as cycle 1, the synchronizer takes cycles 1 and 2, the tag writes take cycles 3 to 34, and
+``req_ready`` is high for the first time in cycle 35.
 
 Register domain alone (``rst_reg_n``). ``rst_reg_n`` passes through a two-flop synchronizer on ``clk_reg``.
 ``reg_ack`` goes low and a transfer in progress is abandoned. A write that the ``clk`` domain has already performed

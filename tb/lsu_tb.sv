@@ -5,8 +5,8 @@ module lsu_tb;
 
   localparam int FIRST_PASS_LATENCY = 5; // acceptance to response of a load served on its first pass
   localparam int LARGEST_STORE_QUEUE = 16; // legal SQ_ENTRIES maximum, at least one entry a store
-  localparam int TAG_INIT_CYCLES = 32;
-  localparam int READY_AFTER_RESET_LIMIT = 48;
+  localparam int STORE_QUEUE_ENTRIES = 12; // SQ_ENTRIES of the instance below, left at its default
+  localparam int READY_AFTER_RESET = 35; // first cycle with req_ready high, cycle 1 ends at the first edge with rst_n high
   localparam int REGISTER_ROUND_TRIP_LIMIT = 24;
   localparam bit [31:0] IDENTIFIER = 32'h4C53_5501;
   localparam bit [7:0] ADDRESS_ID = 8'h00;
@@ -400,14 +400,15 @@ module lsu_tb;
       if (awaiting_ready) begin
         cycles_since_release++;
         if (req_ready) begin
-          if (cycles_since_release <= TAG_INIT_CYCLES)
-            fail($sformatf("req_ready rose %0d cycles after rst_n, before tag initialization could finish", cycles_since_release));
+          if (cycles_since_release != READY_AFTER_RESET)
+            fail($sformatf("req_ready first high in cycle %0d after rst_n rose, expected cycle %0d", cycles_since_release,
+                           READY_AFTER_RESET));
           awaiting_ready = 1'b0;
           ready_after_reset_cycle = cycle;
           first_accept_after_reset = -1;
           edge_checks = 1'b1;
-        end else if (cycles_since_release == READY_AFTER_RESET_LIMIT) begin
-          fail($sformatf("req_ready still low %0d cycles after rst_n rose", READY_AFTER_RESET_LIMIT));
+        end else if (cycles_since_release == READY_AFTER_RESET) begin
+          fail($sformatf("req_ready still low in cycle %0d after rst_n rose", READY_AFTER_RESET));
         end
       end
     end
@@ -1549,6 +1550,137 @@ module lsu_tb;
     set_control(32'h0);
   endtask
 
+  // REPLACEMENT ORDER
+
+  bit [25:0] model_line[64][2];
+  bit model_valid[64][2];
+  bit model_dirty[64][2];
+  bit model_lru[64];
+  bit [25:0] model_evictions[$];
+  longint replacement_ids[$];
+  bit replacement_hit[longint];
+  bit [25:0] replacement_line[longint];
+
+  function automatic void model_clear();
+    for (int s = 0; s < 64; s++) begin
+      model_lru[s] = 1'b0;
+      model_valid[s] = '{default: '0};
+      model_dirty[s] = '{default: '0};
+    end
+    model_evictions.delete();
+  endfunction
+
+  // One half of an access with both ways enabled and no other miss in its set; returns 1 on a hit.
+  function automatic bit model_half(input bit [25:0] line, input bit load, input bit write);
+    int s;
+    int way;
+    s = int'(line[5:0]);
+    way = -1;
+    for (int w = 0; w < 2; w++)
+      if (model_valid[s][w] && model_line[s][w] == line)
+        way = w;
+    if (way >= 0) begin
+      if (load)
+        model_lru[s] = way == 0;
+      model_dirty[s][way] |= write;
+      return 1'b1;
+    end
+    way = int'(model_lru[s]);
+    if (model_valid[s][way] && model_dirty[s][way])
+      model_evictions.push_back(model_line[s][way]);
+    model_line[s][way] = line;
+    model_valid[s][way] = 1'b1;
+    model_dirty[s][way] = write;
+    model_lru[s] = way == 0;
+    return 1'b0;
+  endfunction
+
+  task automatic replacement_load(input bit [25:0] line);
+    bit hit;
+    hit = model_half(line, 1'b1, 1'b0);
+    issue_load(base_of(line) + 8, 8);
+    replacement_ids.push_back(sent_id);
+    replacement_hit[sent_id] = hit;
+    replacement_line[sent_id] = line;
+  endtask
+
+  task automatic replacement_check(input string phase);
+    foreach (replacement_ids[i]) begin
+      longint id;
+      string predicted;
+      id = replacement_ids[i];
+      predicted = "miss";
+      if (replacement_hit[id])
+        predicted = "hit";
+      wait_load(id);
+      if (results.exists(id) && results[id].status0 != (replacement_hit[id] ? 2'b01 : 2'b10))
+        fail($sformatf("replacement %s: load %0d of line %h has status %b, the LRU rule predicts a %s", phase, id,
+                       replacement_line[id], results[id].status0, predicted));
+    end
+    replacement_ids.delete();
+  endtask
+
+  // Every set gets a first-half claim, a second-half claim by a line-crossing store, and load hits,
+  // and each later load must hit or miss as the LRU bits predict.
+  task automatic case_replacement_order();
+    bit [19:0] tag_first;
+    bit [19:0] tag_store;
+    bit [19:0] tag_third;
+    bit [19:0] tag_frame;
+    longint start;
+    bit [25:0] evicted[$];
+    $display("CASE replacement order");
+    tag_first = 20'h11000;
+    tag_store = 20'h11001;
+    tag_third = 20'h11002;
+    tag_frame = 20'h11003;
+    core_reset(10);
+    while (core_reset_active)
+      @(negedge clk);
+    model_clear();
+    start = cycle;
+
+    for (int s = 0; s < 64; s++)
+      replacement_load(line_at(tag_first, 6'(s)));
+    replacement_check("first fill");
+
+    // store n runs from set n - 1 into set n, and the last one crosses a page into set 0
+    for (int n = 1; n <= 64; n++) begin
+      bit [31:0] address;
+      bit [19:0] frame;
+      address = base_of(line_at(tag_store, 6'(n - 1))) + 60;
+      frame = n == 64 ? tag_frame : 20'h0;
+      void'(model_half(address[31:6], 1'b0, 1'b1));
+      void'(model_half(second_line(address, frame), 1'b0, 1'b1));
+      issue_store(address, 8, random_data(), frame);
+      commit_all();
+      wait_quiet(16);
+    end
+
+    for (int s = 0; s < 64; s++)
+      replacement_load(line_at(tag_third, 6'(s)));
+    replacement_check("after the stores");
+
+    for (int s = 0; s < 64; s++)
+      replacement_load(line_at(tag_store, 6'(s)));
+    replacement_check("of the stored lines");
+
+    for (int s = 0; s < 64; s++)
+      replacement_load(line_at(tag_first, 6'(s)));
+    replacement_check("after hits");
+    settle();
+
+    foreach (eviction_log[i])
+      if (eviction_log[i].start_cycle >= start)
+        evicted.push_back(eviction_log[i].line);
+    evicted.sort();
+    model_evictions.sort();
+    if (evicted != model_evictions)
+      fail($sformatf("replacement: %0d lines written back, the LRU rule predicts %0d (first %h, predicted first %h)",
+                     evicted.size(), model_evictions.size(), evicted.size() != 0 ? evicted[0] : 26'h0,
+                     model_evictions.size() != 0 ? model_evictions[0] : 26'h0));
+  endtask
+
   task automatic test_review();
     power_on();
     case_commit_during_reset();
@@ -1561,6 +1693,7 @@ module lsu_tb;
     case_two_misses_one_set();
     case_way_disable();
     case_forwarding_disable();
+    case_replacement_order();
     final_sweep();
   endtask
 
@@ -1762,37 +1895,51 @@ module lsu_tb;
     end
   endtask
 
-  // 6: two crossing loads fighting over two sets with one way must both finish
-  task automatic case_crossing_loads_one_way(input int variant);
+  // 6: two crossing loads fighting over two sets with one way must both finish, also when they cross a page
+  task automatic case_crossing_loads_one_way(input int variant, input bit page);
     bit [19:0] tag_first;
     bit [19:0] tag_second;
+    bit [19:0] frame_first;
+    bit [19:0] frame_second;
+    bit [5:0] set;
     longint ids[2] = '{default: '0};
     longint start;
-    $display("CASE 6 crossing loads with way 1 disabled, variant %0d", variant);
-    tag_first = 20'h20500 + 20'(4 * variant);
+    if (page)
+      $display("CASE 6 crossing loads with way 1 disabled, variant %0d across a page", variant);
+    else
+      $display("CASE 6 crossing loads with way 1 disabled, variant %0d", variant);
+    tag_first = 20'h20500 + 20'(4 * variant) + (page ? 20'h20 : 20'h0);
     tag_second = tag_first + 1;
+    frame_first = tag_first + 20'h100;
+    frame_second = tag_second + 20'h100;
+    set = page ? 6'd63 : 6'd0;
     core_reset(10);
     while (core_reset_active)
       @(negedge clk);
     set_control(32'h2);
     fill_gap_percent = variant == 2 ? 50 : 0;
-    make_resident(line_at(tag_first, 6'd1));
+    make_resident(second_line(base_of(line_at(tag_first, set)), frame_first));
     start = cycle;
     if (variant == 1) begin
-      issue_load(base_of(line_at(tag_second, 6'd0)) + 56, 16);
+      issue_load(base_of(line_at(tag_second, set)) + 56, 16, 1'b0, frame_second);
       ids[1] = sent_id;
-      issue_load(base_of(line_at(tag_first, 6'd0)) + 56, 16);
+      issue_load(base_of(line_at(tag_first, set)) + 56, 16, 1'b0, frame_first);
       ids[0] = sent_id;
     end else begin
-      issue_load(base_of(line_at(tag_first, 6'd0)) + 56, 16);
+      issue_load(base_of(line_at(tag_first, set)) + 56, 16, 1'b0, frame_first);
       ids[0] = sent_id;
-      issue_load(base_of(line_at(tag_second, 6'd0)) + 56, 16);
+      issue_load(base_of(line_at(tag_second, set)) + 56, 16, 1'b0, frame_second);
       ids[1] = sent_id;
     end
     wait_load(ids[0]);
     wait_load(ids[1]);
     if (cycle - start > 600)
       fail($sformatf("case 6: crossing loads took %0d cycles", cycle - start));
+
+    // the first load is the oldest from its acceptance, so its resident second line never misses
+    if (variant != 1 && results.exists(ids[0]) && results[ids[0]].status1 != 2'b11)
+      fail($sformatf("case 6: second line of the oldest load has status %b, so it was replaced while the load waited",
+                     results[ids[0]].status1));
     fill_gap_percent = 0;
     settle();
   endtask
@@ -1805,8 +1952,8 @@ module lsu_tb;
     case_dirty_record_after_refill();
     case_lookup_at_fill_end();
     final_sweep();
-    for (int variant = 0; variant < 3; variant++)
-      case_crossing_loads_one_way(variant);
+    for (int variant = 0; variant < 6; variant++)
+      case_crossing_loads_one_way(variant % 3, variant >= 3);
     final_sweep();
   endtask
 
@@ -1833,10 +1980,28 @@ module lsu_tb;
     $display("store queue holds %0d entries", entries);
   endtask
 
+  // Every third backlog store crosses into the next line, so that pairs must drain in one cycle too.
+  function automatic bit backlog_crossing(input int index);
+    return index % 3 == 1;
+  endfunction
+
+  // Byte 0 of a backlog store marks its drain. A crossing store writes the later victim bytes with their
+  // current values, so that each of them still marks only its own store.
+  task automatic issue_backlog_store(input bit [25:0] victim, input int offset, input bit crossing);
+    bit [127:0] data;
+    int size;
+    size = crossing ? 64 - offset + 2 : 1;
+    data = random_data();
+    data[7:0] = ~golden_byte(base_of(victim) + offset);
+    for (int i = 1; offset + i < 64; i++)
+      data[8 * i +: 8] = golden_byte(base_of(victim) + offset + i);
+    issue_store(base_of(victim) + offset, size, data);
+  endtask
+
   // Drains are not visible at the ports, so each iteration ends its burst with a probe load that misses in
   // the set of the victim line, to which all backlog stores write. Its claim stops further drains into that
-  // line, and the write-back then shows how many backlog stores had drained. Sweeping the probe offset gives
-  // the cycle of every drain, and drains per cycle is the slope between the first and last drain measured.
+  // line, and the write-back then shows how many backlog stores had drained. Sweeping the probe offset takes
+  // that count one cycle later in each iteration.
   task automatic workload_iteration(input int offset, input int backlog, input bit [25:0] victim, input bit [25:0] other,
                                     inout real loads, inout real load_cycles, input bit power_window);
     bit [25:0] head_line;
@@ -1862,7 +2027,7 @@ module lsu_tb;
     issue_store(base_of(head_line), 8, random_data());
     first_backlog = stores_accepted + 1;
     for (int j = 0; j < backlog; j++)
-      issue_store(base_of(victim) + 64 - backlog + j, 1, {120'h0, ~golden_byte(base_of(victim) + 64 - backlog + j)});
+      issue_backlog_store(victim, 64 - backlog + j, backlog_crossing(j));
     issue_store(base_of(tail_line), 8, random_data());
     commit_through = first_backlog + backlog - 1;
     align();
@@ -1925,15 +2090,16 @@ module lsu_tb;
   task automatic test_workload();
     int entries;
     int backlog;
+    int backlog_entries;
     real loads = 0.0;
     real load_cycles = 0.0;
     bit [25:0] victim;
     bit [25:0] other;
     int first_offset;
     int last_offset;
-    int drain_time[int];
-    int low;
-    int high;
+    int drain_start;
+    bit measured;
+    bit bracketed;
     real drains_per_cycle = 0.0;
 
     power_on();
@@ -1941,7 +2107,14 @@ module lsu_tb;
     cycle_limit = 60000;
     set_control(32'h2);
     measure_store_queue(entries);
-    backlog = entries - 4;
+    if (entries != STORE_QUEUE_ENTRIES)
+      fail($sformatf("store queue holds %0d entries, expected %0d", entries, STORE_QUEUE_ENTRIES));
+    backlog = 0;
+    backlog_entries = 0;
+    while (backlog_entries + 1 + backlog_crossing(backlog) <= entries - 4) begin
+      backlog_entries += 1 + backlog_crossing(backlog);
+      backlog++;
+    end
     if (backlog < 2)
       fail($sformatf("store queue of %0d entries leaves no backlog", entries));
 
@@ -1962,28 +2135,29 @@ module lsu_tb;
     for (int offset = first_offset; offset <= last_offset; offset++)
       workload_iteration(offset, backlog, victim, other, loads, load_cycles, offset == last_offset);
 
-    // Drain times in probe units: store j drained by offset k when the victim's write-back shows it.
-    for (int j = 1; j <= backlog; j++) begin
-      drain_time[j] = -1;
-      for (int k = first_offset + 1; k <= last_offset; k++)
-        if (probe_valid[k] && probe_valid[k - 1] && probe_drains[k] >= j && probe_drains[k - 1] < j) begin
-          drain_time[j] = k;
+    // Draining starts after the last probe that saw no backlog store drained. Each later probe, up to the
+    // one that sees the whole backlog, gives the rate since then, and the figure is the lowest of them.
+    drain_start = -1;
+    for (int k = first_offset; k <= last_offset; k++)
+      if (probe_valid[k]) begin
+        if (probe_drains[k] != 0)
           break;
-        end
-    end
-    low = 0;
-    high = 0;
-    for (int j = 1; j <= backlog; j++)
-      if (drain_time[j] >= 0) begin
-        if (low == 0)
-          low = j;
-        high = j;
+        drain_start = k;
       end
     drains_per_cycle = 0.0;
-    if (low == 0 || high == low)
+    measured = 1'b0;
+    bracketed = 1'b0;
+    for (int k = drain_start + 1; drain_start >= 0 && k <= last_offset && !bracketed; k++)
+      if (probe_valid[k]) begin
+        real rate;
+        rate = real'(probe_drains[k]) / real'(k - drain_start);
+        if (!measured || rate < drains_per_cycle)
+          drains_per_cycle = rate;
+        measured = 1'b1;
+        bracketed = probe_drains[k] == backlog;
+      end
+    if (!bracketed)
       fail("drain rate not measurable: the probe sweep did not bracket the backlog");
-    else
-      drains_per_cycle = real'(high - low) / real'(drain_time[high] - drain_time[low]);
     for (int k = first_offset; k <= last_offset; k++)
       $display("probe offset %0d: %0d of %0d backlog stores drained%s", k, probe_drains[k], backlog, probe_valid[k] ? "" : " (claim not on first pass)");
 
@@ -2182,7 +2356,7 @@ module lsu_tb;
 
     // second core reset, idle bus, stores still queued
     wait_cycles(600);
-    core_reset(3);
+    core_reset(4);
     while (core_reset_active)
       @(negedge clk);
     if (first_accept_after_reset != ready_after_reset_cycle)
