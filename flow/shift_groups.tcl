@@ -1,0 +1,175 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# The point of the box around insts nearest to the given point.
+proc nearest_in_box {insts point} {
+  set boxes [lmap inst $insts { $inst getBBox }]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMin }]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMin }]]
+  lassign $point x y
+  return [list [expr {min(max($x, $x_low), $x_high)}] [expr {min(max($y, $y_low), $y_high)}]]
+}
+
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $insts]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc is_flop {inst} { regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName] }
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
+# GROUP GATES
+# The four gates of the shift group clocking, found by master and hierarchy. Group 0 carries every
+# register in the netlist as synthesized.
+set group_gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [regexp {^u_test_clock\.u_group(\d)_gate\.} [$inst getName] -> group]} {
+    dict set group_gates $group $inst
+  }
+}
+if {[lsort [dict keys $group_gates]] ne {0 1 2 3}} { error "expected four group gates under u_test_clock" }
+set group_nets [lmap group {0 1 2 3} { [[dict get $group_gates $group] findITerm GCLK] getNet }]
+set trunk [lindex $group_nets 0]
+
+# SINKS OF GROUP 0
+# Flops hang on the trunk directly or behind a functional clock gate. A macro clock gate goes with
+# its macro. The register-port clock mux stays on group 0, so its flops are counted there.
+set free_flops {}
+set gated_flops {}
+set macro_gates {}
+set held_flops {}
+foreach iterm [loads $trunk] {
+  set inst [$iterm getInst]
+  if {[is_flop $inst]} {
+    lappend free_flops $inst
+  } elseif {[is_gate $inst]} {
+    set sinks [lmap load [loads [[$inst findITerm GCLK] getNet]] { $load getInst }]
+    if {[llength $sinks] == 1 && [[[lindex $sinks 0] getMaster] isBlock]} {
+      lappend macro_gates $inst [lindex $sinks 0]
+    } else {
+      foreach flop $sinks { lappend gated_flops $flop $inst }
+    }
+  } else {
+    foreach load [loads [[$inst findITerm Y] getNet]] {
+      set held [$load getInst]
+      if {[is_gate $held]} {
+        lappend held_flops {*}[lmap pin [loads [[$held findITerm GCLK] getNet]] { $pin getInst }]
+      } else {
+        lappend held_flops $held
+      }
+    }
+  }
+}
+
+# CUT
+# Sort the flops by x and cut them into four equal counts. The held flops are group 0 flops.
+set flops [concat $free_flops [dict keys $gated_flops]]
+set total [expr {[llength $flops] + [llength $held_flops]}]
+set ranked [lsort -integer -index 1 [lmap flop $flops { list $flop [centre_x $flop] }]]
+set group_of {}
+set members {0 {} 1 {} 2 {} 3 {}}
+foreach flop $held_flops { dict lappend members 0 $flop }
+set rank [llength $held_flops]
+foreach entry $ranked {
+  set group [expr {min(3, $rank * 4 / $total)}]
+  dict set group_of [lindex $entry 0] $group
+  dict lappend members $group [lindex $entry 0]
+  incr rank
+}
+set cuts {}
+foreach group {1 2 3} { lappend cuts [centre_x [lindex [dict get $members $group] 0]] }
+
+# FREE FLOPS
+foreach flop $free_flops {
+  set group [dict get $group_of $flop]
+  if {$group != 0} {
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect [lindex $group_nets $group]
+  }
+}
+
+# FUNCTIONAL GATES
+# A gate whose flops all fall in one group moves to that group's clock. A gate whose flops straddle
+# a cut is cloned, one copy a group. Each copy stands among its own flops, as near the original
+# gate as their box allows, because the enable setup of an ICG is long (about 67 ps at the slow
+# corner) and the enable comes from beside the original.
+set by_gate {}
+dict for {flop gate} $gated_flops { dict lappend by_gate $gate $flop }
+set clones 0
+dict for {gate gate_flops} $by_gate {
+  set split {}
+  foreach flop $gate_flops { dict lappend split [dict get $group_of $flop] $flop }
+  set groups [lsort -integer [dict keys $split]]
+  set home [lindex $groups 0]
+  foreach group $groups {
+    if {[llength [dict get $split $group]] > [llength [dict get $split $home]]} { set home $group }
+  }
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect [lindex $group_nets $home]
+  foreach group $groups {
+    if {$group == $home} continue
+    set name "[$gate getName]_group$group"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    set gated_net [odb::dbNet_create $block ${name}_clock]
+    [$clone findITerm CLK] connect [lindex $group_nets $group]
+    [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+    [$clone findITerm GCLK] connect $gated_net
+    foreach flop [dict get $split $group] {
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $gated_net
+    }
+    $clone setLocation {*}[nearest_in_box [dict get $split $group] [$gate getLocation]]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+
+# MACRO GATES
+# Each macro gate joins the group whose x range holds its macro.
+foreach {gate macro} $macro_gates {
+  set group [expr {([centre_x $macro] >= [lindex $cuts 0]) + ([centre_x $macro] >= [lindex $cuts 1]) + ([centre_x $macro] >= [lindex $cuts 2])}]
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect [lindex $group_nets $group]
+}
+
+# GROUP GATES AT CENTROIDS
+# The gates were kept untouched until now. The clock tree must be free to drive them.
+foreach group {0 1 2 3} {
+  set gate [dict get $group_gates $group]
+  $gate setDoNotTouch 0
+  $gate setLocation {*}[centroid [dict get $members $group]]
+  $gate setPlacementStatus PLACED
+}
+
+set counts [lmap group {0 1 2 3} { llength [dict get $members $group] }]
+utl::info FLW 902 "Shift groups of $counts flops, cut at x = [lmap cut $cuts { format %.1f [expr {$cut / double($dbu)}] }] um, $clones gates cloned, [expr {[llength $macro_gates] / 2}] macro gates."
+
+set report_stage 3_3_place_gp
+source [file dirname [info script]]/place_report.tcl

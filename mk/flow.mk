@@ -1,0 +1,73 @@
+# FLOW SETTINGS
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lsu/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin, and the others are the platform's own exclusions.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
+
+# STAGE INPUTS
+# ORFS decides by file dates, which a fresh checkout renews. Each stage here reruns only when the
+# hash of its inputs changes: its files, its section of flow/config.mk, the ORFS command line and
+# the tool versions for synthesis, and the previous stage's hash.
+config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/{/^\# [A-Z ]*$$/!p;}' flow/config.mk
+keep_if_changed = set -eo pipefail; mkdir -p $(FLOW_STAMPS); { $(1); } | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+synth_inputs := $(FLOW_RTL) flow/synth.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+floorplan_inputs := flow/keep_group_gates.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+global_place_inputs := flow/shift_groups.tcl flow/place_report.tcl
+detail_place_inputs := flow/place_report.tcl
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	@$(call keep_if_changed,cat $(synth_inputs); $(call config_section,DESIGN); $(call config_section,CORNERS); \
+	  $(call config_section,SYNTHESIS); echo '$(ORFS)'; yosys -V; openroad -version)
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
+	@$(call keep_if_changed,cat $< $(floorplan_inputs); $(call config_section,FLOORPLAN))
+
+$(FLOW_STAMPS)/global_place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
+	@$(call keep_if_changed,cat $< $(global_place_inputs); $(call config_section,PLACEMENT))
+
+$(FLOW_STAMPS)/detail_place.sha: $(FLOW_STAMPS)/global_place.sha FORCE
+	@$(call keep_if_changed,cat $< $(detail_place_inputs))
+
+# STAGES
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# TARGETS
+.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan power-sources FORCE
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+ci-place-odb:
+	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place-odb:
+	@echo $(FLOW_RESULTS)/3_place.odb
+
+CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+check-floorplan: $(CHECK_ODB)
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk \
+	  $(FLOW_WORK)/reports/asap7/lsu/base/synth_stat.txt
+
+# Bump sites and the M9 straps they feed, as power.sources for signoff/lsu.toml
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	openroad -python -exit -no_splash flow/bumps.py $< $(FLOW_WORK)/power_sources.toml
+
+FORCE:
