@@ -66,7 +66,8 @@ specification. One model holds six runs, chosen by the start state:
 ===  ===================================================  ==========
 run  setup                                                liveness
 ===  ===================================================  ==========
-0    three requests in flight, stores do not cross        no
+0    three requests in flight, only loads from line 0     no
+     cross a line
 1    core resets at any time (memory keeps evictions)     no
 2    way 1 disable written at any time, no crossing       no
 3    both ways, forwarding enabled                        yes
@@ -79,8 +80,8 @@ replaced. The LRU way is always the other line's way or an empty one, so dirty v
 and evictions of a line only happen while a way is disabled. Liveness needs no reset, since a
 reset empties every queue and would prove any property.
 
-It has 1011 lines and a state of 248 bits. ``make model`` explores 13,603,700 states in 238 s
-on three threads, of which 146 s is the search and the rest the liveness proof. No error is found.
+It has 1011 lines and a state of 248 bits. ``make model`` explores 11,806,602 states in 213 s
+on three threads, of which 131 s is the search and the rest the liveness proof. No error is found.
 
 Pipeline model
 --------------
@@ -107,17 +108,18 @@ eviction beat. The fill request is accepted in the cycle after it is raised. Two
 ===  =====================================================================
 run  setup
 ===  =====================================================================
-0    both ways, forwarding enabled
+0    both ways, the only crossing store covers lines 0 and 1
 1    way 1 disabled, stores do not cross a line
 ===  =====================================================================
 
 It has 1270 lines and a state of 820 bits, about half of which is the start-of-cycle copy
-(undefined between cycles, so it adds no states). ``make model`` explores 9,203,846 states in 236 s and
-finds no error, with the head line request rule below.
+(undefined between cycles, so it adds no states). ``make model`` explores 8,703,839 states in
+238 s and finds no error, with the head line request rule below. The same run took up to 274 s
+on a busy machine, so there is little margin under the five-minute limit.
 
 The pipeline model leaves out forwarding disable (checked in the message model), register writes,
-resets and tag initialization, simultaneous outside events, line-crossing stores with way 1
-disabled, and liveness in the rumur sense. Its liveness proof ran at about 5,000 states a second
+resets and tag initialization, simultaneous outside events, stores that cross from line 2, every
+crossing store with way 1 disabled, and liveness in the rumur sense. Its liveness proof ran at about 5,000 states a second
 and would have taken more than half an hour, so it was stopped.
 Progress is checked only as the ready-load bound (8 cycles), which catches a starved replay but
 not two loads that keep taking each other's lines. That case is covered by the message model.
