@@ -129,7 +129,11 @@ Decisions taken while writing the models
 
 - A fill completion's tag write wins the macro's write port over a victim claim in the same set.
   The claiming half does not allocate and waits for a resource event, which the completion itself
-  supplies in the same cycle, so it replays at once.
+  supplies in the same cycle, so it replays at once. The RTL makes the opposite choice: the claim
+  takes the port and the fill completion waits for a free cycle. That ordering is covered by the
+  bench (``test=second_review`` case 5 and the random runs), not by a model.
+- The RTL leaves out the already-dirty marking described below: a drain sets the dirty bit only
+  in the tag macro, and other entries on the line then write it again, which is harmless.
 - A store queue bit in a load's older-store mask excludes entries that drain in the acceptance
   cycle, and a store's older-load mask excludes loads that respond in its acceptance cycle. A bit
   set for a load responding in that cycle would never clear and would hold the store forever.

@@ -203,7 +203,11 @@ the entries in its S2 search. A later load reads the new bank data.
 
 A committed head entry without a hit takes an S0 slot for a line request when its line is not in a fill buffer and a
 fill buffer is free. The request is looked up and, if it misses, allocates like a load miss. The head drains only
-once it has a hit.
+once it has a hit. Only one line request is in S1 or S2 at a time. A request that cannot allocate (no free fill
+buffer, or no eligible victim) leaves the head waiting for a resource event (a fill buffer freed, a load response,
+an eviction finished), as a load half does. Without this wait the pipeline model found a livelock: with way 1
+disabled, a committed crossing store whose second line needs the way that holds the oldest load's protected line
+took the S0 slot on every cycle, so that load never replayed.
 
 
 Misses and fills
