@@ -23,3 +23,9 @@ test ci:
 # SIGN-OFF
 signoff: route
 	signoff run $(CONFIG)
+
+# PICTURE
+# doc/layout.png is generated from the placed database by scripts/layout_picture.tcl.
+picture: place
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
