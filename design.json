@@ -60,7 +60,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=thrash"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,8 @@ cycle. Nothing else changes it.
 
 A miss replaces the way named by the LRU bit unless that way is already claimed by the other outstanding fill,
 disabled in CONTROL, or holds a line of the oldest incomplete load (see `Load response`_). It then takes the other
-way if that one is eligible, and otherwise waits.
+way if that one is eligible, and otherwise waits. While the oldest incomplete load waits for a fill buffer or a
+victim, no other access allocates, except while that load waits for a drain.
 
 
 Ports

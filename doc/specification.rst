@@ -242,13 +242,21 @@ Victims
 
 Choice. The victim is the way named by the set's LRU bit, unless that way is claimed by the other fill buffer,
 disabled in CONTROL, or holds a protected line. Then it is the other way if that one is eligible. With no eligible
-way there is no allocation, and the half waits for a resource event. The LRU bits change only at claims and when a
-load completes, as given in Hondarribia-LSU interface, Cache geometry.
+way there is no allocation, and the half waits for a resource event. The LRU bits change only at claims and at load
+hits, as given in Hondarribia-LSU interface, Cache geometry.
 
 Protection. The lines of both halves of the oldest incomplete load are never chosen as victims, except while that
 load waits for a drain with forwarding disabled, because the store it waits for must still be able to get its line.
 Age is kept in an age matrix over the 16 load-queue entries. Without this rule, two line-crossing loads over the
-same two sets with one way disabled evict each other's lines forever.
+same two sets with one way disabled evict each other's lines forever. The protected lines follow the oldest load in
+the cycle it becomes the oldest, so a younger claim in that cycle cannot take them.
+
+Reservation. While the oldest incomplete load waits for a fill buffer or a victim (its last pass could not
+allocate), no other access allocates, except while that load waits for a drain. Protection alone is not enough: a
+line of a younger load can be evicted legally, and once that load is the oldest with nothing resident, younger
+replays already in S1 would otherwise take every freed fill buffer and claimable way before it reaches S2 again.
+The bench's ``test=thrash`` run (ten line-crossing loads over five line pairs of sets 63 and 0, both ways enabled)
+livelocked this way before the rule was added.
 
 Claim. At allocation the victim's valid bit is cleared in the tag macro by a masked write of that bit, which keeps
 its tag and dirty bit readable. Store-queue hit records on that set and way are cleared in the same cycle.

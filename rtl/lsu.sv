@@ -115,10 +115,12 @@ module lsu #(
 
   // PIPELINE INTERCONNECT
   logic                        accept_load;
-  logic                        accept_store;
+  logic                        accept_cross;
   logic                        init_active;
   logic                        init_last;
-  logic                        sq_room_next;
+  logic                        sq_room_none;
+  logic                        sq_room_single;
+  logic                        sq_room_pair;
   logic [INDEX_BITS-1:0]       sq_tail_index;
   logic [INDEX_BITS-1:0]       sq_tail_next_index;
   logic [SQ_ENTRIES-1:0]       sq_older_mask;
@@ -132,7 +134,8 @@ module lsu #(
   logic [INDEX_BITS-1:0]       line_request_index;
   logic [25:0]                 line_request_line;
   logic                        fill_free;
-  logic                        line_in_fill;
+  logic [1:0][25:0]            probe_line;
+  logic [1:0]                  probe_in_fill;
   logic                        line_issue;
   logic                        replay_valid;
   logic [3:0]                  replay_index;
@@ -145,6 +148,16 @@ module lsu #(
   logic [SQ_ENTRIES-1:0]       replay_store_mask;
   logic [1:0]                  replay_missed;
 
+  logic                        store_allocate;
+  logic                        store_cross;
+  logic [25:0]                 store_line0;
+  logic [25:0]                 store_line1;
+  logic [5:0]                  store_offset;
+  logic [15:0]                 store_lane_used;
+  logic [15:0]                 store_lane_half;
+  logic [1:0][7:0]             store_banks;
+  logic [3:0]                  store_tag;
+  logic [127:0]                store_data;
   logic [1:0]                  tag_read_valid;
   logic [1:0][5:0]             tag_read_set;
   logic                        search_valid;
@@ -215,7 +228,6 @@ module lsu #(
 
   // FILL, DRAIN AND EVICTION INTERCONNECT
   logic [1:0]                  claim_valid;
-  logic [1:0]                  claim_fresh;
   logic [1:0][5:0]             claim_set;
   logic [1:0]                  claim_way;
   logic                        protect_valid;
@@ -223,6 +235,8 @@ module lsu #(
   logic [25:0]                 protect_line1;
   logic                        protect_cross;
   logic                        protect_change;
+  logic                        reserve_valid;
+  logic [3:0]                  reserve_index;
   logic                        fill_tag_write;
   logic [5:0]                  fill_tag_set;
   logic                        fill_tag_way;
@@ -250,7 +264,7 @@ module lsu #(
   logic                        evict_busy;
   logic                        evict_line_valid;
   logic [25:0]                 evict_line;
-  logic                        evict_finish;
+  logic                        evict_finished;
 
   // PIPELINE
   lsu_pipeline #(
@@ -266,11 +280,14 @@ module lsu #(
     .req_next_frame      (req_next_frame),
     .req_size            (req_size),
     .req_signed          (req_signed),
+    .req_data            (req_data),
     .accept_load         (accept_load),
-    .accept_store        (accept_store),
+    .accept_cross        (accept_cross),
     .init_active         (init_active),
     .init_last           (init_last),
-    .sq_room_next        (sq_room_next),
+    .sq_room_none        (sq_room_none),
+    .sq_room_single      (sq_room_single),
+    .sq_room_pair        (sq_room_pair),
     .sq_tail_index       (sq_tail_index),
     .sq_tail_next_index  (sq_tail_next_index),
     .sq_older_mask       (sq_older_mask),
@@ -284,7 +301,6 @@ module lsu #(
     .line_request_index  (line_request_index),
     .line_request_line   (line_request_line),
     .fill_free           (fill_free),
-    .line_in_fill        (line_in_fill),
     .line_issue          (line_issue),
     .replay_valid        (replay_valid),
     .replay_index        (replay_index),
@@ -296,6 +312,16 @@ module lsu #(
     .replay_signed       (replay_signed),
     .replay_store_mask   (replay_store_mask),
     .replay_missed       (replay_missed),
+    .store_allocate      (store_allocate),
+    .store_cross         (store_cross),
+    .store_line0         (store_line0),
+    .store_line1         (store_line1),
+    .store_offset        (store_offset),
+    .store_lane_used     (store_lane_used),
+    .store_lane_half     (store_lane_half),
+    .store_banks         (store_banks),
+    .store_tag           (store_tag),
+    .store_data          (store_data),
     .tag_read_valid      (tag_read_valid),
     .tag_read_set        (tag_read_set),
     .search_valid        (search_valid),
@@ -350,8 +376,9 @@ module lsu #(
     .merge_s4_enable     (merge_s4_enable),
     .copy_capture        (copy_capture),
     .fill_done           (fill_done),
-    .evict_finish        (evict_finish),
     .protect_change      (protect_change),
+    .reserve_valid       (reserve_valid),
+    .reserve_index       (reserve_index),
     .resource_event      (resource_event),
     .complete            (complete),
     .complete_index      (complete_index),
@@ -373,6 +400,7 @@ module lsu #(
     .allocate_next_frame (req_next_frame),
     .allocate_size       (req_size),
     .allocate_signed     (req_signed),
+    .allocate_cross      (accept_cross),
     .allocate_store_mask (sq_older_mask),
     .ready_valid         (replay_valid),
     .ready_index         (replay_index),
@@ -394,6 +422,7 @@ module lsu #(
     .complete_index      (complete_index),
     .fill_done           (fill_done_vector),
     .resource_event      (resource_event),
+    .evict_finished      (evict_finished),
     .drain_event         (drain_event),
     .drain_vector        (drain_vector),
     .valid_vector        (load_valid),
@@ -402,7 +431,9 @@ module lsu #(
     .protect_line0       (protect_line0),
     .protect_line1       (protect_line1),
     .protect_cross       (protect_cross),
-    .protect_change      (protect_change)
+    .protect_change      (protect_change),
+    .reserve_valid       (reserve_valid),
+    .reserve_index       (reserve_index)
   );
 
   // STORE QUEUE
@@ -411,18 +442,24 @@ module lsu #(
   ) u_store_queue (
     .clk                 (core_clock),
     .reset_n             (core_reset_n),
-    .allocate            (accept_store),
-    .allocate_addr       (req_addr),
-    .allocate_next_frame (req_next_frame),
-    .allocate_size       (req_size),
-    .allocate_tag        (req_tag),
-    .allocate_data       (req_data),
+    .allocate            (store_allocate),
+    .allocate_cross      (store_cross),
+    .allocate_line0      (store_line0),
+    .allocate_line1      (store_line1),
+    .allocate_offset     (store_offset),
+    .allocate_lane_used  (store_lane_used),
+    .allocate_lane_half  (store_lane_half),
+    .allocate_banks      (store_banks),
+    .allocate_tag        (store_tag),
+    .allocate_data       (store_data),
     .load_valid          (load_valid),
     .load_complete       (load_complete),
     .tail_index          (sq_tail_index),
     .tail_next_index     (sq_tail_next_index),
     .older_mask          (sq_older_mask),
-    .room_next           (sq_room_next),
+    .room_none           (sq_room_none),
+    .room_single         (sq_room_single),
+    .room_pair           (sq_room_pair),
     .commit_valid        (commit_valid),
     .commit_tag          (commit_tag),
     .search_valid        (search_valid),
@@ -441,19 +478,22 @@ module lsu #(
     .record_hit          (record_hit),
     .record_way          (record_way),
     .record_dirty        (record_dirty),
-    .claim_fresh         (claim_fresh),
-    .claim_set           (claim_set),
-    .claim_way           (claim_way),
+    .victim_claim        (grant),
+    .victim_set          (lookup_set),
+    .victim_way          (victim_way),
     .fill_done           (fill_done),
     .fill_done_line      (fill_done_line),
     .fill_done_way       (fill_done_way),
     .line_request_valid  (line_request_valid),
     .line_request_index  (line_request_index),
     .line_request_line   (line_request_line),
+    .probe_line          (probe_line),
+    .probe_in_fill       (probe_in_fill),
     .line_issue          (line_issue),
     .line_result_valid   (line_result_valid),
     .line_result_blocked (line_result_blocked),
     .resource_event      (resource_event),
+    .evict_finished      (evict_finished),
     .tag_port_busy       (tag_port_busy),
     .drain_vector        (drain_vector),
     .drain_event         (drain_event),
@@ -523,10 +563,9 @@ module lsu #(
     .grant              (grant),
     .grant_index        (grant_index),
     .fill_free          (fill_free),
-    .probe_line         (line_request_line),
-    .probe_in_fill      (line_in_fill),
+    .probe_line         (probe_line),
+    .probe_in_fill      (probe_in_fill),
     .claim_valid        (claim_valid),
-    .claim_fresh        (claim_fresh),
     .claim_set          (claim_set),
     .claim_way          (claim_way),
     .copy_request_valid (copy_request_valid),
@@ -573,7 +612,7 @@ module lsu #(
     .busy         (evict_busy),
     .line_valid   (evict_line_valid),
     .held_line    (evict_line),
-    .finish       (evict_finish),
+    .finished     (evict_finished),
     .evict_valid  (evict_valid),
     .evict_ready  (evict_ready),
     .evict_addr   (evict_addr),

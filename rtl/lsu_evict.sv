@@ -12,7 +12,7 @@ module lsu_evict (
   output logic            busy,
   output logic            line_valid,
   output logic [25:0]     held_line,
-  output logic            finish,
+  output logic            finished,             // last beat accepted in the previous cycle
 
   // EVICTION PORT
   output logic            evict_valid,
@@ -25,6 +25,7 @@ module lsu_evict (
   logic [7:0][63:0] words;
   logic [3:0]       remaining;
   logic             beat_accept;
+  logic             finish;
 
   assign beat_accept = evict_valid & evict_ready;
   assign finish = beat_accept & evict_last;
@@ -34,12 +35,14 @@ module lsu_evict (
   // CONTROL
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      finished <= 1'b0;
       busy <= 1'b0;
       line_valid <= 1'b0;
       evict_valid <= 1'b0;
       evict_last <= 1'b0;
       remaining <= '0;
     end else begin
+      finished <= finish;
       if (reserve)
         busy <= 1'b1;
       else if (finish)

@@ -14,12 +14,11 @@ module lsu_miss (
   output logic [1:0]            grant,
   output logic [1:0]            grant_index,
   output logic                  fill_free,
-  input  logic [25:0]           probe_line,
-  output logic                  probe_in_fill,
+  input  logic [1:0][25:0]      probe_line,
+  output logic [1:0]            probe_in_fill,
 
   // CLAIMED VICTIMS
   output logic [1:0]            claim_valid,
-  output logic [1:0]            claim_fresh,
   output logic [1:0][5:0]       claim_set,
   output logic [1:0]            claim_way,
 
@@ -66,7 +65,6 @@ module lsu_miss (
 
   // FILL BUFFER STATE
   logic [1:0]             valid;
-  logic [1:0]             fresh;
   logic [1:0]             victim_pending;          // dirty victim not yet copied out
   logic [1:0]             copy_issued;
   logic [1:0]             request_queued;
@@ -79,7 +77,6 @@ module lsu_miss (
   logic [63:0]            buffer [2][8];
 
   assign claim_valid = valid;
-  assign claim_fresh = fresh;
   assign claim_way = way;
   assign fill_free = ~valid[0] | ~valid[1];
 
@@ -95,8 +92,8 @@ module lsu_miss (
       match1 = valid[1] & (line[1] == lookup_line[h]);
       in_fill[h] = match0 | match1;
       in_fill_index[h] = match1;
+      probe_in_fill[h] = (valid[0] & (line[0] == probe_line[h])) | (valid[1] & (line[1] == probe_line[h]));
     end
-    probe_in_fill = (valid[0] & (line[0] == probe_line)) | (valid[1] & (line[1] == probe_line));
   end
 
   // GRANT
@@ -216,10 +213,13 @@ module lsu_miss (
   end
 
   // BEAT STORAGE
+  // While a fill has beats to come, the word that its next beat lands in loads fill_data on
+  // every cycle. A beat then only has to advance the count, and the words below the count
+  // are never loaded again.
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       for (int k = 0; k < 8; k++) begin
-        if (fill_valid && beat_fill == 1'(f) && beats[f] == 4'(k))
+        if (order_valid[0] && beat_fill == 1'(f) && beats[f] == 4'(k))
           buffer[f][k] <= fill_data;
       end
     end
@@ -260,10 +260,11 @@ module lsu_miss (
   assign fill_done_way = way[tag_written[1]];
 
   // BUFFER CONTROL
+  // Grants go only to free buffers. A free buffer keeps its state cleared and takes the
+  // victim of the lookup every cycle, so the late grant decides just its valid bit.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
-      fresh <= '0;
       victim_pending <= '0;
       copy_issued <= '0;
       request_queued <= '0;
@@ -279,9 +280,8 @@ module lsu_miss (
         granted = (grant[0] & (grant_index[0] == 1'(f))) | (grant[1] & (grant_index[1] == 1'(f)));
         granted_second = grant[1] & (grant_index[1] == 1'(f));
 
-        fresh[f] <= granted;
-        if (granted) begin
-          valid[f] <= 1'b1;
+        if (!valid[f]) begin
+          valid[f] <= granted;
           victim_pending[f] <= granted_second ? victim_dirty[1] : victim_dirty[0];
           copy_issued[f] <= 1'b0;
           request_queued[f] <= 1'b0;
@@ -297,8 +297,7 @@ module lsu_miss (
             victim_pending[f] <= 1'b0;
           if (request_load && request_fill == 1'(f))
             request_queued[f] <= 1'b1;
-          if (fill_valid && beat_fill == 1'(f))
-            beats[f] <= beats[f] + 4'd1;
+          beats[f] <= beats[f] + {3'd0, fill_valid & (beat_fill == 1'(f))};
           written[f] <= written[f] | (bank_write_grant[f] & bank_write_request[f]);
           tag_written[f] <= tag_written[f] ? 1'b0 : (fill_tag_accept & (tag_fill == 1'(f)));
         end
@@ -308,7 +307,7 @@ module lsu_miss (
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
-      if ((grant[0] && grant_index[0] == 1'(f)) || (grant[1] && grant_index[1] == 1'(f))) begin
+      if (!valid[f]) begin
         logic second;
         second = grant[1] & (grant_index[1] == 1'(f));
         line[f] <= lookup_line[second];

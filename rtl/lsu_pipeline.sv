@@ -15,13 +15,16 @@ module lsu_pipeline #(
   input  logic [19:0]                req_next_frame,
   input  logic [4:0]                 req_size,
   input  logic                       req_signed,
+  input  logic [127:0]               req_data,
   output logic                       accept_load,
-  output logic                       accept_store,
+  output logic                       accept_cross,
 
   // SLOT SOURCES
   input  logic                       init_active,
   input  logic                       init_last,
-  input  logic                       sq_room_next,
+  input  logic                       sq_room_none,
+  input  logic                       sq_room_single,
+  input  logic                       sq_room_pair,
   input  logic [INDEX_BITS-1:0]      sq_tail_index,
   input  logic [INDEX_BITS-1:0]      sq_tail_next_index,
   input  logic [SQ_ENTRIES-1:0]      sq_older_mask,
@@ -35,7 +38,6 @@ module lsu_pipeline #(
   input  logic [INDEX_BITS-1:0]      line_request_index,
   input  logic [25:0]                line_request_line,
   input  logic                       fill_free,
-  input  logic                       line_in_fill,
   output logic                       line_issue,
   input  logic                       replay_valid,
   input  logic [3:0]                 replay_index,
@@ -49,6 +51,16 @@ module lsu_pipeline #(
   input  logic [1:0]                 replay_missed,
 
   // S1
+  output logic                       store_allocate,
+  output logic                       store_cross,
+  output logic [25:0]                store_line0,
+  output logic [25:0]                store_line1,
+  output logic [5:0]                 store_offset,
+  output logic [15:0]                store_lane_used,
+  output logic [15:0]                store_lane_half,
+  output logic [1:0][7:0]            store_banks,            // per half
+  output logic [3:0]                 store_tag,
+  output logic [127:0]               store_data,
   output logic [1:0]                 tag_read_valid,
   output logic [1:0][5:0]            tag_read_set,
   output logic                       search_valid,
@@ -111,8 +123,9 @@ module lsu_pipeline #(
 
   // COMPLETION
   input  logic                       fill_done,
-  input  logic                       evict_finish,
   input  logic                       protect_change,
+  input  logic                       reserve_valid,
+  input  logic [3:0]                 reserve_index,
   output logic                       resource_event,
   output logic                       complete,
   output logic [3:0]                 complete_index,
@@ -149,6 +162,8 @@ module lsu_pipeline #(
   logic [25:0]           slot_line;
   logic [3:0]            slot_load;
   logic                  accept;
+  logic                  accept_store;
+  logic                  sq_room_next;
   logic                  line_go;
   logic [1:0]            slot_next;
   logic                  ready_next;
@@ -164,7 +179,7 @@ module lsu_pipeline #(
   assign accept_store = accept & req_store;
 
   // The slot owner for the next cycle is chosen now, so req_ready comes from a flop.
-  assign line_go = line_request_valid & ~line_issue & fill_free & ~line_in_fill;
+  assign line_go = line_request_valid & ~line_issue & fill_free;
 
   always_comb begin
     if (copy_request_valid)
@@ -175,6 +190,19 @@ module lsu_pipeline #(
       slot_next = SLOT_REPLAY;
     else
       slot_next = SLOT_LINK;
+  end
+
+  // The store queue has the room after each possible link store ready, and the size of the
+  // store accepted now picks one.
+  assign accept_cross = ({1'b0, req_addr[5:0]} + {2'b0, req_size}) > 7'd64;
+
+  always_comb begin
+    if (!accept_store)
+      sq_room_next = sq_room_none;
+    else if (accept_cross)
+      sq_room_next = sq_room_pair;
+    else
+      sq_room_next = sq_room_single;
   end
 
   assign ready_next = (~init_active | init_last) & (slot_next == SLOT_LINK) & sq_room_next;
@@ -206,7 +234,10 @@ module lsu_pipeline #(
   logic [4:0]                        s1_size;
   logic                              s1_signed;
   logic [3:0]                        s1_tag;
-  logic [1:0][INDEX_BITS-1:0]        s1_sq_index;
+  logic [INDEX_BITS-1:0]             s1_sq_index;            // line request only
+  logic                              s1_store;               // store from the link
+  logic                              s1_store_cross;
+  logic [127:0]                      s1_store_data;
   logic [SQ_ENTRIES-1:0]             s1_mask;
   logic [1:0]                        s1_missed;
   logic                              s1_replayed;
@@ -214,16 +245,19 @@ module lsu_pipeline #(
   logic                              s1_way;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       s1_valid <= 1'b0;
-    else
+      s1_store <= 1'b0;
+    end else begin
       s1_valid <= (slot != SLOT_LINK) | accept;
+      s1_store <= accept_store;
+    end
   end
 
   always_ff @(posedge clk) begin
     s1_fill <= slot_fill;
     s1_way <= slot_way;
-    s1_sq_index <= {sq_tail_next_index, sq_tail_index};
+    s1_sq_index <= slot_sq_index;
     s1_signed <= req_signed;
     s1_next_frame <= req_next_frame;
     s1_mask <= sq_older_mask;
@@ -239,7 +273,6 @@ module lsu_pipeline #(
         s1_kind <= OP_LINE;
         s1_addr <= {slot_line, 6'd0};
         s1_size <= 5'd1;
-        s1_sq_index <= {slot_sq_index, slot_sq_index};
       end
       SLOT_REPLAY: begin
         s1_kind <= OP_LOAD;
@@ -261,15 +294,25 @@ module lsu_pipeline #(
     endcase
   end
 
+  // The store queue takes a store straight from these registers, so its allocation and
+  // line crossing have their own flops.
+  always_ff @(posedge clk) begin
+    s1_store_cross <= accept_cross;
+    if (accept_store)
+      s1_store_data <= req_data;
+  end
+
   // S1 DECODE
   logic [6:0]        s1_end;
   logic              s1_cross;
   logic              s1_load;
   logic [25:0]       s1_line0;
   logic [25:0]       s1_line1;
+  logic [15:0]       lane_valid;
   logic [15:0]       lane_used;
   logic [15:0]       lane_half;
   logic [15:0][1:0]  lane_chunk;
+  logic [7:0]        bank_valid;
   logic [7:0]        bank_used;
   logic [7:0]        bank_half;
 
@@ -283,20 +326,35 @@ module lsu_pipeline #(
     for (int l = 0; l < 16; l++) begin
       logic [3:0] byte_index;
       byte_index = 4'(l) - s1_addr[3:0];
-      lane_used[l] = s1_load & ({1'b0, byte_index} < s1_size);
+      lane_valid[l] = {1'b0, byte_index} < s1_size;
+      lane_used[l] = s1_load & lane_valid[l];
       {lane_half[l], lane_chunk[l]} = 3'(({1'b0, s1_addr[5:0]} + {3'b0, byte_index}) >> 4);
     end
     for (int b = 0; b < 8; b++) begin
-      bank_used[b] = 1'b0;
+      bank_valid[b] = 1'b0;
       bank_half[b] = 1'b0;
       for (int l = 0; l < 16; l++) begin
         if ((l / 8) == (b % 2) && lane_chunk[l] == 2'(b / 2)) begin
-          bank_used[b] = bank_used[b] | lane_used[l];
-          bank_half[b] = bank_half[b] | (lane_used[l] & lane_half[l]);
+          bank_valid[b] = bank_valid[b] | lane_valid[l];
+          bank_half[b] = bank_half[b] | (lane_valid[l] & lane_half[l]);
         end
       end
     end
   end
+
+  assign bank_used = {8{s1_load}} & bank_valid;
+
+  // The store queue allocates a store's entries in this cycle.
+  assign store_allocate = s1_store;
+  assign store_cross = s1_store_cross;
+  assign store_line0 = s1_line0;
+  assign store_line1 = s1_line1;
+  assign store_offset = s1_addr[5:0];
+  assign store_lane_used = lane_valid;
+  assign store_lane_half = lane_half;
+  assign store_banks = {bank_half, bank_valid & ~bank_half};
+  assign store_tag = s1_tag;
+  assign store_data = s1_store_data;
 
   assign tag_read_valid = {s1_valid & s1_cross, s1_valid};
   assign tag_read_set = {s1_line1[5:0], s1_line0[5:0]};
@@ -346,7 +404,7 @@ module lsu_pipeline #(
       s2_offset <= s1_addr[3:0];
       s2_size <= s1_size;
       s2_signed <= s1_signed;
-      s2_sq_index <= s1_sq_index;
+      s2_sq_index <= (s1_kind == OP_STORE) ? {sq_tail_next_index, sq_tail_index} : {s1_sq_index, s1_sq_index};
       s2_missed <= s1_missed;
       s2_replayed <= s1_replayed;
       s2_fill <= s1_fill;
@@ -364,6 +422,7 @@ module lsu_pipeline #(
   logic       s2_store_like;
   logic       forward_blocked;
   logic       pass;
+  logic       reserved;
 
   assign half_used = {s2_valid & s2_cross, s2_valid};
   assign s2_load = s2_valid & (s2_kind == OP_LOAD);
@@ -377,7 +436,8 @@ module lsu_pipeline #(
   assign lookup_load = s2_load;
 
   assign miss = half_used & ~hit;
-  assign allocate_request = {2{~s2_copy}} & miss & ~in_fill & victim_ok;
+  assign reserved = reserve_valid & ~(s2_load & (s2_tag == reserve_index));
+  assign allocate_request = {2{~s2_copy & ~reserved}} & miss & ~in_fill & victim_ok;
 
   assign forward_blocked = forward_disable & overlap;
   assign pass = s2_load & ~(|miss) & ~forward_blocked;
@@ -446,7 +506,8 @@ module lsu_pipeline #(
     end
   end
 
-  assign merge_s2_enable = pass;
+  // S3 fields follow every load, because S3 and S4 use them only behind a pass.
+  assign merge_s2_enable = s2_load;
   assign merge_lane_chunk = s2_lane_chunk;
   assign merge_offset = s2_offset;
   assign merge_size = s2_size;
@@ -474,7 +535,7 @@ module lsu_pipeline #(
   end
 
   always_ff @(posedge clk) begin
-    if (pass) begin
+    if (s2_load) begin
       s3_tag <= s2_tag;
       s3_status <= status;
     end
@@ -491,7 +552,7 @@ module lsu_pipeline #(
   // COMPLETION AND RESPONSE
   assign complete = s4_valid;
   assign complete_index = s4_tag;
-  assign resource_event = fill_done | s4_valid | evict_finish | protect_change;
+  assign resource_event = fill_done | s4_valid | protect_change;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -6,19 +6,25 @@ module lsu_store_queue #(
   input  logic                            clk,
   input  logic                            reset_n,
 
-  // ALLOCATION
-  input  logic                            allocate,
-  input  logic [31:0]                     allocate_addr,
-  input  logic [19:0]                     allocate_next_frame,
-  input  logic [4:0]                      allocate_size,
+  // ALLOCATION FROM THE REQUEST REGISTER
+  input  logic                            allocate,             // S1
+  input  logic                            allocate_cross,
+  input  logic [25:0]                     allocate_line0,
+  input  logic [25:0]                     allocate_line1,
+  input  logic [5:0]                      allocate_offset,
+  input  logic [15:0]                     allocate_lane_used,
+  input  logic [15:0]                     allocate_lane_half,
+  input  logic [1:0][7:0]                 allocate_banks,       // per half
   input  logic [3:0]                      allocate_tag,
-  input  logic [127:0]                    allocate_data,
+  input  logic [127:0]                    allocate_data,        // in byte order, not yet in lanes
   input  logic [15:0]                     load_valid,
   input  logic [15:0]                     load_complete,
   output logic [INDEX_BITS-1:0]           tail_index,
   output logic [INDEX_BITS-1:0]           tail_next_index,
   output logic [SQ_ENTRIES-1:0]           older_mask,
-  output logic                            room_next,
+  output logic                            room_none,            // two entries free next cycle after a link store
+  output logic                            room_single,          // of no, one or two entries
+  output logic                            room_pair,
 
   // COMMIT
   input  logic                            commit_valid,
@@ -43,9 +49,9 @@ module lsu_store_queue #(
   input  logic [1:0]                      record_hit,
   input  logic [1:0]                      record_way,
   input  logic [1:0]                      record_dirty,
-  input  logic [1:0]                      claim_fresh,
-  input  logic [1:0][5:0]                 claim_set,
-  input  logic [1:0]                      claim_way,
+  input  logic [1:0]                      victim_claim,         // S2, per half
+  input  logic [1:0][5:0]                 victim_set,
+  input  logic [1:0]                      victim_way,
   input  logic                            fill_done,
   input  logic [25:0]                     fill_done_line,
   input  logic                            fill_done_way,
@@ -54,10 +60,13 @@ module lsu_store_queue #(
   output logic                            line_request_valid,
   output logic [INDEX_BITS-1:0]           line_request_index,
   output logic [25:0]                     line_request_line,
+  output logic [1:0][25:0]                probe_line,           // head and second entry
+  input  logic [1:0]                      probe_in_fill,
   input  logic                            line_issue,
   input  logic                            line_result_valid,
   input  logic                            line_result_blocked,
   input  logic                            resource_event,
+  input  logic                            evict_finished,       // resource event of the previous cycle
 
   // DRAIN
   input  logic [1:0]                      tag_port_busy,
@@ -73,8 +82,6 @@ module lsu_store_queue #(
   output logic [7:0][63:0]                bank_mask
 );
 
-  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(SQ_ENTRIES - 1);
-
   // ENTRY STATE
   logic [SQ_ENTRIES-1:0]  valid;
   logic [SQ_ENTRIES-1:0]  committed;
@@ -87,17 +94,25 @@ module lsu_store_queue #(
   logic [25:0]            line [SQ_ENTRIES];
   logic [5:0]             offset [SQ_ENTRIES];
   logic [15:0]            enable [SQ_ENTRIES];
+  logic [7:0]             banks [SQ_ENTRIES];      // banks that the lanes fall in
   logic [127:0]           data [SQ_ENTRIES];
   logic [3:0]             tag [SQ_ENTRIES];
 
-  logic [INDEX_BITS-1:0]  head;
-  logic [INDEX_BITS-1:0]  tail;
-  logic [INDEX_BITS:0]    count;
+  logic [SQ_ENTRIES-1:0]  head;                    // one-hot
+  logic [SQ_ENTRIES-1:0]  second;
+  logic [SQ_ENTRIES-1:0]  tail;                    // one-hot
+  logic [INDEX_BITS:0]    count;                   // valid entries
   logic                   line_in_flight;
   logic                   line_blocked;
 
-  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
-    next_index = (index == LAST_INDEX) ? '0 : index + INDEX_BITS'(1);
+  function automatic logic [SQ_ENTRIES-1:0] rotate(input logic [SQ_ENTRIES-1:0] vector);
+    rotate = {vector[SQ_ENTRIES-2:0], vector[SQ_ENTRIES-1]};
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] encode(input logic [SQ_ENTRIES-1:0] vector);
+    encode = '0;
+    for (int e = 0; e < SQ_ENTRIES; e++)
+      encode = encode | ({INDEX_BITS{vector[e]}} & INDEX_BITS'(e));
   endfunction
 
   // A byte in lane l sits in 16-byte chunk start[5:4] of the line, or in the next chunk
@@ -108,55 +123,81 @@ module lsu_store_queue #(
 
   // Highest set bit, one-hot
   function automatic logic [SQ_ENTRIES-1:0] highest(input logic [SQ_ENTRIES-1:0] vector);
-    logic above;
-    above = 1'b0;
-    for (int e = SQ_ENTRIES - 1; e >= 0; e--) begin
-      highest[e] = vector[e] & ~above;
-      above = above | vector[e];
-    end
+    for (int e = 0; e < SQ_ENTRIES; e++)
+      highest[e] = vector[e] & ~(|(vector >> (e + 1)));
   endfunction
 
   // ALLOCATION DECODE
-  logic                   allocate_cross;
-  logic [6:0]             allocate_end;
-  logic [25:0]            allocate_line0;
-  logic [25:0]            allocate_line1;
+  // A store is allocated in its S1 cycle, one cycle after acceptance, from the request register.
+  logic [SQ_ENTRIES-1:0]  first_vector;
+  logic [SQ_ENTRIES-1:0]  second_vector;
+  logic [SQ_ENTRIES-1:0]  write_vector;
   logic [15:0]            allocate_enable0;
   logic [15:0]            allocate_enable1;
   logic [127:0]           allocate_lanes;
+  logic                   fill_line0;
+  logic                   fill_line1;
 
-  assign allocate_end = {1'b0, allocate_addr[5:0]} + {2'b0, allocate_size};
-  assign allocate_cross = allocate_end > 7'd64;
-  assign allocate_line0 = allocate_addr[31:6];
-  assign allocate_line1 = (allocate_addr[11:6] == 6'h3F) ? {allocate_next_frame, 6'd0}
-                                                         : {allocate_addr[31:12], allocate_addr[11:6] + 6'd1};
+  assign first_vector = {SQ_ENTRIES{allocate}} & tail;
+  assign second_vector = {SQ_ENTRIES{allocate & allocate_cross}} & rotate(tail);
+  assign write_vector = {SQ_ENTRIES{allocate}} & (tail | rotate(tail));
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
       logic [3:0] byte_index;
-      logic       next_line;
-      logic       used;
-      byte_index = 4'(l) - allocate_addr[3:0];
-      next_line = ({1'b0, allocate_addr[5:0]} + {3'b0, byte_index}) > 7'd63;
-      used = {1'b0, byte_index} < allocate_size;
-      allocate_enable0[l] = used & ~next_line;
-      allocate_enable1[l] = used & next_line;
+      byte_index = 4'(l) - allocate_offset[3:0];
       allocate_lanes[l*8 +: 8] = allocate_data[byte_index*8 +: 8];
     end
   end
 
-  assign tail_index = tail;
-  assign tail_next_index = next_index(tail);
+  assign allocate_enable0 = allocate_lane_used & ~allocate_lane_half;
+  assign allocate_enable1 = allocate_lane_used & allocate_lane_half;
+  assign fill_line0 = fill_done & (allocate_line0 == fill_done_line);
+  assign fill_line1 = fill_done & (allocate_line1 == fill_done_line);
 
-  // DRAIN DECISION
-  logic [INDEX_BITS-1:0]  second;
-  logic                   head_pair;
+  assign tail_index = encode(tail);
+  assign tail_next_index = encode(rotate(tail));
+
+  // CLAIMS
+  // The victim claims of S2 are registered here as well as in the fill buffers, close to the
+  // entries whose hit records they clear.
+  logic [1:0]       claim_fresh;
+  logic [1:0][5:0]  claim_set;
+  logic [1:0]       claim_way;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      claim_fresh <= '0;
+    else
+      claim_fresh <= victim_claim;
+  end
+
+  always_ff @(posedge clk) begin
+    claim_set <= victim_set;
+    claim_way <= victim_way;
+  end
+
+  // HEAD ENTRIES
   logic [SQ_ENTRIES-1:0]  claim_block;
   logic [SQ_ENTRIES-1:0]  entry_ready;
-  logic                   drain;
+  logic [SQ_ENTRIES-1:0]  missing;
+  logic                   head_pair;
+  logic                   head_ready;
+  logic                   second_ready;
+  logic                   head_way;
+  logic                   second_way;
+  logic                   head_dirty;
+  logic                   second_dirty;
+  logic [25:0]            head_line;
+  logic [25:0]            second_line;
+  logic [5:0]             head_offset;
+  logic [15:0]            head_enable;
+  logic [15:0]            second_enable;
+  logic [7:0]             head_banks;
+  logic [7:0]             second_banks;
+  logic [127:0]           head_data;
 
-  assign second = next_index(head);
-  assign head_pair = pair[head];
+  assign second = rotate(head);
 
   // A victim claimed last cycle has its hit records cleared at the end of this one, so an
   // entry still holding such a hit must not write the banks now.
@@ -167,58 +208,78 @@ module lsu_store_queue #(
         claim_block[e] = claim_block[e] | (claim_fresh[f] & (line[e][5:0] == claim_set[f]) & (way[e] == claim_way[f]));
       entry_ready[e] = valid[e] & committed[e] & hit[e] & ~(|load_mask[e]) & ~claim_block[e]
                      & (dirty[e] | ~tag_port_busy[line[e][0]]);
+      missing[e] = valid[e] & committed[e] & looked_up[e] & ~hit[e];
     end
   end
 
-  assign drain = entry_ready[head] & (~head_pair | entry_ready[second]);
-  assign drain_event = drain;
-
   always_comb begin
-    drain_vector = '0;
-    drain_vector[head] = drain;
-    drain_vector[second] = drain & head_pair;
+    head_line = '0;
+    second_line = '0;
+    head_offset = '0;
+    head_enable = '0;
+    second_enable = '0;
+    head_banks = '0;
+    second_banks = '0;
+    head_data = '0;
+    for (int e = 0; e < SQ_ENTRIES; e++) begin
+      head_line = head_line | ({26{head[e]}} & line[e]);
+      second_line = second_line | ({26{second[e]}} & line[e]);
+      head_offset = head_offset | ({6{head[e]}} & offset[e]);
+      head_enable = head_enable | ({16{head[e]}} & enable[e]);
+      second_enable = second_enable | ({16{second[e]}} & enable[e]);
+      head_banks = head_banks | ({8{head[e]}} & banks[e]);
+      second_banks = second_banks | ({8{second[e]}} & banks[e]);
+      head_data = head_data | ({128{head[e]}} & data[e]);
+    end
   end
+
+  assign head_pair = |(pair & head);
+  assign head_ready = |(entry_ready & head);
+  assign second_ready = |(entry_ready & second);
+  assign head_way = |(way & head);
+  assign second_way = |(way & second);
+  assign head_dirty = |(dirty & head);
+  assign second_dirty = |(dirty & second);
+
+  // DRAIN DECISION
+  logic drain;
+
+  assign drain = head_ready & (~head_pair | second_ready);
+  assign drain_event = drain;
+  assign drain_vector = {SQ_ENTRIES{drain}} & (head | ({SQ_ENTRIES{head_pair}} & second));
 
   // DRAIN WRITES
-  logic [25:0]  head_line;
-  logic [25:0]  second_line;
-  logic [7:0]   head_bank;
-  logic [7:0]   second_bank;
-  logic [15:0]  head_lane_bank [8];
-  logic [15:0]  second_lane_bank [8];
-
-  assign head_line = line[head];
-  assign second_line = line[second];
+  // Both entries of a crossing store hold the same lane data. The second one starts its line,
+  // so it can only write banks 0 and 1. The head's lanes from its start lane up sit in chunk
+  // head_offset[5:4], and the lanes below it in the next chunk. The bank write enables come
+  // from the banks kept with each entry, so they do not wait for the lane decode.
+  logic [15:0] head_upper;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int l = 0; l < 16; l++) begin
-        head_lane_bank[b][l] = enable[head][l] & ((l / 8) == (b % 2)) & (lane_chunk(offset[head], 4'(l)) == 2'(b / 2));
-        second_lane_bank[b][l] = enable[second][l] & ((l / 8) == (b % 2)) & (lane_chunk(offset[second], 4'(l)) == 2'(b / 2));
-      end
-      head_bank[b] = |head_lane_bank[b];
-      second_bank[b] = head_pair & (|second_lane_bank[b]);
-    end
+    for (int l = 0; l < 16; l++)
+      head_upper[l] = 4'(l) >= head_offset[3:0];
   end
 
-  // The two entries of a crossing store never share a bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [15:0] lanes;
-      logic [63:0] mask;
-      bank_write[b] = drain & (head_bank[b] | second_bank[b]);
-      if (head_bank[b]) begin
-        bank_address[b] = {head_line[5:0], way[head]};
-        bank_data[b] = data[head][(b % 2)*64 +: 64];
-        lanes = head_lane_bank[b];
-      end else begin
-        bank_address[b] = {second_line[5:0], way[second]};
-        bank_data[b] = data[second][(b % 2)*64 +: 64];
-        lanes = second_lane_bank[b];
+      logic [7:0] lanes;
+      logic       use_second;
+      logic       start_chunk;
+      logic       next_chunk;
+      use_second = head_pair & (b < 2);
+      start_chunk = head_offset[5:4] == 2'(b / 2);
+      next_chunk = head_offset[5:4] + 2'd1 == 2'(b / 2);
+      for (int j = 0; j < 8; j++) begin
+        if (use_second)
+          lanes[j] = second_enable[(b % 2)*8 + j];
+        else
+          lanes[j] = head_enable[(b % 2)*8 + j]
+                   & (head_upper[(b % 2)*8 + j] ? start_chunk : next_chunk);
+        bank_mask[b][j*8 +: 8] = {8{lanes[j]}};
       end
-      for (int j = 0; j < 8; j++)
-        mask[j*8 +: 8] = {8{lanes[(b % 2)*8 + j]}};
-      bank_mask[b] = mask;
+      bank_write[b] = drain & (use_second ? second_banks[b] : head_banks[b]);
+      bank_address[b] = use_second ? {second_line[5:0], second_way} : {head_line[5:0], head_way};
+      bank_data[b] = head_data[(b % 2)*64 +: 64];
     end
   end
 
@@ -231,44 +292,67 @@ module lsu_store_queue #(
       second_here = head_pair & (second_line[0] == 1'(m));
       drain_line_valid[m] = drain & (head_here | second_here);
       drain_line_set[m] = head_here ? head_line[5:0] : second_line[5:0];
-      drain_line_way[m] = head_here ? way[head] : way[second];
-      dirty_write[m] = drain_line_valid[m] & ~(head_here ? dirty[head] : dirty[second]);
+      drain_line_way[m] = head_here ? head_way : second_way;
+      dirty_write[m] = drain_line_valid[m] & ~(head_here ? head_dirty : second_dirty);
     end
   end
 
   // OCCUPANCY
+  // req_ready for the next cycle needs two free entries after this cycle's drain and after a
+  // store the link may hand over now. The limits are compared from the held count first, and
+  // the drain and the link pick the answer last.
   logic [1:0]           allocate_count;
   logic [1:0]           drain_count;
-  logic [INDEX_BITS:0]  count_next;
+  logic [INDEX_BITS:0]  held;
+  logic [4:0]           fits;
 
   assign allocate_count = allocate ? (allocate_cross ? 2'd2 : 2'd1) : 2'd0;
+  assign held = count + (INDEX_BITS+1)'(allocate_count);
   assign drain_count = drain ? (head_pair ? 2'd2 : 2'd1) : 2'd0;
-  assign count_next = count + (INDEX_BITS+1)'(allocate_count) - (INDEX_BITS+1)'(drain_count);
-  assign room_next = count_next <= (INDEX_BITS+1)'(SQ_ENTRIES - 2);
-  assign older_mask = valid & ~drain_vector;
+
+  always_comb begin
+    for (int n = 0; n < 5; n++)
+      fits[n] = held <= (INDEX_BITS+1)'(SQ_ENTRIES - n);
+  end
+
+  assign room_none = drain ? (head_pair ? fits[0] : fits[1]) : fits[2];
+  assign room_single = drain ? (head_pair ? fits[1] : fits[2]) : fits[3];
+  assign room_pair = drain ? (head_pair ? fits[2] : fits[3]) : fits[4];
+
+  // A load accepted in the allocation cycle is ordered after the store being allocated.
+  assign older_mask = (valid & ~drain_vector) | first_vector | second_vector;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head <= '0;
-      tail <= '0;
+      head <= SQ_ENTRIES'(1);
+      tail <= SQ_ENTRIES'(1);
       count <= '0;
     end else begin
-      count <= count_next;
+      count <= held - (INDEX_BITS+1)'(drain_count);
       if (allocate)
-        tail <= allocate_cross ? next_index(next_index(tail)) : next_index(tail);
+        tail <= allocate_cross ? rotate(rotate(tail)) : rotate(tail);
       if (drain)
-        head <= head_pair ? next_index(second) : second;
+        head <= head_pair ? rotate(second) : second;
     end
   end
 
   // HEAD LINE REQUEST
+  // A request blocked for want of resources waits for a resource event. The eviction finish
+  // among them comes a cycle late, and is applied here.
   logic head_missing;
   logic second_missing;
+  logic line_blocked_now;
 
-  assign head_missing = valid[head] & committed[head] & looked_up[head] & ~hit[head];
-  assign second_missing = head_pair & valid[second] & committed[second] & looked_up[second] & ~hit[second];
-  assign line_request_valid = (head_missing | second_missing) & ~line_in_flight & ~line_blocked;
-  assign line_request_index = head_missing ? head : second;
+  assign line_blocked_now = line_blocked & ~evict_finished;
+
+  // A line already in a fill buffer is not requested. Both candidates are checked, and the
+  // head's need picks the answer.
+  assign head_missing = |(missing & head);
+  assign second_missing = head_pair & (|(missing & second));
+  assign probe_line = {second_line, head_line};
+  assign line_request_valid = (head_missing ? ~probe_in_fill[0] : second_missing & ~probe_in_fill[1])
+                            & ~line_in_flight & ~line_blocked_now;
+  assign line_request_index = head_missing ? encode(head) : encode(second);
   assign line_request_line = head_missing ? head_line : second_line;
 
   always_ff @(posedge clk) begin
@@ -280,11 +364,13 @@ module lsu_store_queue #(
         line_in_flight <= 1'b1;
       else if (line_result_valid)
         line_in_flight <= 1'b0;
-      line_blocked <= (line_blocked | (line_result_valid & line_result_blocked)) & ~resource_event;
+      line_blocked <= (line_blocked_now | (line_result_valid & line_result_blocked)) & ~resource_event;
     end
   end
 
   // ENTRY CONTROL
+  // A new entry also takes a commit and a fill completion of its own cycle, which reach the
+  // other entries through their tag and line.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
@@ -298,13 +384,10 @@ module lsu_store_queue #(
         load_mask[e] <= '0;
     end else begin
       for (int e = 0; e < SQ_ENTRIES; e++) begin
-        logic first_here;
-        logic second_here;
         logic hit_next;
         logic way_next;
         logic dirty_next;
-        first_here = allocate & (tail == INDEX_BITS'(e));
-        second_here = allocate & allocate_cross & (next_index(tail) == INDEX_BITS'(e));
+        logic fill_here;
 
         // Lookup record first, fill completion last
         hit_next = hit[e];
@@ -327,13 +410,15 @@ module lsu_store_queue #(
           dirty_next = 1'b0;
         end
 
-        if (first_here || second_here) begin
+        fill_here = first_vector[e] ? fill_line0 : fill_line1;
+
+        if (first_vector[e] || second_vector[e]) begin
           valid[e] <= 1'b1;
-          committed[e] <= 1'b0;
-          pair[e] <= first_here & allocate_cross;
+          committed[e] <= commit_valid & (commit_tag == allocate_tag);
+          pair[e] <= first_vector[e] & allocate_cross;
           looked_up[e] <= 1'b0;
-          hit[e] <= 1'b0;
-          way[e] <= 1'b0;
+          hit[e] <= fill_here;
+          way[e] <= fill_here & fill_done_way;
           dirty[e] <= 1'b0;
           load_mask[e] <= load_valid & ~load_complete;
         end else begin
@@ -353,20 +438,24 @@ module lsu_store_queue #(
   end
 
   // ENTRY DATA
+  // The entry after the tail is always free here, so it takes the second half whether or not
+  // the store crosses. Its enables then need no size decode.
   always_ff @(posedge clk) begin
     for (int e = 0; e < SQ_ENTRIES; e++) begin
-      if (allocate && tail == INDEX_BITS'(e)) begin
-        line[e] <= allocate_line0;
-        offset[e] <= allocate_addr[5:0];
-        enable[e] <= allocate_enable0;
+      if (write_vector[e]) begin
         data[e] <= allocate_lanes;
         tag[e] <= allocate_tag;
-      end else if (allocate && allocate_cross && next_index(tail) == INDEX_BITS'(e)) begin
-        line[e] <= allocate_line1;
-        offset[e] <= 6'd0;
-        enable[e] <= allocate_enable1;
-        data[e] <= allocate_lanes;
-        tag[e] <= allocate_tag;
+        if (tail[e]) begin
+          line[e] <= allocate_line0;
+          offset[e] <= allocate_offset;
+          enable[e] <= allocate_enable0;
+          banks[e] <= allocate_banks[0];
+        end else begin
+          line[e] <= allocate_line1;
+          offset[e] <= 6'd0;
+          enable[e] <= allocate_enable1;
+          banks[e] <= allocate_banks[1];
+        end
       end
     end
   end
@@ -383,7 +472,7 @@ module lsu_store_queue #(
       candidate[e] = search_valid & search_mask[e] & ~drain_vector[e];
       line0_equal[e] = line[e] == search_line0;
       line1_equal[e] = line[e] == search_line1;
-      below_tail[e] = INDEX_BITS'(e) < tail;
+      below_tail[e] = |(tail >> (e + 1));
     end
     for (int l = 0; l < 16; l++) begin
       for (int e = 0; e < SQ_ENTRIES; e++) begin
@@ -396,7 +485,8 @@ module lsu_store_queue #(
 
   // S2 BYTE PRIORITY
   // Valid entries run from head to tail, so the youngest match is the highest one below the
-  // tail, or failing that the highest one at or above it.
+  // tail, or failing that the highest one at or above it. A store being allocated meanwhile
+  // moves the tail only across entries that no search holds in its mask.
   logic [SQ_ENTRIES-1:0]  s2_match [16];
   logic [SQ_ENTRIES-1:0]  s2_below_tail;
   logic [SQ_ENTRIES-1:0]  s2_select [16];

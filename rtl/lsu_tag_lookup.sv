@@ -75,7 +75,6 @@ module lsu_tag_lookup (
   // The two halves of an access sit on consecutive lines, so they never share a macro.
   logic [1:0]      macro_read;
   logic [1:0][4:0] macro_read_address;
-  logic [1:0][4:0] s2_address;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -88,10 +87,6 @@ module lsu_tag_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_address <= macro_read_address;
-  end
-
   // WRITE REGISTERS
   // A claim invalidation or a fill completion is held here for the cycle in which it writes
   // the macro. The previous cycle's write is kept one more cycle for the compare bypass.
@@ -99,8 +94,6 @@ module lsu_tag_lookup (
   logic [1:0][4:0]  pending_address;
   logic [1:0][45:0] pending_data;
   logic [1:0][45:0] pending_mask;
-  logic [1:0]       written_valid;
-  logic [1:0][4:0]  written_address;
   logic [1:0][45:0] written_data;
   logic [1:0][45:0] written_mask;
 
@@ -137,14 +130,6 @@ module lsu_tag_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      written_valid <= '0;
-    else
-      written_valid <= write_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    written_address <= write_address;
     written_data <= write_data;
     written_mask <= write_mask;
   end
@@ -167,14 +152,32 @@ module lsu_tag_lookup (
   end
 
   // S2 BYPASS
+  // Both writes that the read misses are matched against the read address in S1: the write
+  // of the read cycle, and the one that the pending register will make in S2.
+  logic [1:0]       written_hit;
+  logic [1:0]       pending_hit;
+  logic [1:0]       pending_next;
+  logic [1:0][4:0]  pending_next_address;
   logic [1:0][45:0] word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      written_hit <= '0;
+      pending_hit <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        written_hit[m] <= write_enable[m] & (write_address[m] == macro_read_address[m]);
+        pending_hit[m] <= pending_next[m] & (pending_next_address[m] == macro_read_address[m]);
+      end
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       word[m] = read_data[m];
-      if (written_valid[m] && written_address[m] == s2_address[m])
+      if (written_hit[m])
         word[m] = (word[m] & ~written_mask[m]) | (written_data[m] & written_mask[m]);
-      if (pending_valid[m] && pending_address[m] == s2_address[m])
+      if (pending_hit[m])
         word[m] = (word[m] & ~pending_mask[m]) | (pending_data[m] & pending_mask[m]);
     end
   end
@@ -195,7 +198,6 @@ module lsu_tag_lookup (
     logic        drain_here;
 
     assign half_word = word[lookup_set[h][0]];
-    assign least_recent[h] = lru[lookup_set[h]];
 
     for (genvar w = 0; w < 2; w++) begin : g_way
       logic [25:0] resident;
@@ -231,17 +233,41 @@ module lsu_tag_lookup (
   assign copy_tag = way_tag[0];
 
   // LRU
-  // A claim leaves the other way to be replaced next, and so does a load hit.
+  // A claim leaves the other way to be replaced next, and so does a load hit. The update is
+  // registered and written a cycle later, and a lookup of that set in between takes it from
+  // the register. The two halves always update different sets.
+  logic [1:0]      lru_write;
+  logic [1:0][5:0] lru_write_set;
+  logic [1:0]      lru_write_way;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lru <= '0;
+      lru_write <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (allocate[h])
-          lru[lookup_set[h]] <= ~victim_way[h];
-        else if (lookup_load && hit[h])
-          lru[lookup_set[h]] <= ~hit_way[h];
+        lru_write[h] <= allocate[h] | (lookup_load & hit[h]);
+        if (lru_write[h])
+          lru[lru_write_set[h]] <= lru_write_way[h];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      lru_write_set[h] <= lookup_set[h];
+      lru_write_way[h] <= allocate[h] ? ~victim_way[h] : ~hit_way[h];
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (lru_write[0] && lru_write_set[0] == lookup_set[h])
+        least_recent[h] = lru_write_way[0];
+      else if (lru_write[1] && lru_write_set[1] == lookup_set[h])
+        least_recent[h] = lru_write_way[1];
+      else
+        least_recent[h] = lru[lookup_set[h]];
     end
   end
 
@@ -257,13 +283,16 @@ module lsu_tag_lookup (
   assign fill_accept = fill_write & ~claim_write[fill_set[0]];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       pending_valid <= '0;
-    end else begin
-      for (int m = 0; m < 2; m++)
-        pending_valid[m] <= claim_write[m] | (fill_accept & (fill_set[0] == 1'(m)));
-    end
+    else
+      pending_valid <= pending_next;
   end
+
+  // The pending fields load every cycle and count only behind pending_valid, so the late
+  // claim decision only steers their inputs. A claim clears one valid bit under its mask, so
+  // the data depends on it in the valid bits alone.
+  localparam logic [45:0] VALID_BITS = (46'(1) << (WAY_FIELD + VALID_BIT)) | (46'(1) << VALID_BIT);
 
   for (genvar m = 0; m < 2; m++) begin : g_pending
     logic        claim_second;
@@ -278,16 +307,14 @@ module lsu_tag_lookup (
     assign fill_mask = fill_way ? {2'b00, {WAY_FIELD{1'b1}}, {WAY_FIELD{1'b0}}} : {24'd0, {WAY_FIELD{1'b1}}};
     assign fill_data = fill_way ? {2'b00, fill_tag, 2'b10, {WAY_FIELD{1'b0}}} : {24'd0, fill_tag, 2'b10};
 
+    assign pending_next[m] = claim_write[m] | (fill_accept & (fill_set[0] == 1'(m)));
+    assign pending_next_address[m] = claim_write[m] ? (claim_second ? lookup_set[1][5:1] : lookup_set[0][5:1])
+                                                    : fill_set[5:1];
+
     always_ff @(posedge clk) begin
-      if (claim_write[m]) begin
-        pending_address[m] <= claim_second ? lookup_set[1][5:1] : lookup_set[0][5:1];
-        pending_data[m] <= '0;
-        pending_mask[m] <= claim_mask;
-      end else if (fill_accept && fill_set[0] == 1'(m)) begin
-        pending_address[m] <= fill_set[5:1];
-        pending_data[m] <= fill_data;
-        pending_mask[m] <= fill_mask;
-      end
+      pending_address[m] <= pending_next_address[m];
+      pending_data[m] <= fill_data & ~({46{claim_write[m]}} & VALID_BITS);
+      pending_mask[m] <= claim_write[m] ? claim_mask : fill_mask;
     end
   end
 

@@ -8,6 +8,7 @@ module lsu_tb;
   localparam int STORE_QUEUE_ENTRIES = 12; // SQ_ENTRIES of the instance below, left at its default
   localparam int READY_AFTER_RESET = 35; // first cycle with req_ready high, cycle 1 ends at the first edge with rst_n high
   localparam int REGISTER_ROUND_TRIP_LIMIT = 24;
+  localparam int HEAD_REQUEST_LATENCY = 40; // last fill beat to response of a load that a store line request races
   localparam bit [31:0] IDENTIFIER = 32'h4C53_5501;
   localparam bit [7:0] ADDRESS_ID = 8'h00;
   localparam bit [7:0] ADDRESS_CONTROL = 8'h04;
@@ -1944,6 +1945,55 @@ module lsu_tb;
     settle();
   endtask
 
+  int races = '0;                       // stores committed while the oldest load waited
+
+  // 7: a head line request that cannot allocate must leave the slot to the oldest load's replay
+  task automatic case_head_request_behind_load(input int delta);
+    bit [25:0] oldest;
+    bit [25:0] near;
+    bit [25:0] far;
+    bit [31:0] store_address;
+    longint load_id;
+    longint serial;
+    longint response;
+    $display("CASE 7 head line request behind the oldest load, offset %0d", delta);
+    oldest = line_at(20'h20600 + 20'(4 * (delta + 8)), 6'd1);
+    near = line_at(20'h20601 + 20'(4 * (delta + 8)), 6'd0);
+    far = near + 26'd1;
+    store_address = base_of(near) + 60;
+
+    // the first half hits, so the head line request is for the second half alone
+    make_resident(near);
+    fill_hold = 1'b1;
+    issue_load(base_of(oldest), 8);
+    load_id = sent_id;
+    while (credits_received - beats_sent < 8)
+      @(negedge clk);
+    fill_hold = 1'b0;
+
+    // beats land in the eight cycles after the release, commit follows acceptance by one cycle
+    repeat (8 + delta) @(negedge clk);
+    commit_through = stores_accepted + 1;
+    issue_store(store_address, 8, random_data());
+    serial = stores_accepted;
+    wait_load(load_id);
+    response = results.exists(load_id) ? results[load_id].response_cycle : cycle;
+    if (response - fill_done[oldest] > HEAD_REQUEST_LATENCY)
+      fail($sformatf("case 7 (offset %0d): load answered %0d cycles after its last fill beat", delta, response - fill_done[oldest]));
+    foreach (pending_stores[i])
+      if (pending_stores[i].serial == serial && pending_stores[i].commit_cycle >= 0 && pending_stores[i].commit_cycle < response)
+        races++;
+
+    // the store must drain behind the load
+    issue_load(base_of(far), 4);
+    issue_load(store_address, 8);
+    settle();
+    prove_queue_drains("case 7");
+    check_line(oldest);
+    check_line(near);
+    check_line(far);
+  endtask
+
   task automatic test_second_review();
     power_on();
     case_victim_fetched_again();
@@ -1954,6 +2004,37 @@ module lsu_tb;
     final_sweep();
     for (int variant = 0; variant < 6; variant++)
       case_crossing_loads_one_way(variant % 3, variant >= 3);
+    set_control(32'h2);
+    races = 0;
+    for (int delta = -6; delta <= 4; delta++)
+      case_head_request_behind_load(delta);
+    if (races == 0)
+      fail("case 7: the store was never committed while the oldest load waited");
+    final_sweep();
+  endtask
+
+  // THRASH
+
+  // Crossing loads on five line pairs of sets 63 and 0 with both ways enabled. The misses to
+  // set 1 ahead of them keep each one from being the oldest while its own fill completes.
+  task automatic test_thrash();
+    bit [25:0] line;
+    bit [19:0] frame;
+    power_on();
+    set_control(32'h0);
+    load_bound = 2000;
+    for (int i = 0; i < 6; i++)
+      issue_load(base_of(line_at(20'h20600 + 20'(i / 4), 6'd1)) + 16 * (i % 4), 16);
+    for (int i = 0; i < 10; i++) begin
+      line = line_at(20'h20700 + 20'(i % 5), 6'd63);
+      frame = 20'h20800 + 20'(i % 5);
+      issue_load(base_of(line) + 49, 16, 1'b0, frame);
+    end
+    while (busy_slots() != 0 && failures == 0)
+      @(negedge clk);
+    if (failures != 0)
+      return;
+    settle();
     final_sweep();
   endtask
 
@@ -2491,6 +2572,7 @@ module lsu_tb;
       "second_review": test_second_review();
       "reset": test_reset();
       "random": test_random(seed);
+      "thrash": test_thrash();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (busy_slots() != 0)
