@@ -33,8 +33,8 @@ export ADDER_MAP_FILE =
 
 # FLOORPLAN
 # Outline and core from the first synthesis at 52% utilization and 4.5:1 (flow/outline.py).
-export DIE_AREA = 0 0 272.160 60.480
-export CORE_AREA = 1.08 1.08 271.080 59.400
+export DIE_AREA = 0 0 264.870 58.860
+export CORE_AREA = 1.08 1.08 263.790 57.780
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_group_gates.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
