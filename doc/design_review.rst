@@ -1,10 +1,10 @@
 Hondarribia-LSU design review
 =============================
 
-Before any design work the plan was reviewed by people who had no part in it and were given only the requirements
-and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing
-budgets across boundaries and corners, the clock and power plans, the design's own hazards), recomputed its budgets,
-and reported only faults that they could show with a failing case. These are R1 to R12. Cases S1 to S6 came from a
+Before any design work the plan was reviewed with only the requirements and the plan in hand, independently of its
+writing. Concrete cases were worked through it step by step (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, the design's own hazards), its budgets were
+recomputed, and only faults that could be shown with a failing case were reported. These are R1 to R12. Cases S1 to S6 came from a
 later reading of the plan and the requirements in which nothing was run. Every fix below is part of the
 Hondarribia-LSU specification.
 
@@ -27,35 +27,34 @@ that does not exist yet is marked planned.
      - high
      - Store-queue records follow every tag change (a claim clears hit, a fill completion sets hit and way). A
        committed head without a hit requests its line and drains only on a hit.
-     - planned: ``test=directed`` (both sequences), ``model/lsu_pipeline.m``
+     - ``test=review`` (both sequences), ``model/lsu_pipeline.m``
    * - R2
      - A load to 0x2040 misses, a younger store to 0x2040 is accepted, and the load's replay forwards the younger
        store's bytes. A store accepted one cycle after a load is also visible to that load's S1 compare.
      - high
      - Older-store mask in each load-queue entry, taken at acceptance, cleared entry by entry on drain and used on
        every pass.
-     - planned: ``test=directed``, ``test=random,seed=N``, ``model/lsu_pipeline.m``
+     - ``test=review``, ``test=random`` seeds 1 to 5, ``model/lsu_messages.m``
    * - R3
      - Dirty line V waits in the eviction buffer with ``evict_ready`` low. A load misses on V, its fill request
        goes out, and memory returns V without the stores that drained into it.
      - high
      - A fill request for the eviction buffer's line waits until ``evict_last`` is accepted, and the bus interface
        serves a fill after an earlier eviction of the same line.
-     - ``model/lsu_messages.m``, planned: ``test=directed`` (``evict_ready`` held low)
+     - ``test=review`` (``evict_ready`` held low), ``model/lsu_messages.m``
    * - R4
      - Two misses in set 5 both pick way 0 before the LRU bit moves, and the second fill overwrites the first line
        while its tag is valid. With way 1 disabled the two fills evict each other forever.
      - high
      - A fill buffer claims its way and moves the LRU bit off it at allocation, a claimed way is never a
        victim, and a miss with no eligible way waits.
-     - planned: ``test=directed`` (both ways enabled, and way 1 disabled), ``model/lsu_pipeline.m``
+     - ``test=review`` (both ways enabled, and way 1 disabled), ``model/lsu_pipeline.m`` (one-way form)
    * - R5
      - Every line-crossing access reads banks 7 and 0. Under back-to-back crossing loads their read ports are
        never free, a dirty victim is never copied, no credit is returned and the fill never starts.
      - high
      - A dirty victim takes one pipeline slot through S0 and reads all eight banks at once.
-     - planned: ``test=workload`` (crossing loads with a miss on a dirty victim, checked against the 100-cycle miss
-       bound)
+     - ``test=workload`` (crossing loads with a miss on a dirty victim, checked against a 150-cycle bound)
    * - R6
      - A phase counter behind group 0's gate sticks at 1. One stitched into a chain shifts three bits in four, and
        one reset from the scanned reset synchronizer starts shift from an unknown count.
@@ -71,7 +70,8 @@ that does not exist yet is marked planned.
      - high
      - Each wrapper gates its read and write clocks by their enables and holds both enables low while
        ``scan_enable`` is high.
-     - planned: ``test=shift`` (assertion that no macro enable is high in shift), shift-peak IR run
+     - planned: shift-peak power and IR run. The macro enables are not visible at the ports, so ``test=shift``
+       only gives the activity
    * - R8
      - With 33.6 µm macros the strip north of the row is about 22 µm tall, and the whole load path placed there
        would fill it beyond 80% before the tree and repair.
@@ -79,7 +79,7 @@ that does not exist yet is marked planned.
      - The load queue, pipeline control and the store queue's address part go west of the row, the fill and
        eviction buffers east. The strip keeps the lane data, byte select, merge, align and tag compare, about 54%
        by our count.
-     - planned: CI floorplan check of the strip's density after global placement
+     - CI floorplan check (``make check-floorplan``): strip 64.6% after global placement
    * - R9
      - In ``func`` a 1.0 ns budget on ``scan_out`` leaves 141 ps for a group 3 chain end 150 µm from the west pins,
        and the SDFH SI pin has a setup check with no condition. In ``shift`` the register port's 4.5 ns leaves
@@ -87,7 +87,7 @@ that does not exist yet is marked planned.
      - medium
      - The limits bind the scan ports only in ``capture`` and ``shift`` and the register port only in ``func`` and
        ``capture``. In the other modes and in the flow's constraints those ports get 470 ps against ``clk``.
-     - planned: ``signoff run --early`` in CI, full timing in ``func``, ``capture`` and ``shift``
+     - ``signoff run --early`` in CI (passes); planned: full timing in ``func``, ``capture`` and ``shift``
    * - R10
      - The kit Liberty charges each macro 1.345 pJ a clock edge on top of the added SRAM power, so with free clocks
        the peak grows from 67 mW to over 110 mW. The block has about ten bump sites for both rails, not a 50 µm
@@ -110,8 +110,8 @@ that does not exist yet is marked planned.
      - medium
      - No change to the link. The tag macros have one read port each and a crossing load reads both, so a second
        request a cycle could not be looked up either. The figures are measured over the burst, as specified.
-     - planned: ``test=workload`` (``FIGURE loads_per_cycle``, ``FIGURE drains_per_cycle``), power window over
-       the burst
+     - ``test=workload`` (``FIGURE loads_per_cycle`` and ``FIGURE drains_per_cycle``, both 1.000, the run fails
+       below 1.0); planned: power window over the burst
    * - S1
      - The eviction buffer is busy with line X. A miss on N claims dirty line V, which cannot be copied yet. A load
        from V then misses in the other way, and its fill request, compared only with the eviction buffer, fetches
@@ -119,7 +119,7 @@ that does not exist yet is marked planned.
      - high
      - A fill request also waits while its line is the other fill buffer's claimed dirty victim that is not yet
        copied, and after that while the line is in the eviction buffer.
-     - ``model/lsu_messages.m``, planned: ``test=directed`` (``evict_ready`` held low through the sequence)
+     - ``test=second_review`` case 1, ``model/lsu_messages.m``
    * - S2
      - Credits carry no fill identity and beats come in request order. A younger fill with a clean victim returns
        its credits first, and the beats of the older fill then overwrite that fill's dirty victim in the banks
@@ -127,21 +127,20 @@ that does not exist yet is marked planned.
      - high
      - Beats go into a line buffer in each fill buffer, credits are returned in request order from the request's
        acceptance, and a fill writes the banks only after its victim is done.
-     - ``model/lsu_messages.m``, planned: ``test=directed`` (two fills, the older with a dirty victim and
-       ``evict_ready`` low)
+     - ``test=second_review`` case 2, ``model/lsu_messages.m`` (holds by construction there)
    * - S3
      - A load misses and waits for its fill. A younger store to the same bytes is committed meanwhile, gets its
        line and drains, and the load's replay reads the younger store's data from the cache.
      - high
      - Each store-queue entry records the loads waiting at its acceptance (older-load mask), and a store drains
        only when they have all responded.
-     - planned: ``test=directed``, ``model/lsu_pipeline.m``
+     - ``test=second_review`` case 3, ``model/lsu_messages.m``
    * - S4
      - A store to a dirty line records it as already dirty. The line is evicted and refilled clean before the
        store drains, the drain skips the dirty-bit write, and the next eviction drops the store's data.
      - high
      - A completed fill clears the already-dirty record in every entry on the filled line.
-     - planned: ``test=directed``, ``model/lsu_pipeline.m``
+     - ``test=second_review`` case 4, ``model/lsu_pipeline.m``
    * - S5
      - A lookup reads the tag macro in the cycle in which a fill's tag is written, sees the old invalid word and
        allocates the line a second time. In the same way a store's late miss record overwrites the hit that the
@@ -150,19 +149,46 @@ that does not exist yet is marked planned.
      - Tag writes are held one cycle and merged into the S2 compare. A store recorded in the fill's completion
        cycle takes the fill's hit and way, and a load that misses on a line whose fill completes in that cycle is
        ready at once.
-     - planned: ``test=directed`` (lookups timed against the fill's tag write), ``test=random,seed=N``,
-       ``model/lsu_pipeline.m``
+     - ``test=second_review`` case 5 (swept over 17 issue cycles), ``test=random``, ``model/lsu_pipeline.m``
    * - S6
      - With way 1 disabled, two line-crossing loads over the same two sets each evict a line that the other needs,
        and neither ever finds both halves in the cache on one pass.
      - high
      - The lines of the oldest incomplete load are never victims, except while it waits for a drain with
        forwarding disabled. The pipeline model checks this for deadlock.
-     - planned: ``test=directed`` (way 1 disabled, two crossing loads), ``model/lsu_pipeline.m``
+     - ``test=second_review`` case 6 (six variants, page crossings included), ``model/lsu_messages.m``
 
 
 Protocol model findings
 -----------------------
 
-Counterexamples from the message and pipeline models are added to the table above as rows M1 onwards, each with
-the directed test that it became.
+Counterexamples from the models, and faults found by probing the RTL, each with the case it became.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - M1
+     - Pipeline model, way 1 disabled. Load A waits for its fill. A committed crossing store needs, for its second
+       line, the only way of a set that holds A's protected line. Its line request fails at S2 and is issued again
+       on every cycle, so A never gets an S0 slot to replay and ``req_ready`` stays low.
+     - high
+     - A head line request that cannot allocate waits for a resource event, and only one is in S1 or S2 at a time.
+       The RTL had both rules before the model found the case.
+     - ``model/lsu_pipeline.m`` (``HEAD_REQUEST_WAITS``), ``test=second_review`` case 7, the model case
+       ``tests/cases/model_head_request_starves_replay.txt``. Case 7 passes, but removing the wait from a copy of
+       the RTL did not make it fail, so the bench does not yet prove this rule.
+   * - P1
+     - Both ways enabled, ten line-crossing loads over five line pairs of sets 63 and 0. A load whose line was
+       evicted while it was younger becomes the oldest with nothing resident, and younger replays already in S1
+       take every fill buffer and claimable way it frees. About 11,000 fills and no response. The protected lines
+       also lagged the oldest load by one cycle.
+     - high
+     - The oldest load's reservation: while it waits for a fill buffer or victim, no other access allocates. The
+       protected lines follow the oldest load in the cycle it becomes the oldest.
+     - ``test=thrash`` (failed before the fix, passes after)

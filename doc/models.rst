@@ -169,7 +169,7 @@ such trace is short, and each became a bench case.
 rule taken out                              model, run    failure                                   bench case
 ==========================================  ============  ========================================  ===========================================
 head line request waits (proposed)          pipeline, 1   ready load starved of S0 slots            ``model_head_request_starves_replay.txt``
-victim claim clears store hits (R1)         pipeline, 1   store record names a way without its line ``r1_store_way_goes_stale.txt``
+victim claim clears store hits (R1)         pipeline, 1   store record names a way but no line      ``r1_store_way_goes_stale.txt``
 older-store mask on every pass (R2)         message, 3    load data differs from program order      ``r2_replay_ignores_younger_store.txt``
 fill request waits for eviction (R3)        message, 2    fill served with stale data               ``r3_refill_during_eviction.txt``
 claimed way is no victim (R4, one way)      pipeline, 1   two fill buffers on one victim way        ``r4_two_fills_one_set.txt``

@@ -31,7 +31,10 @@ Bench runs
      - register map, design-review faults R1 to R4, way and forwarding disable, replacement order over all 64 sets
    * - ``test=second_review``
      - second-review cases 1 to 6, case 5 swept over 17 issue cycles, case 6 in six variants including page
-       crossings
+       crossings, and case 7, the pipeline model's head line request behind a waiting load
+   * - ``test=thrash``
+     - ten line-crossing loads over five line pairs of sets 63 and 0 with both ways enabled, which livelocked
+       before the oldest-load reservation was added
    * - ``test=random``, seeds 1 to 5
      - five traffic profiles (bus stalls, credit starvation, page crossings, forwarding disabled, crossing-heavy
        with long commit holds), register writes on an asynchronous ``clk_reg``
@@ -43,8 +46,9 @@ shows how many stores had drained by then. The comment above the workload in the
 Mutants
 -------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The bench catches 28 of 30
-and 18 of 20 (two of them proved equivalent). Each survivor was examined and has no honest test at the ports:
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL the bench
+catches 28 of 30 and 18 of 20, two more being proved equivalent (the CI run of the current commit). Each survivor
+was examined and has no honest test at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +56,7 @@ and 18 of 20 (two of them proved equivalent). Each survivor was examined and has
 
    * - Survivor
      - Why no port-level test catches it
-   * - ``lsu_test_clock``: phase counter bit 0 stuck at 0
+   * - ``lsu_test_clock``: phase counter bit 0 stuck at 0, and bit 1 stuck at 1
      - In RTL every register is on group 0 and ``scan_out`` is tied low, so the stagger is not visible at the
        functional ports, and on the scan-inserted netlist the same flops shift scan data. The staggered shift
        simulation on the final netlist is the check for this counter.
@@ -62,8 +66,12 @@ and 18 of 20 (two of them proved equivalent). Each survivor was examined and has
    * - ``lsu_miss``: a fill word already in its bank is written again
      - The same data goes into a line that is not yet valid, and no drain can reach that line before the fill
        buffer frees. Only the other fill buffer's writes are delayed, within the interface's 100-cycle bound.
-   * - ``lsu_store_queue``: the second entry of a draining crossing store claims every bank
-     - A write with an empty mask changes no data. It delays fill words by a few cycles at most, well within the
-       interface's bounds.
 
-Coverage is not yet part of CI.
+An earlier draw on the RTL before the timing changes also left a store-queue mutant (the second entry of a
+draining crossing store claiming every bank), which only delays fill-word writes within the interface's bounds.
+
+Known weaknesses:
+
+- The head line request's wait for a resource event (pipeline-model finding M1) passes its bench case, but the
+  case did not fail when the wait was removed from a copy of the RTL, so no bench run proves that rule yet.
+- Coverage is not yet part of CI, and the gate-level runs have not been made.
