@@ -45,7 +45,9 @@ Every run checks these properties.
 - Order: commits, drains and fill beats follow request order, and a beat lands in the buffer of
   the fill that the bus is serving.
 - Progress: rumur liveness in the message model, and a bound on how long a load that is ready to
-  replay waits for its S0 slot in the pipeline model.
+  replay waits for its S0 slot in the pipeline model. rumur's own deadlock detection is switched off
+  (``--deadlock-detection off`` in ``mk/model.mk``), so a state with no successor is not reported by
+  itself. Deadlock is judged only by the liveness properties and the replay bound.
 
 Message model
 -------------

@@ -12,6 +12,7 @@ model: $(MODEL_NAMES:%=model-%)
 # The verifier exits non-zero on any error. A run past five minutes is a failure.
 $(MODEL_NAMES:%=model-%): model-%: model/lsu_%.m
 	mkdir -p $(MODEL_OUT)
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	rumur $(RUMUR_OPTIONS) --output $(MODEL_OUT)/$*.c $<
 	$(MODEL_CC) -o $(MODEL_OUT)/$* $(MODEL_OUT)/$*.c -lpthread
 	timeout 300 $(MODEL_OUT)/$* > $(MODEL_OUT)/$*.log; status=$$?; tail -n 8 $(MODEL_OUT)/$*.log; test $$status -eq 0

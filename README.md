@@ -59,7 +59,7 @@ CI runs `.ci/run`, which calls `make test`.
 | `make test` | the CI test: reference-model tests, `signoff` lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each restarted only when its inputs' content changes |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | not in place yet: it will rebuild from a clean checkout to GDS and run `signoff` and the project's own checks once the clock tree, routing and GDS stages exist |
 
 Contents
 --------
