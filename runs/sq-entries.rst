@@ -27,7 +27,7 @@ of its own. Only the size is compared here. The outline stays the one committed 
      - 48,257
      - 49,495
      - -166.5
-   * - place-lead
+   * - place-timing
      - current RTL
      - 12
      - 37,960

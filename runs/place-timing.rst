@@ -31,14 +31,14 @@ design review, row P1). The run used the flow as committed (``make place`` in a 
      - -32,071
      - 6,522
      - 57.6%
-   * - place-lead
+   * - place-timing
      - global placement
      - 38,224
      - -281.1
      - -506.4
      - 5,881
      - 53.5%
-   * - place-lead
+   * - place-timing
      - detailed placement
      - 38,297
      - -18.4

@@ -22,16 +22,16 @@ verification are listed in doc/verification.rst.
 Targets
 -------
 
-Figures name the run that made them. `lead_bench` is `signoff run --only design,bench` on the current RTL,
+Figures name the run that made them. `rtl-bench` is `signoff run --only design,bench` on the current RTL,
 `ci_mutants` the mutant check of the CI run on the same RTL, `place-outline` the flow through detailed placement on
-the current RTL and outline (runs/place-lead.rst), `sq-trials` the store-queue size trials (runs/sq-entries.rst),
+the current RTL and outline (runs/place-timing.rst), `sq-trials` the store-queue size trials (runs/sq-entries.rst),
 and `grid-drop` the static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | lead_bench |
-| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | lead_bench |
-| load hit latency from the registered request | at most 5 cycles | 4 | lead_bench |
+| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | rtl-bench |
+| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | rtl-bench |
+| load hit latency from the registered request | at most 5 cycles | 4 | rtl-bench |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | ci_mutants |
 | cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 38,446 with `SQ_ENTRIES` = 12 (44,268 with 16) | place-outline, sq-trials |
 | starting utilization, outline | 52%, 4.5:1 | 51.8%, 264.87 x 58.86 um die | place-outline |
