@@ -1,7 +1,7 @@
 Hondarribia-LSU floorplan
 =========================
 
-The block is built as one flat level in ASAP7, a 272.16 × 60.48 µm rectangle (4.5:1) with its long axis east to
+The block is built as one flat level in ASAP7, a 264.87 × 58.86 µm rectangle (4.5:1) with its long axis east to
 west. Ten SRAM macros stand in one row along the south edge of the core, each with its pin edge facing a 10 µm
 routing channel. Logic fills the block west of the row, the strip north of it and the block east of it. Signals
 route on M1 to M7, and M8 and M9 carry only the supply mesh under the bump grid. This note gives the floorplan, the
@@ -23,24 +23,26 @@ into ``DIE_AREA`` and ``CORE_AREA``.
    * - Item
      - Value
    * - cells at the first synthesis
-     - 44,841 instances, 7,152 flops, 116 clock gates, 5,757.7 µm² (macros excluded)
+     - 37,960 instances, 5,262.7 µm² (macros excluded), after the RTL timing changes
    * - macros
      - 8 × 8.36 × 33.6 + 2 × 6.08 × 16.8 = 2,451.5 µm²
    * - core at 52%
-     - (5,757.7 + 2,451.5) / 0.52 = 15,787 µm²
+     - (5,262.7 + 2,451.5) / 0.52 = 14,835 µm²
    * - margin
      - 1.08 µm on every side (four rows, and ten steps of the 0.108 µm site and M1 grid)
    * - die
-     - 272.16 × 60.48 µm, exactly 4.5:1
+     - 264.87 × 58.86 µm, exactly 4.5:1
    * - core
-     - 270.0 × 58.32 µm = 15,746 µm² (216 rows of 0.27 µm, 5,000 sites), 52.1% at synthesis
+     - 262.71 × 56.70 µm = 14,896 µm² (210 rows of 0.27 µm), 51.8% at synthesis
 
 The die is held to 4.5:1 rather than the core, because the outline is what the neighbours see. The margin keeps
 the pins outside the core, so no pin lands on a supply strap. The core's lower left corner sits on the row grid
 (0.27 µm from the die origin, on which the M2 tracks are laid) and on the site grid.
 
-Scan insertion raises the cell area by 7,150 × 0.073 µm² = 520 µm² (3.3 points), and placement buffering adds more.
-After detailed placement the core is 57.6% used, taps and macros included.
+Scan insertion raises the cell area by 7,399 × 0.073 µm² = 540 µm² (3.6 points), and placement buffering adds more.
+After detailed placement the core is 56.8% used, taps and macros included (run place-outline). The first RTL gave
+44,841 cells and a 272.16 × 60.48 µm die; the figures in the sections below that come from placements were read on
+that first outline unless they say otherwise.
 
 
 Macro row
