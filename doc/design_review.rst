@@ -106,7 +106,7 @@ that does not exist yet is marked planned.
      - planned: the project's skew script over every ``clk`` sink, the sign-off port-skew check
    * - R12
      - With one request a cycle, a load every cycle leaves no slot for a store. Drains then come only from the
-       queue's backlog, and both rates at 1.0 last at most 12 cycles.
+       queue's backlog, and both rates at 1.0 last at most as many cycles as the queue has entries (16).
      - medium
      - No change to the link. The tag macros have one read port each and a crossing load reads both, so a second
        request a cycle could not be looked up either. The figures are measured over the burst, as specified.

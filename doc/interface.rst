@@ -247,7 +247,7 @@ West edge:
      - 16
      - one bit per scan chain, tied 0 in RTL because the chains are inserted by the flow
 
-The store-queue size is the parameter ``SQ_ENTRIES`` of ``lsu`` (12 by default, 8 to 16 allowed). It changes only
+The store-queue size is the parameter ``SQ_ENTRIES`` of ``lsu`` (16 by default, 8 to 16 allowed). It changes only
 how soon ``req_ready`` falls under a backlog of stores.
 
 
@@ -261,8 +261,8 @@ younger.
 ``req_ready`` is low in a cycle when any of these holds:
 
 * the core domain is in reset, or the tag initialization after reset is running
-* fewer than two store-queue entries are free at the start of the cycle, counting the entries allocated in the cycle
-  before
+* fewer than two store-queue entries are free at the start of the cycle, counting those that a store accepted in the
+  cycle before will take
 * an internal operation (a load replay, a victim copy or a store line request) takes the pipeline slot in that cycle
 
 The core keeps to these rules, and a bench that stands in for it must do the same:
@@ -280,8 +280,8 @@ where the second line is ``{req_next_frame, 6'b0}``. Byte *i* of the access (*i*
 ``addr[5:0] + i`` of the first line if that is below 64, and at offset ``addr[5:0] + i - 64`` of the second line
 otherwise.
 
-A store takes one store-queue entry, or two when it crosses a line (one per half). The entries are allocated at the
-end of the acceptance cycle, and a load accepted in the next cycle or later forwards from the store.
+A store takes one store-queue entry, or two when it crosses a line (one per half). The entries are allocated in the
+cycle after acceptance, and a load accepted in that cycle or later forwards from the store.
 
 Commits
 -------

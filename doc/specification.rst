@@ -19,17 +19,18 @@ floorplan and clocking, and the sizes and margins derived from them.
    * - ``lsu_pipeline``
      - request register, S0 arbitration, S1 to S4 control, ``req_ready``
    * - ``lsu_load_queue``
-     - 16 entries indexed by ``req_tag``, wait and wake state, age matrix, replay choice
+     - 16 entries indexed by ``req_tag``, park register, wait and wake state, age matrix, replay choice, protected
+       lines and reservation
    * - ``lsu_store_queue``
-     - ``SQ_ENTRIES`` entries, allocation, commit, record maintenance, in-order drain, two byte-priority searches
+     - ``SQ_ENTRIES`` entries, allocation, commit, record maintenance, in-order drain, forwarding search
    * - ``lsu_tag_lookup``
-     - two tag macros, tag-write bypass, compare, LRU bits, tag initialization
+     - two tag macros, tag-write register and bypass, compare, victim choice, LRU bits, tag initialization
    * - ``lsu_data_banks``
      - eight bank macros, write-port arbitration between drains and fills
    * - ``lsu_merge``
      - lane select, forward merge, rotate, size mask and extension
    * - ``lsu_miss``
-     - two fill buffers with their line buffers, fill requests, credits, victim claim and copy requests
+     - two fill buffers with their line buffers, fill requests, credits, claimed victims and copy requests
    * - ``lsu_evict``
      - one-line eviction buffer and the eviction link
    * - ``lsu_regport``
@@ -53,27 +54,33 @@ nothing stalls once an operation has entered S0.
    * - Stage
      - Work
    * - S0
-     - link handshake and arbitration between the link and the internal operations
+     - link handshake and arbitration between the link and the internal operations, load-queue entry and its
+       older-store mask for an accepted load
    * - S1
      - request register, decode of both halves, banks and lanes, tag macro read address for each half's set (one
-       macro each), line-address compare of both halves against every store-queue entry
+       macro each) and the tag-write bypass match, allocation of a store's entries, line and lane match of a load
+       against every store-queue entry
    * - S2
-     - tag compare of both ways for both halves with the tag-write bypass, byte priority per lane, bank read
-       addresses from the hit way, miss handling (fill buffer allocation, victim claim, load-queue wait state)
+     - tag compare of both ways for both halves with the bypass merge, victim choice, youngest match per lane, bank
+       read addresses from the hit way, store lookup records, miss handling (fill buffer allocation, victim claim,
+       failed pass into the load queue's park register)
    * - S3
-     - bank data into the 16 byte lanes, merge of forwarded and cache bytes per lane
+     - bank data into the 16 byte lanes, forwarded byte select from the store queue, merge of forwarded and cache
+       bytes per lane, victim words into the eviction buffer
    * - S4
      - rotate by ``addr[3:0]``, size mask, sign or zero extension, response register
 
-The internal operations win S0 over the link, in this order:
+The owner of each S0 slot is chosen in the cycle before and held in a register. The internal operations win over
+the link, in this order:
 
 #. victim copy
 #. line request of the store-queue head
 #. load replay, oldest ready entry first (by the age matrix)
 #. the link
 
-``req_ready`` for cycle *c* is computed in cycle *c* - 1 and stored in a flip-flop. It is low whenever an internal
+``req_ready`` for cycle *c* is therefore a flip-flop loaded in cycle *c* - 1. It is low whenever an internal
 operation will take the slot in *c*, and for the other reasons listed in Hondarribia-LSU interface, Request link.
+The store-queue room behind it counts a store accepted in *c* - 1, whose entries are allocated only in *c*.
 
 Throughput and latency. The bench reports three figures, and these are their limits:
 
@@ -110,26 +117,31 @@ rotation to forward. Data bank *b* (0 to 7) holds word *b* (bytes 8\ *b* to 8\ *
 banks. Any access, line-crossing included, reads at most three distinct banks, and both halves read in the same
 cycle.
 
-Store data is rotated into lanes by ``addr[3:0]`` on its way into the store queue. Cache words come into lanes
-without rotation. Only the merged 16 lanes are rotated back in S4.
+Store data is rotated into lanes by ``addr[3:0]`` in S1, as the store queue takes it from the request register.
+Cache words come into lanes without rotation. Only the merged 16 lanes are rotated back in S4.
 
 
 Store queue
 -----------
 
-Each entry holds one line half. A store that crosses a line takes two adjacent entries, the first marked as a pair.
-The queue is kept in program order from its head, and an entry's age is its distance from the head.
+The queue has 16 entries (``SQ_ENTRIES``, of which 8 to 16 are accepted). The size moves the cell count more than
+anything else. Trial placements of the RTL gave 38,297 cells at 12 entries and 44,268 at 16, about 1,500 cells an
+entry, so 16 entries come nearest the planned 48,000 (Hondarribia-LSU run record, Store-queue size trials).
 
-.. list-table:: Store-queue entry (bits for ``SQ_ENTRIES`` = 12)
+Each entry holds one line half. A store that crosses a line takes two adjacent entries, the first marked as a pair.
+The queue is kept in program order from its head, and an entry's age is its distance from the head. Head and tail
+are one-hot vectors.
+
+.. list-table:: Store-queue entry
    :header-rows: 1
    :widths: 25 10 65
 
    * - Field
      - Bits
      - Meaning
-   * - valid, committed, pair
-     - 3
-     - state
+   * - valid, committed, pair, looked up
+     - 4
+     - state (looked up: the store's own lookup has written its records)
    * - tag
      - 4
      - ``req_tag`` of the store, checked against ``commit_tag`` by assertion
@@ -137,11 +149,14 @@ The queue is kept in program order from its head, and an entry's age is its dist
      - 26
      - line address of this half
    * - offset
-     - 4
-     - start lane
+     - 6
+     - first byte of this half in its line (0 for a second half)
    * - lane enables
      - 16
      - lanes that this half writes
+   * - banks
+     - 8
+     - banks that those lanes fall in, which give the drain its write enables
    * - lane data
      - 128
      - store bytes in their lanes
@@ -150,27 +165,50 @@ The queue is kept in program order from its head, and an entry's age is its dist
      - records of the store's tag lookup, kept up to date as described below
    * - older loads
      - 16
-     - load-queue entries that were waiting when the store was accepted
+     - load-queue entries that were waiting when the store was allocated
 
-Allocation. The entries are made valid at the end of the acceptance cycle, with their older-load mask. The other
-fields are written from the request register no later than the end of S1, which is in time for the S1 compare of a
-load accepted one cycle later.
+An entry is 211 bits. The search and claim registers add 35 bits an entry and the head and tail vectors 2, so each
+entry costs 248 flops in the store queue.
+
+Allocation. A store is allocated in its S1 cycle, one cycle after acceptance, from the request register. Its
+entries become valid at the end of S1 with all their fields and their older-load mask. The entry after the tail is
+always free then, so it takes the second half's fields on every allocation and is made valid only when the store
+crosses a line. A commit or a fill completion in the allocation cycle is taken by the new entries directly. A load
+accepted in that same cycle is ordered after the store. Its older-store mask takes the entries being allocated, and
+its own S1 search one cycle later finds them written.
 
 Lookup. A store is looked up in the tags in its own pipeline pass. At S2 each entry records hit, way and whether the
-line was already dirty. A store that misses requests its line (write-allocate) at S2 if a fill buffer is free and
-the line is not already in a fill buffer. Otherwise it only records the miss.
+line was already dirty. A store that misses requests its line (write-allocate) at S2 when a fill buffer is free, a
+victim is eligible, no reservation holds (see `Victims`_) and the line is not already in a fill buffer. Otherwise it
+only records the miss.
 
 Record maintenance. The records follow every tag change that could make them stale:
 
-* a victim claim clears hit in every entry on that set and way
-* a completed fill sets hit and way and clears already dirty in every entry on the filled line
-* a drain that sets a dirty bit may set already dirty in the other entries on that line. This only saves tag writes
-  and can be left out.
+* A victim claim made at S2 in cycle *t* clears hit in every entry on that set and way at the end of *t* + 1. The
+  claim is registered in the store queue, and its set is compared on the way in, against the line that each entry
+  will hold in *t* + 1. Entries allocated in *t* are therefore included, and the next cycle needs only the registered
+  match. An entry that still holds such a hit in *t* + 1 does not drain in that cycle.
+* A completed fill sets hit and way and clears already dirty in every entry on the filled line. It is applied after
+  any record or claim of the same cycle.
 
-Byte-priority search. In S1 both halves of a load compare their line addresses with every entry. In S2, for each
-half and each of the 16 lanes, the youngest entry wins among those that are in the load's older-store mask, match
-the half's line and enable the lane. Its byte goes to the merge in S3 in place of the cache byte. The two searches
-(one per half) run every cycle, on the first pass and on every replay.
+A drain sets the dirty bit only in the tag macro and leaves the records of other entries on that line alone, so a
+later drain of the line writes the dirty bit again. This costs a tag write and nothing else.
+
+Forwarding search. Every load pass searches the queue once for each of the 16 lanes. A lane belongs to one half of
+the load, so these 16 searches cover both halves.
+
+* In S1 an entry matches a lane when it is in the load's older-store mask, does not drain in that cycle, holds the
+  line of the half that the lane belongs to, enables the lane, and places it in the same 16-byte chunk of the line as
+  the load does. The 16 match vectors of ``SQ_ENTRIES`` bits are registered.
+* In S2 each lane takes its youngest match. Valid entries run from head to tail, so that is the highest matching
+  entry below the tail, or failing that the highest one at or above it. A match in any lane is the overlap that
+  forwarding disable tests.
+* In S3 the byte of the chosen entry is selected from its lane data (a ``SQ_ENTRIES``:1 select per lane) and takes
+  the place of the cache byte in the merge.
+
+An entry that drains in the load's S1 cycle is left out, because the load reads the banks in S2, after that drain.
+An entry that drains later still forwards, as described under `Drains`_. Its lane data stays in place until the
+entry is allocated again, which cannot happen before the load's S3.
 
 
 Ordering
@@ -179,11 +217,14 @@ Ordering
 The link is in program order, and two masks keep loads and stores in that order.
 
 * Older-store mask. At acceptance the load-queue entry records the store-queue entries that are valid at the end of
-  its acceptance cycle. A bit clears when its entry drains. Forwarding and the forwarding-disable check consider
-  only masked entries. A store accepted later therefore never forwards to the load, even on a replay.
-* Older-load mask. At acceptance each store-queue entry records the load-queue entries that are waiting (accepted
-  and not yet responded). A bit clears when that load responds. A store drains only when its mask is empty. A
-  younger store therefore never changes the cache before an older load has read it.
+  its acceptance cycle, including those of a store accepted one cycle earlier, which are allocated in that cycle. A
+  bit clears when its entry drains. Forwarding and the forwarding-disable check consider only masked entries. A
+  store accepted later therefore never forwards to the load, even on a replay.
+* Older-load mask. At allocation each store-queue entry records the load-queue entries that are valid and do not
+  complete in that cycle. No load is accepted in the store's own acceptance cycle, so these are exactly the older
+  loads that have not completed. A bit clears when that load completes (its S4 cycle, one cycle before its
+  response). A store drains only when its mask is empty. A younger store therefore never changes the cache before an
+  older load has read it.
 
 The two masks cannot wait on each other. A load waits on fills, resources or (with forwarding disabled) older
 stores, and an older store's mask holds only loads older than itself.
@@ -192,49 +233,62 @@ stores, and an older store's mask holds only loads older than itself.
 Drains
 ------
 
-The committed head store (both entries together for a crossing store) drains when it has a hit recorded and its
-older-load mask is empty. It writes its bytes into the banks of the recorded way with byte masks, and writes the tag
-dirty bit (a masked write of that bit) if the line was not already dirty. If the tag write port of that macro is
-taken in that cycle by a victim invalidation or a fill completion, the drain waits.
+The committed head store (both entries together for a crossing store) drains when each of its entries has a hit
+recorded, an empty older-load mask, and no claim of the previous cycle on its set and way. In its drain cycle it
+writes its bytes into the banks of the recorded way with byte masks, and the tag dirty bit (a masked write of that
+bit) if the line was not already dirty. The dirty bit needs the tag write port, so such a drain waits while the
+write register of that macro makes a victim invalidation or a fill completion (see `Tag writes and lookups`_).
 
 The entries leave the queue at the end of the drain cycle. A load that presents its bank read address in the drain
 cycle reads the old word (a macro read and write of one address in one cycle returns the old word), and still finds
 the entries in its S2 search. A later load reads the new bank data.
 
-A committed head entry without a hit takes an S0 slot for a line request when its line is not in a fill buffer and a
-fill buffer is free. The request is looked up and, if it misses, allocates like a load miss. The head drains only
-once it has a hit. Only one line request is in S1 or S2 at a time. A request that cannot allocate (no free fill
-buffer, or no eligible victim) leaves the head waiting for a resource event (a fill buffer freed, a load response,
-an eviction finished), as a load half does. Without this wait the pipeline model found a livelock: with way 1
-disabled, a committed crossing store whose second line needs the way that holds the oldest load's protected line
-took the S0 slot on every cycle, so that load never replayed.
+A committed head entry whose own lookup found no hit, or such a second entry of a crossing head store, takes an S0
+slot for a line request when its line is not in a fill buffer and a fill buffer is free. The request is looked up
+and, if it misses, allocates like a load miss. The head drains only once it has a hit. Only one line request is in
+S0 to S2 at a time. A request that cannot allocate (no free fill buffer, or no eligible victim) leaves the head
+waiting for a resource event, as a load half does (see `Misses and fills`_). Without this wait the pipeline model
+found a livelock. With way 1 disabled, a committed crossing store whose second line needs the way that holds the
+oldest load's protected line took the S0 slot on every cycle, so that load never replayed.
 
 
 Misses and fills
 ----------------
 
-Two fill buffers track the outstanding lines. Each holds a line address, its victim way, a victim-dirty flag, the
-request and credit state, and a 64-byte line buffer that collects the beats.
+Two fill buffers track the outstanding lines. Each holds a line address, its victim way and the victim's tag, a
+victim-dirty flag, the request state, and a 64-byte line buffer with a count of the beats that have landed. One
+counter returns the credits of both.
 
 A fill buffer is allocated at S2 for a missing line that is not already in a fill buffer. It claims its victim at
-once (see `Victims`_) and sets the set's LRU bit to the way it did not claim. The fill request goes out at
-allocation, unless its line matches the eviction buffer's line or the other fill buffer's dirty victim that has not
-yet been copied. It then waits until that line's eviction has been accepted up to ``evict_last``.
+once (see `Victims`_). The fill request is sent after allocation, unless its line matches the eviction buffer's line
+or the other fill buffer's dirty victim that has not yet been copied. It then waits until that line's eviction has
+been accepted up to ``evict_last``.
 
 Credits are returned as soon as a request is accepted, eight per fill, one a cycle, in request order. Beats land in
 the line buffer of the oldest fill that still has beats outstanding. Because every beat has a buffer waiting for it,
 beats are never refused, and no beat ever writes the banks directly.
 
-A fill completes when its eight beats are in the buffer and its victim is done. Its words go into the banks in
-cycles in which no drain uses those banks (drains have priority on the write ports). Then the tag is written (valid,
-clean, new tag, with the other way's bits masked), the fill buffer frees, the loads waiting on it wake, and
-store-queue entries on the line get hit and way.
+Each word goes into its bank once its beat is in the buffer and the victim is done (clean, or copied out), in a
+cycle in which no drain uses that bank (drains have priority on the write ports, then the first fill buffer). Once
+all eight words are written, the fill asks for the tag write (valid, clean, new tag, with the other way's bits
+masked). The write is accepted in a cycle with no claim in that macro and made from the write register in the next
+cycle, the completion cycle. In that cycle the loads waiting on the fill wake and store-queue entries on the line get
+hit and way, and at its end the fill buffer frees.
 
 A load half that misses waits on the fill buffer that holds its line, whether it allocated it now or found it
-allocated. A half that could not allocate waits for a resource event (a fill buffer freed, a load completing, an
-eviction finishing). A load held back by forwarding disable waits for a drain. When every wait condition of an entry
-is gone it is ready to replay through S0. A wake event in the same cycle as the wait is recorded is never lost. If
-the fill buffer completes in that cycle, the entry is ready at once.
+allocated. A half that could not allocate waits for a resource event, which is one of these:
+
+* a fill completion
+* a load completing (its S4 cycle)
+* a change of the protected lines (see `Victims`_)
+* an eviction finishing, which the eviction buffer reports in the cycle after ``evict_last`` is accepted, and which
+  the load queue and the head line request apply in that cycle
+
+A load held back by forwarding disable waits for a drain. A failed pass reaches its load-queue entry one cycle late,
+through a park register. The wake events of the failed pass's own cycle are applied on the way into that register,
+and those of the next cycle as the entry takes its waits, so no wake event is lost. Until then the entry's ready bit
+comes from the park register, and a load whose waits all ended in its S2 cycle can be chosen for replay in the next
+cycle. When every wait condition of an entry is gone it is ready to replay through S0.
 
 
 Victims
@@ -243,41 +297,51 @@ Victims
 Choice. The victim is the way named by the set's LRU bit, unless that way is claimed by the other fill buffer,
 disabled in CONTROL, or holds a protected line. Then it is the other way if that one is eligible. With no eligible
 way there is no allocation, and the half waits for a resource event. The LRU bits change only at claims and at load
-hits, as given in Hondarribia-LSU interface, Cache geometry.
+hits, as given in Hondarribia-LSU interface, Cache geometry. Each update is registered and written into the LRU bits
+one cycle later. A lookup of that set in the cycle between takes the value from the register, so every S2 sees the
+update of the operation ahead of it.
 
 Protection. The lines of both halves of the oldest incomplete load are never chosen as victims, except while that
 load waits for a drain with forwarding disabled, because the store it waits for must still be able to get its line.
 Age is kept in an age matrix over the 16 load-queue entries. Without this rule, two line-crossing loads over the
-same two sets with one way disabled evict each other's lines forever. The protected lines follow the oldest load in
-the cycle it becomes the oldest, so a younger claim in that cycle cannot take them.
+same two sets with one way disabled evict each other's lines forever. The protected lines are registered. They are
+computed from the loads that are valid and not completing, so they follow a new oldest load from the cycle in which
+it becomes the oldest, and a younger claim in that cycle cannot take them. A load accepted into an empty queue is
+protected from its S2 cycle on. A change of the protected lines is a resource event, so a half refused on the old
+lines tries again.
 
 Reservation. While the oldest incomplete load waits for a fill buffer or a victim (its last pass could not
-allocate), no other access allocates, except while that load waits for a drain. Protection alone is not enough: a
-line of a younger load can be evicted legally, and once that load is the oldest with nothing resident, younger
-replays already in S1 would otherwise take every freed fill buffer and claimable way before it reaches S2 again.
-The bench's ``test=thrash`` run (ten line-crossing loads over five line pairs of sets 63 and 0, both ways enabled)
-livelocked this way before the rule was added.
+allocate), no other access allocates, except while that load waits for a drain. The reservation is registered from
+the load-queue entry, so it begins in the second cycle after the failed pass's S2. It ends when a later pass of that
+load ends without a resource wait, or when the load completes. It never holds back the load's own pass. Protection
+alone is not enough. A line of a younger load can be evicted legally, and once that load is the oldest with nothing
+resident, younger replays already in S1 would otherwise take every freed fill buffer and claimable way before it
+reaches S2 again. The bench's ``test=thrash`` run (ten line-crossing loads over five line pairs of sets 63 and 0,
+both ways enabled) livelocked this way before the rule was added.
 
 Claim. At allocation the victim's valid bit is cleared in the tag macro by a masked write of that bit, which keeps
-its tag and dirty bit readable. Store-queue hit records on that set and way are cleared in the same cycle.
+its tag and dirty bit readable. The write is made from the write register in the next cycle, and the bypass shows it
+to the lookup that reaches S2 in that cycle. The store queue clears its hit records on that set and way one cycle
+after the claim, as described under `Store queue`_.
 
 Copy. A clean victim needs nothing more. A dirty one is copied into the eviction buffer by one pipeline pass. The
-fill buffer takes an S0 slot (top priority) once the eviction buffer is free. In S1 it reads the victim's tag word,
-in S2 it reads all eight banks at ``{set, victim way}``, and in S3 the eight words and the line address go into the
-eviction buffer. One pass is needed because under back-to-back line-crossing loads banks 0 and 7 are never otherwise
-free.
+fill buffer takes an S0 slot (top priority) once the eviction buffer is free, and the eviction buffer is held from
+that slot on. In S1 the pass reads the victim's tag word and in S2 all eight banks at ``{set, victim way}``. The line
+address goes into the eviction buffer at the end of S2 and the eight words at the end of S3. From the cycle
+after that S2 the fill buffer may write its words into the banks. One pass is needed because under back-to-back line-crossing
+loads banks 0 and 7 are never otherwise free.
 
-Loads already past their tag read that hit the victim are not replayed. Fill data reaches the banks only after the
-copy pass has left S2, several cycles after the claim, and those loads read the old line intact.
+Loads in flight are not replayed because of a claim. A lookup after the claim sees the way invalid, and every load
+ahead of the claim has read the banks by the end of its own S2, before any fill word can reach them.
 
 
 Evictions
 ---------
 
 The eviction buffer holds one line. It sends the eight words on the eviction link and frees when ``evict_last`` is
-accepted. The bus interface serves a fill only after any earlier accepted eviction of the same line, and the unit
-holds back a fill request for a line whose dirty copy is still inside it. Memory therefore never returns a stale
-line.
+accepted, and it reports the finish to the queues in the next cycle. The bus interface serves a fill only after any
+earlier accepted eviction of the same line, and the unit holds back a fill request for a line whose dirty copy is
+still inside it. Memory therefore never returns a stale line.
 
 
 Tag writes and lookups
@@ -287,35 +351,48 @@ Each tag macro has one write port, used by four writers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 22 10 36 32
 
    * - Writer
      - Priority
      - Write
+     - Made in
    * - tag initialization
      - 1
      - whole word to zero, only while ``req_ready`` is held low after reset
+     - each cycle of the initialization
    * - victim invalidation
      - 2
      - valid bit of the victim way
+     - the cycle after the claim, from the write register
    * - fill completion
      - 3
      - tag, valid and dirty of the filled way, the other way masked
+     - the cycle after the write is accepted, from the write register
    * - drain
      - 4
      - dirty bit of the drained way
+     - the drain cycle, when the write register is idle
 
-A fill completion that loses waits a cycle. A drain that loses waits, as described under `Drains`_. The two halves
-of an access always fall in different macros (even and odd sets), and one pass claims at most one victim in each.
+A claim always takes the write register. A fill completion is accepted only in a cycle with no claim in its macro,
+and otherwise asks again in the next cycle. A drain that loses waits, as described under `Drains`_. The two halves of
+an access always fall in different macros (even and odd sets), and one pass claims at most one victim in each.
 
-Every tag write is held in a register for one cycle and merged into the S2 compare when it hits the same macro and
-set. A lookup whose macro read happened in the same cycle as the write therefore sees the new value. Together with
-the wake rule under `Misses and fills`_, this gives three rules for lookups that overlap the end of a fill:
+A macro read and write of one address in one cycle return the old word, so the S2 compare merges two writes into the
+word it reads. One is the write made in its S1 cycle, which is kept one cycle in a register, and the other is the
+one that the write register makes in its S2 cycle. Both address matches are made in S1 against the read address and
+registered, so S2 only selects. A lookup therefore sees every victim invalidation and fill completion made up to its
+own S2 cycle, including the claim of the operation just ahead of it. A drain's dirty bit written in the lookup's S2
+cycle is not merged. Victim choice adds it directly (a drain into the chosen way in that cycle makes the victim
+dirty), and a store that records its line as clean only writes the dirty bit again when it drains.
 
-* a load that misses at S2 on a line whose fill completes in that cycle is ready to replay at once
-* a store whose S2 record is written in the cycle in which a fill of its line completes takes hit and way from the
-  fill
-* no line is ever allocated twice
+With the wake rule under `Misses and fills`_, this gives four rules for lookups that overlap the end of a fill:
+
+* a lookup of the filled line in S2 in the completion cycle sees the new tag and hits
+* a load that misses one cycle earlier, while the tag write is accepted but not yet made, waits on the fill buffer
+  and is woken by the completion in the next cycle
+* a store allocated in the completion cycle takes hit and way from the fill
+* no line is ever allocated twice, because the fill buffer holds its line until the end of the completion cycle
 
 
 Tag initialization after reset
@@ -334,8 +411,9 @@ Register port and crossing
   request fields are registered at the start and held, the request level is raised, and ``reg_ack`` follows the
   synchronized acknowledge level.
 * ``clk`` side: the request level passes a two-flop synchronizer. When it is high and the acknowledge level is low,
-  the fields (stable, qualified by the synchronized level) are captured, the access is performed, the read data
-  register is loaded and the acknowledge level is raised. The level drops when the synchronized request is low.
+  the fields (stable, qualified by the synchronized level) are captured. In the next cycle the access is performed,
+  the read data register is loaded and the acknowledge level is raised. The level drops when the synchronized
+  request is low.
 * ``reg_rdata`` is loaded on ``clk_reg`` from the ``clk``-side read data register when the synchronized acknowledge
   rises.
 
@@ -640,7 +718,7 @@ the period and dividing what is left by 1.05 for the data-path derate.
 
 So a flop-to-flop stage has (1,176 - 35 - 30 - 121 - 35) / 1.05 = 910 ps for logic and wire, and a path launched by
 a macro and captured at a macro has (1,176 - 35 - 30 - 240 - 55) / 1.05 = 777 ps. The estimates assume about 40 ps a
-gate level at SS and 1 ps a micrometre of buffered wire.
+gate level at SS and 1 ps a micrometre of buffered wire, and the store queue at 16 entries.
 
 .. list-table::
    :header-rows: 1
@@ -651,41 +729,56 @@ gate level at SS and 1 ps a micrometre of buffered wire.
      - Estimate (ps)
      - Margin (ps)
      - Main parts
-   * - north input to request register (S0)
+   * - north input to request register and ``req_ready`` (S0)
      - 577
-     - 120
-     - 457
-     - 470 ps input delay, 2:1 slot mux
-   * - S1 second-half line address and store-queue compare
+     - 560
+     - 17
+     - 470 ps input delay, line-crossing add, store-queue room select (from placement)
+   * - S1 second-half line address and store-queue match
      - 910
      - 600
      - 310
-     - 26-bit increment, 26-bit equality, all in the west block
+     - 6-bit increment or next frame, 26-bit equality against 16 entries, lane and chunk match into 256 match flops
+   * - S1 store allocation
+     - 910
+     - 420
+     - 490
+     - 16:1 byte rotate into lanes, write enables of 16 entries, fanout to their lane data
    * - S1 tag macro read address
      - 890
      - 220
      - 670
      - 6-bit increment, 70 µm to the centre
+   * - S1 tag-write bypass match
+     - 910
+     - 550
+     - 360
+     - drain decision, write address select, 5-bit compare with the read address, 70 µm to the centre
    * - S2 tag macro to bank read address
      - 777
      - 440
      - 337
-     - bypass merge, 20-bit compare, way select, 75 µm to bank 7
+     - bypass select, 20-bit compare, way select, 75 µm to bank 7
    * - S2 tag macro to miss state
      - 796
-     - 600
-     - 196
-     - compare, allocation and victim choice, 70 µm to either block, fanout
-   * - S2 byte priority
+     - 640
+     - 156
+     - compare, victim choice, allocation, claim into the tag write register, 70 µm to either block, fanout
+   * - S2 youngest match per lane
      - 910
-     - 440
-     - 470
-     - match vectors 80 µm from the west block, 12-entry priority, 12:1 byte select
+     - 300
+     - 610
+     - registered match vectors, 16-entry priority split at the tail
    * - S3 bank to merged lanes
      - 796
      - 200
      - 596
      - 80 µm from bank 7, 4:1 lane select, merge
+   * - S3 forwarded byte select
+     - 910
+     - 320
+     - 590
+     - 16:1 byte select from the entries' lane data, merge
    * - S4 rotate, mask and extend
      - 910
      - 440
@@ -707,13 +800,23 @@ gate level at SS and 1 ps a micrometre of buffered wire.
      - 321
      - 590 ps output delay
 
-The tightest class is the miss handling in S2, with about 200 ps in hand. If the store data is rotated into lanes in
-S0 rather than S1, the north input path grows to about 410 ps and keeps 167 ps. The register port (4.5 ns of 10 ns)
-has about 5 ns in hand, and the scan ports in ``shift`` (1.0 ns of 2.5 ns) about 1.3 ns. In ``func`` the scan ports,
-and in ``shift`` the register port, are timed with the north edge's 470 ps against ``clk``. The SDFH SI pin has a
-setup check in every mode, and a group 3 chain end about 200 µm from the west pins still leaves about 230 ps at 470
-ps. The sign-off limits bind the scan ports only in ``capture`` and ``shift`` and the register port only in ``func``
-and ``capture``.
+Of the classes in the table, the north input path is the tightest. Because the request is registered ahead of the
+store-queue allocation, this path carries only the line-crossing add and the choice of the store-queue room for the
+``req_ready`` flop. Its estimate comes from the placement of the 12-entry RTL, which left the path from
+``req_size`` to that flop 44.9 ps of slack with ideal clocks (Hondarribia-LSU run record, Placement after the RTL
+timing changes). The room is a compare of the entry count, so 16 entries do not lengthen it. Next comes the miss
+handling in S2, with about 150 ps in hand.
+
+The same placement ended its worst register paths at the banks' write pins (-18.4 ps after detailed placement, and
+6.0 ps after the outline was derived again). Those pins are driven through the write-port choice by the drain
+decision and the fill words, and we follow that class in the placements rather than by estimate. The drain decision
+takes the claim match from the store queue's claim register, so no set compare lies on it.
+
+The register port (4.5 ns of 10 ns) has about 5 ns in hand, and the scan ports in ``shift`` (1.0 ns of 2.5 ns) about
+1.3 ns. In ``func`` the scan ports, and in ``shift`` the register port, are timed with the north edge's 470 ps
+against ``clk``. The SDFH SI pin has a setup check in every mode, and a group 3 chain end about 200 µm from the west
+pins still leaves about 230 ps at 470 ps. The sign-off limits bind the scan ports only in ``capture`` and ``shift``
+and the register port only in ``func`` and ``capture``.
 
 
 Power and static IR drop
@@ -874,47 +977,54 @@ for both peaks replace these figures.
 Scan chains
 -----------
 
-The flop count below is an estimate built from the entry layouts above. The first synthesis replaces it.
+The flop counts below are counted from the RTL at ``SQ_ENTRIES`` = 16, as the register bits that Yosys finds in
+each unit after elaboration and before synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 30 12 58
 
    * - Unit
      - Flops
      - Basis
    * - store queue
-     - 2,416
-     - 12 × 200 bits, pointers
+     - 3,994
+     - 16 × 248 (entry 211, search and claim registers 35, head and tail 2), forward valid and control
    * - load queue
-     - 1,432
-     - 16 × 82 bits, age matrix 120
-   * - pipeline registers, response register, tag-write bypass
-     - 877
-     - request 200, S1 to S4 and response about 620, bypass 60
+     - 1,678
+     - 16 × 100 (request 59, masks 32, state 9), park register 24, protected lines and reservation 54
+   * - pipeline
+     - 424
+     - S0 slot, request register with store data, S2 to S4 control, response control
+   * - merge
+     - 312
+     - S3 and S4 lane registers, ``resp_data``
+   * - tag lookup
+     - 470
+     - write register and bypass 384, LRU 64 and its write register 16, initialization 6
    * - fill buffers
-     - 1,116
-     - 2 × (512 data + 42 address and state) + 8 for credit order
-   * - eviction buffer and eviction outputs
-     - 608
-     - 512 data, address, 64-bit output register
+     - 1,190
+     - 2 × 512 line buffers, addresses, victim and beat state, request, credits
+   * - eviction buffer
+     - 547
+     - 512 data, line address, control
    * - register port
-     - 154
-     - both sides, synchronizers included
-   * - LRU, CONTROL, tag initialization, other control
-     - 133
-     - 64 + 3 + 6 + 60
+     - 99
+     - both sides, CONTROL and synchronizers included
    * - reset synchronizers
      - 4
      -
    * - total in chains
-     - about 6,740
+     - 8,718
      - phase counter (2 flops) excluded
 
-With four groups of equal count that is about 1,685 flops a group and 421 or 422 a chain over 16 chains. The 2%
-target allows the longest chain to exceed the shortest by 8 flops. Cutting groups and chains by equal counts gives
-lengths within one flop. Loading one pattern takes 422 group pulses, or 1,688 test edges (4.2 µs at 400 MHz). Each
-store-queue entry adds about 200 flops and 16 load-queue mask bits, so ``SQ_ENTRIES`` = 16 gives about 475 a chain.
+Synthesis removes constant and duplicate bits. At 12 entries the same count gives 7,658 flops in chains, and the
+synthesized netlist holds 7,423 scan flops (Hondarribia-LSU floorplan, Shift groups as placed). At 16 entries we
+therefore expect about 8,480, which is 2,120 a group and 530 or 531 a chain over 16 chains. The 2% target allows the
+longest chain to exceed the shortest by 10 flops, and cutting groups and chains by equal counts gives lengths within
+one flop. Loading one pattern takes 531 group pulses, or 2,124 test edges (5.3 µs at 400 MHz). Each store-queue
+entry adds 265 flops (248 in the store queue, 16 in the load queue's older-store masks and 1 in the request
+register's mask), so 8 entries would give about 398 a chain.
 
 Chain rules:
 
@@ -934,10 +1044,22 @@ Protocol models
 The fill, credit and eviction protocol and the pipeline's replay rules are checked by two Murphi models at the
 smallest size at which requests collide. The message model covers the requests, fills, credits, evictions and
 register writes, and treats a message that a state does not expect as an error. The pipeline model steps the
-pipeline cycle by cycle with all its tables and only the stalls and bypasses stated here. Both check that a line has
-one valid copy and one dirty owner, that loads return the data of program order, and that nothing deadlocks. They
-run by ``make model``, outside CI. Their counterexamples become directed tests, and their findings and what they
-leave out are recorded in this section.
+pipeline cycle by cycle with all its tables. Both check that a line has one valid copy and one dirty owner, that
+loads return the data of program order, and that nothing deadlocks. They run by ``make model``, outside CI. Their
+sizes, runs and decisions, and what each leaves out, are in Protocol models and reference model. Every rule that was
+taken out of a model to see it fail became a directed test.
+
+The pipeline model found one counterexample, the livelock of the head line request described under `Drains`_, and
+the wait rule there comes from it.
+
+The pipeline model keeps an earlier timing of the pipeline and has no reservation. In the model:
+
+* a store is allocated in its acceptance cycle
+* a tag write is made in the cycle in which it is decided
+* a failed pass and an eviction finish reach the load queue in their own cycle
+* a fill completion wins the tag write port over a claim, where the RTL gives the port to the claim
+
+At these points the RTL is checked only by the bench, the reservation by its ``test=thrash`` run.
 
 
 Estimates
@@ -945,7 +1067,9 @@ Estimates
 
 These figures rest on estimates and are replaced as the work gives measured ones:
 
-* the cell count and area, the core size and every region's density (first synthesis)
-* the flop count and chain lengths (first synthesis and scan insertion)
-* every timing figure that involves a macro, because the macros have only a typical view
+* the cell count and area, the core size and every region's density, until the flow runs on the RTL at 16 entries
+  (the trial at 16 entries placed 44,268 cells)
+* the flop count and chain lengths, counted from the RTL until scan insertion on the 16-entry netlist
+* the path estimates in the timing budget, and every timing figure that involves a macro, because the macros have
+  only a typical view
 * the power figures and the drop by layer (the sign-off power and IR runs on the workload's activity)

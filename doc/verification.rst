@@ -28,10 +28,13 @@ Bench runs
      - core reset in mid-traffic, register-port reset in mid-transfer and with ``reg_ack`` high, the exact cycle of
        the first ``req_ready``, an access in the first cycle after each reset
    * - ``test=review``
-     - register map, design-review faults R1 to R4, way and forwarding disable, replacement order over all 64 sets
+     - register map, design-review faults R1 to R4 (R1 also with a claim of the other way in the store's set, at
+       every store-queue entry and from either half), way and forwarding disable, a load that takes the tag of
+       a response in the response cycle, replacement order over all 64 sets
    * - ``test=second_review``
      - second-review cases 1 to 6, case 5 swept over 17 issue cycles, case 6 in six variants including page
-       crossings, and case 7, the pipeline model's head line request behind a waiting load
+       crossings, and case 7, the pipeline model's head line request behind a waiting load, swept over 11 cycles
+       and once with the oldest load's fill held
    * - ``test=thrash``
      - ten line-crossing loads over five line pairs of sets 63 and 0 with both ways enabled, which livelocked
        before the oldest-load reservation was added
@@ -43,12 +46,56 @@ Drains are not visible at the ports. The workload measures them through write-ba
 write one dirty line, a probe load that misses in that set at a swept offset claims the line, and the write-back
 shows how many stores had drained by then. The comment above the workload in the bench gives the method.
 
+Every run also holds the register port to its round trip at 850 MHz: ``reg_ack`` must follow ``reg_req`` within
+six ``clk_reg`` cycles each way. The RTL takes three. The bound is not applied in shift, nor for eight
+``clk_reg`` cycles after either reset, where the interface allows one extra round trip.
+
+Coverage
+--------
+
+The sign-off coverage check builds the bench with line coverage and merges all eleven runs. A module's instances
+count once, and the target is 90% of the lines and 90% of the branches (both arms of each ``if`` and each case
+item). We ran it with ``signoff run signoff/lsu.toml --only coverage -j 4`` at ``SQ_ENTRIES`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Lines
+     - Branches
+   * - bench as it stood, no exclusion
+     - 864 of 867 (99.7%)
+     - 312 of 313 (99.7%)
+   * - current bench, one exclusion
+     - 871 of 871 (100%)
+     - 313 of 313 (100%)
+
+The bench was already above the target, so no stimulus was added for coverage. The line count changed between
+the two runs because the eviction buffer was rewritten in the meantime. The only code that no run reached cannot
+be reached from the ports, and it is excluded in the sign-off configuration with this reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Code
+     - Why no input reaches it
+   * - ``lsu_miss``
+     - request order update, the arm for a request accepted in the cycle of a last beat while both order slots
+       are full (``if (order_valid[1])``)
+     - That would be a third fill with an accepted request and beats still to come. There are two fill buffers,
+       each sends one request per allocation, and a buffer frees only after the tag write that follows its last
+       beat, so both buffers are still held in that cycle.
+
 Mutants
 -------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL the bench
-catches 28 of 30 and 18 of 20, two more being proved equivalent (the CI run of the current commit). Each survivor
-was examined and has no honest test at the ports:
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the RTL with
+``SQ_ENTRIES`` = 16 the bench catches 28 of 30 and 18 of 20, two more in control logic being proved equivalent
+(``signoff run signoff/lsu.toml --only bench,mutants -j 4``). Each survivor was examined and has no honest test at
+the ports:
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +117,20 @@ was examined and has no honest test at the ports:
 An earlier draw on the RTL before the timing changes also left a store-queue mutant (the second entry of a
 draining crossing store claiming every bank), which only delays fill-word writes within the interface's bounds.
 
+Checks that were made to fail on a broken copy of the RTL:
+
+- The head line request's wait for a resource event (pipeline-model finding M1). The original case 7 sweep did
+  not fail without the wait, because with one line request in S1 or S2 at a time the replay still gets three
+  slots in four. The variant with the oldest load's fill held sends a burst of stores while the head waits and
+  requires them back to back. Without the wait the line request kept retrying and the run failed with two gaps
+  in a burst of eight.
+- The tag reuse case. A load queue that frees the slot a cycle after the response lost the new load's entry, a
+  younger store drained ahead of it, and the load returned the store's bytes.
+- R1 with a claim of the other way. A store queue that clears the hit record on a claim of either way of the set
+  made the committed store request its line again, and ``req_ready`` fell for one cycle in the burst of stores
+  behind the claim. A sign-off draw left this fault as a survivor in one entry for claims of the first half, and
+  copies with it in entry 6 for the first half and in entry 11 for the second half both fail.
+
 Known weaknesses:
 
-- The head line request's wait for a resource event (pipeline-model finding M1) passes its bench case, but the
-  case did not fail when the wait was removed from a copy of the RTL, so no bench run proves that rule yet.
 - Coverage is not yet part of CI, and the gate-level runs have not been made.

@@ -1,6 +1,6 @@
 // Load-store unit and 8 KB two-way data cache.
 module lsu #(
-  parameter  int SQ_ENTRIES = 12,
+  parameter  int SQ_ENTRIES = 16,
   localparam int INDEX_BITS = $clog2(SQ_ENTRIES)
 ) (
   input  logic         clk,

@@ -1,6 +1,6 @@
 // Store queue with commit, in-order drain and the byte-lane forwarding search.
 module lsu_store_queue #(
-  parameter  int SQ_ENTRIES = 12,
+  parameter  int SQ_ENTRIES = 16,
   localparam int INDEX_BITS = $clog2(SQ_ENTRIES)
 ) (
   input  logic                            clk,
@@ -160,10 +160,11 @@ module lsu_store_queue #(
 
   // CLAIMS
   // The victim claims of S2 are registered here as well as in the fill buffers, close to the
-  // entries whose hit records they clear.
-  logic [1:0]       claim_fresh;
-  logic [1:0][5:0]  claim_set;
-  logic [1:0]       claim_way;
+  // entries whose hit records they clear. The set is compared on the way in, against the
+  // line that each entry holds in the next cycle.
+  logic [1:0]             claim_fresh;
+  logic [1:0]             claim_way;
+  logic [SQ_ENTRIES-1:0]  claim_on_set [2];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -173,8 +174,19 @@ module lsu_store_queue #(
   end
 
   always_ff @(posedge clk) begin
-    claim_set <= victim_set;
     claim_way <= victim_way;
+    for (int f = 0; f < 2; f++) begin
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        logic [5:0] set_next;
+        if (!write_vector[e])
+          set_next = line[e][5:0];
+        else if (tail[e])
+          set_next = allocate_line0[5:0];
+        else
+          set_next = allocate_line1[5:0];
+        claim_on_set[f][e] <= set_next == victim_set[f];
+      end
+    end
   end
 
   // HEAD ENTRIES
@@ -205,7 +217,7 @@ module lsu_store_queue #(
     for (int e = 0; e < SQ_ENTRIES; e++) begin
       claim_block[e] = 1'b0;
       for (int f = 0; f < 2; f++)
-        claim_block[e] = claim_block[e] | (claim_fresh[f] & (line[e][5:0] == claim_set[f]) & (way[e] == claim_way[f]));
+        claim_block[e] = claim_block[e] | (claim_fresh[f] & claim_on_set[f][e] & (way[e] == claim_way[f]));
       entry_ready[e] = valid[e] & committed[e] & hit[e] & ~(|load_mask[e]) & ~claim_block[e]
                      & (dirty[e] | ~tag_port_busy[line[e][0]]);
       missing[e] = valid[e] & committed[e] & looked_up[e] & ~hit[e];
@@ -401,7 +413,7 @@ module lsu_store_queue #(
           end
         end
         for (int f = 0; f < 2; f++) begin
-          if (claim_fresh[f] && line[e][5:0] == claim_set[f] && way_next == claim_way[f])
+          if (claim_fresh[f] && claim_on_set[f][e] && way_next == claim_way[f])
             hit_next = 1'b0;
         end
         if (fill_done && line[e] == fill_done_line) begin

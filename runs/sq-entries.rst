@@ -43,6 +43,7 @@ of its own. Only the size is compared here. The outline stays the one committed 
 A trial at 13 entries was started while the RTL was being changed, and its synthesis read a mix of the two; its
 detailed placement then failed to legalize 550 cells (DPL-0036). It is discarded.
 
-On the current RTL each entry costs about 1,500 cells, so 16 entries come nearest the planned 48,000. The design
-still stands at 12: the switch changes the RTL default, the bench's store-queue depth check (it measures exactly
-the default) and the documents, and it is listed in ``signoff/pending`` until it is made.
+On the current RTL each entry costs about 1,500 cells, so 16 entries come nearest the planned 48,000. The RTL
+default, the bench's store-queue depth check (it measures exactly the default) and the documents were then moved
+to 16. The bench passed all 15 items on the 16-entry RTL (``signoff run --only bench``), and the first synthesis
+at 16 entries gave 44,228 cells, macros included.

@@ -5,7 +5,7 @@ module lsu_tb;
 
   localparam int FIRST_PASS_LATENCY = 5; // acceptance to response of a load served on its first pass
   localparam int LARGEST_STORE_QUEUE = 16; // legal SQ_ENTRIES maximum, at least one entry a store
-  localparam int STORE_QUEUE_ENTRIES = 12; // SQ_ENTRIES of the instance below, left at its default
+  localparam int STORE_QUEUE_ENTRIES = 16; // SQ_ENTRIES of the instance below, left at its default
   localparam int READY_AFTER_RESET = 35; // first cycle with req_ready high, cycle 1 ends at the first edge with rst_n high
   localparam int REGISTER_ROUND_TRIP_LIMIT = 24;
   localparam int HEAD_REQUEST_LATENCY = 40; // last fill beat to response of a load that a store line request races
@@ -893,6 +893,44 @@ module lsu_tb;
     end
   end
 
+  // REGISTER ROUND TRIP
+
+  localparam int ACKNOWLEDGE_CYCLES = 6; // clk_reg cycles from the edge that samples reg_req to reg_ack, each way
+
+  bit reg_req_before = '0;
+  int request_edges = -1;
+  int release_edges = -1;
+
+  // Only with clk at 850 MHz and both domains long out of reset. This block reads reg_ack as the previous
+  // edge left it, so the limit falls due one edge after the sixth.
+  always @(posedge clk_reg) begin
+    bit bound_applies;
+    bound_applies = clk_period_ns < 1.2 && !scan_mode && edge_checks && rst_reg_n && reg_since_reset > 8
+                    && !core_reset_active && reg_since_core_reset > 8;
+    if (!bound_applies) begin
+      request_edges = -1;
+      release_edges = -1;
+    end else begin
+      if (reg_req && !reg_req_before && !reg_ack)
+        request_edges = 0;
+      else if (request_edges >= 0)
+        request_edges = reg_ack ? -1 : request_edges + 1;
+      if (!reg_req && reg_req_before && reg_ack)
+        release_edges = 0;
+      else if (release_edges >= 0)
+        release_edges = reg_ack ? release_edges + 1 : -1;
+      if (request_edges > ACKNOWLEDGE_CYCLES)
+        fail($sformatf("reg_ack not high %0d clk_reg cycles after reg_req was sampled high", ACKNOWLEDGE_CYCLES));
+      if (release_edges > ACKNOWLEDGE_CYCLES)
+        fail($sformatf("reg_ack not low %0d clk_reg cycles after reg_req was sampled low", ACKNOWLEDGE_CYCLES));
+      if (request_edges > ACKNOWLEDGE_CYCLES)
+        request_edges = -1;
+      if (release_edges > ACKNOWLEDGE_CYCLES)
+        release_edges = -1;
+    end
+    reg_req_before = reg_req;
+  end
+
   // REGISTER PORT AGENT
 
   bit reg_last_done = '0;
@@ -1169,6 +1207,23 @@ module lsu_tb;
     settle();
   endtask
 
+  // Stores to a resident line, offered back to back; counts the cycles in which req_ready held one back.
+  task automatic store_burst(input bit [25:0] line, input int count, input string what, output int gaps);
+    longint previous;
+    previous = -1;
+    gaps = 0;
+    for (int i = 0; i < count; i++) begin
+      issue_store(base_of(line) + 8 * (i % 8), 8, random_data(), 20'h0, 24);
+      if (!sent_accepted) begin
+        fail($sformatf("%s: store to a resident line not accepted", what));
+        break;
+      end
+      if (previous >= 0 && sent_cycle != previous + 1)
+        gaps += int'(sent_cycle - previous - 1);
+      previous = sent_cycle;
+    end
+  endtask
+
   function automatic int fill_requests_since(bit [25:0] line, longint since);
     int count;
     count = 0;
@@ -1345,6 +1400,59 @@ module lsu_tb;
     check_line(resident);
     check_line(first);
     check_line(second);
+  endtask
+
+  // R1: a claim of the other way in the set leaves a store's hit alone, so the committed store
+  // needs no line request. The claim is registered in the cycle that the store records its hit,
+  // and a line request would take a slot from the burst of stores behind them. The intruder's
+  // first half claims in the first turns and its second half in the rest, and the store and its
+  // burst take one entry more than half the queue, so the store visits every entry.
+  task automatic case_claim_other_way(input int turn);
+    bit [25:0] target;
+    bit [25:0] intruder;
+    bit [25:0] resident;
+    bit second_half;
+    longint start;
+    int burst;
+    int gaps;
+    second_half = turn >= STORE_QUEUE_ENTRIES;
+    target = line_at(20'h10900, 6'd44);
+    intruder = line_at(20'h10901 + 20'(turn), 6'd44);
+    resident = line_at(20'h10900, 6'd46);
+    if (turn == 0) begin
+      $display("CASE R1 claim of the other way keeps a store's hit, %0d turns", 2 * STORE_QUEUE_ENTRIES);
+      set_control(32'h2);
+      make_resident(target);
+      make_resident(resident);
+      set_control(32'h1);
+    end
+    if (second_half)
+      make_resident(intruder - 26'd1);
+
+    // the intruder claims way 1 and the store behind it waits for the intruder's response
+    fill_hold = 1'b1;
+    start = cycle;
+    commit_through = stores_accepted + 1;
+    if (second_half)
+      issue_load(base_of(intruder) - 4, 8);
+    else
+      issue_load(base_of(intruder), 8);
+    issue_store(base_of(target) + 24, 8, random_data());
+    burst = STORE_QUEUE_ENTRIES / 2;
+    store_burst(resident, burst, "R1 claim of the other way", gaps);
+    if (gaps != 0)
+      fail($sformatf("R1 (turn %0d): req_ready low for %0d cycles after a claim of the other way, as if the store had lost its hit",
+                     turn, gaps));
+    wait_cycles(20);
+    fill_hold = 1'b0;
+    settle();
+    if (fill_requests_since(target, start) != 0)
+      fail($sformatf("R1 (turn %0d): the line of a store whose way was never claimed was fetched again", turn));
+    if (turn == 2 * STORE_QUEUE_ENTRIES - 1) begin
+      check_line(target);
+      check_line(intruder);
+      set_control(32'h0);
+    end
   endtask
 
   // R2: a younger store, one cycle behind the load, never forwards to it
@@ -1551,6 +1659,42 @@ module lsu_tb;
     set_control(32'h0);
   endtask
 
+  // TAG REUSE
+
+  // A load accepted in the cycle of another load's response may take that response's tag. The
+  // second load misses and a younger store to its bytes follows, so the slot must hold it as
+  // waiting and older than that store until it answers.
+  task automatic case_tag_reuse();
+    bit [25:0] line;
+    bit [25:0] cold;
+    bit [3:0] reused;
+    longint first_id;
+    longint first_cycle;
+    longint second_id;
+    $display("CASE load tag reused in its response cycle");
+    line = line_at(20'h10800, 6'd27);
+    cold = line_at(20'h10801, 6'd28);
+    make_resident(line);
+    issue_load(base_of(line) + 4, 16, 1'b1);
+    first_id = sent_id;
+    first_cycle = sent_cycle;
+    reused = 4'(slot_cursor - 1);
+    wait_cycles(FIRST_PASS_LATENCY - 1);
+    send_request(1'b0, reused, base_of(cold) + 40, 20'h0, 12, 1'b1, random_data());
+    second_id = sent_id;
+    if (!results.exists(first_id) || results[first_id].response_cycle != first_cycle + FIRST_PASS_LATENCY)
+      fail("tag reuse: the first load did not answer on its first pass");
+    else if (sent_cycle != results[first_id].response_cycle)
+      fail($sformatf("tag reuse: second load accepted in cycle %0d, not in the response cycle %0d", sent_cycle,
+                     results[first_id].response_cycle));
+    issue_store(base_of(cold) + 44, 8, random_data());
+    commit_all();
+    wait_load(second_id);
+    expect_answered(second_id, "tag reuse: load that took the tag in the response cycle");
+    settle();
+    check_line(cold);
+  endtask
+
   // REPLACEMENT ORDER
 
   bit [25:0] model_line[64][2];
@@ -1689,11 +1833,14 @@ module lsu_tb;
     case_stale_store_record(1'b0, 20'h10000);
     case_stale_store_record(1'b1, 20'h10010);
     case_store_without_buffer();
+    for (int turn = 0; turn < 2 * STORE_QUEUE_ENTRIES; turn++)
+      case_claim_other_way(turn);
     case_younger_store();
     case_refetch_during_eviction();
     case_two_misses_one_set();
     case_way_disable();
     case_forwarding_disable();
+    case_tag_reuse();
     case_replacement_order();
     final_sweep();
   endtask
@@ -1994,6 +2141,56 @@ module lsu_tb;
     check_line(far);
   endtask
 
+  // 7: a head line request that found no victim takes no slot until a resource event. The
+  // oldest load's fill is held, so none comes, and a burst of hitting stores must go through
+  // back to back. A head that retried anyway would take a slot every few cycles.
+  task automatic case_head_request_waits();
+    bit [25:0] oldest;
+    bit [25:0] blocked;
+    bit [25:0] resident;
+    longint load_id;
+    longint start;
+    int burst;
+    int gaps;
+    $display("CASE 7 waiting head line request leaves the link alone");
+    oldest = line_at(20'h20900, 6'd3);
+    blocked = line_at(20'h20901, 6'd3);
+    resident = line_at(20'h20900, 6'd5);
+    make_resident(resident);
+
+    // the oldest load claims way 0 of set 3, and way 1 is disabled
+    fill_hold = 1'b1;
+    issue_load(base_of(oldest), 8);
+    load_id = sent_id;
+    while (credits_received - beats_sent < 8)
+      @(negedge clk);
+    start = cycle;
+    commit_through = stores_accepted + 1;
+    issue_store(base_of(blocked) + 16, 8, random_data());
+    wait_cycles(16);
+
+    burst = STORE_QUEUE_ENTRIES / 2;
+    store_burst(resident, burst, "case 7 (fill held)", gaps);
+    if (gaps != 0)
+      fail($sformatf("case 7 (fill held): req_ready low for %0d cycles in a burst of %0d stores while the head line request waited without a resource event",
+                     gaps, burst));
+    if (fill_requests_since(blocked, start) != 0)
+      fail("case 7 (fill held): the store's line was requested while set 3 had no way to give");
+
+    fill_hold = 1'b0;
+    wait_load(load_id);
+    if (results.exists(load_id) && results[load_id].response_cycle - fill_done[oldest] > HEAD_REQUEST_LATENCY)
+      fail($sformatf("case 7 (fill held): load answered %0d cycles after its last fill beat",
+                     results[load_id].response_cycle - fill_done[oldest]));
+    settle();
+    if (fill_requests_since(blocked, start) != 1)
+      fail($sformatf("case 7 (fill held): the store's line was requested %0d times", fill_requests_since(blocked, start)));
+    prove_queue_drains("case 7 with the fill held");
+    check_line(oldest);
+    check_line(blocked);
+    check_line(resident);
+  endtask
+
   task automatic test_second_review();
     power_on();
     case_victim_fetched_again();
@@ -2010,6 +2207,7 @@ module lsu_tb;
       case_head_request_behind_load(delta);
     if (races == 0)
       fail("case 7: the store was never committed while the oldest load waited");
+    case_head_request_waits();
     final_sweep();
   endtask
 

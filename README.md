@@ -3,7 +3,7 @@ Hondarribia-LSU
 
 Hondarribia-LSU is the load-store unit and data cache of a single-core, in-order x86-compatible processor. It
 takes one load or store a cycle from address generation, answers loads with 128 bits forwarded at byte
-granularity from a 12-entry store queue or read from an 8 KB, 2-way write-back cache, drains one committed store a
+granularity from a 16-entry store queue or read from an 8 KB, 2-way write-back cache, drains one committed store a
 cycle, and refills and evicts 64-byte lines over the bus interface. Both halves of a line-crossing access go through
 in one pass. The block is one flat level, `lsu`, in ASAP7 at 850 MHz, with eight 128x64 data banks and two 32x46
 tag macros.
