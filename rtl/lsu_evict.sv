@@ -22,7 +22,9 @@ module lsu_evict (
   output logic            evict_last
 );
 
-  logic [7:0][63:0] words;
+  logic [2:0][63:0] even_words;           // words 2, 4 and 6 on capture
+  logic [3:0][63:0] odd_words;            // words 1, 3, 5 and 7 on capture
+  logic             odd_next;
   logic [3:0]       remaining;
   logic             beat_accept;
   logic             finish;
@@ -30,7 +32,6 @@ module lsu_evict (
   assign beat_accept = evict_valid & evict_ready;
   assign finish = beat_accept & evict_last;
   assign evict_addr = held_line;
-  assign evict_data = words[0];
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -64,18 +65,31 @@ module lsu_evict (
   end
 
   // LINE AND WORDS
-  // The words shift down on every accepted beat, so the port data comes straight from word 0.
   always_ff @(posedge clk) begin
     if (capture_line)
       held_line <= line;
   end
 
+  // The even banks stand west of the tag macros and the odd banks east, so the words are kept in
+  // two chains that follow the bank row and shift toward its centre on alternate beats. Only the
+  // two chain heads cross to the port register, instead of every word shifting across the row.
   always_ff @(posedge clk) begin
     if (capture_data) begin
-      words <= data;
+      evict_data <= data[0];
+      even_words <= {data[6], data[4], data[2]};
+      odd_words <= {data[7], data[5], data[3], data[1]};
+      odd_next <= 1'b1;
     end else if (beat_accept) begin
-      for (int k = 0; k < 7; k++)
-        words[k] <= words[k+1];
+      odd_next <= ~odd_next;
+      if (odd_next) begin
+        evict_data <= odd_words[0];
+        for (int k = 0; k < 3; k++)
+          odd_words[k] <= odd_words[k+1];
+      end else begin
+        evict_data <= even_words[0];
+        for (int k = 0; k < 2; k++)
+          even_words[k] <= even_words[k+1];
+      end
     end
   end
 

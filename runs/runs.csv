@@ -10,3 +10,9 @@ place-timing,place-timing.rst,detailed placement,12,38297,-18.4,-43.9,not run,no
 place-outline,place-timing.rst,global placement,12,38374,-296.2,-510.4,not run,not run,not run,5894
 place-outline,place-timing.rst,detailed placement,12,38446,-31.3,-31.3,not run,not run,not run,5912
 sq16 trial,sq-entries.rst,detailed placement,16,44268,0.0,0.0,not run,not run,not run,6824
+second global route,place-channels.rst,global route (scratch),12,45724,-,-,not run,"23,783 (5 iterations); 80,730 (full)",not run,6522
+grid trial,place-channels.rst,detailed placement,12,45809,-162.3,-22921,not run,stopped (GRT-0229),not run,6537
+partial channels,place-channels.rst,global placement,12,44895,-234.2,-8320,not run,"15,893 (5 iterations)",not run,6419
+place-final,place-channels.rst,global placement,12,38657,-71.6,-83.1,not run,4.9% of tiles (placer estimate),not run,5896
+place-final,place-channels.rst,detailed placement,12,38687,0.0,0.0,not run,"14,895 (5 iterations)",not run,5903
+place-sq16,place-sq16.rst,detailed placement,16,44282,0.0,0.0,-2.5 (ideal clocks),"7,597 (5 iterations, platform adjustment 0.25); 1,641 (5 iterations, 0.1 on M4 to M7)",not run,6870
