@@ -14,6 +14,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_r
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
+# REGISTER PORT AGAINST CLK
+# The flow times the register port against clk, as in shift, where its flops run on group 0's
+# clock through the clock mux. With scan_mode free the same flops also run on clk_reg, and the
+# port's paths to and from them are the func mode's, with a 4.5 ns budget against clk_reg.
+set_false_path -from [get_ports -filter "direction == input" reg_*] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -to [get_ports -filter "direction == output" reg_*]
+
 # SCAN ENABLE
 # scan_enable rises only with scan_mode high, when the register-port flops run on clk, so it
 # never meets them on clk_reg.
@@ -25,4 +32,15 @@ set_false_path -from [get_ports scan_enable] -to [get_clocks clk_reg]
 set register_port_clock clk
 set register_port_delay 470
 set scan_port_delay 470
+set test_controls_at_pin 1
 source constraints/lsu_interface.tcl
+
+# TEST CONTROL
+# scan_mode and scan_enable come from the tester, which moves them at the latest 470 ps after the
+# clock edge at the pin and at the earliest with the mean register arrival at the fast corner.
+# Counted from the mean arrival, the latest change would have to beat the whole insertion delay to
+# the clock gates at the root, and counted from the pin, the earliest would break hold at every
+# flop. Sign-off holds both ports by case analysis in every mode.
+set test_controls [get_ports {scan_mode scan_enable}]
+set_input_delay -clock clk -max $scan_port_delay $test_controls
+set_input_delay -clock clk -min [mean_clock_arrival clk fast] $test_controls

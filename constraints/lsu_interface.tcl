@@ -42,7 +42,12 @@ set_output_delay {*}$register_clock -max $register_port_delay $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # SCAN PORTS
+# The flow SDC times scan_mode and scan_enable from the clock at the pin instead, and the sign-off
+# modes hold both by case analysis.
 set scan_inputs [get_ports -filter "direction == input" scan_*]
+if {[info exists test_controls_at_pin]} {
+  set scan_inputs [get_ports -filter "direction == input" scan_in*]
+}
 set scan_outputs [get_ports -filter "direction == output" scan_*]
 set_input_delay {*}$core_clock -max $scan_port_delay $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs

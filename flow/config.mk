@@ -32,9 +32,9 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# Outline and core from the first synthesis at 52% utilization and 4.5:1 (flow/outline.py).
-export DIE_AREA = 0 0 264.870 58.860
-export CORE_AREA = 1.08 1.08 263.790 57.780
+# Outline and core from synthesis at 52% utilization and 4.5:1 (flow/outline.py).
+export DIE_AREA = 0 0 279.450 62.100
+export CORE_AREA = 1.08 1.08 278.370 61.020
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_group_gates.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -48,7 +48,20 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shift_groups.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+# Timing repair after the tree runs in flow/cts_repair.tcl, after the SDC is read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LSU_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

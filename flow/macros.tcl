@@ -65,25 +65,24 @@ foreach index {1 3 5 7} {
 }
 
 # CHANNEL BLOCKAGES
-# Left open, the channels fill with logic and their mouths overflow in global routing. A soft
-# blockage keeps global placement out and still lets repair put buffers beside the macro pins.
+# Left open, the channels fill with logic and their mouths overflow in global routing. A partial
+# blockage over each channel holds its cells to 40% of the area, enough for the bank-side write
+# muxes, lane selects and hold buffers next to the pins, and leaves the rest to routing.
 set row_top [expr {$row_y + 33.6}]
 set edges {}
 foreach inst [concat [dict values $banks] $tags] {
   set box [$inst getBBox]
-  lappend edges [list [$box xMin] [$box xMax]]
+  lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 }
-set edges [lsort -integer -index 0 [lsort -unique $edges]]
-set channel_dbu [expr {round($channel * $dbu)}]
-set previous [expr {[lindex $edges 0 0] - $channel_dbu}]
+set edges [lsort -real -index 0 [lsort -unique $edges]]
+
+# The channels beyond bank 6 and bank 7 border the west and east blocks.
+set previous [expr {[lindex $edges 0 0] - $channel}]
+lappend edges [list [expr {[lindex $edges end 1] + $channel}] {}]
 foreach edge $edges {
   lassign $edge left right
-  if {$left - $previous > 0.5 * $channel_dbu} {
-    set blockage [odb::dbBlockage_create $block $previous [expr {round($core_bottom * $dbu)}] $left [expr {round($row_top * $dbu)}]]
-    $blockage setSoft
+  if {$left - $previous > 0.5 * $channel} {
+    create_blockage -region [list $previous $core_bottom $left $row_top] -max_density 40
   }
   set previous $right
 }
-set blockage [odb::dbBlockage_create $block $previous [expr {round($core_bottom * $dbu)}] \
-  [expr {$previous + $channel_dbu}] [expr {round($row_top * $dbu)}]]
-$blockage setSoft

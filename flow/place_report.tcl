@@ -34,6 +34,7 @@ set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area
 # Path ends go stale once the search runs again, so the totals come first.
 set worst_slack [sta::time_sta_ui [expr {min(0, [sta::worst_slack_cmd max])}]]
 set total_negative_slack [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # WORST PATHS
 # The slow corner binds every setup path. Stages are the cells on the data path after the
@@ -64,6 +65,7 @@ set out [open $report_file w]
 puts $out [format "stage %s: %d cells (%d flops, %d clock gates), cell area %.0f um2, utilization %.1f%%" \
   $report_stage $cells $flops $gates $cell_area $utilization]
 puts $out [format "setup: WNS %.1f ps, TNS %.1f ps" $worst_slack $total_negative_slack]
+puts $out [format "hold: worst slack %.1f ps" $worst_hold]
 path_table $out "worst 20 paths" [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
 path_table $out "worst 20 register-to-register paths" \
   [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]

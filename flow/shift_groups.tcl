@@ -173,3 +173,6 @@ utl::info FLW 902 "Shift groups of $counts flops, cut at x = [lmap cut $cuts { f
 
 set report_stage 3_3_place_gp
 source [file dirname [info script]]/place_report.tcl
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_chains.tcl

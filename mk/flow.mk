@@ -19,8 +19,11 @@ config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/{/^\# [A-Z ]*$$/!p;}' flow/
 keep_if_changed = set -eo pipefail; mkdir -p $(FLOW_STAMPS); { $(1); } | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 synth_inputs := $(FLOW_RTL) flow/synth.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 floorplan_inputs := flow/keep_group_gates.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-global_place_inputs := flow/shift_groups.tcl flow/place_report.tcl
-detail_place_inputs := flow/place_report.tcl
+global_place_inputs := flow/shift_groups.tcl flow/scan_chains.tcl flow/place_report.tcl
+detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
+cts_inputs := flow/cts_setup.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+route_inputs := flow/fastroute.tcl
+finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
 	@$(call keep_if_changed,cat $(synth_inputs); $(call config_section,DESIGN); $(call config_section,CORNERS); \
@@ -35,6 +38,15 @@ $(FLOW_STAMPS)/global_place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
 $(FLOW_STAMPS)/detail_place.sha: $(FLOW_STAMPS)/global_place.sha FORCE
 	@$(call keep_if_changed,cat $< $(detail_place_inputs))
 
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/detail_place.sha FORCE
+	@$(call keep_if_changed,cat $< $(cts_inputs); $(call config_section,CLOCK TREE))
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
+	@$(call keep_if_changed,cat $< $(route_inputs); $(call config_section,ROUTING))
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
+	@$(call keep_if_changed,cat $< $(finish_inputs); $(call config_section,FINISH))
+
 # STAGES
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -48,12 +60,28 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha $(FLOW_RESULTS
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 # TARGETS
-.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan power-sources FORCE
+.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan power-sources cts grt route final FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
 
 ci-place-odb:
 	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -68,6 +96,6 @@ check-floorplan: $(CHECK_ODB)
 
 # Bump sites and the M9 straps they feed, as power.sources for signoff/lsu.toml
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
-	openroad -python -exit -no_splash flow/bumps.py $< $(FLOW_WORK)/power_sources.toml
+	openroad -python -exit -no_splash flow/bumps.py $< signoff/bumps.toml
 
 FORCE:

@@ -1,8 +1,8 @@
 Floorplan check on a faulty database
 ====================================
 
-``scripts/check_floorplan.py`` must fail on a bad input. We took the detailed placement of the first RTL run and
-planted three faults in a scratch copy with OpenROAD:
+``scripts/check_floorplan.py`` must fail on a bad input. We took the detailed placement of the final run and planted
+faults in a scratch copy, in an OpenROAD session:
 
 .. code-block:: tcl
 
@@ -16,19 +16,21 @@ planted three faults in a scratch copy with OpenROAD:
    set layer [$box getTechLayer]
    odb::dbBox_destroy $box
    odb::dbBox_create $pin $layer 100000 0 100024 500
-   foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage; break } }
    write_db bad.odb
 
-Bank 3 is unfixed and turned by 90 degrees, ``req_valid`` moves to the south edge and one channel loses its
-blockage. The check, run as ``openroad -python -exit scripts/check_floorplan.py bad.odb flow/config.mk
-synth_stat.txt``, exits with status 1::
+Bank 3 is unfixed and turned by 90 degrees, and ``req_valid`` moves to the south edge. A copy of ``flow/config.mk``
+raises ``MAX_ROUTING_LAYER`` to M8. The check, run as ``openroad -python -exit scripts/check_floorplan.py bad.odb
+config.mk synth_stat.txt``, exits with status 1::
 
     FAIL  macros fixed in place (u_data_banks.g_bank\[3\].u_bank.u_macro not)
     FAIL  macros in R0 or MY only (u_data_banks.g_bank\[3\].u_bank.u_macro R90 turned)
     FAIL  no row within the 1.08 x 1.08 um macro halo (72 found)
-    FAIL  8 soft blockages over the macro channels (9 channels)
+    FAIL  8 macro channels (9 planned), cells at most 45.0% of each (highest 25%)
     FAIL  port req_valid on M5 at (100.00, 0.00), not on the north edge
-    FAIL: 5 failed
+    FAIL  signal layers M2 to M8 (M1 to M7)
+    FAIL: 6 failed
 
-The turned bank also overlaps rows, which the halo check reports. On the unmodified database every item passes and
-the status is 0. The stage check of scan chains is skipped in both, because chains are stitched later.
+The turned bank overlaps rows and closes a channel, which the halo and channel items report too. On the unmodified
+database and settings every item passes and the status is 0. Scan chains are not checked in either, because they
+are stitched in a later stage. An earlier version of the check, which counted soft blockages, failed the same way on
+the first RTL's placement with one blockage removed.

@@ -1,10 +1,10 @@
 Static drop of the placed grid
 ==============================
 
-We solved the supply grid of the first RTL placement with the flow's own solver (``analyze_power_grid``) on a scratch
-copy, to size the grid before the workload exists. Everything here is an estimate: the powers are the
-specification's functional peak (section Power estimate) spread by cell area, and the macros' figures rest on their
-typical-only view.
+We solved the supply grid of the first RTL placement (272.16 × 60.48 µm outline) with the flow's own solver
+(``analyze_power_grid``) on a scratch copy, to size the grid before the workload exists. Everything here is an
+estimate: the powers are the specification's functional peak (section Power estimate) spread by cell area, and the
+macros' figures rest on their typical-only view.
 
 Set-up:
 
@@ -58,5 +58,11 @@ layers to zero resistance, one group a run, on VDD at 80 mW:
      - 9.2
 
 The worst point is over a data bank, where the SRAM's current arrives through the M5 straps alone, and M6 is worth
-the most there. Not checked: the shift peak, current density, and the drop with the workload's own activity, which
-sign-off measures on the routed block.
+the most there.
+
+On the final outline (264.87 × 58.86 µm) and the final placement, with the same powers and the bumps of
+``flow/bumps.py`` for that die, the drop reads 14.8 mV (2.11%) on VDD and 14.7 mV (2.10%) on VSS, worst at the
+even-set tag macro at (132.4, 9.6) µm. The centre column now lies midway between two bump columns. At 1.25 times the
+load that is 18.5 mV (2.64%), still under 3%. The other phase of the bump grid, with a site over the centre column and
+ten sites in all, read 13.6 mV on VDD and 16.9 mV on VSS, so the six-column phase stays. Not checked: the shift peak,
+current density, and the drop with the workload's own activity, which sign-off measures on the routed block.

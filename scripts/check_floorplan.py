@@ -10,6 +10,7 @@ START_UTILIZATION = 52.0
 PLACED_UTILIZATION_MAX = 65.0
 STRIP_DENSITY_MAX = 70.0
 CHANNEL_MIN_UM = 9.5
+CHANNEL_DENSITY_MAX = 45.0
 M4_PITCH_UM = 0.048
 EDGES = {
     "north": ["req_*", "resp_*", "commit_*"],
@@ -125,8 +126,32 @@ for row in block.getRows():
                 and box.yMin() < keep_out.yMax() + halo_y * dbu - 1 and box.yMax() > keep_out.yMin() - halo_y * dbu + 1):
             close_rows += 1
 check(halo_x >= 1 and halo_y >= 1 and close_rows == 0, f"no row within the {halo_x} x {halo_y} um macro halo ({close_rows} found)")
-soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
-check(len(soft) >= 9, f"{len(soft)} soft blockages over the macro channels (9 channels)")
+# Channels: the gaps between neighbouring macros, and one channel width beyond each end of the row.
+spans = sorted({(inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in macros})
+gaps = [(spans[i][1], spans[i + 1][0]) for i in range(len(spans) - 1) if spans[i + 1][0] - spans[i][1] > 5 * dbu]
+channels = []
+if gaps:
+    width = sorted(right - left for left, right in gaps)[len(gaps) // 2]
+    channels = [(spans[0][0] - width, spans[0][0])] + gaps + [(spans[-1][1], spans[-1][1] + width)]
+row_top = max((inst.getBBox().yMax() for inst in macros), default=core.yMin())
+crowded = []
+shares = []
+for left, right in channels:
+    used = 0
+    for inst in insts:
+        box = inst.getBBox()
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        dx, dy = min(box.xMax(), right) - max(box.xMin(), left), min(box.yMax(), row_top) - max(box.yMin(), core.yMin())
+        if dx > 0 and dy > 0:
+            used += dx * dy
+    share = 100 * used / ((right - left) * (row_top - core.yMin()))
+    shares.append(share)
+    if share > CHANNEL_DENSITY_MAX:
+        crowded.append(f"x = {um(left):.1f} at {share:.0f}%")
+check(len(channels) == 9 and not crowded,
+      f"{len(channels)} macro channels (9 planned), cells at most {CHANNEL_DENSITY_MAX}% of each "
+      f"(highest {max(shares, default=0):.0f}%{': ' + ', '.join(crowded) if crowded else ''})")
 
 # PINS
 for bterm in block.getBTerms():
@@ -250,7 +275,7 @@ else:
         if len(clocks) != 1 or not clocks <= set(home):
             misplaced.append(f"{inst.getName()} {sorted(clocks)} at x = {x:.1f} um")
     check(not misplaced, f"every macro clocked from the group around it ({', '.join(misplaced) or 'all'})")
-print("skip  scan chains: stitched in a later stage")
+print("note  scan chains: held by scripts/check_chains.py")
 
 print(f"\n{'FAIL' if failures else 'PASS'}: {len(failures)} failed")
 sys.exit(1 if failures else 0)

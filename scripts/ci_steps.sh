@@ -29,6 +29,7 @@ step "signoff function" signoff run signoff/lsu.toml --only lock,design,bench,mu
 step "flow to global placement" make ci-place
 step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --no-print-directory ci-place-odb)"'
 step "floorplan check" make check-floorplan
+step "scan chain check" make check-chains
 
 for name in "${misses[@]}"; do
     echo "missed: $name"

@@ -1,0 +1,175 @@
+import re
+import sys
+
+import odb
+
+CHAINS = 16
+GROUPS = 4
+LENGTH_SPREAD_MAX = 0.02
+PASS_THROUGH = re.compile(r"(BUF|HB|INV|CKINV)")
+FLOP = re.compile(r"(SDF|DFF)")
+FIRST_STAGE = re.compile(r"_sync\.stage1\b")
+
+failures = []
+
+
+def check(ok, text):
+    print(("pass  " if ok else "FAIL  ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def driver(net):
+    for iterm in net.getITerms() if net else []:
+        if iterm.getMTerm().getIoType() == "OUTPUT":
+            return iterm.getInst()
+    return None
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getIoType() == "OUTPUT":
+            return iterm.getNet()
+    return None
+
+
+group_of_net = {}
+
+
+def clock_group(net, depth=0):
+    """The shift group whose gate drives a clock net, through buffers, functional gates and the clock mux."""
+    if net is None or depth > 40:
+        return None
+    key = net.getName()
+    if key not in group_of_net:
+        group_of_net[key] = traced_group(net, depth)
+    return group_of_net[key]
+
+
+def traced_group(net, depth):
+    inst = driver(net)
+    if inst is None:
+        return None
+    gate = re.match(r"u_test_clock\.u_group(\d)_gate\.", inst.getName())
+    master = inst.getMaster().getName()
+    if gate and master.startswith("ICG"):
+        return int(gate[1])
+    if master.startswith("ICG"):
+        return clock_group(inst.findITerm("CLK").getNet(), depth + 1)
+    if FLOP.match(master):
+        return None
+    groups = {clock_group(iterm.getNet(), depth + 1) for iterm in inst.getITerms()
+              if iterm.getMTerm().getIoType() == "INPUT" and iterm.getNet() is not None} - {None}
+    return groups.pop() if len(groups) == 1 else None
+
+
+def successors(net):
+    """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversions on the way."""
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, inversions = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [(bterm.getName(), inversions) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getIoType() != "INPUT":
+                continue
+            if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                found.append((inst, inversions))
+            elif PASS_THROUGH.match(master):
+                pending.append((output_net(inst), inversions + master.startswith(("INV", "CKINV"))))
+    return found
+
+
+# DATABASE
+odb_path = sys.argv[1]
+db = odb.dbDatabase.create()
+odb.read_db(db, odb_path)
+block = db.getChip().getBlock()
+dbu = block.getDefUnits()
+print(f"checking {odb_path}")
+
+flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+test_control = {inst.getName() for inst in flops if inst.getName().startswith("u_test_clock.")}
+scan_flops = {inst.getName() for inst in flops} - test_control
+
+# TRACE
+chains = []
+chain_of = {}
+for index in range(CHAINS):
+    port = block.findBTerm(f"scan_in[{index}]")
+    chain = {"index": index, "flops": [], "inversions": 0, "end": None, "error": None}
+    chains.append(chain)
+    if port is None or port.getNet() is None:
+        chain["error"] = f"scan_in[{index}] missing or unconnected"
+        continue
+    net = port.getNet()
+    while True:
+        reached = successors(net)
+        if len(reached) != 1:
+            where = chain["flops"][-1].getName() if chain["flops"] else f"scan_in[{index}]"
+            names = [item if isinstance(item, str) else item.getName() for item, _ in reached]
+            chain["error"] = f"after {where}: {len(reached)} scan loads {names[:3]}"
+            break
+        item, inversions = reached[0]
+        chain["inversions"] += inversions
+        if isinstance(item, str):
+            chain["end"] = item
+            break
+        if item.getName() in chain_of:
+            chain["error"] = f"{item.getName()} reached again (chain {chain_of[item.getName()]})"
+            break
+        chain_of[item.getName()] = index
+        chain["flops"].append(item)
+        chain["inversions"] += 1
+        net = item.findITerm("QN").getNet()
+
+for chain in chains:
+    first = chain["flops"][0].getName() if chain["flops"] else "-"
+    print(f"      chain {chain['index']:2}: {len(chain['flops'])} flops, {'inverting' if chain['inversions'] % 2 else 'non-inverting'}, "
+          f"first {first}, to {chain['end'] or chain['error']}")
+
+# CHAINS COMPLETE
+broken = [f"chain {chain['index']}: {chain['error'] or 'ends on ' + chain['end']}" for chain in chains
+          if chain["error"] or chain["end"] != f"scan_out[{chain['index']}]"]
+check(not broken, f"{CHAINS} chains each run from scan_in[c] to scan_out[c] ({'; '.join(broken) or 'all'})")
+
+# MEMBERSHIP
+missing = sorted(scan_flops - set(chain_of))
+stray = sorted(set(chain_of) & test_control)
+check(not missing and not stray,
+      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control flops in none"
+      f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': test control chained ' + ', '.join(stray) if stray else ''}")
+
+# LENGTHS
+lengths = [len(chain["flops"]) for chain in chains]
+spread = (max(lengths) - min(lengths)) / max(min(lengths), 1)
+check(min(lengths) > 0 and spread <= LENGTH_SPREAD_MAX,
+      f"chain lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.2f}% (at most {100 * LENGTH_SPREAD_MAX:.0f}%)")
+
+# GROUPS
+# Chains 4g to 4g+3 belong to shift group g, and each of their flops takes that group's clock.
+strays = []
+for chain in chains:
+    home = chain["index"] * GROUPS // CHAINS
+    others = [(inst.getName(), clock_group(inst.findITerm("CLK").getNet())) for inst in chain["flops"]]
+    others = [(name, group) for name, group in others if group != home]
+    if others:
+        strays.append(f"chain {chain['index']}: {len(others)} flops not in group {home}, first {others[0][0]} in {others[0][1]}")
+check(not strays, f"every chain inside its own shift group ({'; '.join(strays) or 'all'})")
+
+# CHAIN ENDS
+ends = [f"chain {chain['index']} {position} {inst.getName()}" for chain in chains if chain["flops"]
+        for position, inst in (("starts on", chain["flops"][0]), ("ends on", chain["flops"][-1]))
+        if FIRST_STAGE.search(inst.getName())]
+first_stages = sorted(name for name in scan_flops if FIRST_STAGE.search(name))
+check(first_stages and not ends, f"no chain starts or ends on a synchronizer first stage ({len(first_stages)} found, "
+      f"{'; '.join(ends) or 'none at an end'})")
+
+print(f"\n{'FAIL' if failures else 'PASS'}: {len(failures)} failed")
+sys.exit(1 if failures else 0)
