@@ -3,9 +3,9 @@ export TMPDIR ?= /tmp
 
 CONFIG := signoff/lsu.toml
 
-.PHONY: all test ci bench signoff-function signoff-early signoff lock
+.PHONY: all test ci bench signoff-function signoff-early lock
 
-all: place
+all: final
 
 include $(wildcard mk/*.mk)
 
@@ -20,12 +20,8 @@ lock:
 test ci:
 	bash scripts/ci_steps.sh
 
-# SIGN-OFF
-signoff: route
-	signoff run $(CONFIG)
-
 # PICTURE
-# doc/layout.png is generated from the placed database by scripts/layout_picture.tcl.
-picture: place
-	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+# doc/layout.png is generated from the final database by scripts/layout_picture.tcl.
+picture: final
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl

@@ -35,7 +35,7 @@ export ADDER_MAP_FILE =
 # Outline and core from synthesis at 52% utilization and 4.5:1 (flow/outline.py).
 export DIE_AREA = 0 0 279.450 62.100
 export CORE_AREA = 1.08 1.08 278.370 61.020
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_group_gates.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/prepare_netlist.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
