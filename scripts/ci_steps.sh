@@ -23,7 +23,7 @@ step() {
 
 # FUNCTION
 step "reference model" python3 -m unittest discover -s model -p 'test_*.py'
-step "signoff function" signoff run signoff/lsu.toml --only lock,design,bench,mutants -j 8
+step "signoff function" signoff run signoff/lsu.toml --only lock,design,bench,coverage,mutants -j 8
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow to global placement" make ci-place
