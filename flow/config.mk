@@ -61,7 +61,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
+# FastRoute had not cleared the last overflow after 30 congestion passes and then started 30 more
+# with the clock rules relaxed. It stops after ten passes instead and leaves what is left to the
+# detailed router, which has the tracks that the layer adjustments hold back.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

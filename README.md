@@ -10,11 +10,11 @@ tag macros.
 
 ![Placed block](doc/layout.png)
 
-The block is **not signed off**. It has reached the trial netlist: specification, protocol models, full RTL,
-testbench, constraints by mode and a placed design on the designed floorplan. The clock tree, scan stitching,
-routing, GDS and a whole `signoff run` come next, and every target that needs them is marked "not run" below. The
-picture shows the placed block (`make picture`): the macro row on the south edge with soft blockages in its pin
-channels, logic in the west block, the strip and the east block.
+The block is **not signed off**. The first full pass is under way: scan chains are stitched, the clock tree is
+built and repaired at both corners, and the flow runs through routing, fill and GDS (`make final`). A whole
+`signoff run` has not been made yet, so every target that needs the routed layout is marked "not run" below. The
+picture shows the placed block (`make picture` writes it from the final database): the macro row on the south
+edge with its pin channels, logic in the west block, the strip and the east block.
 
 RTL freeze has not been declared. Open items stand in `signoff/pending`, and the known weaknesses of the
 verification are listed in doc/verification.rst.
@@ -23,26 +23,30 @@ Targets
 -------
 
 Figures name the run that made them. `rtl-bench` is `signoff run --only design,bench` on the current RTL,
-`ci_mutants` the mutant check of the CI run on the same RTL, `place-outline` the flow through detailed placement on
-the current RTL and outline (runs/place-timing.rst), `sq-trials` the store-queue size trials (runs/sq-entries.rst),
-and `grid-drop` the static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
+`ci-function` the lock, design, bench, coverage and mutant checks of the CI run on the same RTL, `place-sq16` the
+flow through detailed placement at 16 store-queue entries (runs/place-sq16.rst), `cts-first` the clock tree of the
+first full pass (runs/cts-first.rst) measured by the project's scripts on estimated parasitics, and `grid-drop` the
+static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | rtl-bench |
 | store drains per cycle while committed stores wait | at least 1.0 | 1.000 | rtl-bench |
 | load hit latency from the registered request | at most 5 cycles | 4 | rtl-bench |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | ci_mutants |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 38,446 with `SQ_ENTRIES` = 12 (44,268 with 16) | place-outline, sq-trials |
-| starting utilization, outline | 52%, 4.5:1 | 51.8%, 264.87 x 58.86 um die | place-outline |
-| setup at SS, placed, flow SDC with OCV | WNS about -60 ps at this stage | WNS -31.3 ps, TNS -31.3 ps (one endpoint) | place-outline |
-| setup and hold, three modes, SS and FF, extracted | slack at least 0 | not run (no routed layout) | |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 2.32% VDD, 2.14% VSS, estimate from an assumed 80 mW | grid-drop |
+| bench coverage, lines and branches | 90% | 100% and 100%, one reasoned exclusion | ci-function |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | ci-function |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,874 at detailed placement with `SQ_ENTRIES` = 16, 51,341 after the clock tree and hold repair | place-sq16, cts-first |
+| starting utilization, outline | 52%, 4.5:1 | 51.8%, 279.45 x 62.10 um die | place-sq16 |
+| setup at SS, flow SDC with OCV, after the tree | slack at least 0 | WNS 0.0 ps (worst +7.7 ps), estimated parasitics | cts-first |
+| setup and hold, three modes, SS and FF, extracted | slack at least 0 | not run (no whole sign-off run yet) | |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 2.32% VDD, 2.14% VSS, estimate from an assumed 80 mW on the first grid | grid-drop |
 | static IR drop at 1.25 times the shift peak | 3% | not run | |
-| SLVT share of cells | at most 35% | 8.9% of cells at detailed placement | place-outline |
-| hold buffers | under 8% of cell area | not run (no hold repair yet) | |
-| core-clock skew | within 80 ps | not run (no clock tree) | |
-| scan chains | 16, lengths within 2%, each in one shift group | not stitched; four groups of 1,850 and 1,849 flops | place-outline |
+| SLVT share of cells | at most 35% | 7.7% | cts-first |
+| hold buffers | under 8% of cell area | 5.18% (5,581 buffers, 406.9 um2) | cts-first |
+| core-clock skew over every `clk` sink | within 80 ps | 89.3 ps slow, 93.1 ps fast (missed) | cts-first |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 530 or 531 flops, four a group | place-sq16 |
+| staggered shift simulation through every chain | passes on the final netlist | passes on the clock-tree netlist of a trial run; not run on the final netlist | |
+| four-state reset simulation | no control output unknown | passes on the synthesized and the clock-tree netlists | cts-first |
 
 
 Building and testing
@@ -56,10 +60,12 @@ CI runs `.ci/run`, which calls `make test`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains, `signoff --early` on the placed database, the floorplan check and the scan chain check |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each restarted only when its inputs' content changes |
-| `make signoff` | not in place yet: it will rebuild from a clean checkout to GDS and run `signoff` and the project's own checks once the clock tree, routing and GDS stages exist |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make` alone builds to GDS |
+| `make signoff` | rebuilds to GDS where needed, then runs `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts (hours; outside CI) |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF, timing models of the func and shift modes at both corners, netlist, SPEF, SDC and the scan definition |
+| `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains` | the project's own checks one at a time |
 
 Contents
 --------
@@ -68,9 +74,10 @@ Contents
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the two register-file macros, written from their LEF and Liberty pins |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the four-state reset bench under `tb/reset/` |
 | `model/` | Murphi protocol models and the Python reference model |
 | `tests/cases/` | transaction cases for the reference model |
+| `tests/scan/` | the staggered shift simulation of a gate netlist |
 | `constraints/` | SDC by mode (`func`, `capture`, `shift`) and the flow's merged-mode SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl and Python hooks |
 | `scripts/` | the project's own checks |
