@@ -1,122 +1,127 @@
 Hondarribia-LSU floorplan
 =========================
 
-The block is built as one flat level in ASAP7, a 264.87 × 58.86 µm rectangle (4.5:1) with its long axis east to
-west. Ten SRAM macros stand in one row along the south edge of the core, each with its pin edge facing a 10 µm
-routing channel. Logic fills the block west of the row, the strip north of it and the block east of it. Signals
-route on M1 to M7, and M8 and M9 carry only the supply mesh under the bump grid. This note gives the floorplan, the
-pin plan and the power grid as built by the flow scripts in ``flow/``, and derives their sizes. Every figure that
-rests on the macros' typical-only Liberty view is an estimate.
+The block is built as one flat level in ASAP7, a 279.45 × 62.10 µm rectangle (4.5:1) with its long axis east to
+west. Ten SRAM macros stand in one row along the south edge of the core, and every pin edge faces a routing channel
+of its own. Logic fills the block west of the row, the strip north of it and the block east of it. Signals route on
+M1 to M7, and M8 and M9 carry only the supply mesh under the bump grid. The flow scripts in ``flow/`` build all of
+it and find every object by query.
+
+Figures are those of the first full pass at ``SQ_ENTRIES`` = 16 (synthesis, placement and clock tree of the current
+RTL, on estimated parasitics) unless a run record is named. Every figure that rests on the macros' typical-only
+Liberty view is an estimate. No routed layout exists yet, and what that leaves open is listed under `Not run yet`_.
 
 
 Outline
 -------
 
-The core is sized from the first synthesis at 52% utilization, counting cells and macros over the core. The macros
-count by their LEF outlines, since their Liberty areas are smaller. ``flow/outline.py`` turns the synthesis report
-into ``DIE_AREA`` and ``CORE_AREA``.
+The core is sized at 52% utilization, counting cells and macros over the core. The macros count by their LEF
+outlines, since their Liberty areas are smaller. ``flow/outline.py`` turns a synthesis report into ``DIE_AREA`` and
+``CORE_AREA``. The outline in use comes from the first synthesis at 16 entries (44,228 cells with the macros),
+which it started at 51.8% (Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer
+adjustments).
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 70
 
    * - Item
      - Value
-   * - cells at synthesis
-     - 38,734 instances, 7,425 flops, 125 clock gates, 5,295.2 µm² (macros excluded)
+   * - synthesis of the current RTL
+     - 43,944 cells (8,486 flops, 139 clock gates), 6,120.1 µm², macros excluded
    * - macros
      - 8 × 8.36 × 33.6 + 2 × 6.08 × 16.8 = 2,451.5 µm²
-   * - core at 52%
-     - (5,295.2 + 2,451.5) / 0.52 = 14,898 µm²
    * - margin
-     - 1.08 µm on every side (four rows, and ten steps of the 0.108 µm site and M1 grid)
+     - 1.08 µm on every side (four rows, and ten 0.108 µm steps of the site and M1 grid)
    * - die
-     - 264.87 × 58.86 µm, exactly 4.5:1
+     - 279.45 × 62.10 µm, exactly 4.5:1
    * - core
-     - 262.71 × 56.70 µm = 14,896 µm² (210 rows of 0.27 µm, 4,865 sites), 52.0% at synthesis
+     - 277.29 × 59.94 µm = 16,620.8 µm² (222 rows of 0.27 µm, 5,135 sites)
+   * - start
+     - (6,120.1 + 2,451.5) / 16,620.8 = 51.6%
 
-The first synthesis of the RTL gave 44,841 cells and a 272.16 × 60.48 µm outline. The RTL then shrank, the start
-fell to 49%, outside the check's band, and the outline was derived again from the synthesis. The table shows the
-current RTL, which still fits this outline at 52.0%. The die is held to 4.5:1 rather than the core, because the
-outline is what the neighbours see. The margin keeps
-the pins outside the core, so no pin lands on a supply strap. The core's lower left corner sits on the row grid
-(0.27 µm from the die origin, on which the M2 tracks are laid) and on the site grid.
+The current synthesis (43,954 cells with the macros) is 274 cells smaller than the one that set the outline, and
+derived from it alone the core would be one row lower. Its start of 51.6% lies inside the floorplan check's band of
+52% ± 2, so we keep the outline. The die is held to 4.5:1 rather than the core, because the die is what the
+neighbours see. The margin keeps the pins outside the core, so no pin lands on a supply strap, and the core's lower
+left corner sits on the row and site grids.
 
-Scan insertion raises the cell area by 7,423 × 0.073 µm² = 542 µm² (3.6 points), and placement buffering adds more.
-After detailed placement the core is 56.7% used, taps and macros included. The figures below come from that
-placement of the current RTL unless they say otherwise.
+Scan insertion adds 8,484 × 0.0729 µm² = 618 µm² (3.7 points). After detailed placement 43,874 cells (8,486 flops,
+206 clock gates) take 6,816 µm², and the core is 56.3% used, taps and macros included. The clock tree and its repair
+bring it to 51,341 cells, 7,848 µm² and 62.5%.
 
 
 Macro row
 ---------
 
-The row is ordered by the data flow. Even banks stand west of centre and odd banks east, so each bank cluster feeds
-only its own eight byte lanes. Bank 0 and bank 1, which every aligned access reads, stand next to the tag column,
-and a line-crossing access that reads banks 7 and 0 spans about 80 µm rather than the whole row. The two tag macros
-are stacked in the centre column (2 × 16.8 µm is one bank's height), with the even sets below.
+The row is ordered by the data flow. Even banks stand west of the tag column and odd banks east, so each bank
+cluster feeds only its own eight byte lanes. Bank 0 and bank 1, which every aligned access reads, stand next to the
+tag column, and a line-crossing access that reads banks 7 and 0 spans 80 µm between bank centres rather than the
+whole row. The two tag macros are stacked in the centre column (2 × 16.8 µm is one bank's height), with the even
+sets below.
 
-All macro pins are on the west edge in M4, 206 of them on a bank and 152 on a tag macro. A macro is only mirrored
-about *y* (MY), never turned, so the M4 pins stay horizontal and reachable. West of the tag column the banks face
-west (R0), east of it they face east (MY), and the tag column faces west. Bank 1 abuts the tag column on its
-pinless side. Every pin edge faces a channel of its own, 10.044 µm wide (186 sites). Every macro stands on the
-south edge of the core at *y* = 1.104 µm, the first multiple of the 0.048 µm M4 pitch above the core edge, so every
-macro pin lies on an M4 track. Standing on the edge, the row leaves no short rows below the macros.
+All signal pins of a macro are on its west edge in M4, 210 on a bank and 152 on a tag macro. A macro is only
+mirrored about *y* (MY), never turned, so the M4 pins stay horizontal. West of the tag column the banks face west
+(R0), east of it they face east (MY), and the tag column faces west. Bank 1 abuts the tag column on its pinless
+side. The banks and the lower tag macro stand at *y* = 1.104 µm, the first multiple of the 0.048 µm M4 pitch above
+the core edge, so every pin lies on an M4 track and no short rows are left below the row. The *x* positions are on
+the 0.054 µm site grid, which makes the channels between macros 10.054 µm wide and the two end channels 10.044 µm.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 12 36
+   :widths: 34 22 12 32
 
    * - Macro
      - *x* (µm)
      - Orientation
-     - Pin edge faces
+     - Channel faced (*x*, µm)
    * - bank 6
-     - 55.728 to 64.088
+     - 63.018 to 71.378
      - R0
-     - channel at 45.684 to 55.728 (the west block beyond it)
+     - 52.974 to 63.018 (west block beyond)
    * - bank 4
-     - 74.142 to 82.502
+     - 81.432 to 89.792
      - R0
-     - channel at 64.088 to 74.142
+     - 71.378 to 81.432
    * - bank 2
-     - 92.556 to 100.916
+     - 99.846 to 108.206
      - R0
-     - channel at 82.502 to 92.556
+     - 89.792 to 99.846
    * - bank 0
-     - 110.970 to 119.330
+     - 118.260 to 126.620
      - R0
-     - channel at 100.916 to 110.970
+     - 108.206 to 118.260
    * - tag 0 (*y* 1.104 to 17.904), tag 1 (*y* 17.904 to 34.704)
-     - 129.384 to 135.464
+     - 136.674 to 142.754
      - R0
-     - channel at 119.330 to 129.384
+     - 126.620 to 136.674
    * - bank 1
-     - 135.486 to 143.846
+     - 142.776 to 151.136
      - MY
-     - channel at 143.846 to 153.900
+     - 151.136 to 161.190
    * - bank 3
-     - 153.900 to 162.260
+     - 161.190 to 169.550
      - MY
-     - channel at 162.260 to 172.314
+     - 169.550 to 179.604
    * - bank 5
-     - 172.314 to 180.674
+     - 179.604 to 187.964
      - MY
-     - channel at 180.674 to 190.728
+     - 187.964 to 198.018
    * - bank 7
-     - 190.728 to 199.088
+     - 198.018 to 206.378
      - MY
-     - channel at 199.088 to 209.132 (the east block beyond it)
+     - 206.378 to 216.422 (east block beyond)
 
-The row runs from 45.68 to 209.13 µm: 8 × 8.36 + 6.08 + 9 × 10.044 = 163.4 µm, with the tag column at the core's
-centre (132.44 µm). ``flow/macros.tcl`` finds the macros by master and hierarchy (a bank's number is the one
-index in its instance name), places them with ``place_macro`` on the site grid and fixes them.
+With its end channels the row runs from 52.97 to 216.42 µm: 8 × 8.36 + 6.08 + 7 × 10.054 + 2 × 10.044 = 163.4 µm,
+with the tag column's centre at 139.71 µm on the core's centre. ``flow/macros.tcl`` finds the macros by master and
+hierarchy (a bank's number is the one index in its instance name), places them with ``place_macro`` and fixes them.
 
-A channel per pin edge is a change from the specification's first plan, section Floorplan, which faced pin edges in
-pairs across shared channels. A bank's 206 pins leave their M4 stubs inside the channel and must turn vertical there.
-A 10 µm channel offers about 200 M5 and 150 M7 tracks besides M3, less the supply straps. One edge takes about a
-third of that, a shared channel two thirds, before any buffer is placed there. The cost is area. The nine channels
-take 9 × 10.044 × 34.7 = 3,140 µm², against about 2,040 µm² for the paired plan. We win part of it back by
-letting cells into the channels at a low density (below).
+A channel per pin edge replaces the first plan (Hondarribia-LSU specification, section Macro row), which faced pin
+edges in pairs across shared channels. A bank's 210 pins leave their M4 stubs inside the channel and must turn
+vertical there. A 10 µm channel offers about 200 M5 and 150 M7 tracks besides M3, less the supply straps. One pin
+edge takes about a third of that, and two would take two thirds before any buffer is placed. The cost is area. The
+nine channels take 90.5 × 33.6 = 3,042 µm², against about 2,040 µm² for the paired plan, and we win part of it back
+by letting cells into the channels at a low density.
 
 Keep-outs:
 
@@ -124,28 +129,43 @@ Keep-outs:
 * a partial placement blockage over each channel, from the core edge to the top of the row, that holds global
   placement to 40% density there
 
-Without a blockage global placement filled the channels with logic. A soft blockage kept them empty, but then the
-cells that serve the macro pins stood outside the channels, the logic elsewhere ran at 0.67 density, and global
-routing overflowed half as much again. At 40% the channels hold those cells beside the pins and leave most of the
-tracks to routing, and repair can still put hold buffers there. The detailed placer takes a partial blockage as a full
-one and fails on the cells inside, so ``flow/release_channels.tcl`` removes the blockages once global placement is
-done. After detailed placement the fullest channel is 25% occupied. Rows inside the channels keep their end caps,
-which are tap cells, so no row is left beyond the tap distance.
+Without any blockage global placement filled the channels with logic. A soft blockage kept them empty, but the
+cells that serve the macro pins then stood outside, and global routing overflowed half as much again. The detailed
+placer takes a partial blockage as a full one and fails on the cells inside, so ``flow/release_channels.tcl``
+removes the blockages once global placement is done (Hondarribia-LSU run record, Channel blockages and routability).
+On the 12-entry placement of that record the fullest channel held 25% cells after detailed placement. Rows inside
+the channels keep their end caps, which are tap cells, so no row is left beyond the tap distance.
 
 
 Regions
 -------
 
-* The strip north of the row is 34.704 + 1.08 = 35.78 µm to 57.78 µm, 22.0 µm tall. Over the row's macros (143.4 µm)
-  it holds the lane selects above each bank cluster, the tag compare, the store queue's lane data and search, the
-  merge and the align. It was 63.6% full after global placement and 63.8% after detailed placement (the check's
-  limit is 70%).
-* West of the row, at full height (*x* 1.08 to 45.68 µm): the request register and pipeline control, the load
-  queue, the register port, the reset synchronizers and the test clocking.
-* East of the row (*x* 209.13 to 263.79 µm): the fill buffers and the eviction buffer.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
 
-Global placement runs at a target density of 0.70, a fifth of the way from its minimum of 0.61 to full
-(``PLACE_DENSITY_LB_ADDON``).
+   * - Region
+     - Extent (µm)
+     - Planned contents
+   * - west block
+     - *x* 1.08 to 52.97, full height
+     - request register and pipeline control, load queue, register port, reset synchronizers, test clocking
+   * - strip
+     - *x* 63.02 to 206.38, *y* 35.78 to 61.02 (25.24 tall, 3,618 µm²)
+     - lane selects above each bank cluster, tag compare, store queue's lane data and search, merge and align
+   * - east block
+     - *x* 216.42 to 278.37, full height
+     - fill buffers and eviction buffer
+
+The strip starts one halo above the row (34.704 + 1.08 µm). The regions are not fences, and at 16 entries the
+placer did not follow the plan for the store queue. Its 2,048 data flops went to the east block (median *x* =
+222 µm), and its forwarding search crosses back to the merge over the tag column, 128 nets across *x* = 190 µm
+(Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer adjustments). The eviction
+buffer's two word chains follow the bank row as intended.
+
+The strip was 63.6% full after global placement and 63.8% after detailed placement on the 12-entry RTL, against the
+check's 70%. The 16-entry figure has not been written down yet. Global placement runs at a target density of 0.69,
+from the placer's lower bound of 0.60 and ``PLACE_DENSITY_LB_ADDON`` = 0.20.
 
 
 Pins
@@ -156,7 +176,7 @@ A port that no pattern names stops the floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 42 8 10 18 12
+   :widths: 9 45 7 8 19 12
 
    * - Edge
      - Ports, in order
@@ -169,34 +189,34 @@ A port that no pattern names stops the floorplan.
        ``req_addr``, ``req_next_frame``, ``req_data`` (193)
      - 198
      - M5
-     - *x* 3.08 to 92.44
-     - 0.45
+     - *x* 3.08 to 99.73
+     - 0.49
    * - north
      - ``resp_valid``, ``resp_tag``, ``resp_status0``, ``resp_status1``, ``resp_data``
      - 137
      - M5
-     - *x* 96.44 to 168.44
+     - *x* 103.73 to 175.73
      - 0.53
    * - south
      - ``fill_req_*``, ``fill_valid``, ``fill_credit``, ``fill_data`` (94), ``evict_valid``, ``evict_ready``,
        ``evict_last``, ``evict_addr``, ``evict_data`` (93)
      - 187
      - M5
-     - *x* 211.79 to 261.79
+     - *x* 226.37 to 276.37
      - 0.27
    * - west
      - ``reg_rdata``, ``reg_ack``, ``reg_wdata``, ``reg_addr``, ``reg_write``, ``reg_req`` (75), ``clk_reg``,
        ``rst_reg_n``, ``clk``, ``rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in``, ``scan_out`` (34)
      - 113
      - M4
-     - *y* 2.08 to 56.78
-     - 0.48
+     - *y* 2.08 to 60.02
+     - 0.51
 
 That is 335 pins on the north edge, 187 on the south and 113 on the west, 635 in all. Requests and commits sit over
-the west block and the west half of the strip, where the request register and the store queue take them, and results
-over the centre. The fill and eviction pins sit under the east block, beside the fill and eviction buffers. The
-tightest span still leaves 5.6 M5 tracks a pin. ``clk`` enters at *y* = 39.6 µm, level with the strip, where most
-of its registers are. Pins are 0.024 × 0.5 µm and lie in the 1.08 µm margin, clear of the core's straps.
+the west block and the west end of the strip, results over the centre. The fill and eviction pins sit under the east
+block, beside the fill and eviction buffers. The tightest span still leaves 5.6 M5 tracks a pin. ``clk`` enters at
+*y* = 41.8 µm, level with the strip. Pins are 0.024 × 0.5 µm and lie in the 1.08 µm margin, clear of the core's
+straps.
 
 
 Power grid
@@ -205,12 +225,12 @@ Power grid
 Straps
 ~~~~~~
 
-``flow/pdn.tcl`` builds one grid for the core and one for the macros. M4 carries no supply, so the macros' pin
-layer stays free for their pins.
+``flow/pdn.tcl`` builds one grid for the core and one for the macros. M4 carries no supply, so the macros' pin layer
+stays free for their pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 14 14 16 34
+   :widths: 10 12 12 12 16 38
 
    * - Layer
      - Direction
@@ -253,204 +273,215 @@ layer stays free for their pins.
      - 1.6
      - 1.0
      - 5.2
-     - spreads across the height, takes the bumps; block pins
+     - takes the bumps, block pins
 
-VDD and VSS straps alternate on every layer. The straps take about 6% of the M5 tracks, 13% of M6 and 12% of M7,
-and 62% of M8 and M9, which carry no signal. Strap widths are values that the deck's width rules accept (odd
-multiples of the minimum width on M5 to M7, and 1.6 µm under the 2.0 µm maximum on M8 and M9, whose 1.0 µm spacing
-rule then applies).
+VDD and VSS straps alternate on every layer. The metal of both rails covers 4% of M5, 11% of M6, 10% of M7 and 62% of
+M8 and M9, which carry no signal. The widths are values that the deck's width rules accept (odd multiples of the
+minimum width on M5 to M7, and 1.6 µm under the 2.0 µm maximum on M8 and M9, whose 1.0 µm spacing rule then applies).
 
 Connections are M1 to M2, M2 to M5 (stacked V2 to V4), M5 to M6, M6 to M7, M7 to M8 and M8 to M9. pdngen spaces V6
 cuts 34 nm apart where the deck wants 45 nm, and its default M8 to M9 arrays fail sign-off's stream check, so those
-two connections get cut pitches of 0.078 µm and 0.114 µm. The macro grid drops the core's M5 straps onto every M4 rail
-they cross: 44 to 88 V4 vias a net on a bank, 11 on a tag macro. One M5 strap that only grazes the first rail of bank
-4 gets no via there (pdngen warning PDN-0110, 44 times); the other straps over that bank feed it.
-
-We checked the grid alone against the kit deck's rules for M5 to M9 and V4 to V9 on the first floorplan. It showed
-only the V4 to V7 ``AUX.2`` markers of via arrays under wide straps, a class that stock blocks show too, and no
-spacing, width or enclosure error.
-
-Bump sites
-~~~~~~~~~~
-
-Bumps are at 50 µm pitch over the block, on a grid centred on the die, in two rows of six. They alternate between VDD
-and VSS along both axes, so each rail has six bumps. ``flow/bumps.py`` reads the placed database and writes the
-sites and the M9 straps that each feeds, with ``power.sources`` for sign-off as points 4 µm apart along each strap of
-the site's net under a 16 µm pad. The pad size is an assumption that the chip's bump plan must confirm.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
-
-   * - Rail
-     - Bump sites (*x*, *y* in µm, die origin)
-     - M9 straps fed (strap centres, *x* in µm)
-   * - VDD
-     - (7.44, 4.43), (107.44, 4.43), (207.44, 4.43), (57.44, 54.43), (157.44, 54.43), (257.44, 54.43)
-     - 4.88, 10.08, 15.28; 103.68, 108.88, 114.08; 202.48, 207.68, 212.88; 51.68, 56.88, 62.08; 150.48, 155.68,
-       160.88; 254.48, 259.68
-   * - VSS
-     - (57.44, 4.43), (157.44, 4.43), (257.44, 4.43), (7.44, 54.43), (107.44, 54.43), (207.44, 54.43)
-     - 54.28, 59.48, 64.68; 153.08, 158.28, 163.48; 251.88, 257.08, 262.28; 2.28, 7.48, 12.68; 101.08, 106.28,
-       111.48; 199.88, 205.08, 210.28
-
-The grid's phase is our assumption until the chip's bump plan fixes it. We tried the other phase, with a site over
-the centre column (five columns, ten sites): VSS then read 16.9 mV against 14.7 mV, so the plan keeps six columns.
-``make power-sources`` writes the sites and sources for the placed database to ``build/flow/power_sources.toml``.
-
-Drop estimate
-~~~~~~~~~~~~~
-
-The grid is sized for the functional peak of the specification, section Power estimate: 80 mW, of which 47 mW is logic
-and 33 mW the SRAMs with their clock energy. At 0.7 V that is 114 mA a rail, and the limit is 2.4% (16.8 mV) a rail at
-the peak, which is 3% at 1.25 times it. Resistances are the kit's as sign-off takes them: M1 1.27, M2 0.83, M5 0.46,
-M6 0.38 and M7 to M9 0.40 Ω/sq, and 17.2 (V1 to V3), 11.8 (V4, V5), 8.2 (V6, V7) and 6.3 Ω (V8) a cut.
-
-A strap fed at both ends from the layer above and loaded evenly drops *i* × *r* × *L*\ :sup:`2` / 8, where *i* is
-the current it collects per micrometre, *r* its resistance per micrometre and *L* the pitch of the feeding straps.
-Over dense logic (10 µA/µm², 1.5 times the average):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - Layer
-     - Basis
-     - mV
-   * - M1 and M2 rails
-     - 2.7 µA/µm, 27.9 Ω/µm in parallel, fed every 5.4 µm
-     - 0.3
-   * - V2 to V4 stack
-     - 15 µA through one cut on each level, 46 Ω
-     - 0.7
-   * - M5
-     - 54 µA/µm, 3.86 Ω/µm, fed every 5.4 µm
-     - 0.8
-   * - M6
-     - 54 µA/µm, 1.32 Ω/µm, fed every 10.8 µm
-     - 1.0
-   * - M7
-     - 108 µA/µm, 0.74 Ω/µm, fed every 5.2 µm
-     - 0.3
-   * - M8 and M9
-     - 19 mA a bump into a 1.3 Ω/sq sheet (each rail's share of a layer), from a 16 µm pad over a 29 µm radius
-     - 3.1
-   * - total
-     -
-     - 6.2 (0.9%)
-
-Over the macros the current is about twice as dense (3.7 mW in a bank's 281 µm², 1.8 mW in a tag macro's 102 µm²) and
-arrives through the M5 straps alone, so the worst point lies there. The flow's own solver (``analyze_power_grid`` on
-the placed grid, with the same resistances, the powers spread as above and the bumps as sources) gives:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 45
-
-   * - Rail
-     - Worst drop at 80 mW
-     - Where
-   * - VDD
-     - 14.8 mV (2.11%)
-     - tag macro 0, at (132.4, 9.6) µm
-   * - VSS
-     - 14.7 mV (2.10%)
-     - the same macro
-
-The centre column lies midway between two bump columns, which is why the tag macros are the worst point. At 1.25
-times the load the worst rail reads 18.5 mV (2.64%, against 3%). Static drop is linear in current, so the limit is
-reached at a peak of 91 mW. On the first outline, with the same grid, we set one group of layers at a time to zero
-resistance to see what each is worth at the worst point (then 13.0 mV): M8, M9 and V8 6.9 mV, M7 and V7 6.0 mV, M6
-and V6 7.6 mV, M5 and V5 5.3 mV, and everything below M5 3.8 mV. These overlap, since a perfect layer also spreads
-current sideways. Narrowing M6 to 0.16 µm and doubling M7, tried to free horizontal tracks, raised the drop by 0.8
-mV and freed 4% of M6, so the grid keeps wide M6 straps. If margin is needed, M6 over the macro row is the layer to
-widen. The shift peak (about 20 mW, SRAMs idle) gives about a quarter of these figures. Sign-off's IR runs on the
-workload's own activity replace all of them.
+two connections get cut pitches of 0.078 µm and 0.114 µm. The macro grid drops the core's M5 straps onto every M4
+rail of a macro that they cross. We checked the grid alone against the kit deck's rules for M5 to M9 and V4 to V9 on
+the first floorplan. It showed only the V4 to V7 ``AUX.2`` markers of via arrays under wide straps, a class that
+stock blocks show too.
 
 The platform gives M8 and M9 no resistance, which stops the flow's final drop report (PSM-0021).
 ``flow/layer_rc.tcl``, run before the final report, sets them from the extraction rules.
 
+Bump sites
+~~~~~~~~~~
 
-Shift groups as placed
-----------------------
-
-After global placement ``flow/shift_groups.tcl`` cuts the 7,423 scan flops into four equal counts by *x* and moves
-each flop, through its functional clock gate, and each macro's two clock gates onto the group gate of its group.
-The register-port flops behind the clock mux stay in group 0. A functional gate whose flops straddle a cut is cloned,
-one copy a group. A copy stands among its own flops as near the original as their box allows, because the enable
-setup of an ICG is about 67 ps at the slow corner and the enable logic sits by the original. Each group gate stands at
-its group's centroid. The phase counter and the group gates are left out of the cut.
+Bumps are at 50 µm pitch over the block, on a grid centred on the die, in two rows of six at *y* = 6.05 and 56.05 µm.
+They alternate between VDD and VSS along both axes, so each rail has six. ``flow/bumps.py`` reads the floorplan
+database and finds the M9 straps of the site's net under a 16 µm pad. ``make power-sources`` writes them to
+``signoff/bumps.toml`` as ``power.sources`` for sign-off, 76 points a rail, 4 µm apart along each strap. The pad size
+is an assumption that the chip's bump plan must confirm.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 42 48
+
+   * - Rail
+     - Bump sites (*x*, *y* in µm)
+     - M9 straps fed (strap centres, *x* in µm)
+   * - VDD
+     - (14.72, 6.05), (114.72, 6.05), (214.72, 6.05), (64.72, 56.05), (164.72, 56.05), (264.73, 56.05)
+     - 10.08, 15.28, 20.48; 108.88, 114.08, 119.28; 207.68, 212.88, 218.08; 56.88, 62.08, 67.28, 72.48; 160.88,
+       166.08, 171.28; 259.68, 264.88, 270.08
+   * - VSS
+     - (64.72, 6.05), (164.72, 6.05), (264.73, 6.05), (14.72, 56.05), (114.72, 56.05), (214.72, 56.05)
+     - 59.48, 64.68, 69.88; 158.28, 163.48, 168.68; 257.08, 262.28, 267.48, 272.68; 7.48, 12.68, 17.88; 111.48,
+       116.68, 121.88; 210.28, 215.48, 220.68
+
+The tag column lies midway between the bump columns at 114.72 and 164.72 µm, as it did on the 12-entry outline. The
+grid's other phase puts five columns on the die, one of them over the tag column. On the 12-entry outline it read
+16.9 mV on VSS against 14.7 mV (Hondarribia-LSU run record, Static drop of the placed grid), so we keep six columns
+until the chip's bump plan fixes the phase. The static drop is derived layer by layer in Hondarribia-LSU
+specification, section Drop by layer.
+
+
+Clock tree
+----------
+
+``clk`` enters at the west edge. The run from the pin to the four group gates is one ungated net, which the tree
+builder balances. Each group gate stands at its group's centroid, and the functional gates and the macros' clock
+gates hang under the gate of their group. Before the floorplan, ``flow/prepare_netlist.tcl`` removes every clock gate
+whose enable synthesis tied high and moves its registers to its clock (34 gates and 536 registers). OpenSTA passes no
+edge through such a gate, so the tree builder had balanced those registers blind and put 266 delay buffers ahead
+of them (Hondarribia-LSU run record, Clock tree: gates with an enable held at 1). The tree is built against M5 wire
+estimates and repaired at both corners after the SDC is read again on the built tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - After the tree and repair
+     - Measured
+     - Target
+   * - cells, cell area, utilization
+     - 51,341, 7,848 µm², 62.5%
+     -
+   * - setup at SS, flow SDC with 5% OCV
+     - WNS 0 (worst +7.7 ps)
+     - at least 0
+   * - hold
+     - worst +4.4 ps
+     - at least 0
+   * - hold buffers
+     - 5,581, 406.9 µm² (5.18% of cell area)
+     - under 8%
+   * - SLVT share
+     - 7.7% of cells
+     - at most 35%
+   * - skew over every ``clk`` sink, SS
+     - 89.3 ps (insertion 591 to 681 ps)
+     - within 80 ps, missed
+   * - skew over every ``clk`` sink, FF
+     - 93.1 ps (insertion 339 to 432 ps)
+     - within 80 ps, missed
+
+The skew is measured by ``scripts/clock_skew.tcl`` over 8,484 sinks, the 20 macro clock pins included. It leaves
+out the 22 register clock pins that ``clk`` does not reach with ``scan_mode`` at 0. The earliest sinks are
+eviction-buffer words and the macros' write clocks, the latest the load queue's older-store masks and the register
+port's request synchronizer. The skew target is missed at both corners and stands as an open item. The insertion
+delay is about twice the 300 ps of the plan (Hondarribia-LSU specification, section Clocking).
+
+
+Shift groups and scan chains
+----------------------------
+
+After global placement ``flow/shift_groups.tcl`` cuts the 8,484 scan flops into four equal counts by *x*. It moves
+each flop (through its functional clock gate) and each macro's two clock gates onto the group gate of its group. The
+register-port flops behind the clock mux stay in group 0. A functional gate whose flops straddle a cut is cloned, one
+copy a group, and 101 gates were cloned in this build. A copy stands among its own flops as near the original as
+their box allows, because the enable setup of an ICG is about 67 ps at the slow corner and the enable logic sits by
+the original. ``flow/scan_chains.tcl`` then stitches four chains a group by placement order. The phase counter's two
+flops and the group gates are in no group and no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 28 30
 
    * - Group
      - *x* range (µm)
      - Flops
+     - Chains (flops)
+     - Macros
    * - 0
-     - 1.1 to 43.3
-     - 1,856
+     - 1.1 to 47.9
+     - 2,121
+     - 0 to 3 (530, 530, 530, 531)
+     -
    * - 1
-     - 43.3 to 109.9
-     - 1,856
+     - 47.9 to 113.3
+     - 2,121
+     - 4 to 7 (530, 530, 530, 531)
+     - banks 6, 4, 2
    * - 2
-     - 109.9 to 216.2
-     - 1,856
+     - 113.3 to 221.9
+     - 2,121
+     - 8 to 11 (530, 530, 530, 531)
+     - bank 0, tag macros, banks 1, 3, 5, 7
    * - 3
-     - 216.2 to 263.8
-     - 1,855
+     - 221.9 to 278.4
+     - 2,121
+     - 12 to 15 (530, 530, 530, 531)
+     -
 
-79 functional gates were cloned. The west block and the east block are dense with queue and buffer flops, so groups 0
-and 3 are narrow and group 2 spans the whole centre of the row.
+The west and east blocks are dense with queue and buffer flops, so groups 0 and 3 are narrow and group 2 spans most
+of the row. After detailed placement the one failing setup endpoint was ``scan_enable`` to the enable of group 3's
+gate (-5.7 ps), and the repair after the tree closed it.
 
 
 Routability
 -----------
 
-Global routing belongs to a later stage, but we routed the placed block globally in a scratch session to judge the
-floorplan (FastRoute with the platform's layer adjustments, five congestion iterations):
+The block is short of horizontal tracks. Over the macro row M1 to M4 are blocked, so everything that crosses the row
+from east to west shares M6 over the macros with M2, M4 and M6 in the strip above. Two changes came from five-pass
+global routes in scratch sessions (Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer
+adjustments):
+
+* The eviction buffer used to shift its eight words down one place a beat. Words 0 to 7 alternate between the west
+  and east halves of the row, so each 64-bit link crossed the centre. ``lsu_evict`` now keeps the even and the odd
+  words in two chains that follow the bank row and shift toward the centre on alternate beats.
+* ``flow/fastroute.tcl`` keeps the platform's 0.25 adjustment on M2 for pin access, 0.20 on M3 and 0.10 on M4 to M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Usage
-     - Overflow
-   * - M2 (horizontal)
-     - 52.8%
-     - 6,009
-   * - M3 (vertical)
-     - 45.3%
-     - 37
-   * - M4 (horizontal)
-     - 50.7%
-     - 6,540
-   * - M5 (vertical)
-     - 21.2%
-     - 12
-   * - M6 (horizontal)
-     - 55.7%
-     - 2,281
-   * - M7 (vertical)
-     - 3.6%
-     - 16
+   * - Placement
+     - Adjustment
+     - Overflow after five passes
+     - M2 / M4 / M6
+   * - 12 entries, shifting eviction buffer
+     - 0.25
+     - 14,950
+     - 5,715 / 6,890 / 2,277
+   * - 16 entries, eviction chains
+     - 0.25
+     - 7,597
+     - 1,511 / 4,947 / 1,120
+   * - 16 entries, eviction chains
+     - 0.25 M2, 0.20 M3, 0.10 M4 to M7
+     - 1,641
+     - 221 / 996 / 424
 
-The block is short of horizontal tracks, not vertical ones. Over the macro row M1 to M4 are blocked, so everything
-that crosses the row from east to west shares M6 over the macros with M2, M4 and M6 in the 22 µm strip, and the hot
-spots lie over the centre and east of the row. The fill and eviction buffers in the east block exchange 512 bits
-each way with the banks along the whole row. The routing stage must therefore expect congestion. In order of cost,
-the remedies are: cells kept off the worst columns by placement padding, fewer M6 straps where the drop allows, the
-specification's paired channels (1,100 µm² more for logic), and a lower starting utilization, which the
-requirements fix at 52%.
+In the build, global routing stops after ten congestion passes and leaves what overflow remains to the detailed
+router (``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk``). FastRoute had not cleared the last overflow after 30 passes and
+then started 30 more with the clock rules relaxed. Not tried yet, in order of cost: moving the store queue's data
+back over the tag column, placement padding on the worst columns, fewer M6 straps where the drop allows, and the
+paired channels of the first plan (about 1,000 µm² more for logic).
 
 
 Checks
 ------
 
 ``scripts/check_floorplan.py`` (``make check-floorplan``) holds a placed database and the flow settings to the
-floorplan and scan targets: the outline's aspect, the starting utilization (52% ± 2 from the synthesis report) and the
-placed utilization (at most 65%), the macros' order, orientation, track alignment and channels, the halos and the
-channels' cell density (at most 45%), every port's edge and layer, the routing layers, the supply straps on M8 and M9
-and the vias onto the macros' rails, the strip's density (at most 70%), scan flops and test enables, and the shift
-groups (equal counts, contiguous in *x*, each macro on the group around it). Scan chains are stitched in a later stage
-and are not checked yet. CI runs it on the database after global placement.
+floorplan and scan targets:
+
+* the outline's aspect, the starting utilization (52% ± 2 from the synthesis report) and the placed utilization (at
+  most 65%)
+* ten macros, fixed, in R0 or MY, on M4 tracks, banks on the south edge, even banks west of the stacked tag column
+  and odd banks east
+* a channel of at least 9.5 µm at every pin edge, no row inside a halo, nine channels at most 45% full
+* every port on its edge and on M4 to M7, the fill and eviction pins east of the row
+* signal layers M2 to M7, no signal on M8 or M9, both supplies on M8 and M9, at least eight V4 vias a net on every
+  macro
+* the strip at most 70% full
+* every scan flop an SDFH with its scan enable on ``scan_enable``, the same for every functional clock gate
+* four shift groups of equal counts, contiguous in *x*, with each macro clocked from the group around it
+
+``scripts/check_chains.py`` (``make check-chains``) holds the 16 chains. CI runs both on the database after global
+placement.
+
+
+Not run yet
+-----------
+
+* detailed routing, so there is no routed layout and no DRC, LVS or antenna figure
+* the global route of the first full pass to its end, so its overflow after ten passes is not recorded
+* extraction, so every timing, hold and skew figure above rests on placement estimates
+* the static drop on this outline and grid, and with the workload's activity (the solver figures are from the
+  12-entry outline)
+* the floorplan check's strip and channel densities for the 16-entry placement

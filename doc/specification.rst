@@ -506,19 +506,19 @@ Outline
 ~~~~~~~
 
 The outline is a 4.5:1 rectangle between the integer execution cluster (north) and the bus interface unit (south),
-started at 52% utilization. Utilization counts cells and macros over the core. The cell figure below is the first
-estimate, and the first synthesis replaces it.
+started at 52% utilization. Utilization counts cells and macros over the core, the macros by their LEF outlines.
+The first estimate sized the plan, and synthesis at 16 store-queue entries replaced it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 36 40
 
    * - Item
      - First estimate
-     - First synthesis
+     - Synthesis at 16 entries
    * - Standard cells
      - 48,000 at 0.11 µm² = 5,280 µm²
-     - to be measured
+     - 43,944 cells, 6,120 µm²
    * - Data banks
      - 8 × 8.36 × 33.6 = 2,247 µm²
      - same
@@ -527,157 +527,89 @@ estimate, and the first synthesis replaces it.
      - same
    * - Core at 52%
      - (5,280 + 2,451) / 0.52 = 14,870 µm²
-     - to be measured
+     - (6,120 + 2,451) / 0.52 = 16,484 µm²
    * - Core at 4.5:1
      - √(14,870 × 4.5) = 258.7 µm by 57.5 µm (213 rows of 0.27 µm)
-     - to be measured
+     - 277.29 × 59.94 µm (222 rows) = 16,621 µm², in a 279.45 × 62.10 µm die, 51.6% at the start
 
-The long axis runs east to west. The figures below are for the first-estimate core. Positions are measured from the
-core's lower left corner.
+The built outline was derived from the first synthesis at 16 entries (44,228 cells with the macros, 51.8% at the
+start). The current synthesis alone would give one row less, and its start stays inside the 52% ± 2 that the
+floorplan check allows. The die keeps a 1.08 µm margin around the core and is itself held to 4.5:1. The long axis
+runs east to west, and positions are measured from the die's lower left corner. The rounding to rows and sites is
+in Hondarribia-LSU floorplan, section Outline.
 
 Macro row
 ~~~~~~~~~
 
 The ten macros stand in one row on the south edge of the core, because fills and evictions use the south edge and
 the load path needs only the banks' outputs. The even banks are west of centre and the odd banks east, with the two
-tag macros stacked in the centre column (2 × 16.8 µm is one bank's height). Bank 7 and bank 0 are then about 74 µm
-apart instead of the whole row, and only 64 lane bits per side, not 256 bank bits, travel to the centre.
+tag macros stacked in the centre column (2 × 16.8 µm is one bank's height). Bank 7 and bank 0 are then 80 µm apart
+centre to centre instead of the whole row, and only 64 lane bits per side, not 256 bank bits, travel to the centre.
 
 All macro pins are on the west edge in M4. Macros are only mirrored about *y* (MY) and never turned, which keeps the
-M4 pins reachable. Pin edges face each other in pairs across a 10 µm channel. Back-to-back edges keep 2.16 µm (two
-1.08 µm halos), and the row keeps a 1.08 µm halo on its north side and at its west end. The macros block M1 to M4
-only, so M5 to M7 route over them.
+M4 pins reachable. The macros block M1 to M4 only, so M5 to M7 route over them.
 
-.. list-table::
-   :header-rows: 1
+The first plan faced pin edges in pairs across a shared 10 µm channel. The build gives every pin edge a channel of
+its own, about 10.05 µm wide, nine in all. A bank's 210 pins turn vertical inside the channel and take about a third
+of its tracks, so two pin edges would leave little room for anything else. The nine channels take about 3,040 µm²
+against about 2,040 µm² for the paired plan. A partial blockage holds global placement to 40% density in each
+channel and is removed before detailed placement. Positions, orientations and channels as built are in
+Hondarribia-LSU floorplan, section Macro row.
 
-   * - Macro
-     - *x* (µm)
-     - Orientation
-     - Pin edge faces
-   * - bank 6
-     - 68.55 to 76.91
-     - MY
-     - channel 1 (east)
-   * - bank 4
-     - 86.91 to 95.27
-     - R0
-     - channel 1 (west)
-   * - bank 2
-     - 97.43 to 105.79
-     - MY
-     - channel 2 (east)
-   * - bank 0
-     - 115.79 to 124.15
-     - R0
-     - channel 2 (west)
-   * - tag 0 (even sets, *y* 0 to 16.8), tag 1 (odd sets, *y* 16.8 to 33.6)
-     - 126.31 to 132.39
-     - MY
-     - channel 3 (east)
-   * - bank 1
-     - 142.39 to 150.75
-     - R0
-     - channel 3 (west)
-   * - bank 3
-     - 152.91 to 161.27
-     - MY
-     - channel 4 (east)
-   * - bank 5
-     - 171.27 to 179.63
-     - R0
-     - channel 4 (west)
-   * - bank 7
-     - 181.79 to 190.15
-     - MY
-     - channel 5 (east, into the east block)
-
-The row is 8 × 8.36 + 6.08 + 5 × 10 + 4 × 2.16 = 131.6 µm long, from *x* = 68.55 to 200.15 µm, centred on the tag
-column. Each channel must hold the hold buffers of the macro inputs on its two sides. The macro's 50 ps hold (55 ps
-with the 10% derate) needs room for about five buffers on each of a bank's 144 inputs, or 2 × 144 × 5 × 0.073 µm² ≈
-105 µm² of the channel's 336 µm². The channels also hold the first level of the lane selects and the bank write
-drivers.
+Each channel must hold the hold buffers of the macro inputs on its pin edge. The macros' 50 ps hold (55 ps with the
+10% derate) needs room for about five buffers on each of a bank's 144 inputs, or 144 × 5 × 0.073 µm² ≈ 53 µm². The
+40% density leaves 135 µm² of a channel's 338 µm² for cells, which also covers the first level of the lane selects
+and the bank write drivers.
 
 Regions
 ~~~~~~~
 
-* The strip north of the row is 57.5 - 33.6 - 1.08 = 22.8 µm tall and 131.6 µm long, about 3,000 µm². Above each
-  bank cluster it holds the lane selects, and above the centre the tag compare, the store queue's lane data and its
-  byte-priority search, the merge and the align.
-* West of the row, at full height (*x* 0 to 67.5 µm): the request register and pipeline control, the load queue, the
-  store queue's line addresses, line compare and older-load masks, the register port, reset synchronizers and test
-  clocking.
-* East of the row (*x* 200.2 to 258.7 µm): the fill buffers and the eviction buffer.
+* The strip north of the row is 61.02 - 34.70 - 1.08 = 25.24 µm tall (core top, row top, halo) over the 143.4 µm of
+  the macros, 3,618 µm². Above each bank cluster it holds the lane selects, and above the centre the tag compare, the
+  store queue's lane data and its byte-priority search, the merge and the align.
+* West of the row, at full height (*x* 1.08 to 52.97 µm): the request register and pipeline control, the load queue,
+  the store queue's line addresses, line compare and older-load masks, the register port, reset synchronizers and
+  test clocking.
+* East of the row (*x* 216.42 to 278.37 µm): the fill buffers and the eviction buffer.
 
-The store queue's address part sits west, beside the load queue and the request register, to keep the strip near
-half full. Our count of the strip's logic:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 20 25
-
-   * - Strip contents
-     - Cells (µm²)
-     - Basis
-   * - lane data and enables, 12 × 144 flops
-     - 630
-     - SDFHx1, 0.36 µm²
-   * - byte-priority search and byte select, 2 halves × 16 lanes
-     - 480
-     - about 7,400 cells
-   * - merge, align, S3 and S4 registers
-     - 350
-     - about 400 flops and 3,000 cells
-   * - tag compare and bypass
-     - 150
-     -
-   * - total
-     - 1,610
-     - 54% of 3,000 µm²
-
-The west block then holds about 1,700 µm² of cells in 3,880 µm² (44%), the east block about 1,000 µm² in 3,370 µm²
-(30%), and the channels about 570 µm² in 1,680 µm². The rest of the 5,280 µm² is clock tree and repair. The
-floorplan check in CI measures the strip's density after global placement, together with the macro positions,
-orientations and pin sides. If the first synthesis puts the strip above about 60%, the byte-select logic of the even
-lanes moves west of the tag column and that of the odd lanes east.
+The regions are not fences. At 16 entries the placer put the store queue's lane data in the east block, and its
+search crosses back to the merge over the tag column (Hondarribia-LSU floorplan, section Regions). The floorplan
+check in CI holds the strip to at most 70% density after global placement, together with the macro positions,
+orientations and pin sides.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 10 24 12
+   :widths: 14 56 10 20
 
    * - Edge
      - Ports
      - Pins
-     - Span
-     - Pitch
+     - Layer
    * - north
      - ``req_*`` (193), ``commit_*`` (5)
      - 198
-     - *x* 2 to 89 µm
-     - 0.44 µm
+     - M5
    * - north
      - ``resp_*``
      - 137
-     - *x* 93 to 165 µm
-     - 0.53 µm
+     - M5
    * - south
      - ``fill_*`` (94), ``evict_*`` (93)
      - 187
-     - *x* 206.7 to 256.7 µm
-     - 0.27 µm
+     - M5
    * - west
      - ``reg_*`` (75), ``scan_*`` (34), ``clk``, ``clk_reg``, ``rst_n``, ``rst_reg_n``
      - 113
-     - *y* 1 to 56.5 µm
-     - 0.49 µm
+     - M4
 
-That is 335 pins on the north edge, 187 on the south and 113 on the west, 635 in all. North and south pins go on M5
-(0.048 µm pitch). The tightest span (south, beside ``lsu_miss`` and ``lsu_evict``) still has more than five tracks a
-pin. West pins go on M4. ``req_*`` and ``commit_*`` sit over the west block and the west end of the strip, where the
-request register and the store queue take them. ``resp_*`` sit over the centre, above the response register.
+That is 335 pins on the north edge, 187 on the south and 113 on the west, 635 in all. ``req_*`` and ``commit_*``
+sit over the west block and the west end of the strip, where the request register takes them, and ``resp_*`` over
+the centre, above the response register. The south pins sit under the east block, beside ``lsu_miss`` and
+``lsu_evict``. Their span is the tightest, 187 pins in 50 µm, which still leaves 5.6 M5 tracks (0.048 µm pitch) a
+pin. Spans and pitches as built are in Hondarribia-LSU floorplan, section Pins.
 
 
 Clocking
@@ -686,14 +618,21 @@ Clocking
 ``clk`` enters at the west edge. The run to the four group gates is one ungated net, which the tree builder
 balances, and only the local trees below the group gates are gated. Each group gate stands at its group's centroid,
 and each macro's two clock gates hang under the gate of the macro's group. With the gates at the west end instead, a
-group 3 flop would see about 200 µm of gated trunk while the macro clocks stayed on the root.
+group 3 flop would see about 200 µm of gated trunk while the macro clocks stayed on the root. Clock gates whose
+enable synthesis tied high are removed before the floorplan and their registers moved to their clock, because
+OpenSTA passes no edge through them and the tree builder would balance those registers blind.
 
 Tree targets:
 
 * skew over every ``clk`` sink, macro clock pins included, within 80 ps (the project's skew script)
 * registers on port paths within 30 ps of the mean arrival, and clock-pin slew at most 60 ps at the typical corner
   (checked by sign-off)
-* an insertion delay of about 300 ps, which sets the clock-path derate in the budget below
+
+The plan assumed an insertion delay of about 300 ps. The built tree has 591 to 681 ps at the slow corner and 339 to
+432 ps at the fast corner, so its skew is 89.3 ps and 93.1 ps, which misses the 80 ps target at both corners. The
+setup and hold figures of the flow after the tree include its clock paths with 5% OCV. The figures rest on estimated
+parasitics and are in Hondarribia-LSU floorplan, section Clock tree. The port-register and slew checks need the
+routed block and have not been run.
 
 ``clk_reg`` clocks only the register-port side of ``lsu_regport``. The request and acknowledge levels cross through
 ``lsu_sync``, and the request fields and the read data cross as buses qualified by those levels. The buses are
@@ -854,9 +793,9 @@ quarter of a tag write. This is slightly above the 75 mW of Hondarribia-LSU arch
 the grid for 80 mW.
 
 The static drop limit is 3% per rail at 1.25 times each peak load. Static drop is linear in current, so that is 2.4%
-(16.8 mV of 0.7 V) at the peak itself, which is the sign-off limit ``ir_drop_pct = 2.4``. At 75 mW the rail current
-is 107 mA at the peak and 134 mA at 1.25 times it. At 80 mW it is 114 mA, or 5.4 W/mm² over the core. The block is
-flat and fed from the bumps directly, and no other level shares the 2.4%.
+(16.8 mV of 0.7 V) at the peak itself, which is the sign-off limit ``ir_drop_pct = 2.4``. At 80 mW the rail current
+is 114 mA at the peak and 143 mA at 1.25 times it, or 4.8 W/mm² over the 16,621 µm² core. The block is flat and fed
+from the bumps directly, and no other level shares the 2.4%.
 
 The shift peak (every group shifting an alternating pattern, SRAMs idle at 0.1 mW each) is estimated at about 20 mW.
 A quarter of the flops clock on each test edge at 400 MHz, which on average is like all flops clocking at 100 MHz.
@@ -864,46 +803,15 @@ A quarter of the flops clock on each test edge at 400 MHz, which on average is l
 Grid
 ~~~~
 
-Bumps are at 50 µm pitch over the block. A 258.7 × 57.5 µm core holds two rows of five, which we assume at *y* =
-3.75 and 53.75 µm. They alternate between VDD and VSS in both directions. Each rail then has five bumps, one every
-50 µm along *x*. ``signoff`` gets each rail's bumps as ``power.sources``, as points on the M9 straps under each pad.
+Bumps are at 50 µm pitch over the block, on a grid centred on the die. The 279.45 × 62.10 µm die holds two rows of
+six, at *y* = 6.05 and 56.05 µm. They alternate between VDD and VSS in both directions, so each rail has six bumps,
+three in each row. ``signoff`` gets each rail's bumps as ``power.sources``, as points on the M9 straps under each
+pad.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 28 46
-
-   * - Layer
-     - Direction
-     - Straps of one rail
-     - Role
-   * - M1, M2
-     - horizontal
-     - 0.018 µm followpins, 0.54 µm pitch
-     - cell rails
-   * - M5
-     - vertical
-     - 0.12 µm, 2.16 µm pitch
-     - cell and macro access (macro power pins are on M4)
-   * - M6
-     - horizontal
-     - 0.288 µm, 4.32 µm pitch
-     - collects M5
-   * - M7
-     - vertical
-     - 0.288 µm, 4.32 µm pitch
-     - collects M6
-   * - M8
-     - horizontal
-     - 2.0 µm, 6.0 µm pitch
-     - spreads along *x* between bump columns
-   * - M9
-     - vertical
-     - 2.0 µm, 6.0 µm pitch
-     - carries each bump's current across the height
-
-M8 and M9 use the widest straps that the deck allows (2.0 µm, which needs 1.0 µm spacing). Each rail then covers a
-third of each layer. M6 and M7 straps take 13% of those layers' tracks. Via arrays use the cut pitches that the deck
-needs.
+The grid as built replaces the strap table of the first plan. M1 and M2 carry the cell rails. M5 straps (0.12 µm,
+5.4 µm a rail) give cell access and reach the macros' M4 rails. M6 (0.288 µm, 5.4 µm) and M7 (0.544 µm, 10.8 µm)
+collect them, and M8 and M9 (1.6 µm, 5.2 µm) spread the current between the bumps. VDD and VSS alternate on every
+layer. Widths, pitches, via cut pitches and the bump sites are in Hondarribia-LSU floorplan, section Power grid.
 
 Drop by layer
 ~~~~~~~~~~~~~
@@ -912,66 +820,62 @@ Assumed values, all estimates:
 
 * sheet resistance M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 Ω/sq, from the platform's per-length values at
   minimum width, and M8 and M9 0.40 Ω/sq, because the platform gives them no resistance
-* via resistance per cut V1 to V3 17.2 Ω, V4 and V5 11.8 Ω, V6 and V7 8.2 Ω and V8 6.3 Ω, from the platform
-* a bump feeds the M9 straps under a 16 µm pad, clipped at the core edge
-* the columns over the macro row draw 1.45 times the average current, because the SRAMs and the strip are there
-* a data bank read every cycle draws 2.5 mW plus 1.6 edges × 1.345 pJ × 850 MHz, 4.3 mW in 281 µm² or 22 µA/µm²
+* via resistance per cut V1 to V3 17.2 Ω and V4 11.8 Ω, from the platform
+* the 80 mW peak, or 114 mA a rail, with 10 µA/µm² over the densest logic (about 1.5 times the core's average)
+* a bump feeds the M9 straps of its net under a 16 µm pad
 
-The spreading in M8 and M9 is a half-disc problem. A bump column carries 114 / 5 × 1.45 = 33 mA. Each rail's share
-of M8 and M9 is a sheet of 0.40 × 3 = 1.2 Ω/sq. The bump's territory (50 × 57.5 µm) is a half-disc of radius *R* =
-42.8 µm, and the part of the pad inside the core (16 × 11.75 µm) one of radius *r*\ :sub:`0` = 10.9 µm. The drop is
-about *I* × 1.2 / π × (ln(*R* / *r*\ :sub:`0`) - 0.5) = 33 mA × 0.38 Ω × 0.86 = 10.9 mV. A strap fed at both ends
-from the layer above, loaded evenly, drops *j* × *r* × *L*\ :sup:`2` / 8, where *j* is the current per micrometre it
-collects, *r* its resistance per micrometre and *L* the pitch of the layer above. Via drops are the current per
-crossing times the array's resistance.
+The spreading in M8 and M9 is a half-disc problem, because the bump rows lie 6 µm inside the die's long edges. Each
+rail's share of M8 and M9 is a sheet of 0.40 × 5.2 / 1.6 = 1.3 Ω/sq. A bump carries 114 / 6 = 19 mA. Its territory
+(279.45 × 62.10 / 6 = 2,892 µm²) is a half-disc of radius *R* = 42.9 µm, and the part of the pad inside the die
+(16 × 14.05 µm) one of radius *r*\ :sub:`0` = 12.0 µm. The drop is about *I* × 1.3 / π × (ln(*R* / *r*\ :sub:`0`) -
+0.5) = 19 mA × 0.41 Ω × 0.77 = 6.1 mV. A strap fed at both ends from the layer above and loaded evenly drops *j* ×
+*r* × *L*\ :sup:`2` / 8, where *j* is the current per micrometre it collects, *r* its resistance per micrometre and
+*L* the pitch of the feeding straps.
 
-.. list-table:: Drop per rail at 80 mW, worst point (over a bank in the east half of the row)
+.. list-table:: Drop per rail at 80 mW over dense logic
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 24 56 20
 
    * - Layer
      - Basis
      - mV
    * - M9 and M8
      - half-disc spreading above
-     - 10.9
-   * - V8
-     - arrays at M8 and M9 crossings near the pad
-     - 0.2
-   * - V7
-     - 570 µA a crossing, 8 cuts
-     - 0.6
+     - 6.1
    * - M7
-     - 95 µA/µm, 1.39 Ω/µm, fed every 6.0 µm
-     - 0.6
-   * - V6
-     - 410 µA a crossing, 4 cuts
-     - 0.8
-   * - M6
-     - 95 µA/µm, 1.32 Ω/µm, fed every 4.32 µm
+     - 108 µA/µm, 0.74 Ω/µm, fed every 5.2 µm
      - 0.3
-   * - V5
-     - 205 µA a crossing, 4 cuts
-     - 0.6
+   * - M6
+     - 54 µA/µm, 1.32 Ω/µm, fed every 10.8 µm
+     - 1.0
    * - M5
-     - 48 µA/µm, 3.83 Ω/µm, fed every 4.32 µm
-     - 0.4
-   * - V4 onto the macro's M4 pins
-     - 36 µA a crossing, 2 cuts
-     - 0.2
+     - 54 µA/µm, 3.83 Ω/µm, fed every 5.4 µm
+     - 0.8
+   * - V2 to V4 stack
+     - 15 µA through one cut on each level, 46 Ω
+     - 0.7
+   * - M1 and M2 rails
+     - 2.7 µA/µm, 27.9 Ω/µm in parallel, fed every 5.4 µm
+     - 0.3
    * - total
-     -
-     - 14.6 (2.1%)
+     - via arrays from V5 up not counted
+     - 9.2 (1.3%)
 
-Over logic (10 µA/µm² at the merge) the local layers add only 1.9 mV, of which the M1 and M2 rails take 0.1 mV and
-the M2 to M5 via stacks 0.3 mV. The worst point is therefore over the banks, at 2.1% against 2.4%, which leaves 2.2
-mV. At 75 mW the same grid gives 13.7 mV (2.0%). The shift peak, at about a quarter of that current spread evenly
-and with the SRAMs idle, gives about 3 mV (0.4%).
+Over the macro row the current is about twice as dense (3.7 mW in a bank's 281 µm², 1.8 mW in a tag macro's 102 µm²)
+and reaches the macros' M4 rails through the M5 straps alone, so the worst point lies there. The flow's solver
+(``analyze_power_grid`` with these resistances, the peak spread by cell area and the bumps as sources) put it at the
+even-set tag macro on the 12-entry outline. It read 14.8 mV (2.11%) on VDD and 14.7 mV on VSS, which leaves 2.0 mV
+at the peak, and 18.5 mV (2.64%) at 1.25 times it (Hondarribia-LSU run record, Static drop of the placed grid). The
+limit would be reached at a peak of 91 mW. The 16-entry outline keeps the tag column midway between two bump
+columns, 25 µm from each, and spreads the same power over 5% more area. The solve has not been repeated on it.
 
-The figure depends most on the bump footprint. Fed from one point a bump, the same grid would read well over the
-limit. The pad size must therefore be confirmed with the chip's bump plan before the grid is frozen. If margin is
-needed, the cheapest step is more V6 and V5 cuts and wider M6 and M7 straps over the macro row. The sign-off IR runs
-for both peaks replace these figures.
+Where margin is needed, M6 over the macro row is the layer to widen. With one group of layers at a time set to zero
+resistance on the first outline, M6 and V6 were worth the most over a bank. The shift peak, at about a quarter of
+the current spread evenly and with the SRAMs idle, gives about 3 mV (0.4%).
+
+The figure depends most on the bump footprint, so the pad size must be confirmed with the chip's bump plan before
+the grid is frozen. The sign-off IR runs for both peaks replace these figures. They need the routed block and have
+not been run.
 
 
 Scan chains
@@ -1018,13 +922,13 @@ each unit after elaboration and before synthesis.
      - 8,718
      - phase counter (2 flops) excluded
 
-Synthesis removes constant and duplicate bits. At 12 entries the same count gives 7,658 flops in chains, and the
-synthesized netlist holds 7,423 scan flops (Hondarribia-LSU floorplan, Shift groups as placed). At 16 entries we
-therefore expect about 8,480, which is 2,120 a group and 530 or 531 a chain over 16 chains. The 2% target allows the
-longest chain to exceed the shortest by 10 flops, and cutting groups and chains by equal counts gives lengths within
-one flop. Loading one pattern takes 531 group pulses, or 2,124 test edges (5.3 µs at 400 MHz). Each store-queue
-entry adds 265 flops (248 in the store queue, 16 in the load queue's older-store masks and 1 in the request
-register's mask), so 8 entries would give about 398 a chain.
+Synthesis removes constant and duplicate bits, and the synthesized netlist holds 8,486 flops. Of these, 8,484 are
+scan flops and the other two are the phase counter. That is 2,121 a group and 530 or 531 a chain over 16 chains,
+as built (Hondarribia-LSU floorplan, section Shift groups and scan chains). The 2% target allows the longest chain to
+exceed the shortest by 10 flops, and cutting groups and chains by equal counts gives lengths within one flop. Loading
+one pattern takes 531 group pulses, or 2,124 test edges (5.3 µs at 400 MHz). Each store-queue entry adds 265 flops
+(248 in the store queue, 16 in the load queue's older-store masks and 1 in the request register's mask), so 8 entries
+would give about 398 a chain.
 
 Chain rules:
 
@@ -1067,9 +971,8 @@ Estimates
 
 These figures rest on estimates and are replaced as the work gives measured ones:
 
-* the cell count and area, the core size and every region's density, until the flow runs on the RTL at 16 entries
-  (the trial at 16 entries placed 44,268 cells)
-* the flop count and chain lengths, counted from the RTL until scan insertion on the 16-entry netlist
-* the path estimates in the timing budget, and every timing figure that involves a macro, because the macros have
-  only a typical view
+* the region densities of the 16-entry placement, which the floorplan check has not yet reported
+* the path estimates in the timing budget, which allow 30 ps for skew and clock derate where the first tree
+  measured 89.3 ps of skew at the slow corner, and every timing figure that involves a macro, because the macros
+  have only a typical view
 * the power figures and the drop by layer (the sign-off power and IR runs on the workload's activity)

@@ -65,6 +65,7 @@ export SETUP_SLACK_MARGIN = 5
 # with the clock rules relaxed. It stops after ten passes instead and leaves what is left to the
 # detailed router, which has the tracks that the layer adjustments hold back.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # FINISH

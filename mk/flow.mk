@@ -22,7 +22,7 @@ floorplan_inputs := flow/prepare_netlist.tcl flow/pins.tcl flow/macros.tcl flow/
 global_place_inputs := flow/shift_groups.tcl flow/scan_chains.tcl flow/place_report.tcl
 detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
 cts_inputs := flow/cts_setup.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
-route_inputs := flow/fastroute.tcl
+route_inputs := flow/fastroute.tcl flow/route_setup.tcl
 finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
