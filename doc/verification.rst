@@ -133,4 +133,12 @@ Checks that were made to fail on a broken copy of the RTL:
 
 Known weaknesses:
 
-- Coverage is not yet part of CI, and the gate-level runs have not been made.
+- The gate-level runs of the bench (sign-off ``gatesim``) have not been made, since there is no final netlist yet.
+- The staggered shift simulation (``tests/scan``) has run on the clock-tree netlist of a trial run only, and the
+  four-state reset simulation (``tb/reset``) on the synthesized and clock-tree netlists only.
+- Two statements of the interface are stronger than the RTL, and no bench case tells them apart. A load accepted
+  into an empty load queue protects its lines from victim choice only from its S2 cycle, so a claim by an older
+  operation in the load's S1 cycle can still take its line. The oldest load's reservation starts two cycles after
+  its failed S2, so one allocation in between is not held back. Forward progress rests on the protection and the
+  reservation once they start, which the thrash run and the second-review case 6 exercise.
+- The ``lsu_miss`` branch for a third outstanding fill is unreachable and excluded from coverage with its reason.

@@ -68,5 +68,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# DETAILED ROUTING
+# The first pass stops after 15 search-and-repair passes, in place of the stock 64, and leaves any
+# violation that remains to the routing report, because its global route still left 1,894 gcells
+# over capacity east of the tag macros.
+export DETAILED_ROUTE_END_ITERATION = 15
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -44,7 +44,10 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/detail_place.sha FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
 	@$(call keep_if_changed,cat $< $(route_inputs); $(call config_section,ROUTING))
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
+$(FLOW_STAMPS)/detail_route.sha: $(FLOW_STAMPS)/route.sha FORCE
+	@$(call keep_if_changed,cat $<; $(call config_section,DETAILED ROUTING))
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/detail_route.sha FORCE
 	@$(call keep_if_changed,cat $< $(finish_inputs); $(call config_section,FINISH))
 
 # STAGES
@@ -66,7 +69,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb

@@ -49,10 +49,10 @@ paths to and from ``clk_reg`` flops.
      - -73.9 ps (2 endpoints)
      - 9,180, worst -609 ps
      - 266
-   * - full pass (``route-first.rst``)
-     - see that record
-     - see that record
-     - see that record
+   * - first full pass (``route-first.rst``)
+     - 0.0 ps (worst +7.7 ps)
+     - 8,043, worst at scan links, 4,045 buffers inserted
+     - 133
 
 Not tried: ``-delay_buffer_derate 0`` left the tree unchanged (266 delay buffers), since the buffers came from the
 untimed registers, not from the latency balancing that the option scales.

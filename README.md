@@ -10,10 +10,11 @@ tag macros.
 
 ![Placed block](doc/layout.png)
 
-The block is **not signed off**. The first full pass is under way: scan chains are stitched, the clock tree is
-built and repaired at both corners, and the flow runs through routing, fill and GDS (`make final`). A whole
-`signoff run` has not been made yet, so every target that needs the routed layout is marked "not run" below. The
-picture shows the placed block (`make picture` writes it from the final database): the macro row on the south
+The block is **not signed off**. The first full pass (runs/route-first.rst) reached global routing: scan chains
+are stitched, the clock tree is built and repaired at both corners, and a ten-pass global route leaves 1,894 gcells
+over capacity east of the tag macros. Detailed routing, GDS and a whole `signoff run` have not been made yet, so
+every target that needs the routed layout is marked "not run" below. The picture shows the block after the clock
+tree of that pass (`make picture` writes it from the final database once there is one): the macro row on the south
 edge with its pin channels, logic in the west block, the strip and the east block.
 
 RTL freeze has not been declared. Open items stand in `signoff/pending`, and the known weaknesses of the
