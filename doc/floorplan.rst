@@ -419,7 +419,7 @@ Routability
 
 The block is short of horizontal tracks. Over the macro row M1 to M4 are blocked, so everything that crosses the row
 from east to west shares M6 over the macros with M2, M4 and M6 in the strip above. Two changes came from five-pass
-global routes in scratch sessions (Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer
+global routes in scratch runs (Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer
 adjustments):
 
 * The eviction buffer used to shift its eight words down one place a beat. Words 0 to 7 alternate between the west

@@ -1,4 +1,4 @@
-# One session a mode and corner. With several corners loaded, a fast view takes slow clock-to-output
+# One OpenROAD run for each mode and corner. With several corners loaded, a fast view takes slow clock-to-output
 # delays and hides hold misses at the top level.
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)

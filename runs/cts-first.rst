@@ -1,7 +1,7 @@
 Clock tree: gates with an enable held at 1
 ==========================================
 
-The first clock-tree runs on the 16-entry placement (scratch sessions of the ORFS ``cts`` step, the
+The first clock-tree runs on the 16-entry placement (scratch runs of the ORFS ``cts`` step, the
 tree alone and the tree with ``flow/cts_repair.tcl``) showed two problems, both fixed before the first full pass.
 
 Constant clock gates

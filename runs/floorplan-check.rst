@@ -2,7 +2,7 @@ Floorplan check on a faulty database
 ====================================
 
 ``scripts/check_floorplan.py`` must fail on a bad input. We took the detailed placement of the final run and planted
-faults in a scratch copy, in an OpenROAD session:
+faults in a scratch copy, in an OpenROAD run:
 
 .. code-block:: tcl
 

@@ -2,7 +2,7 @@ Channel blockages and routability
 =================================
 
 After the first placements met the stage's timing target on register paths, we routed the placed block globally in a
-scratch session to judge the floorplan, and changed the channel blockages from what that showed. Global routing is
+scratch run to judge the floorplan, and changed the channel blockages from what that showed. Global routing is
 FastRoute with the platform's layer adjustments. A full run on the second placement of the first RTL took 63 minutes
 and ended with congestion::
 

@@ -17,7 +17,7 @@ specification allows, so no other size comes nearer the planned 48,000.
 Congestion cause
 ----------------
 
-A five-pass global route of the 12-entry placement (scratch session, platform adjustment 0.25) left 14,950
+A five-pass global route of the 12-entry placement (scratch run, platform adjustment 0.25) left 14,950
 gcells over capacity, all horizontal (M2 5,715, M4 6,890, M6 2,277), between x = 110 and 200 µm. The nets named in
 the overflowed gcells were mostly bank read data, led by the even banks::
 
