@@ -65,6 +65,10 @@ Every overflowed gcell lies between x = 180 and 210 µm, over banks 5 and 7 and 
 full height of the macro row, where only M6 runs east to west. That is the mouth of the east block, which holds
 the store queue's data (``place-sq16.rst``). The vertical layers have room: M5 is 18.7% used and M7 2.9%.
 
+After the ten passes the flow's incremental repair buffered 71 nets for slew (138 buffers), and its incremental
+route of the changed nets (``global_route -end_incremental``) was still running after 45 minutes, when the pass was
+stopped. No timing at global route was read.
+
 Next
 ----
 
@@ -72,6 +76,9 @@ Next
   search and drains stop crossing the row at x = 200 µm. A placement region or a move of the fill and eviction
   pins are the candidates, judged at global route.
 - Detailed routing is bounded at 15 passes for the first pass (``flow/config.mk``, section DETAILED ROUTING).
+- The incremental route after the repair at global route meets the same congestion; with the overflow gone it
+  should end as quickly as the first route. Otherwise the repair at global route is skipped
+  (``SKIP_INCREMENTAL_REPAIR``) and left to the tree's repair and an ECO on the routed database.
 - Skew: the tree builder balances the gated branches coarsely. The latest sinks sit behind clock gates.
 
 Not run in this pass: detailed routing, fill, GDS, extraction, the whole ``signoff run`` in every mode, the shift-
