@@ -68,6 +68,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The flow's repair at global route reroutes every changed net incrementally, and in the first pass
+# that route had not ended after 45 minutes in the congested east mouth. Setup and hold are
+# repaired on the clock tree, and what routing costs is left to an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # DETAILED ROUTING
 # The first pass stops after 15 search-and-repair passes, in place of the stock 64, and leaves any
 # violation that remains to the routing report, because its global route still left 1,894 gcells

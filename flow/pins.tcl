@@ -51,9 +51,12 @@ set responses [ports_matching {resp_valid resp_tag* resp_status* resp_data*}]
 place_along $responses north M5 [expr {$centre - 36}] [expr {$centre + 36}]
 
 # SOUTH EDGE
-# Fills and evictions sit under the east block, east of the macro row.
+# Fills and evictions sit under the centre of the macro row, where the two eviction chains meet and
+# the fill buffers reach every bank. Their M5 pins run north over the macros, which block M1 to M4
+# only. Under the east block, the bus data crossed the row at the height of banks 5 and 7, where M6
+# is the only east-west layer, and global routing overflowed there.
 set bus_ports [ports_matching {fill_req_* fill_valid fill_credit fill_data* evict_valid evict_ready evict_last evict_addr* evict_data*}]
-place_along $bus_ports south M5 [expr {$core_right - 52}] [expr {$core_right - 2}]
+place_along $bus_ports south M5 [expr {$centre - 40}] [expr {$centre + 40}]
 
 # WEST EDGE
 # clk sits level with the strip, where most of its registers are.

@@ -12,6 +12,7 @@ STRIP_DENSITY_MAX = 70.0
 CHANNEL_MIN_UM = 9.5
 CHANNEL_DENSITY_MAX = 45.0
 M4_PITCH_UM = 0.048
+SOUTH_SPAN_UM = 40.0
 EDGES = {
     "north": ["req_*", "resp_*", "commit_*"],
     "south": ["fill_*", "evict_*"],
@@ -169,8 +170,14 @@ for bterm in block.getBTerms():
     if not on_edge or layer not in ("M4", "M5", "M6", "M7"):
         check(False, f"port {name} on {layer} at ({um(box.xMin()):.2f}, {um(box.yMin()):.2f}), not on the {side} edge")
 south_x = [um(pin.getBBox().xMin()) for bterm in block.getBTerms() if matches(bterm.getName(), EDGES["south"]) for pin in bterm.getBPins()]
-row_east = um(max(inst.getBBox().xMax() for inst in macros)) if macros else 0
-check(bool(south_x) and min(south_x) >= row_east, f"fill and eviction pins east of the macro row (from x = {min(south_x, default=0):.1f} um)")
+south_layers = {pin.getBoxes()[0].getTechLayer().getName() for bterm in block.getBTerms()
+                if matches(bterm.getName(), EDGES["south"]) for pin in bterm.getBPins()}
+tag_boxes = [inst.getBBox() for inst in macros if inst.getMaster().getName() == "fakeregfile_32x46"]
+tag_centre = um(sum(box.xMin() + box.xMax() for box in tag_boxes) / 2 / len(tag_boxes)) if tag_boxes else 0
+south_span = max((abs(x - tag_centre) for x in south_x), default=0)
+check(bool(south_x) and south_span <= SOUTH_SPAN_UM and south_layers <= {"M5", "M7"},
+      f"fill and eviction pins on M5 or M7 within {SOUTH_SPAN_UM} um of the tag column's centre at x = {tag_centre:.1f} um "
+      f"(farthest {south_span:.1f} um, layers {', '.join(sorted(south_layers))})")
 print(f"      pin sides checked for {sum(1 for bterm in block.getBTerms() if bterm.getSigType() not in ('POWER', 'GROUND'))} ports")
 
 # ROUTING LAYERS
