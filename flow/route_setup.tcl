@@ -13,14 +13,17 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 906 "Removed the non-default rule of $relaxed clock nets."
 
 # INCREMENTAL ROUTES
-# The flow's incremental routes after power recovery and antenna repair take no arguments from
-# GLOBAL_ROUTE_ARGS and stop with GRT-0116 on any overflow that the first route left. They accept
-# that overflow as the first route does, and the detailed router resolves it.
+# With the repair at global route skipped and no power recovery, the flow's incremental route
+# around power recovery has no changed net to route. Run with overflow left, it stops with GRT-0116,
+# and with overflow allowed it drops the routes that estimate_parasitics needs (EST-0005), so the
+# pair is not run.
 if {[info commands ::global_route_command] eq ""} {
   rename ::global_route ::global_route_command
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0} {
+      utl::info FLW 907 "Skipped global_route $args, since no cell changed after the first route."
+      return
     }
     ::global_route_command {*}$args
   }
