@@ -73,6 +73,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # repaired on the clock tree, and what routing costs is left to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The platform has no antenna diode, so the repair at global route can only report, and it found no
+# violation in the first and second passes. With overflow left, the routes were gone after it and
+# the next parasitic estimate stopped with EST-0005. Antennas are checked after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
+
 # DETAILED ROUTING
 # The first pass stops after 15 search-and-repair passes, in place of the stock 64, and leaves any
 # violation that remains to the routing report, because its global route still left 1,894 gcells

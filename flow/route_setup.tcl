@@ -14,9 +14,8 @@ utl::info FLW 906 "Removed the non-default rule of $relaxed clock nets."
 
 # INCREMENTAL ROUTES
 # With the repair at global route skipped and no power recovery, the flow's incremental route
-# around power recovery has no changed net to route. Run with overflow left, it stops with GRT-0116,
-# and with overflow allowed it drops the routes that estimate_parasitics needs (EST-0005), so the
-# pair is not run.
+# around power recovery has no changed net to route, and with overflow left it stops with GRT-0116.
+# The pair is not run.
 if {[info commands ::global_route_command] eq ""} {
   rename ::global_route ::global_route_command
   proc ::global_route {args} {
