@@ -155,16 +155,18 @@ Regions
      - lane selects above each bank cluster, tag compare, store queue's lane data and search, merge and align
    * - east block
      - *x* 216.42 to 278.37, full height
-     - fill buffers and eviction buffer
+     - fill buffers and eviction buffer in the first plan; with the bus pins under the centre, the store queue
 
 The strip starts one halo above the row (34.704 + 1.08 µm). The regions are not fences, and at 16 entries the
 placer did not follow the plan for the store queue. Its 2,048 data flops went to the east block (median *x* =
 222 µm), and its forwarding search crosses back to the merge over the tag column, 128 nets across *x* = 190 µm
 (Hondarribia-LSU run record, Sixteen store-queue entries, eviction chains and layer adjustments). The eviction
-buffer's two word chains follow the bank row as intended.
+buffer's two word chains follow the bank row as intended. With the bus pins under the centre (run pins-centre), the
+fill buffers' lines and the eviction port register sit above the tag column (median *x* 126 and 153 µm), and the
+store queue keeps the east block (median *x* = 218 µm).
 
 The strip was 63.6% full after global placement and 63.8% after detailed placement on the 12-entry RTL, against the
-check's 70%. The 16-entry figure has not been written down yet. Global placement runs at a target density of 0.69,
+check's 70%, and 63.8% after global placement at 16 entries with the bus pins under the centre (run pins-centre). Global placement runs at a target density of 0.69,
 from the placer's lower bound of 0.60 and ``PLACE_DENSITY_LB_ADDON`` = 0.20.
 
 
@@ -202,8 +204,8 @@ A port that no pattern names stops the floorplan.
        ``evict_last``, ``evict_addr``, ``evict_data`` (93)
      - 187
      - M5
-     - *x* 226.37 to 276.37
-     - 0.27
+     - *x* 99.73 to 179.73
+     - 0.43
    * - west
      - ``reg_rdata``, ``reg_ack``, ``reg_wdata``, ``reg_addr``, ``reg_write``, ``reg_req`` (75), ``clk_reg``,
        ``rst_reg_n``, ``clk``, ``rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in``, ``scan_out`` (34)
@@ -213,10 +215,17 @@ A port that no pattern names stops the floorplan.
      - 0.51
 
 That is 335 pins on the north edge, 187 on the south and 113 on the west, 635 in all. Requests and commits sit over
-the west block and the west end of the strip, results over the centre. The fill and eviction pins sit under the east
-block, beside the fill and eviction buffers. The tightest span still leaves 5.6 M5 tracks a pin. ``clk`` enters at
+the west block and the west end of the strip, results over the centre. The fill and eviction pins sit under the
+centre of the macro row, where the even and odd eviction chains meet and the fill buffers sit, and run north over the
+macros on M5 (the macros block M1 to M4 only). The tightest span, the requests', still leaves 10 M5 tracks a pin.
+``clk`` enters at
 *y* = 41.8 µm, level with the strip. Pins are 0.024 × 0.5 µm and lie in the 1.08 µm margin, clear of the core's
 straps.
+
+The first full pass had the fill and eviction pins under the east block, from *x* = 226 to 276 µm. The bus data then
+crossed the macro row at the height of banks 5 and 7, where M6 is the only east-west layer over the macros, and
+global routing left 1,894 gcells over capacity there (Hondarribia-LSU run record, First full pass). A five-pass
+global route of the same netlist placed with the pins under the centre left 333 (run pins-centre).
 
 
 Power grid

@@ -607,9 +607,11 @@ Pins
 
 That is 335 pins on the north edge, 187 on the south and 113 on the west, 635 in all. ``req_*`` and ``commit_*``
 sit over the west block and the west end of the strip, where the request register takes them, and ``resp_*`` over
-the centre, above the response register. The south pins sit under the east block, beside ``lsu_miss`` and
-``lsu_evict``. Their span is the tightest, 187 pins in 50 µm, which still leaves 5.6 M5 tracks (0.048 µm pitch) a
-pin. Spans and pitches as built are in Hondarribia-LSU floorplan, section Pins.
+the centre, above the response register. The south pins sit under the centre of the macro row, where the two
+eviction chains meet, and reach the logic on M5 over the macros. Placed under the east block, their data crossed the
+row at the height of the odd banks, where only M6 runs east to west, and global routing overflowed there. The 187
+south pins take 80 µm, which leaves about 20 M5 tracks (0.048 µm pitch) a pin. Spans and pitches as built are in
+Hondarribia-LSU floorplan, section Pins.
 
 
 Clocking
