@@ -2,6 +2,9 @@ include = ["signoff/lsu.limits.toml", "signoff/bumps.toml", "signoff/power_$load
 name = "lsu-$load"
 design = "design.json"
 
+# Three times the default time-outs, for gate-level runs, DRC and LVS of 51,000 cells.
+patience = 3
+
 # The functional peak is the main run. The shift peak runs power and IR alone:
 # signoff run signoff/lsu.toml -D load=shift --only power,ir
 [vars]
