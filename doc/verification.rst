@@ -134,8 +134,8 @@ Checks that were made to fail on a broken copy of the RTL:
 Known weaknesses:
 
 - The gate-level runs of the bench (sign-off ``gatesim``) have not been made, since there is no final netlist yet.
-- The staggered shift simulation (``tests/scan``) has run on the clock-tree netlist of a trial run only, and the
-  four-state reset simulation (``tb/reset``) on the synthesized and clock-tree netlists only.
+- The staggered shift simulation (``tests/scan``) has run on clock-tree netlists only (the first full pass's and
+  the second's), and the four-state reset simulation (``tb/reset``) on the synthesized and clock-tree netlists only.
 - Two statements of the interface are stronger than the RTL, and no bench case tells them apart. A load accepted
   into an empty load queue protects its lines from victim choice only from its S2 cycle, so a claim by an older
   operation in the load's S1 cycle can still take its line. The oldest load's reservation starts two cycles after

@@ -79,10 +79,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
-# The first pass stops after 15 search-and-repair passes, in place of the stock 64, and leaves any
-# violation that remains to the routing report, because its global route still left 1,894 gcells
-# over capacity east of the tag macros.
-export DETAILED_ROUTE_END_ITERATION = 15
+# The second pass took 26 and 35 minutes for the first two search-and-repair passes and still 9 to 26
+# minutes a pass after the fifth, with 1,976 violations left after pass 5 and 876 after pass 10, most
+# of them in the strip above bank 3 and the tag column. Until the placement clears those spots, the
+# router stops after six passes, and what remains goes to the routing report.
+export DETAILED_ROUTE_END_ITERATION = 6
+
+# The platform has no antenna diode, so the flow's repair rounds after routing could insert nothing,
+# and each round would route the block again. The flow's check_antennas and the sign-off antenna
+# check report what is left.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

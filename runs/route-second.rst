@@ -85,3 +85,79 @@ scripts on this database, with estimated parasitics: SLVT 7.9% of cells, hold bu
 buffers), skew 105.0 ps at the slow corner (insertion 576.3 to 681.3 ps) and 117.2 ps at the fast corner (326.2 to
 443.3 ps). One sink, ``u_miss.fill_credit``, is 3 ps later than all others at the slow corner. The fast corner's
 earliest sinks are the clocks of banks 5 and 7 and the latest the load queue's frame registers.
+
+Detailed routing
+----------------
+
+Detailed routing started from that global route with the bound of 15 search-and-repair passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed (min)
+   * - 0
+     - 36,049
+     - 26.4
+   * - 1
+     - 13,084
+     - 34.5
+   * - 2
+     - 11,948
+     - 27.6
+   * - 3
+     - 3,689
+     - 18.7
+   * - 4
+     - 2,430
+     - 15.4
+   * - 5
+     - 1,976
+     - 11.5
+   * - 6
+     - 1,745
+     - 11.9
+   * - 7
+     - 1,461
+     - 9.2
+   * - 8
+     - 1,297
+     - 11.5
+   * - 9
+     - 1,183
+     - 8.9
+   * - 10
+     - 876
+     - 26.4
+
+The report after pass 5 places the violations where global routing overflowed. Of its 1,976, 1,189 lie between
+*x* = 160 and 170 µm and 376 between 120 and 130 µm, mostly from *y* = 30 to 60 µm, in the strip above bank 3 and
+the tag column. By kind: end-of-line keep-out 814, shorts 608, metal spacing 231, end-of-line spacing 189 and cut
+spacing 105. By layer: M2 737, M3 467, M4 430, M6 139.
+
+The nets with pins on both sides of *x* = 165 µm below the top of the row number 314 in the clock-tree database:
+bank 1's read data to the odd eviction chain and the merge (64), the odd chain's end to the eviction port register
+(48), fill data from the pins to the fill buffers (46) and the store queue's drain data to banks 1 and 3 (35). The
+odd eviction chain went east (median *x* = 220 µm) with the merge (189 µm), towards the store queue's forwarding
+data, instead of following the odd banks. Over bank 3 only M6 runs east to west at that height.
+
+The pass was stopped during search-and-repair pass 11, about four hours after detailed routing began, so no
+routed database, fill, GDS, extraction or whole ``signoff run`` came of it. The bound is now six passes
+(``flow/config.mk``, section DETAILED ROUTING), passes 0 to 5, which took this pass 2 hours 14 minutes and left
+1,976 violations, and the flow's antenna repair rounds after routing are off, since the platform has no diode to
+insert and each round would route the block again.
+
+Other checks on this pass's clock-tree netlist: the staggered shift simulation passes (16 chains loaded and unloaded
+over 4,244 shift edges, 230 s), and so does the four-state reset simulation.
+
+Next
+----
+
+- Keep the merge and the odd eviction chain over the odd banks and the centre, so that bank 1's read data and the
+  chain's end stop crossing bank 3 at the height of the row, and judge it at global route as before.
+- Bound detailed routing where it stops converging (here about 12 minutes a pass from pass 5 on, for about 10% fewer
+  violations a pass), and leave what remains to the routing report and an ECO.
+- Skew: the clock tree's arrivals at the fast corner spread from 350 to 430 ps over the main body of sinks (a
+  histogram by 10 ps bins peaks at 360 to 370 ps), so no few outliers explain the miss. A scratch tree built with
+  ``-balance_levels`` gave a database with the same SHA-1 as one built without it.

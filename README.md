@@ -10,24 +10,25 @@ tag macros.
 
 ![Placed block](doc/layout.png)
 
-The block is **not signed off**. The first full pass (runs/route-first.rst) reached global routing: scan chains
-are stitched, the clock tree is built and repaired at both corners, and a ten-pass global route leaves 1,894 gcells
-over capacity east of the tag macros. Detailed routing, GDS and a whole `signoff run` have not been made yet, so
-every target that needs the routed layout is marked "not run" below. The picture shows the block after the clock
-tree of that pass (`make picture` writes it from the final database once there is one): the macro row on the south
-edge with its pin channels, logic in the west block, the strip and the east block.
+The block is **not signed off**. The second full pass (runs/route-second.rst) moved the fill and eviction pins
+under the centre of the macro row, which cut the global-route overflow from 1,894 gcells to 348. Its detailed
+routing was stopped at pass 11 with 876 violations left after pass 10, most of them in the strip above bank 3 and
+the tag column, so there is no routed database, GDS or whole `signoff run` yet, and every target that needs the
+routed layout is marked "not run" below. The picture shows the block after the clock tree of the first full pass:
+the macro row on the south edge with its pin channels, logic in the west block, the strip and the east block.
 
-RTL freeze has not been declared. Open items stand in `signoff/pending`, and the known weaknesses of the
-verification are listed in doc/verification.rst.
+The RTL is frozen at commit 7d7e011 (the eviction chains along the bank row). Neither full pass called for a later
+RTL change, and any later change needs a reason from a report, a review or a failing test. Open items stand in
+`signoff/pending`, and the known weaknesses of the verification are listed in doc/verification.rst.
 
 Targets
 -------
 
 Figures name the run that made them. `rtl-bench` is `signoff run --only design,bench` on the current RTL,
 `ci-function` the lock, design, bench, coverage and mutant checks of the CI run on the same RTL, `place-sq16` the
-flow through detailed placement at 16 store-queue entries (runs/place-sq16.rst), `cts-first` the clock tree of the
-first full pass (runs/cts-first.rst) measured by the project's scripts on estimated parasitics, and `grid-drop` the
-static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
+flow through detailed placement at 16 store-queue entries (runs/place-sq16.rst), `second-pass` the clock tree of
+the second full pass (runs/route-second.rst) measured by the project's scripts on estimated parasitics, and
+`grid-drop` the static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,18 +37,18 @@ static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has ev
 | load hit latency from the registered request | at most 5 cycles | 4 | rtl-bench |
 | bench coverage, lines and branches | 90% | 100% and 100%, one reasoned exclusion | ci-function |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | ci-function |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,874 at detailed placement with `SQ_ENTRIES` = 16, 51,341 after the clock tree and hold repair | place-sq16, cts-first |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,749 at detailed placement with `SQ_ENTRIES` = 16, 50,919 after the clock tree and hold repair | second-pass |
 | starting utilization, outline | 52%, 4.5:1 | 51.8%, 279.45 x 62.10 um die | place-sq16 |
-| setup at SS, flow SDC with OCV, after the tree | slack at least 0 | WNS 0.0 ps (worst +7.7 ps), estimated parasitics | cts-first |
+| setup at SS, flow SDC with OCV, after the tree | slack at least 0 | WNS 0.0 ps (worst +5.5 ps), estimated parasitics | second-pass |
 | setup and hold, three modes, SS and FF, extracted | slack at least 0 | not run (no whole sign-off run yet) | |
 | static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 2.32% VDD, 2.14% VSS, estimate from an assumed 80 mW on the first grid | grid-drop |
 | static IR drop at 1.25 times the shift peak | 3% | not run | |
-| SLVT share of cells | at most 35% | 7.7% | cts-first |
-| hold buffers | under 8% of cell area | 5.18% (5,581 buffers, 406.9 um2) | cts-first |
-| core-clock skew over every `clk` sink | within 80 ps | 89.3 ps slow, 93.1 ps fast (missed) | cts-first |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 530 or 531 flops, four a group | place-sq16 |
-| staggered shift simulation through every chain | passes on the final netlist | passes on the clock-tree netlist of a trial run; not run on the final netlist | |
-| four-state reset simulation | no control output unknown | passes on the synthesized and the clock-tree netlists | cts-first |
+| SLVT share of cells | at most 35% | 7.9% | second-pass |
+| hold buffers | under 8% of cell area | 4.79% (5,155 buffers, 375.9 um2) | second-pass |
+| core-clock skew over every `clk` sink | within 80 ps | 105.0 ps slow, 117.2 ps fast (missed) | second-pass |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 530 or 531 flops (spread 0.19%), four a group | second-pass |
+| staggered shift simulation through every chain | passes on the final netlist | passes on the clock-tree netlist (4,244 shift edges); not run on the final netlist | second-pass |
+| four-state reset simulation | no control output unknown | passes on the synthesized and the clock-tree netlists | second-pass |
 
 
 Building and testing
@@ -66,7 +67,7 @@ CI runs `.ci/run`, which calls `make test`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make` alone builds to GDS |
 | `make signoff` | rebuilds to GDS where needed, then runs `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts (hours; outside CI) |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF, timing models of the func and shift modes at both corners, netlist, SPEF, SDC and the scan definition |
-| `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains` | the project's own checks one at a time |
+| `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
 
 Contents
 --------
