@@ -130,6 +130,9 @@ Detailed routing started from that global route with the bound of 15 search-and-
    * - 10
      - 876
      - 26.4
+   * - 11
+     - 708
+     - 24.3
 
 The report after pass 5 places the violations where global routing overflowed. Of its 1,976, 1,189 lie between
 *x* = 160 and 170 µm and 376 between 120 and 130 µm, mostly from *y* = 30 to 60 µm, in the strip above bank 3 and
@@ -142,7 +145,7 @@ bank 1's read data to the odd eviction chain and the merge (64), the odd chain's
 odd eviction chain went east (median *x* = 220 µm) with the merge (189 µm), towards the store queue's forwarding
 data, instead of following the odd banks. Over bank 3 only M6 runs east to west at that height.
 
-The pass was stopped during search-and-repair pass 11, about four hours after detailed routing began, so no
+The pass was stopped during search-and-repair pass 12, about four hours after detailed routing began, so no
 routed database, fill, GDS, extraction or whole ``signoff run`` came of it. The bound is now six passes
 (``flow/config.mk``, section DETAILED ROUTING), passes 0 to 5, which took this pass 2 hours 14 minutes and left
 1,976 violations, and the flow's antenna repair rounds after routing are off, since the platform has no diode to

@@ -21,4 +21,4 @@ first-pass,route-first.rst,global route (10 passes),16,51479,not run,not run,not
 pins-centre,route-second.rst,detailed placement and 5-pass global route probe,16,43749,0.0,0.0,-11.2 (ideal clocks),"333 (5 iterations; M6 205, M4 81, M2 45)",not run,6807
 second-pass,route-second.rst,clock tree and repair,16,50919,0.0,0.0,"+3.8 (estimated parasitics; 5,155 hold buffers)",not run,not run,7855
 second-pass,route-second.rst,global route (10 passes),16,50919,not run,not run,not run,"348 (M6 253, M4 66, M2 23)",not run,7855
-second-pass,route-second.rst,detailed route (stopped in pass 11),16,50919,not run,not run,not run,"348 (global route)","876 router violations after pass 10",7855
+second-pass,route-second.rst,detailed route (stopped in pass 12),16,50919,not run,not run,not run,"348 (global route)","708 router violations after pass 11",7855

@@ -12,7 +12,7 @@ tag macros.
 
 The block is **not signed off**. The second full pass (runs/route-second.rst) moved the fill and eviction pins
 under the centre of the macro row, which cut the global-route overflow from 1,894 gcells to 348. Its detailed
-routing was stopped at pass 11 with 876 violations left after pass 10, most of them in the strip above bank 3 and
+routing was stopped in pass 12 with 708 violations left after pass 11, most of them in the strip above bank 3 and
 the tag column, so there is no routed database, GDS or whole `signoff run` yet, and every target that needs the
 routed layout is marked "not run" below. The picture shows the block after the clock tree of the first full pass:
 the macro row on the south edge with its pin channels, logic in the west block, the strip and the east block.
