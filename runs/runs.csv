@@ -22,3 +22,17 @@ pins-centre,route-second.rst,detailed placement and 5-pass global route probe,16
 second-pass,route-second.rst,clock tree and repair,16,50919,0.0,0.0,"+3.8 (estimated parasitics; 5,155 hold buffers)",not run,not run,7855
 second-pass,route-second.rst,global route (10 passes),16,50919,not run,not run,not run,"348 (M6 253, M4 66, M2 23)",not run,7855
 second-pass,route-second.rst,detailed route (stopped in pass 12),16,50919,not run,not run,not run,"348 (global route)","708 router violations after pass 11",7855
+baseline,place-regions.rst,detailed placement and 5-pass global route probe,16,43749,0.0,0.0,-11.2 (ideal clocks),"333 (5 iterations; M6 205, M4 81, M2 45)",not run,6807
+merge-region,place-regions.rst,detailed placement and 5-pass global route probe,16,44690,0.0,0.0,-10.9 (ideal clocks),"14,606 (5 iterations; M4 7,233, M2 5,099, M6 1,803)",not run,6915
+strip-buffers,place-regions.rst,global placement (stopped: diverged after the first timing-driven step),16,-,-,-,not run,not run,not run,-
+strip-registers,place-regions.rst,global placement (stopped: stalled at overflow 0.103),16,-,-,-,not run,not run,not run,-
+strip-fences,place-regions.rst,detailed placement and 5-pass global route probe,16,45781,-41.7,-1778.5,-11.8 (ideal clocks),"30,962 (5 iterations; M4 13,811, M2 12,403, M6 4,139)",not run,7056
+odd-fence,place-regions.rst,detailed placement and 5-pass global route probe,16,44596,-16.6,-77.3,-9.1 (ideal clocks),"2,351 (5 iterations; M4 1,299, M6 759, M2 279)",not run,6914
+baseline-6,place-regions.rst,detailed placement and 5-pass global route probe (control: main line's flow on six threads),16,43749,0.0,0.0,-11.2 (ideal clocks),"333 (5 iterations; M6 205, M4 81, M2 45)",not run,6807
+grt-first,place-regions.rst,global placement (stopped: SIGFPE in the detailed placer in the second timing-driven pass),16,-,-,-,not run,not run,not run,-
+grt-routability,place-regions.rst,detailed placement and 5-pass global route probe,16,43993,-80.8,-1584.4,-10.6 (ideal clocks),"322 (5 iterations; M6 148, M4 116, M2 53)",not run,6977
+fill-words,place-regions.rst,detailed placement and 5-pass global route probe,16,43723,0.0,0.0,-11.4 (ideal clocks),"566 (5 iterations; M4 270, M6 221, M2 72)",not run,6814
+fill-odd-words,place-regions.rst,detailed placement and 5-pass global route probe,16,43683,-90.8,-4337.5,-10.3 (ideal clocks),"559 (5 iterations; M6 269, M4 239, M2 46)",not run,6820
+skew-balance,cts-skew.rst,clock tree and repair (skew 43.6 ps SS / 57.9 ps FF estimated),16,53530,0.0,0.0,"-1.8 (estimated parasitics; 6,610 hold buffers)",not run,not run,8000
+skew-macro,cts-skew.rst,clock tree and repair (skew 39.5 ps SS / 64.2 ps FF estimated),16,53348,0.0,0.0,"+1.7 (estimated parasitics; 6,346 hold buffers)",not run,not run,7987
+skew-corners,cts-skew.rst,clock tree and repair (skew 53.2 ps SS / 38.8 ps FF estimated),16,52985,0.0,0.0,"+2.5 (estimated parasitics; 6,279 hold buffers)",not run,not run,7960
