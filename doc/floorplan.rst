@@ -9,7 +9,8 @@ it and find every object by query.
 
 Figures are those of the first full pass at ``SQ_ENTRIES`` = 16 (synthesis, placement and clock tree of the current
 RTL, on estimated parasitics) unless a run record is named. Every figure that rests on the macros' typical-only
-Liberty view is an estimate. No routed layout exists yet, and what that leaves open is listed under `Not run yet`_.
+Liberty view is an estimate. The routed layout of the third full pass and its sign-off run are recorded in the
+Hondarribia-LSU run record, Third full pass, and what is still open is listed under `Still open`_.
 
 
 Outline
@@ -485,12 +486,11 @@ floorplan and scan targets:
 placement.
 
 
-Not run yet
+Still open
 -----------
 
-* detailed routing, so there is no routed layout and no DRC, LVS or antenna figure
-* the global route of the first full pass to its end, so its overflow after ten passes is not recorded
-* extraction, so every timing, hold and skew figure above rests on placement estimates
-* the static drop on this outline and grid, and with the workload's activity (the solver figures are from the
-  12-entry outline)
+* a routed layout without violations: the third full pass left 1,745 router violations, 50 DRC markers and 163
+  LVS shorts in the strip above bank 3 and the tag column
+* a grid that holds the functional peak: the third full pass read 3.26% on VDD at tag macro 0 on 52.93 mW, against
+  2.4% (the shift peak read 0.411%)
 * the floorplan check's strip and channel densities for the 16-entry placement

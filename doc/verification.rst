@@ -133,9 +133,10 @@ Checks that were made to fail on a broken copy of the RTL:
 
 Known weaknesses:
 
-- The gate-level runs of the bench (sign-off ``gatesim``) have not been made, since there is no final netlist yet.
-- The staggered shift simulation (``tests/scan``) has run on clock-tree netlists only (the first full pass's and
-  the second's), and the four-state reset simulation (``tb/reset``) on the synthesized and clock-tree netlists only.
+- The final netlist of the third full pass passes the gate-level runs of the bench (sign-off ``gatesim``), the
+  staggered shift simulation and the four-state reset simulation, and it is proved equal to the synthesized
+  netlist. Its comparison with the RTL (sign-off ``rtl``) leaves 1,181 of 7,939 registers and 1,240 of 1,380
+  macro inputs unmatched or differing, mostly behind clock gates, and the cause is not established.
 - Two statements of the interface are stronger than the RTL, and no bench case tells them apart. A load accepted
   into an empty load queue protects its lines from victim choice only from its S2 cycle, so a claim by an older
   operation in the load's S1 cycle can still take its line. The oldest load's reservation starts two cycles after

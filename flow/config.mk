@@ -82,7 +82,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # The second pass took 26 and 35 minutes for the first two search-and-repair passes and still 9 to 26
 # minutes a pass after the fifth, with 1,976 violations left after pass 5 and 876 after pass 10, most
 # of them in the strip above bank 3 and the tag column. Until the placement clears those spots, the
-# router stops after six passes, and what remains goes to the routing report.
+# router stops after seven passes (0 to 6), and what remains goes to the routing report.
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # The platform has no antenna diode, so the flow's repair rounds after routing could insert nothing,

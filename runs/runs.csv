@@ -33,6 +33,10 @@ grt-first,place-regions.rst,global placement (stopped: SIGFPE in the detailed pl
 grt-routability,place-regions.rst,detailed placement and 5-pass global route probe,16,43993,-80.8,-1584.4,-10.6 (ideal clocks),"322 (5 iterations; M6 148, M4 116, M2 53)",not run,6977
 fill-words,place-regions.rst,detailed placement and 5-pass global route probe,16,43723,0.0,0.0,-11.4 (ideal clocks),"566 (5 iterations; M4 270, M6 221, M2 72)",not run,6814
 fill-odd-words,place-regions.rst,detailed placement and 5-pass global route probe,16,43683,-90.8,-4337.5,-10.3 (ideal clocks),"559 (5 iterations; M6 269, M4 239, M2 46)",not run,6820
+third-pass,route-third.rst,detailed placement,16,43749,0.0,0.0,-11.2 (ideal clocks),not run,not run,6807
+third-pass,route-third.rst,clock tree and repair,16,50919,0.0,0.0,"+3.8 (estimated parasitics; 5,155 hold buffers)",not run,not run,7855
+third-pass,route-third.rst,global route (10 passes),16,50919,not run,not run,not run,"348 (M6 253, M4 66, M2 23)",not run,7855
+third-pass,route-third.rst,"detailed route (7 passes), fill, GDS and whole signoff run",16,50919,-385.6 (func SS extracted),-135700 (func SS),"-65.4 (FF, 204 endpoints)","348 (global route)","1,745 router violations; 50 DRC markers; 163 LVS shorts",7855
 skew-balance,cts-skew.rst,clock tree and repair (skew 43.6 ps SS / 57.9 ps FF estimated),16,53530,0.0,0.0,"-1.8 (estimated parasitics; 6,610 hold buffers)",not run,not run,8000
 skew-macro,cts-skew.rst,clock tree and repair (skew 39.5 ps SS / 64.2 ps FF estimated),16,53348,0.0,0.0,"+1.7 (estimated parasitics; 6,346 hold buffers)",not run,not run,7987
 skew-corners,cts-skew.rst,clock tree and repair (skew 53.2 ps SS / 38.8 ps FF estimated),16,52985,0.0,0.0,"+2.5 (estimated parasitics; 6,279 hold buffers)",not run,not run,7960

@@ -8,16 +8,17 @@ cycle, and refills and evicts 64-byte lines over the bus interface. Both halves 
 in one pass. The block is one flat level, `lsu`, in ASAP7 at 850 MHz, with eight 128x64 data banks and two 32x46
 tag macros.
 
-![Placed block](doc/layout.png)
+![Routed block](doc/layout.png)
 
-The block is **not signed off**. The second full pass (runs/route-second.rst) moved the fill and eviction pins
-under the centre of the macro row, which cut the global-route overflow from 1,894 gcells to 348. Its detailed
-routing was stopped in pass 12 with 708 violations left after pass 11, most of them in the strip above bank 3 and
-the tag column, so there is no routed database, GDS or whole `signoff run` yet, and every target that needs the
-routed layout is marked "not run" below. The picture shows the block after the clock tree of the first full pass:
-the macro row on the south edge with its pin channels, logic in the west block, the strip and the east block.
+The block is **not signed off**. The third full pass (runs/route-third.rst) routed the block, wrote its GDS and
+ran the whole `signoff run`, which ended in SIGNOFF FAIL on eight checks: setup in `func` at SS (-385.6 ps) and
+hold on scan paths in every mode, slew, clock-port skew and clock slew, the functional-peak IR drop (3.26%), and
+routing, DRC and LVS in the strip above bank 3 and the tag column, where detailed routing left 1,745 violations
+after seven passes, and the RTL comparison. Each miss stands in `signoff/pending` with its figure and cause. The
+picture is that routed block: the macro row on the south edge with M6 running over it, logic in the west block,
+the strip and the east block.
 
-The RTL is frozen at commit 7d7e011 (the eviction chains along the bank row). Neither full pass called for a later
+The RTL is frozen at commit 7d7e011 (the eviction chains along the bank row). No full pass has called for a later
 RTL change, and any later change needs a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`, and the known weaknesses of the verification are listed in doc/verification.rst.
 
@@ -26,9 +27,9 @@ Targets
 
 Figures name the run that made them. `rtl-bench` is `signoff run --only design,bench` on the current RTL,
 `ci-function` the lock, design, bench, coverage and mutant checks of the CI run on the same RTL, `place-sq16` the
-flow through detailed placement at 16 store-queue entries (runs/place-sq16.rst), `second-pass` the clock tree of
-the second full pass (runs/route-second.rst) measured by the project's scripts on estimated parasitics, and
-`grid-drop` the static solve of the first placed grid (runs/grid-drop.rst). runs/runs.csv has every run.
+flow through detailed placement at 16 store-queue entries (runs/place-sq16.rst), and `third-pass` the third full
+pass to GDS with its whole `signoff run` and the project's scripts on the final database (runs/route-third.rst).
+runs/runs.csv has every run, and runs/signoff.csv the figures of the recorded sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,18 +38,19 @@ the second full pass (runs/route-second.rst) measured by the project's scripts o
 | load hit latency from the registered request | at most 5 cycles | 4 | rtl-bench |
 | bench coverage, lines and branches | 90% | 100% and 100%, one reasoned exclusion | ci-function |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | ci-function |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,749 at detailed placement with `SQ_ENTRIES` = 16, 50,919 after the clock tree and hold repair | second-pass |
-| starting utilization, outline | 52%, 4.5:1 | 51.8%, 279.45 x 62.10 um die | place-sq16 |
-| setup at SS, flow SDC with OCV, after the tree | slack at least 0 | WNS 0.0 ps (worst +5.5 ps), estimated parasitics | second-pass |
-| setup and hold, three modes, SS and FF, extracted | slack at least 0 | not run (no whole sign-off run yet) | |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 2.32% VDD, 2.14% VSS, estimate from an assumed 80 mW on the first grid | grid-drop |
-| static IR drop at 1.25 times the shift peak | 3% | not run | |
-| SLVT share of cells | at most 35% | 7.9% | second-pass |
-| hold buffers | under 8% of cell area | 4.79% (5,155 buffers, 375.9 um2) | second-pass |
-| core-clock skew over every `clk` sink | within 80 ps | 105.0 ps slow, 117.2 ps fast (missed) | second-pass |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 530 or 531 flops (spread 0.19%), four a group | second-pass |
-| staggered shift simulation through every chain | passes on the final netlist | passes on the clock-tree netlist (4,244 shift edges); not run on the final netlist | second-pass |
-| four-state reset simulation | no control output unknown | passes on the synthesized and the clock-tree netlists | second-pass |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,749 at detailed placement with `SQ_ENTRIES` = 16, 50,919 after the clock tree and hold repair | third-pass |
+| starting utilization, outline | 52%, 4.5:1 | 51.6%, 279.45 x 62.10 um die | third-pass |
+| setup, three modes, SS and FF, extracted | slack at least 0 | `func` SS -385.6 ps (1,911 endpoints), TT -15.1 ps, FF +190 ps; `capture` and `shift` met (missed) | third-pass |
+| hold, three modes, SS and FF, extracted | slack at least 0 | -44.1 ps at SS to -65.4 ps at FF in every mode, 50 to 204 endpoints, all on scan inputs (missed) | third-pass |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 3.26% VDD, 3.22% VSS on 52.93 mW (missed) | third-pass |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.411% VDD, 0.326% VSS on 11.00 mW | third-pass |
+| routing, DRC and LVS | clean | 1,745 router violations, 50 DRC markers in six rules, 163 LVS shorts, all in the strip above bank 3 and the tag column (missed) | third-pass |
+| SLVT share of cells | at most 35% | 7.9% | third-pass |
+| hold buffers | under 8% of cell area | 4.79% (5,155 buffers, 375.9 um2) | third-pass |
+| core-clock skew over every `clk` sink | within 80 ps | 125.5 ps slow, 139.2 ps fast, extracted (missed) | third-pass |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 530 or 531 flops (spread 0.19%), four a group | third-pass |
+| staggered shift simulation through every chain | passes on the final netlist | passes (4,244 shift edges, every group 1,061 pulses) | third-pass |
+| four-state reset simulation | no control output unknown | passes on the synthesized and the final netlists | third-pass |
 
 
 Building and testing
