@@ -169,7 +169,10 @@ Not run or not judged
   belong to the flow before routing.
 - The cause of the ``rtl`` check's misses is not established. The final netlist is proved equal to the
   synthesized one (``equiv``), and the bench passes on the final netlist (``gatesim``). The points that do not
-  match sit mostly behind clock gates: every macro clock pin, and the store queue's data registers.
+  match sit mostly behind clock gates: every macro clock pin, and the store queue's data registers. The same
+  check on the synthesized database (run ``synth-rtl``, ``--only rtl`` with ``files.odb`` at ``1_synth.odb``)
+  misses in the same way, 1,170 of 7,936 registers and 1,220 of 1,380 macro inputs, so the difference lies
+  between the RTL and synthesis, or in the comparison, and not in the layout.
 
 Next
 ----

@@ -40,3 +40,4 @@ third-pass,route-third.rst,"detailed route (7 passes), fill, GDS and whole signo
 skew-balance,cts-skew.rst,clock tree and repair (skew 43.6 ps SS / 57.9 ps FF estimated),16,53530,0.0,0.0,"-1.8 (estimated parasitics; 6,610 hold buffers)",not run,not run,8000
 skew-macro,cts-skew.rst,clock tree and repair (skew 39.5 ps SS / 64.2 ps FF estimated),16,53348,0.0,0.0,"+1.7 (estimated parasitics; 6,346 hold buffers)",not run,not run,7987
 skew-corners,cts-skew.rst,clock tree and repair (skew 53.2 ps SS / 38.8 ps FF estimated),16,52985,0.0,0.0,"+2.5 (estimated parasitics; 6,279 hold buffers)",not run,not run,7960
+synth-rtl,route-third.rst,sign-off rtl check alone on the synthesized database,16,43944,not run,not run,not run,not run,"rtl: 1,170 of 7,936 registers and 1,220 of 1,380 macro inputs unmatched or differing",6120
