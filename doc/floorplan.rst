@@ -339,43 +339,51 @@ builder balances. Each group gate stands at its group's centroid, and the functi
 gates hang under the gate of their group. Before the floorplan, ``flow/prepare_netlist.tcl`` removes every clock gate
 whose enable synthesis tied high and moves its registers to its clock (34 gates and 536 registers). OpenSTA passes no
 edge through such a gate, so the tree builder had balanced those registers blind and put 266 delay buffers ahead
-of them (Hondarribia-LSU run record, Clock tree: gates with an enable held at 1). The tree is built against M5 wire
-estimates and repaired at both corners after the SDC is read again on the built tree.
+of them (Hondarribia-LSU run record, Clock tree: gates with an enable held at 1). Each macro clock gate drives its
+macro pin through a BUFx4 (``flow/cts_setup.tcl``), since the builder leaves a net with one sink unbuffered and the
+gate alone took 178 ps at SS. The tree is built against M5 wire estimates.
+
+The builder balances each gated net on its own, and its delay chains, sized once from one timing snapshot, left the
+subtrees up to 99 ps apart (Hondarribia-LSU run record, Clock tree: skew of the gated subtrees). After the tree,
+``flow/cts_balance.tcl`` removes those chains and matches the subtrees top down at both corners on the skew
+script's own timing, with BUFx2 chains ahead of the early clock cells, and legalizes and times the tree again after
+each pass. The tree is then repaired for slew and capacitance, and for setup and hold at both corners, after the SDC
+is read again on the built tree.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 40 24
 
-   * - After the tree and repair
+   * - After the tree and repair (run ``rcskew-probe``)
      - Measured
      - Target
    * - cells, cell area, utilization
-     - 51,341, 7,848 µm², 62.5%
+     - 53,690, 8,087 µm², 64.0%
      -
    * - setup at SS, flow SDC with 5% OCV
-     - WNS 0 (worst +7.7 ps)
+     - WNS 0
      - at least 0
    * - hold
-     - worst +4.4 ps
-     - at least 0
+     - worst -1.1 ps
+     - at least 0, missed
    * - hold buffers
-     - 5,581, 406.9 µm² (5.18% of cell area)
+     - 5,747, 419.2 µm² (5.18% of cell area)
      - under 8%
    * - SLVT share
-     - 7.7% of cells
+     - 7.4% of cells
      - at most 35%
    * - skew over every ``clk`` sink, SS
-     - 89.3 ps (insertion 591 to 681 ps)
-     - within 80 ps, missed
+     - 55.5 ps (insertion 495 to 551 ps)
+     - within 80 ps
    * - skew over every ``clk`` sink, FF
-     - 93.1 ps (insertion 339 to 432 ps)
-     - within 80 ps, missed
+     - 30.9 ps (insertion 302 to 333 ps)
+     - within 80 ps
 
-The skew is measured by ``scripts/clock_skew.tcl`` over 8,484 sinks, the 20 macro clock pins included. It leaves
-out the 22 register clock pins that ``clk`` does not reach with ``scan_mode`` at 0. The earliest sinks are
-eviction-buffer words and the macros' write clocks, the latest the load queue's older-store masks and the register
-port's request synchronizer. The skew target is missed at both corners and stands as an open item. The insertion
-delay is about twice the 300 ps of the plan (Hondarribia-LSU specification, section Clocking).
+These figures rest on estimated parasitics. The routed tree of the third full pass, built without the balancing
+step, read 125.5 ps at SS and 139.2 ps at FF on its extracted parasitics, against 105.0 and 117.2 ps estimated, so
+the target counts as met only once a routed tree is measured. The skew is measured by ``scripts/clock_skew.tcl``
+over 8,484 sinks, the 20 macro clock pins included. It leaves out the 22 register clock pins that ``clk`` does not
+reach with ``scan_mode`` at 0.
 
 
 Shift groups and scan chains

@@ -630,11 +630,12 @@ Tree targets:
 * registers on port paths within 30 ps of the mean arrival, and clock-pin slew at most 60 ps at the typical corner
   (checked by sign-off)
 
-The plan assumed an insertion delay of about 300 ps. The built tree has 591 to 681 ps at the slow corner and 339 to
-432 ps at the fast corner, so its skew is 89.3 ps and 93.1 ps, which misses the 80 ps target at both corners. The
-setup and hold figures of the flow after the tree include its clock paths with 5% OCV. The figures rest on estimated
-parasitics and are in Hondarribia-LSU floorplan, section Clock tree. The port-register and slew checks need the
-routed block and have not been run.
+The plan assumed an insertion delay of about 300 ps. The tree builder balances each gated net on its own, so a
+balancing step after the tree matches the gated subtrees at both corners with delay chains, and each macro clock
+gate drives its pin through a buffer (Hondarribia-LSU floorplan, section Clock tree). On estimated parasitics the
+tree then reads 55.5 ps at SS (insertion 495 to 551 ps) and 30.9 ps at FF. The routed tree of the third full pass,
+without that step, read 125.5 ps and 139.2 ps extracted, with one port register 87.2 ps from the mean and 29
+clock pins over the slew limit at the typical corner (Hondarribia-LSU run record, Third full pass).
 
 ``clk_reg`` clocks only the register-port side of ``lsu_regport``. The request and acknowledge levels cross through
 ``lsu_sync``, and the request fields and the read data cross as buses qualified by those levels. The buses are

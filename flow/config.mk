@@ -46,6 +46,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Wire estimates of every stage from here on, raised to the routed figure
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_parasitics.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shift_groups.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl

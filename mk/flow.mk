@@ -19,9 +19,9 @@ config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/{/^\# [A-Z ]*$$/!p;}' flow/
 keep_if_changed = set -eo pipefail; mkdir -p $(FLOW_STAMPS); { $(1); } | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 synth_inputs := $(FLOW_RTL) flow/synth.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 floorplan_inputs := flow/prepare_netlist.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-global_place_inputs := flow/shift_groups.tcl flow/scan_chains.tcl flow/place_report.tcl
+global_place_inputs := flow/layer_parasitics.tcl flow/shift_groups.tcl flow/scan_chains.tcl flow/place_report.tcl
 detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
-cts_inputs := flow/cts_setup.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+cts_inputs := flow/cts_setup.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 route_inputs := flow/fastroute.tcl flow/route_setup.tcl
 finish_inputs := flow/layer_rc.tcl
 

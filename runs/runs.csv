@@ -41,3 +41,8 @@ skew-balance,cts-skew.rst,clock tree and repair (skew 43.6 ps SS / 57.9 ps FF es
 skew-macro,cts-skew.rst,clock tree and repair (skew 39.5 ps SS / 64.2 ps FF estimated),16,53348,0.0,0.0,"+1.7 (estimated parasitics; 6,346 hold buffers)",not run,not run,7987
 skew-corners,cts-skew.rst,clock tree and repair (skew 53.2 ps SS / 38.8 ps FF estimated),16,52985,0.0,0.0,"+2.5 (estimated parasitics; 6,279 hold buffers)",not run,not run,7960
 synth-rtl,route-third.rst,sign-off rtl check alone on the synthesized database,16,43944,not run,not run,not run,not run,"rtl: 1,170 of 7,936 registers and 1,220 of 1,380 macro inputs unmatched or differing",6120
+rc-probe,estimate-rc.rst,detailed placement,16,44951,0.0,0.0,-11.5 (ideal clocks),not run,not run,6953
+rc-probe,estimate-rc.rst,clock tree and repair (skew 78.8 ps SS / 94.5 ps FF estimated),16,52032,0.0,0.0,"+4.1 (estimated parasitics; 4,953 hold buffers)",not run,not run,8019
+rc-probe,estimate-rc.rst,global route (10 passes),16,52032,not run,not run,not run,"369 (M6 240, M4 91, M2 33)",not run,8019
+rcskew-probe,estimate-rc.rst,clock tree and repair (skew 55.5 ps SS / 30.9 ps FF estimated),16,53690,0.0,0.0,"-1.1 (estimated parasitics; 5,747 hold buffers)",not run,not run,8087
+rcskew-probe,estimate-rc.rst,global route (10 passes),16,53690,not run,not run,not run,"370 (M6 243, M4 100, M2 25)",not run,8087

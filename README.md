@@ -18,6 +18,12 @@ after seven passes, and the RTL comparison. Each miss stands in `signoff/pending
 picture is that routed block: the macro row on the south edge with M6 running over it, logic in the west block,
 the strip and the east block.
 
+Since the third pass, the flow raises its wire estimates to the extracted figure, repairs slew and capacitance on
+the built clock tree, and balances the gated clock subtrees after the tree builder (runs/estimate-rc.rst and
+runs/cts-skew.rst). These changes are judged at the clock tree and global route only: the tree's skew reads 55.5 ps
+at SS and 30.9 ps at FF on estimated parasitics, and the global-route overflow (370 gcells) is unchanged. Every
+routed figure below is the third pass's.
+
 The RTL is frozen at commit 7d7e011 (the eviction chains along the bank row). No full pass has called for a later
 RTL change, and any later change needs a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`, and the known weaknesses of the verification are listed in doc/verification.rst.
