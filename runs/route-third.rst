@@ -115,6 +115,40 @@ The shift peak (``signoff run signoff/lsu.toml -D load=shift --only power,ir``) 
 workload string mixed the bench's run form with plusargs. With ``+test=shift +shift_period_ns=2.5`` it passed:
 10.996 mW, and a static drop of 0.411% on VDD and 0.326% on VSS against 2.4%.
 
+Worst paths
+-----------
+
+The worst setup path at SS (sign-off report of mode ``func``, clock path cut), where three long nets of the strip
+carry 48.0, 46.1 and 35.8 fF::
+
+      0.7247 ^ u_pipeline.s2_line1[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      17.6522    0.2233    0.1559    0.8807 ^ u_pipeline.s2_line1[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+      48.0120    0.0976    0.0592    0.9399 ^ place8696/Y (BUFx6f_ASAP7_75t_L)
+      36.0925    0.2083    0.2672    1.2071 v _43478_/Y (INVx4_ASAP7_75t_R)
+      ...
+      46.1423    0.1489    0.0434    1.5970 v place7405/Y (BUFx3_ASAP7_75t_L)
+       2.8360    0.1092    0.1929    1.7899 ^ _63929_/Y (AOI21x1_ASAP7_75t_L)
+      ...
+      35.8308    0.1018    0.0926    2.0154 ^ place6750/Y (BUFx5_ASAP7_75t_L)
+                 0.2399    0.0754    2.0908 ^ u_tag_lookup.lru_write_way[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                     1.7052   data required time
+                                    -0.3856   slack (VIOLATED)
+
+The worst hold path at FF runs from one odd eviction word's flop to the next in its chain, both in group 2. The
+launch clock arrives at 343 ps. The capture flop's leaf net adds 61.6 ps of wire delay at 185.5 ps slew, so the
+capture clock arrives at 470 ps::
+
+      0.3431 ^ u_evict.odd_words[253]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      0.3859 v u_evict.odd_words[189]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+      13   31.9500    0.0100    0.0245    0.4080 ^ clkbuf_3_6_0__41467_/Y (BUFx24_ASAP7_75t_L)
+                      0.1855    0.0616    0.4696 ^ u_evict.odd_words[189]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                         -0.0654   slack (VIOLATED)
+
+The worst clock-pin slew at TT (181.9 ps) is on an odd eviction word too, ``u_evict.odd_words[125]``, so the
+leaf nets of those words in the congested strip are the likely cause of both. The full reports are written by the sign-off
+run under its timing folder, one per mode and corner, and by ``make measure`` (``final_timing_slow.txt`` and
+``final_timing_fast.txt``), which are not committed.
+
 Project scripts on the final database
 -------------------------------------
 
