@@ -67,9 +67,44 @@ balancing run buffers, and the ``SE`` pin of the group 3 gate. The raised estima
 balancing step adds 999 delay buffers in 570 chains in ``rcskew-probe`` and leaves hold at -1.1 ps after the
 repair, which the next routed pass repairs again on its own parasitics.
 
+Three passes of detailed routing
+--------------------------------
+
+To see the routed effect before a full pass, ``rcskew-dr3`` routed ``rcskew-probe`` with three search-and-repair
+passes (``DETAILED_ROUTE_END_ITERATION = 2``), then ran fill, the final report and extraction, and the project's
+final-timing and skew scripts, one corner a run. The router left 36,259 / 12,534 / 11,524 violations after passes
+0 to 2, against 36,049 / 13,084 / 11,948 in the third pass. The timing below therefore rests on a layout with
+about 11,500 violations and is a rough guide only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, flow SDC
+     - ``third-pass`` (seven passes)
+     - ``rcskew-dr3`` (three passes)
+   * - setup at SS
+     - -385.6 ps, TNS -137.7 ns, 1,939 endpoints
+     - -151.3 ps, TNS -25.5 ns, 723 endpoints
+   * - hold at SS
+     - -52.3 ps, 148 endpoints
+     - -70.2 ps, 169 endpoints
+   * - setup at FF
+     - +53.3 ps
+     - +288.5 ps
+   * - hold at FF
+     - -65.4 ps, 205 endpoints
+     - -28.9 ps, 349 endpoints
+   * - skew SS / FF
+     - 125.5 / 139.2 ps
+     - 86.5 / 56.0 ps
+
+The raised estimate removed about four fifths of the setup TNS, and the balanced tree brought the skew at FF
+within 80 ps. At SS the routed skew (86.5 ps) is still over the target, 31 ps above the estimate of the same tree.
+
 Not run
 -------
 
-- Detailed routing, extraction and sign-off of either probe. Whether 1.35 is enough on the long nets of the strip,
-  where the extracted ratio reached 1.5 and detours add to it, is for the next routed pass to show.
-- The clock tree's skew and the port-register skew on a routed tree with the balancing step.
+- Detailed routing of either probe to the flow's seven passes, and the sign-off run. Whether 1.35 is enough on the
+  long nets of the strip, where the extracted ratio reached 1.5 and detours add to it, is for the next full pass to
+  show.
+- The port-register skew and the clock-pin slew of the balanced tree, which only the sign-off measures.

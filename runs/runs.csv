@@ -46,3 +46,4 @@ rc-probe,estimate-rc.rst,clock tree and repair (skew 78.8 ps SS / 94.5 ps FF est
 rc-probe,estimate-rc.rst,global route (10 passes),16,52032,not run,not run,not run,"369 (M6 240, M4 91, M2 33)",not run,8019
 rcskew-probe,estimate-rc.rst,clock tree and repair (skew 55.5 ps SS / 30.9 ps FF estimated),16,53690,0.0,0.0,"-1.1 (estimated parasitics; 5,747 hold buffers)",not run,not run,8087
 rcskew-probe,estimate-rc.rst,global route (10 passes),16,53690,not run,not run,not run,"370 (M6 243, M4 100, M2 25)",not run,8087
+rcskew-dr3,estimate-rc.rst,"detailed route (3 passes), fill and extraction",16,53690,-151.3 (SS extracted),-25535.5 (SS),"-70.2 (SS, 169 endpoints); -28.9 (FF, 349 endpoints)","370 (global route)","11,524 router violations after pass 2",8087
