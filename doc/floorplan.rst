@@ -380,8 +380,9 @@ is read again on the built tree.
      - within 80 ps
 
 These figures rest on estimated parasitics. The routed tree of the third full pass, built without the balancing
-step, read 125.5 ps at SS and 139.2 ps at FF on its extracted parasitics, against 105.0 and 117.2 ps estimated, so
-the target counts as met only once a routed tree is measured. The skew is measured by ``scripts/clock_skew.tcl``
+step, read 125.5 ps at SS and 139.2 ps at FF on its extracted parasitics, against 105.0 and 117.2 ps estimated. The balanced tree, routed for three passes only and extracted, read
+86.5 ps at SS and 56.0 ps at FF (Hondarribia-LSU run record, Wire estimates raised to the routed figure), so the
+target is still missed at SS. The skew is measured by ``scripts/clock_skew.tcl``
 over 8,484 sinks, the 20 macro clock pins included. It leaves out the 22 register clock pins that ``clk`` does not
 reach with ``scan_mode`` at 0.
 

@@ -98,8 +98,8 @@ about 11,500 violations and is a rough guide only.
      - 125.5 / 139.2 ps
      - 86.5 / 56.0 ps
 
-The raised estimate removed about four fifths of the setup TNS, and the balanced tree brought the skew at FF
-within 80 ps. At SS the routed skew (86.5 ps) is still over the target, 31 ps above the estimate of the same tree.
+The three changes together removed about four fifths of the setup TNS, and the balanced tree brought the skew
+at FF within 80 ps. At SS the routed skew (86.5 ps) is still over the target, 31 ps above the estimate of the same tree.
 
 Not run
 -------

@@ -20,9 +20,10 @@ the strip and the east block.
 
 Since the third pass, the flow raises its wire estimates to the extracted figure, repairs slew and capacitance on
 the built clock tree, and balances the gated clock subtrees after the tree builder (runs/estimate-rc.rst and
-runs/cts-skew.rst). These changes are judged at the clock tree and global route only: the tree's skew reads 55.5 ps
-at SS and 30.9 ps at FF on estimated parasitics, and the global-route overflow (370 gcells) is unchanged. Every
-routed figure below is the third pass's.
+runs/cts-skew.rst). These changes are judged at the clock tree and global route, where the tree's skew reads 55.5 ps at SS and
+30.9 ps at FF on estimated parasitics and the global-route overflow (370 gcells) is unchanged, and on a layout
+routed for three passes only, where setup at SS reads -151.3 ps (TNS -25.5 ns) and the skew 86.5 ps at SS and
+56.0 ps at FF. Every figure in the table below is the third pass's.
 
 The RTL is frozen at commit 7d7e011 (the eviction chains along the bank row). No full pass has called for a later
 RTL change, and any later change needs a reason from a report, a review or a failing test. Open items stand in
