@@ -53,6 +53,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/shift_groups.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
+# The flow's repairs keep slews 10% under the 320 ps limit. In the fourth pass, the scan-enable
+# pins of five store-queue flops came out at 320.9 ps at SS on extracted wires after repairs on
+# estimated ones had left them under the limit.
+export SLEW_MARGIN = 10
+
 # CLOCK TREE
 # Timing repair after the tree runs in flow/cts_repair.tcl, after the SDC is read again.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl

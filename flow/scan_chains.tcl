@@ -170,14 +170,31 @@ foreach entry $chains {
 # STITCH
 # scan_in[c] feeds the first SI, each QN the next SI, and the last QN drives scan_out[c] in place
 # of the constant that synthesis left on the port. The flow buffers the ports before global
-# placement, while scan_out still carries that constant, so each port gets a buffer here, placed
-# beside its pin.
+# placement, while scan_in has no load and scan_out still carries that constant, so each scan port
+# gets a buffer here, placed beside its pin. Without it, scan_in[9] of the fourth pass reached its
+# first flop with no buffer between, and sign-off's port-buffer item failed.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set core [$block getCoreArea]
+set ::scan_port_core [$block getCoreArea]
+
+proc place_beside {buffer port} {
+  set pin [$port getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$::scan_port_core xMin]), [$::scan_port_core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$::scan_port_core yMin]), [$::scan_port_core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set index 0
 foreach entry $chains {
   lassign $entry group flops
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {[llength [[$port getNet] getITerms]]} { error "scan_in\[$index\] already has a load before stitching" }
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $previous
+  place_beside $buffer $port
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
@@ -198,11 +215,7 @@ foreach entry $chains {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   $port connect $port_net
-  set pin [$port getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_beside $buffer $port
   incr index
 }
 

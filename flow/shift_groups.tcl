@@ -109,6 +109,23 @@ foreach iterm [loads $trunk] {
   }
 }
 
+# MACRO GATES OF THE OTHER GROUPS
+# The RTL hangs the tag macros' gates on group 2 and the odd banks' on group 3. Nothing else may
+# load those clocks before the flops are grouped.
+foreach group {1 2 3} {
+  foreach iterm [loads [lindex $group_nets $group]] {
+    set inst [$iterm getInst]
+    set sinks {}
+    if {[is_gate $inst]} {
+      set sinks [lmap load [loads [[$inst findITerm GCLK] getNet]] { $load getInst }]
+    }
+    if {[llength $sinks] != 1 || ![[[lindex $sinks 0] getMaster] isBlock]} {
+      error "[$inst getName] on the clock of shift group $group is not a macro's clock gate"
+    }
+    lappend macro_gates $inst [lindex $sinks 0]
+  }
+}
+
 # CUT
 # Sort the flops by x and cut them into four equal counts. The held flops are group 0 flops.
 set flops [concat $free_flops [dict keys $gated_flops]]
@@ -205,9 +222,11 @@ dict for {gate gate_flops} $by_gate {
 }
 
 # MACRO GATES
-# A macro gate joins the group whose x range holds the centre of its macro's pin edge. The edge is
-# found from the side of the master that holds its signal pins, turned by the macro's orientation,
-# so that it follows the floorplan.
+# A macro gate belongs to the group whose x range holds the centre of its macro's pin edge. The
+# edge is found from the side of the master that holds its signal pins, turned by the macro's
+# orientation, so that it follows the floorplan. The RTL connects each gate to its group's clock,
+# so that the synthesized netlist already has the final clocking; a gate on another group's clock
+# stops the flow here.
 proc pin_edge_x {macro} {
   set master [$macro getMaster]
   set half_width [expr {[$master getWidth] / 2.0}]
@@ -245,9 +264,11 @@ set macro_groups {}
 foreach {gate macro} $macro_gates {
   set edge [pin_edge_x $macro]
   set group [expr {($edge >= [lindex $cuts 0]) + ($edge >= [lindex $cuts 1]) + ($edge >= [lindex $cuts 2])}]
-  set clock [$gate findITerm CLK]
-  $clock disconnect
-  $clock connect [lindex $group_nets $group]
+  set connected [lsearch -exact $group_nets [[$gate findITerm CLK] getNet]]
+  if {$connected != $group} {
+    error [format "%s is on the clock of shift group %d, but its macro's pin edge at x = %.1f um lies in group %d (cuts at %s um)" \
+      [$gate getName] $connected [expr {$edge / double($dbu)}] $group [lmap cut $cuts { format %.1f [expr {$cut / double($dbu)}] }]]
+  }
   dict set macro_groups [$macro getName] "[$macro getOrient] [format %.1f [expr {$edge / double($dbu)}]] g$group"
 }
 utl::info FLW 905 "Macro gates by pin edge (orientation, edge x in um, group): [join [lmap {name entry} [lsort -stride 2 $macro_groups] { string cat $name " " $entry }] {, }]."

@@ -57,8 +57,13 @@ module lsu #(
 );
 
   // CLOCKS AND RESETS
+  // The shift groups stagger the test edges. Flops join their groups by position after placement,
+  // so group 1 has no load here. The macros' clock gates take their group from the floorplan: the
+  // west cluster's even banks group 0, the tag macros at the centre group 2 and the east
+  // cluster's odd banks group 3, the groups whose x ranges hold their pin edges. The flow checks
+  // that rule after placement. In the functional and capture modes every group clock is clk.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] group_clock;                 // groups 1 to 3 are connected after placement
+  logic [3:0] group_clock;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       core_clock;
   logic       core_reset_n;
@@ -591,6 +596,7 @@ module lsu #(
   // TAG LOOKUP
   lsu_tag_lookup u_tag_lookup (
     .clk              (core_clock),
+    .macro_clock      (group_clock[2]),
     .reset_n          (core_reset_n),
     .scan_enable      (scan_enable),
     .init_active      (init_active),
@@ -703,7 +709,7 @@ module lsu #(
 
   // DATA BANKS
   lsu_data_banks u_data_banks (
-    .clk           (core_clock),
+    .bank_clock    ({group_clock[3], group_clock[0]}),
     .scan_enable   (scan_enable),
     .read_enable   (bank_read_enable),
     .read_address  (bank_read_address),

@@ -1,6 +1,6 @@
 // Eight data bank macros with the write-port choice between store drains and fill words.
 module lsu_data_banks (
-  input  logic                  clk,
+  input  logic [1:0]            bank_clock,           // even banks on [0], odd banks on [1]
   input  logic                  scan_enable,
 
   // READ
@@ -52,7 +52,7 @@ module lsu_data_banks (
   // MACROS
   for (genvar b = 0; b < 8; b++) begin : g_bank
     lsu_sram_128x64 u_bank (
-      .clk           (clk),
+      .clk           (bank_clock[b % 2]),
       .scan_enable   (scan_enable),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),

@@ -1,6 +1,7 @@
 // Tag macros of the even and odd sets, tag compare, victim choice, LRU and tag write port.
 module lsu_tag_lookup (
   input  logic                  clk,
+  input  logic                  macro_clock,          // clock of both tag macros' gates
   input  logic                  reset_n,
   input  logic                  scan_enable,
   output logic                  init_active,
@@ -139,7 +140,7 @@ module lsu_tag_lookup (
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     lsu_sram_32x46 u_tag (
-      .clk           (clk),
+      .clk           (macro_clock),
       .scan_enable   (scan_enable),
       .read_enable   (macro_read[m]),
       .read_address  (macro_read_address[m]),
