@@ -64,7 +64,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LSU_FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# Routed hold between registers came out up to 13 ps below the estimate after the tree in the
+# fourth pass (7.8 ps short at FF with a 5 ps margin).
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # Leaf clusters of at most 20 registers within 25 um. With the builder's own choice of 50 um, one

@@ -59,13 +59,20 @@ estimate_parasitics -placement
 
 # SLEW AND CAPACITANCE ON THE BUILT TREE
 # The flow repairs slew only at placement. On the built tree the scan-enable nets to the cloned
-# clock gates read 570 ps of slew at the slow corner on the estimate, and 1.16 ns extracted.
-repair_design
+# clock gates read 570 ps of slew at the slow corner on the estimate, and 1.16 ns extracted. The
+# helper keeps the flow's slew margin.
+repair_design_helper
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so hold is repaired at the fast corner on the same tree that closes
 # setup at the slow one, with scan_enable free so that shift paths are repaired too.
+# In the fourth pass the routed hold slack from scan_in to the first flop of a chain came out 14 to
+# 34 ps below the estimate here, so those paths are repaired as if the inputs changed 30 ps early.
+# The written SDC keeps the interface's budget.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_clock -min -30 $scan_inputs
 repair_timing_helper
+set_input_delay {*}$core_clock -min 0 $scan_inputs
 detailed_placement
 check_placement -verbose
 
