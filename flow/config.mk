@@ -65,8 +65,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LSU_FLOW_SDC = $(SDC_FILE)
 # Routed hold between registers came out up to 13 ps below the estimate after the tree in the
-# fourth pass (7.8 ps short at FF with a 5 ps margin).
-export HOLD_SLACK_MARGIN = 15
+# fourth pass (7.8 ps short at FF), but a 15 ps margin took the hold buffers from 6.4% to 10.6% of
+# the cell area (8% at most). The margin stays at 5 ps, and the ECO on the routed database mends
+# what routing costs.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Leaf clusters of at most 20 registers within 25 um. With the builder's own choice of 50 um, one
@@ -105,29 +107,12 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
-# The ECO on the routed database (flow/eco.tcl) runs on the flow's eight threads, a fixed count, so
-# that it repeats exactly.
+# The ECO on the routed database (flow/eco.tcl) swaps threshold flavours only, on the flow's eight
+# threads, a fixed count, so that it repeats exactly. Hold is repaired to 2 ps over the SDC's
+# requirement, and each iteration swaps one cell on the worst path.
 export ECO_THREADS = 8
-
-# The setup repair runs in phases, and each stops after this many iterations. On the third pass's
-# database, 200 took the worst slack on the estimate from -317 ps to -56 ps in the first phase,
-# and all phases together took twelve minutes.
-export ECO_SETUP_ITERATIONS = 200
-
-# Hold repair stops at 2% of the instances in new buffers (about 1,100), to keep the hold-buffer
-# share under its 8% target. The iteration bound did not stop it on the third pass's database,
-# where it ran 560 iterations in two minutes and kept 66 buffers, so the buffer bound is the one
-# that holds.
-export ECO_HOLD_ITERATIONS = 100
-export ECO_HOLD_BUFFER_PERCENT = 2
-
-# On a routed block the router's passes 0 to 2 route only the nets without wires and keep every
-# other wire, but each pass still works through every routing tile. On the third pass's congested
-# database pass 0 had reached 20% after 16 minutes at four threads and did not end within the hour.
-# On a block that global route clears, the router stops once clean, and after pass 4 at most. A
-# stop with DRT-1231 is routed once more.
-export ECO_ROUTE_END_ITERATION = 4
-export ECO_ROUTE_ATTEMPTS = 2
+export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_ITERATIONS = 600
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -4,14 +4,6 @@ set_thread_count $::env(ECO_THREADS)
 set block [ord::get_db_block]
 set start_seconds [clock seconds]
 
-proc report_step {step} {
-  set status [open /proc/self/status]
-  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
-  close $status
-  utl::info FLW 920 [format "ECO %s after %.1f min, peak memory %.1f GB" $step \
-    [expr {([clock seconds] - $::start_seconds) / 60.0}] [expr {$peak_kb / 1048576.0}]]
-}
-
 proc report_timing {step} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -19,63 +11,24 @@ proc report_timing {step} {
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
       [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
   }
-  set report $::env(REPORTS_DIR)/5_4_eco_$step.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-  set counts [dict create slew 0 capacitance 0 fanout 0]
+  utl::info FLW 922 [format "ECO %s: %d setup and %d hold endpoints failing, %d slew violations, after %.1f min" \
+    $step [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [llength [slew_violators]] \
+    [expr {([clock seconds] - $::start_seconds) / 60.0}]]
+}
+
+# Pins over their slew limit, from the checker's own report
+proc slew_violators {} {
+  set report $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set pins {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    regexp {^max (slew|capacitance|fanout)$} $line -> check
-    if {[string match "*VIOLATED*" $line]} {
-      dict incr counts $check
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
     }
   }
   close $file
-  utl::info FLW 922 [format "ECO %s: %d setup and %d hold endpoints failing, %d slew, %d capacitance and %d fanout violations" \
-    $step [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] {*}[dict values $counts]]
-  report_step $step
-}
-
-# Master and placement of every cell, and the pins of every signal net
-proc cell_record {} {
-  set cells [dict create]
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc net_record {} {
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] { $iterm getName }]
-    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-# Extraction with the platform's rules. ASAP7 has one set, so one SPEF serves both corners. The
-# timer keeps what it read, and the RC network is removed from the database again, so that the
-# written database holds none of it.
-proc extract_corners {spef_file} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
-  foreach net [$::block getNets] {
-    $net destroyParasitics
-  }
+  return [lsort -unique $pins]
 }
 
 # CONSTRAINTS
@@ -90,115 +43,144 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
-extract_corners $::env(RESULTS_DIR)/5_3_fillcell.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
+foreach net [$block getNets] {
+  $net destroyParasitics
+}
 report_timing routed
 
-# OPEN THE ROUTED DATABASE
-remove_fillers
-global_route -start_incremental
-set cells_routed [cell_record]
-set nets_routed [net_record]
-
-# SLEW AND CAPACITANCE
-# Untouched nets keep their extracted parasitics, and the nets that a repair changes take the
-# flow's placement estimate. repair_timing would switch to global-route estimates on a fully
-# routed block, which read the buffers of repair_design 365 ps worse than the placement estimate
-# and took 3 to 10 s an iteration.
-repair_design
-report_timing repair_design
-
-# SETUP
-# Buffer removal merges two nets, and the incremental global router then stops with GRT-0703 on a
-# merged route that misses a pin, so buffers are only added.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ECO_SETUP_ITERATIONS) \
-  -skip_buffer_removal -verbose
-report_timing repair_setup
-
-# HOLD
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
-report_timing repair_hold
-
-# LEGALIZATION
-# Every cell that kept its master and place is locked, so only new and resized cells move.
-set cells_repaired [cell_record]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_routed $name]} continue
-  if {[dict get $cells_routed $name] eq [dict get $cells_repaired $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# THRESHOLD SWAPS
+# The ECO changes only threshold flavours. The flavours of a cell share its footprint and pins, so
+# the routed wires stay as they are and the parasitics stay valid. A detailed route on the fourth
+# pass's routed database after hold buffers were added re-ran track assignment over all 568,565
+# guides and counted 1.5 million violations at 60% of its first pass (runs/eco-stage.rst), so the
+# ECO adds no cell.
+set flavours {SL L R}
+proc twin {inst step} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} { return "" }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} { return "" }
+  set name $stem[lindex $::flavours $index]
+  # The flops are on the dont-use list only to keep synthesis and the resizer off them.
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq "" || ([get_property $cell dont_use] && ![regexp {^(SDF|DFF)} $name])} { return "" }
+  return [[ord::get_db] findMaster $name]
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-utl::info FLW 923 "ECO locked [llength $locked] unchanged cells of [llength [$block getInsts]] for legalization."
 
-# CHANGED NETS
-# A net is routed again when its pins changed, or when one of its cells changed master or place.
-set cells_placed [cell_record]
-set nets_placed [net_record]
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne [dict get $nets_placed $name]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} break
-    set inst [[$iterm getInst] getName]
-    set changed [expr {![dict exists $cells_routed $inst] || [dict get $cells_routed $inst] ne [dict get $cells_placed $inst]}]
-  }
-  if {$changed} {
-    incr rewired [destroy_wire $net]
-  }
+proc swappable {inst} {
+  if {[regexp {^(ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} [[$inst getMaster] getName]]} { return 0 }
+  if {[regexp {^(clkbuf|clkload|skew_delay)} [$inst getName]]} { return 0 }
+  return 1
 }
-utl::info FLW 924 "ECO removed the wires of $rewired changed nets."
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-report_step global_route
 
-# DETAILED ROUTE
-# The router rechecks pin access around every changed cell, and can then stop with DRT-1231 on a pin
-# of a net that no repair touched. The wires of the nets it names are removed and the route is run
-# again, at most ECO_ROUTE_ATTEMPTS times in all.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -verbose 1]
-# With no changed net there is nothing to route, and a router pass would still visit every tile.
-for {set attempt 1} {$rewired > 0} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      destroy_wire [$iterm getNet]
+set swaps {}
+proc swap {inst master} {
+  dict set ::swaps [$inst getName] [list [[$inst getMaster] getName] [$master getName]]
+  $inst swapMaster $master
+}
+
+# SLEW
+# A driver over the limit takes the next faster flavour.
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { error "ECO cannot find the slew pin $name" }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![swappable $inst]} continue
+      set master [twin $inst -1]
+      if {$master eq ""} continue
+      swap $inst $master
+      incr slew_swaps
+      incr changed
     }
   }
-  utl::warn FLW 925 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, routing again."
+  if {!$changed} break
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-report_step detailed_route
+utl::info FLW 925 "ECO swapped $slew_swaps drivers to a faster flavour for slew."
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# The worst-slack figures read after swapMaster came out stale (setup -1,503 ps at SS, with no
+# failing endpoint), so every delay is computed again before a report.
+sta::delays_invalid
+report_timing slew
+
+# HOLD
+# On the worst hold path, the cell with the most setup slack at its output takes the next slower
+# flavour. The launching flop counts too, since a scan hop often has only hold buffers, which are
+# already of the slowest flavour. A swap that leaves less setup slack than the margin at any pin of
+# the cell is undone, and that cell is not tried again. Slacks are in ps.
+proc setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set tried {}
+set exhausted {}
+set hold_swaps 0
+for {set iteration 0} {$iteration < $::env(ECO_HOLD_ITERATIONS)} {incr iteration} {
+  set path ""
+  foreach failing [find_timing_paths -path_delay min -sort_by_slack -endpoint_path_count 1 \
+      -group_path_count [expr {[llength $exhausted] + 1}] -slack_max $hold_margin] {
+    if {[get_full_name [get_property $failing endpoint]] ni $exhausted} {
+      set path $failing
+      break
+    }
+  }
+  if {$path eq ""} break
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $tried [$inst getName]] || ![swappable $inst]} continue
+    set master [twin $inst 1]
+    if {$master eq ""} continue
+    lappend candidates [list [setup_slack [get_cells -of_objects $pin]] $inst $master $pin]
+  }
+  if {![llength $candidates]} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    utl::warn FLW 926 "ECO found no cell left to swap on the hold path to $endpoint."
+    lappend exhausted $endpoint
+    continue
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] slack inst master pin
+  set original [$inst getMaster]
+  dict set tried [$inst getName] 1
+  swap $inst $master
+  if {[setup_slack [get_cells -of_objects $pin]] < $setup_margin} {
+    $inst swapMaster $original
+    dict unset swaps [$inst getName]
+    continue
+  }
+  incr hold_swaps
+}
+utl::info FLW 927 "ECO swapped $hold_swaps cells to a slower flavour for hold in $iteration iterations."
+sta::delays_invalid
+report_timing hold
+
+set file [open $::env(REPORTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name change} $swaps {
+  puts $file "$name [join $change { -> }]"
+}
+close $file
+
+# DATABASE
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
-
-# EXTRACTED TIMING AFTER THE ECO
-extract_corners $::env(RESULTS_DIR)/5_4_eco.spef
-report_timing final
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
