@@ -252,8 +252,9 @@ the static drop, and found them to hold on hand figures.
      - With most flops in the centre, the cut between shift groups 1 and 2 falls near the tag macros, and the plan
        has no rule for which group clocks a macro there.
      - low
-     - A macro's clock gates join the group whose *x* range holds the centre of its pin edge
-       (``flow/shift_groups.tcl``).
+     - A macro's clock gates belong to the group whose *x* range holds the centre of its pin edge. The RTL connects
+       them (even banks group 0, tag macros group 2, odd banks group 3), and ``flow/shift_groups.tcl`` stops the
+       flow on a pin edge outside its gate's group.
      - the macro-group check of ``scripts/check_chains.py`` (``make check-chains``), seen to fail with bank 0's
        read clock gate moved to group 3; the staggered shift simulation on the final netlist (``make scan-sim``)
    * - F5

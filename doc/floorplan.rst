@@ -594,20 +594,25 @@ Shift groups and scan chains
 ----------------------------
 
 After global placement ``flow/shift_groups.tcl`` cuts the scan flops into four equal counts by *x*. It moves each
-flop (through its functional clock gate) and each macro's two clock gates onto the gate of its group. The
+flop (through its functional clock gate) onto the gate of its group. The
 register-port flops behind the clock mux stay in group 0. A functional gate whose flops straddle a cut is cloned,
 one copy a group, and each copy and each original moves among its own flops with its scan enable taken from its
 nearest flop's branch, because an ICG's enable setup is about 67 ps at SS. ``flow/scan_chains.tcl`` then stitches
 four chains a group by placement order. The phase counter's two flops and the group gates are in no group and no
 chain.
 
-A macro's clock gates join the group whose *x* range holds the centre of the macro's pin edge. The edge is the side
-of the master that holds its signal pins, turned by the orientation. Groups 0 and 3 each take one cluster and part
+A macro's clock gates belong to the group whose *x* range holds the centre of the macro's pin edge. The edge is the
+side of the master that holds its signal pins, turned by the orientation. The RTL connects the gates by that rule
+(even banks to group 0, tag macros to group 2, odd banks to group 3), so that the synthesized netlist already has
+the final clocking, and ``flow/shift_groups.tcl`` stops the flow if placement puts a pin edge in another group. When
+the flow made the move itself, in ``fourth-pass``, sign-off's ``equiv`` failed on the twelve gates that it moved
+(``runs/equiv-macro-gates.rst``). Groups 0 and 3 each take one cluster and part
 of the centre. In ``fp-clusters`` the cuts fell at *x* = 84.4, 121.2 and 190.6 µm with 2,121 flops a group, so the
 cut between groups 1 and 2 fell 12 µm west of the pair's west pin edge as it now stands. The pair's pin edges are
 12.2 µm apart (133.65 and 145.81 µm), so a cut that falls between them puts tag 0 in group 1 and tag 1 in group 2.
-The rule allows this. ``scripts/check_chains.py`` prints each macro's edge and group against the rule, and the groups
-of the adopted floorplan wait for ``fourth-pass``.
+With both tag macros fixed to group 2 in the RTL, such a cut now stops the flow. In ``fourth-pass`` the cuts fell at
+*x* = 85.3, 121.9 and 189.4 µm, 11.8 µm west of tag 0's edge, with the even banks' edges at 10.5 to 65.8 µm and the odd
+banks' at 213.7 to 268.9 µm. ``scripts/check_chains.py`` prints each macro's edge and group against the rule.
 
 
 Routability

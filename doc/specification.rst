@@ -533,10 +533,12 @@ on ungated ``clk``. The counter is held at 0 while ``scan_enable`` is low and co
 pulses on the first shift edge. It takes no reset. Its flops and the group gates are test control and are left out
 of the cut and of every chain. Outside shift every group gate is enabled.
 
-In RTL every functional register is clocked from group 0. After global placement a flow script cuts the placed flops
-into four equal counts by *x*, connects each flop (through its functional gate) and each macro clock gate to its
-group's gate, clones a functional gate whose registers straddle a cut, and places each group gate at its group's
-centroid. Group gates 1 to 3 are kept by attribute until then. The groups are not fences, which is why the cut is
+In RTL every functional register is clocked from group 0. The macros' clock gates are clocked from the group that
+holds their pin edge in the floorplan: group 0 for the even banks in the west cluster, group 2 for both tag macros
+and group 3 for the odd banks in the east cluster. After global placement a flow script cuts the placed flops into
+four equal counts by *x*, connects each flop (through its functional gate) to its group's gate, clones a functional
+gate whose registers straddle a cut, and places each group gate at its group's centroid. It stops the flow if a
+macro's pin edge lies outside the *x* range of its gate's group. Group gates 1 to 3 are kept by attribute until then. The groups are not fences, which is why the cut is
 made after placement. The register port sits at the west edge, inside group 0.
 
 Static timing treats the four group clocks as ``clk`` itself in every mode. That is at least as pessimistic as the

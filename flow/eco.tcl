@@ -53,6 +53,14 @@ foreach corner $::env(CORNERS) {
 foreach net [$block getNets] {
   $net destroyParasitics
 }
+
+# The mean arrival that the port budgets count from is taken again on the extracted tree, as
+# sign-off takes it, and the SPEF read once more after the SDC's loads.
+source $::env(LSU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
 report_timing routed
 
 # THRESHOLD SWAPS

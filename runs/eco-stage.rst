@@ -170,3 +170,71 @@ Not run or not checked
   On this database the fixes belong before routing.
 
 The run's folder is ``/var/cache/lsu-h-eco``, and its log is ``logs/asap7/lsu/base/5_4_eco.log`` there.
+
+Fourth pass: the reroute again, and threshold swaps instead
+-----------------------------------------------------------
+
+Run ``eco-fourth`` ran the stage as it then stood on a copy of the fourth pass's routed database (``fourth-pass``),
+which global route had left with no overflow and the detailed router with no violation. The repair half worked as
+on the third pass::
+
+    [INFO FLW-0921] ECO routed, fast: setup 298.5 ps (TNS 0.0 ns), hold -20.0 ps (TNS -0.3 ns)
+    [INFO FLW-0922] ECO routed: 0 setup and 118 hold endpoints failing, 5 slew, 0 capacitance and 0 fanout violations
+    [INFO RSZ-0032] Inserted 165 hold buffers.
+    [INFO FLW-0921] ECO repair_hold, fast: setup 298.5 ps (TNS 0.0 ns), hold -0.8 ps (TNS -0.0 ns)
+    [INFO FLW-0924] ECO removed the wires of 839 changed nets.
+    [INFO GRT-0009] rerouting 1533 nets.
+
+The router then read guides for every net and ran track assignment over all of them, and its first pass counted
+the same kind of figure as on the third pass, with no congestion to blame this time::
+
+    [INFO DRT-0157] Number of guides:     568565
+    [INFO DRT-0184] Done with 255752 vertical wires in 10 frboxes and 187587 horizontal wires in 3 frboxes.
+        Completing 20% with 0 violations.
+        Completing 30% with 950843 violations.
+        Completing 60% with 1495063 violations.
+        elapsed time = 00:14:26, memory = 25727.59 (MB).
+
+The run was stopped there. The reading of the third pass (nets that cannot find a free track) does not fit a block
+with spare tracks. The router evidently does not route only the changed nets of a database that it reads fully
+routed, and we found no option that makes it do so. The stage therefore no longer adds cells or touches wires.
+
+The stage now swaps threshold flavours only (``flow/eco.tcl``). The SL, L and R flavours of a cell share its
+footprint and pins, so every wire stays and the extracted parasitics stay valid:
+
+- a driver of a pin over the slew limit takes the next faster flavour;
+- on the worst hold path, the cell with the most setup slack at its pins takes the next slower flavour, the
+  launching flop included, and a swap that leaves less than the setup margin at any pin of the cell is undone;
+- an endpoint whose path has no cell left to swap (a scan input wired straight to its flop, or hold buffers that
+  are already R) is set aside and reported.
+
+Its first version on the same database (run ``eco-swap-fourth``) swapped one driver of the scan-enable branch
+(``place10530``, ``BUFx6f`` L to SL), which cleared the five slew pins, and 96 data cells for hold. The worst-slack
+figures that OpenROAD reported after the swaps were stale (setup -1,503 ps at SS with no failing endpoint), so the
+stage now recomputes every delay before it reports. A fresh timing run on the written database, each corner in a
+run of its own on the unchanged SPEF and the flow SDC, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fourth pass, flow SDC, extracted
+     - before the ECO
+     - after ``eco-swap-fourth``
+   * - setup at SS
+     - +7.3 ps
+     - +7.3 ps
+   * - hold at SS
+     - -36.6 ps, 35 endpoints
+     - -36.6 ps, 14 endpoints
+   * - setup at FF
+     - +311.7 ps
+     - +311.7 ps
+   * - hold at FF
+     - -29.2 ps, 125 endpoints
+     - -29.2 ps, 99 endpoints
+
+The worst endpoints are the first flops of the scan chains, reached from ``scan_in`` with no cell between or only
+through hold buffers, which a swap cannot slow. The flow now buffers every scan input and repairs those paths on the
+tree as if the inputs changed 30 ps early (``flow/scan_chains.tcl``, ``flow/cts_repair.tcl``). A 15 ps hold margin on
+the tree was tried as well: it took the hold buffers from 6.4% to 10.6% of the cell area (12,156 buffers, run
+``fifth-pass`` before its restart), over the 8% target, and was dropped.

@@ -23,13 +23,27 @@ step() {
 
 # FUNCTION
 step "reference model" python3 -m unittest discover -s model -p 'test_*.py'
-step "signoff function" signoff run signoff/lsu.toml --only lock,design,bench,coverage,mutants -j 8
+
+# The function checks run beside the flow, in an out folder of their own, and report after it.
+mkdir -p build
+function_log=build/ci-function.log
+signoff run signoff/lsu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function \
+    > "$function_log" 2>&1 &
+function_pid=$!
+
+function_result() {
+    local status=0
+    wait "$function_pid" || status=$?
+    cat "$function_log"
+    return "$status"
+}
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow to global placement" make ci-place
 step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --no-print-directory ci-place-odb)"'
 step "floorplan check" make check-floorplan
 step "scan chain check" make check-chains
+step "signoff function" function_result
 
 for name in "${misses[@]}"; do
     echo "missed: $name"
