@@ -238,3 +238,23 @@ through hold buffers, which a swap cannot slow. The flow now buffers every scan 
 tree as if the inputs changed 30 ps early (``flow/scan_chains.tcl``, ``flow/cts_repair.tcl``). A 15 ps hold margin on
 the tree was tried as well: it took the hold buffers from 6.4% to 10.6% of the cell area (12,156 buffers, run
 ``fifth-pass`` before its restart), over the 8% target, and was dropped.
+
+The stage as it now stands (launching flops swapped too, and the SDC read again on the extracted tree so that the
+port budgets count from the mean arrival that sign-off takes) ran on the same database as run ``eco-swap-flops``::
+
+    [INFO FLW-0921] ECO routed, slow: setup 7.3 ps (TNS 0.0 ns), hold -43.8 ps (TNS -1.2 ns)
+    [INFO FLW-0921] ECO routed, fast: setup 306.6 ps (TNS 0.0 ns), hold -26.0 ps (TNS -0.3 ns)
+    [INFO FLW-0922] ECO routed: 0 setup and 162 hold endpoints failing, 5 slew violations, after 6.5 min
+    [INFO FLW-0925] ECO swapped 1 drivers to a faster flavour for slew.
+    [INFO FLW-0927] ECO swapped 240 cells to a slower flavour for hold in 279 iterations.
+    [INFO FLW-0921] ECO hold, slow: setup 7.3 ps (TNS 0.0 ns), hold -34.9 ps (TNS -0.3 ns)
+    [INFO FLW-0921] ECO hold, fast: setup 306.6 ps (TNS 0.0 ns), hold -26.0 ps (TNS -0.1 ns)
+    [INFO FLW-0922] ECO hold: 0 setup and 35 hold endpoints failing, 0 slew violations, after 12.9 min
+
+Of the 240 hold swaps, 216 were launching flops (SDFH, L to R) and 24 buffers (L to R). The stage set 39 endpoints
+aside with no cell left to swap: 29 scan-enable pins, which only the flow SDC times (it leaves ``scan_enable``
+free with its earliest change at the mean arrival, and sign-off holds the port by case analysis), 9 first flops of
+chains reached from ``scan_in``, and one load-queue address flop from ``req_addr[9]``. Setup stayed at +7.3 ps at SS.
+The remaining misses on this database are the scan inputs, which the flow now buffers and repairs with 30 ps of
+extra hold margin on the tree. The ECO's own figures are stricter than sign-off's at SS (-43.8 ps against -37.4 ps
+before the swaps), because the flow SDC times the test controls at the pin.
