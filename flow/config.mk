@@ -108,9 +108,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # The ECO on the routed database (flow/eco.tcl) swaps threshold flavours only, on the flow's eight
-# threads, a fixed count, so that it repeats exactly. Hold is repaired to 2 ps over the SDC's
-# requirement, and each iteration swaps one cell on the worst path.
+# threads, a fixed count, so that it repeats exactly. Setup and hold are repaired to 2 ps over the
+# SDC's requirement, and each iteration swaps one cell on the worst path.
 export ECO_THREADS = 8
+export ECO_SETUP_MARGIN = 2
+export ECO_SETUP_ITERATIONS = 600
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_ITERATIONS = 600
 

@@ -95,24 +95,39 @@ proc swap {inst master} {
 }
 
 # SLEW
-# A driver over the limit takes the next faster flavour.
+# A driver over the limit takes the next faster flavour. A buffer already at the fastest one passes
+# the swap to the buffer that drives it, whose slew it inherits.
+proc faster_driver {inst} {
+  for {set depth 0} {$depth < 3} {incr depth} {
+    if {![swappable $inst]} { return "" }
+    set master [twin $inst -1]
+    if {$master ne ""} { return [list $inst $master] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set inst ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {$inst eq ""} { return "" }
+  }
+  return ""
+}
+
 set slew_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed {}
   foreach name [slew_violators] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} { error "ECO cannot find the slew pin $name" }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {![swappable $inst]} continue
-      set master [twin $inst -1]
-      if {$master eq ""} continue
-      swap $inst $master
+      set found [faster_driver [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+      if {$found eq "" || [dict exists $changed [[lindex $found 0] getName]]} continue
+      swap {*}$found
+      dict set changed [[lindex $found 0] getName] 1
       incr slew_swaps
-      incr changed
     }
   }
-  if {!$changed} break
+  if {![dict size $changed]} break
 }
 utl::info FLW 925 "ECO swapped $slew_swaps drivers to a faster flavour for slew."
 
@@ -120,6 +135,63 @@ utl::info FLW 925 "ECO swapped $slew_swaps drivers to a faster flavour for slew.
 # failing endpoint), so every delay is computed again before a report.
 sta::delays_invalid
 report_timing slew
+
+# SETUP
+# On the worst setup path, the cell with the most hold slack at its pins takes the next faster
+# flavour, and a swap that leaves less than the hold margin at any pin of the cell is undone.
+proc hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+proc worst_path {delay margin exhausted} {
+  foreach failing [find_timing_paths -path_delay $delay -sort_by_slack -endpoint_path_count 1 \
+      -group_path_count [expr {[llength $exhausted] + 1}] -slack_max $margin] {
+    if {[get_full_name [get_property $failing endpoint]] ni $exhausted} { return $failing }
+  }
+  return ""
+}
+
+set tried {}
+set exhausted {}
+set setup_swaps 0
+for {set iteration 0} {$iteration < $::env(ECO_SETUP_ITERATIONS)} {incr iteration} {
+  set path [worst_path max $::env(ECO_SETUP_MARGIN) $exhausted]
+  if {$path eq ""} break
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $tried [$inst getName]] || ![swappable $inst]} continue
+    set master [twin $inst -1]
+    if {$master eq ""} continue
+    lappend candidates [list [hold_slack [get_cells -of_objects $pin]] $inst $master $pin]
+  }
+  if {![llength $candidates]} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    utl::warn FLW 928 "ECO found no cell left to swap on the setup path to $endpoint."
+    lappend exhausted $endpoint
+    continue
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] slack inst master pin
+  set original [$inst getMaster]
+  dict set tried [$inst getName] 1
+  swap $inst $master
+  if {[hold_slack [get_cells -of_objects $pin]] < $::env(ECO_HOLD_MARGIN)} {
+    $inst swapMaster $original
+    dict unset swaps [$inst getName]
+    continue
+  }
+  incr setup_swaps
+}
+utl::info FLW 929 "ECO swapped $setup_swaps cells to a faster flavour for setup in $iteration iterations."
+sta::delays_invalid
+report_timing setup
 
 # HOLD
 # On the worst hold path, the cell with the most setup slack at its output takes the next slower
@@ -141,14 +213,7 @@ set tried {}
 set exhausted {}
 set hold_swaps 0
 for {set iteration 0} {$iteration < $::env(ECO_HOLD_ITERATIONS)} {incr iteration} {
-  set path ""
-  foreach failing [find_timing_paths -path_delay min -sort_by_slack -endpoint_path_count 1 \
-      -group_path_count [expr {[llength $exhausted] + 1}] -slack_max $hold_margin] {
-    if {[get_full_name [get_property $failing endpoint]] ni $exhausted} {
-      set path $failing
-      break
-    }
-  }
+  set path [worst_path min $hold_margin $exhausted]
   if {$path eq ""} break
   set candidates {}
   foreach point [get_property $path points] {
