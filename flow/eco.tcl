@@ -43,15 +43,15 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+# flow/eco_extract.tcl extracts in a run of its own, because extraction drops the router's patches
+# from the database. In the fifth pass an ECO that extracted and then wrote its database left
+# 14,697 M2 minimum-area and 8,631 corner-spacing violations for sign-off's routing check.
+set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_3_fillcell.odb]} {
+  error "ECO needs $spef extracted from 5_3_fillcell.odb"
 }
-foreach net [$block getNets] {
-  $net destroyParasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
 # The mean arrival that the port budgets count from is taken again on the extracted tree, as
@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 source $::env(LSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+  read_spef -corner $corner $spef
 }
 report_timing routed
 
