@@ -7,13 +7,13 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is not signed off. The fourth full pass (run ``fourth-pass``) builds the floorplan with two bank clusters
-and the lane select in the clusters, and reached a final database: routing, DRC and LVS pass, setup is met in every
-mode and corner, and hold misses by up to 37.4 ps before the flow's ECO stage (Hondarribia-LSU run record, Fourth
-full pass). The floorplan, pins and chains below are read from it, and so are the power and IR figures of both
-loads. The hand-off views have not yet been built from it, so the timing models and their comparison below are
-still the third pass's (runs ``third-pass`` and ``views-third``), and each figure that only those views can give is
-marked *fourth pass*.
+The block is not signed off. The fifth full pass (run ``fifth-pass``, Hondarribia-LSU run record, Fifth full pass)
+built the floorplan with two bank clusters and reached a final database, and ``make views`` built every view below
+from it. Its whole sign-off run proves the final netlist equal to the RTL and to the synthesized netlist and passes
+the clock, IR and power checks, but its ECO stage wrote a database that had lost the router's patches, so sign-off's
+routing and DRC checks fail on it, and nine M2 pieces are missing from its GDS. Setup misses by 45.3 ps on 8
+endpoints, hold by 3.4 ps on 12, and slew on one scan-enable net. The floorplan, pins, chains, timing models, power
+and IR figures below come from this run, and the open items are listed at the end.
 
 
 Floorplan
@@ -25,7 +25,7 @@ the centre. The two tag macros stand side by side at the centre of the south edg
 takes the full height of the core, and a strip over each cluster holds the logic of its banks. The reasons and the
 derived areas and tracks are in Hondarribia-LSU floorplan, sections Bank clusters and Regions.
 
-.. list-table:: Macros as placed (run ``fourth-pass``)
+.. list-table:: Macros as placed (run ``fifth-pass``)
    :header-rows: 1
    :widths: 34 30 16 20
 
@@ -92,8 +92,8 @@ edge. The north pins stand over the centre between the clusters, with the store 
 cluster strips. The fill pins and the eviction pins stand under the centre on either side of the tag pair and its
 channels, and the west pins stand above the west cluster. Pins are 0.024 × 0.5 µm, on the die boundary and on the
 layer's tracks. Hondarribia-LSU floorplan, section Pins, derives the segments. The table gives the ports from west
-to east and from south to north, with the spans of the pin centres in the globally routed database of run
-``fourth-pass``.
+to east and from south to north, with the spans of the pin centres in the abstract of run ``fifth-pass``
+(``lsu_pins.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,8 @@ to east and from south to north, with the spans of the pin centres in the global
 Neighbouring pins stand 0.336 to 0.384 µm apart on the north edge, 0.480 to 0.528 µm on the south edge and 0.192
 to 0.240 µm on the west edge. Every pin has moved since the third pass, whose north pins ran from *x* = 3.32 to
 175.45 µm, its south pins from 99.95 to 179.53 µm and its west pins over the full height (run ``views-third``). The
-third pass's abstract must therefore not be used to plan the neighbours' pins. ``lsu_pins.csv`` lists every pin of
-the fourth pass once ``make views`` has run on its final database.
+third pass's abstract must therefore not be used to plan the neighbours' pins. ``lsu_pins.csv`` of run
+``fifth-pass`` lists every pin, and the fourth and fifth passes place them alike.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -215,9 +215,8 @@ Clocks and resets
 
 Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in every mode. ``clk`` enters at the west edge and
 reaches every register through the four shift-group gates, whose enables are all high outside shift. The timing
-models state the insertion delay as the clock-tree path of ``clk``: 459 to 672 ps at SS and 277 to 450 ps at FF
-without derates (run ``views-third``). The project's skew script read 624.4 to 750.0 ps at SS and 328.5 to 467.7 ps
-at FF with 5% OCV (run ``third-pass``).
+models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 483.4
+to 582.1 ps at SS and 280.7 to 333.9 ps at FF over every ``clk`` sink, without derates (run ``fifth-pass``).
 
 Each reset enters through a two-flop synchronizer on its own clock, and is asserted and released with that clock
 running. The two resets are independent, and their order is free.
@@ -284,8 +283,8 @@ Shift protocol, as ``lsu_scan.txt`` states it for a test tool:
 
 Every stage inverts through QN. Position 0 of a chain takes ``scan_in``, a flop at an odd position holds the
 inverse of the bit applied, and a chain of odd length inverts from ``scan_in`` to ``scan_out``. The chains of run
-``fourth-pass`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
-``scripts/check_chains.py`` traced each of them through the globally routed database, from its scan input through
+``fifth-pass`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
+``scripts/check_chains.py`` traced each of them through the placed database, from its scan input through
 every link to its scan output. It found all 8,582 scan flops in the chains, lengths that differ by at most 0.19%
 and each chain inside its group. The two phase-counter flops are in no chain.
 
@@ -310,13 +309,15 @@ Chain  Scan input        Scan output        Group  Length  Inverting
 15     ``scan_in[15]``   ``scan_out[15]``   3      537     yes
 =====  ================  =================  =====  ======  =========
 
-The group cuts fall at *x* = 84.9, 121.1 and 189.2 µm. The west cluster's banks take group 0's clock, the east
+The group cuts fall at *x* = 85.4, 122.2 and 189.2 µm. Each scan input reaches its chain through a buffer beside its
+pin. The west cluster's banks take group 0's clock, the east
 cluster's group 3's, and both tag macros group 2's. The flop order of each chain is in ``lsu_scan.txt``, which
 ``make views`` writes from the final database. The chain rules are in Hondarribia-LSU specification, section Scan
 chains.
 
 The staggered shift simulation passed through every chain of the third pass's final netlist (4,244 shift edges,
-each group 1,061 pulses, run ``third-pass``). On the fourth pass's final netlist it passes too (run ``fourth-pass``).
+each group 1,061 pulses, run ``third-pass``). On the final netlists of the fourth and fifth passes it passes too
+(runs ``fourth-pass`` and ``fifth-pass``).
 
 
 Timing models
@@ -339,11 +340,12 @@ them as to any cell. Setup and hold are single values against the clock pin. Clo
 the output load and hold only the late path.
 
 ``scripts/compare_models.py`` checks a few port arcs of each model against the same paths timed on the database
-with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On the third pass
-(run ``views-third``), 132 arcs of the four models agreed within 0.7 ps. A copy of the shift model with one setup
+with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On the fifth pass
+(run ``fifth-pass``) all 132 compared arcs of the four models agreed within that bound. On the third pass (run
+``views-third``) they agreed within 0.7 ps. A copy of the shift model with one setup
 arc raised by 5 ps failed, and so did the third pass's original ``func`` model, on 30 missing arcs.
 
-.. list-table:: Model and database, ps (run ``views-third``)
+.. list-table:: Model and database, ps (run ``fifth-pass``)
    :header-rows: 1
    :widths: 22 26 13 13 13 13
 
@@ -355,56 +357,56 @@ arc raised by 5 ps failed, and so did the third pass's original ``func`` model, 
      - FF database
    * - ``req_valid``
      - setup to ``clk``, rise
-     - 43.9
-     - 44.2
-     - -10.4
-     - -10.2
+     - 87.9
+     - 87.7
+     - 41.9
+     - 41.6
    * - ``req_valid``
      - hold to ``clk``, rise
-     - 366.7
-     - 366.7
-     - 256.4
-     - 256.4
+     - 342.4
+     - 342.4
+     - 216.7
+     - 216.7
    * - ``fill_valid``
      - setup to ``clk``, rise
-     - -215.2
-     - -215.4
-     - -180.8
-     - -180.5
+     - -219.5
+     - -219.5
+     - -152.4
+     - -152.4
    * - ``resp_valid``
      - ``clk`` to output, rise
-     - 777.8
-     - 777.8
-     - 473.4
-     - 473.4
+     - 644.1
+     - 644.1
+     - 367.1
+     - 367.1
    * - ``fill_credit``
      - ``clk`` to output, rise
-     - 757.1
-     - 757.1
-     - 495.3
-     - 495.3
+     - 632.1
+     - 632.1
+     - 361.4
+     - 361.4
    * - ``reg_req``
      - setup to ``clk_reg``, rise
-     - 53.7
-     - 53.9
-     - *see compare.txt*
-     - *see compare.txt*
+     - 44.3
+     - 44.9
+     - 15.8
+     - 16.2
    * - ``scan_in[0]``
      - setup to ``clk`` (shift), rise
-     - -291.8
-     - -292.0
-     - -226.7
-     - -226.9
+     - -248.8
+     - -248.1
+     - -169.1
+     - -169.5
    * - ``scan_out[15]``
      - ``clk`` to output (shift), rise
-     - 767.8
-     - 767.8
-     - 509.6
-     - 509.6
+     - 826.4
+     - 826.4
+     - 476.4
+     - 476.4
 
-On the compared outputs the early clock-to-output on the database lies 7 to 39 ps below the model's late figure
-(``resp_valid`` 746.3 ps at SS and 456.0 ps at FF). The models do not carry it, so hold at the top must leave that
-margin or be checked on the netlist and SPEF. The inputs' hold values reach 389 ps (``fill_valid`` at SS), because
+On the compared outputs the early clock-to-output on the database lies 13 to 40 ps below the model's late figure
+(``resp_valid`` 613.6 ps at SS and 352.9 ps at FF). The models do not carry it, so hold at the top must leave that
+margin or be checked on the netlist and SPEF. The inputs' hold values reach 362 ps (``req_addr[5]`` at SS), because
 the clock reaches the registers that long after the pin.
 
 
@@ -412,7 +414,7 @@ Power and bumps
 ---------------
 
 The grid assumes bumps on a 50 µm grid centred on the die, VDD and VSS alternating along both axes, with each bump
-feeding the M9 straps of its net under a 16 µm pad. On the 279.45 × 62.10 µm die, which the fourth pass keeps,
+feeding the M9 straps of its net under a 16 µm pad. On the 279.45 × 62.10 µm die, which the fourth and fifth passes keep,
 that is two rows of six at *y* = 6.05 and 56.05 µm, six sites a rail. The sites and the straps that each feeds are
 listed in Hondarribia-LSU floorplan, section Bump sites, which also gives the drop that the grid's other phase
 read. The pad size and the grid's phase are assumptions that the chip's bump plan must confirm. The LEF's supply
@@ -446,6 +448,9 @@ pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites
    * - fourth pass (run ``fourth-pass``)
      - 50.95 mW; 1.41% (9.9 mV) on VDD at tag macro 1 and 1.23% (8.6 mV) on VSS at tag macro 0, met
      - 11.02 mW; 0.268% (1.88 mV) on VDD and 0.242% (1.69 mV) on VSS, met
+   * - fifth pass (run ``fifth-pass``)
+     - 50.94 mW; 1.417% (9.92 mV) on VDD at tag macro 1 and 1.233% (8.63 mV) on VSS at tag macro 0, met
+     - 10.98 mW; 0.290% (2.03 mV) on VDD and 0.256% (1.79 mV) on VSS at the clock root, met
 
 The limit is 3% per rail at 1.25 times each peak, which is 2.4% at the peak itself. The block uses all of it,
 because it is fed from the bumps directly. Any drop in the bumps, the package or a chip-level grid adds to it and
@@ -469,35 +474,35 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss of the third pass stands in ``signoff/pending`` with its figure. In short:
+Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Third pass (run ``third-pass``)
+     - Fifth pass (run ``fifth-pass``)
+   * - routing, DRC
+     - the ECO stage extracted parasitics and then wrote its database, which dropped the router's patches: 14,697 M2
+       minimum-area and 8,631 corner-spacing violations in the routing check, 13,063 V1 enclosures and other markers
+       in DRC. The stage now extracts in a run of its own
+   * - LVS
+     - nine 3 nm M2 pieces of the database missing from the GDS, joined away when the flow streamed it
    * - setup
-     - -385.6 ps in ``func`` at SS, 1,911 endpoints, from long nets in the strip over bank 3 and the tag column
+     - -45.3 ps at SS in ``func`` on 8 endpoints, tag compare to bank 4's read address; +7.8 ps after the ECO's new
+       setup phase on the same database (run ``eco-setup-fifth``)
    * - hold
-     - -44.1 to -65.4 ps on scan inputs into the odd eviction words, in every mode
-   * - slew and capacitance
-     - 1,127 pins over the slew limit at SS, worst on the scan-enable pins of cloned clock gates; 8 ``scan_out``
-       ports driven by a flop without a buffer
-   * - clocks
-     - port skew 87.2 ps at ``u_miss.fill_credit`` against 58.8 ps; clock-pin slew 181.9 ps at TT against 60 ps
+     - -3.4 ps at FF on 12 endpoints, tag macro 0's write address
+   * - slew
+     - up to 0.366 ns at SS on the scan-enable pins of one 79-load net
    * - clock skew
-     - 125.5 ps at SS and 139.2 ps at FF over every ``clk`` sink, against 80 ps
-   * - IR drop
-     - 3.26% on VDD and 3.22% on VSS at tag macro 0, against 2.4%
-   * - routing, DRC, LVS
-     - 1,745 router violations, 50 DRC markers and 163 LVS shorts in the strip over bank 3 and the tag column
-   * - RTL comparison
-     - registers and macro inputs not matched to the RTL, cause not established
+     - 98.7 ps at SS over every ``clk`` sink, against 80 ps
 
 For integration this means:
 
-* The GDS and LEF of the third pass are not clean and must not be used for a chip-level DRC or LVS.
-* The timing models are true to the third pass's database, which misses setup in ``func`` at SS inside the block.
-  Its port arcs are the ones to budget against until the fourth pass gives its own.
+* The GDS of the fifth pass is not clean and must not be used for a chip-level DRC or LVS.
+* The abstract's outline, pins and supply pins follow this floorplan, and did not change between the fourth and
+  fifth passes.
+* The timing models are true to the fifth pass's database, which misses setup inside the block by 45.3 ps. Their
+  port arcs are the ones to budget against.
 * The bump plan's pad size and grid phase are unconfirmed.

@@ -65,3 +65,8 @@ fourth-pass,route-fourth.rst,global route (10 passes),16,53312,+5.1 (SS; global-
 bench-stagger,-,"signoff run --only lock,design,bench,coverage,mutants with the shift-stagger checks",16,not counted,not run,not run,not run,not run,"mutants 29 of 30 and 19 of 20 control",not counted
 function-merged,-,"signoff run --only lock,design,bench,coverage,mutants on the cluster RTL and the cluster bench checks",16,not counted,not run,not run,not run,not run,"bench 16 of 16, coverage 100% and 100%, mutants 28 of 30 and 18 of 20",not counted
 fourth-pass,route-fourth.rst,"detailed route (12 passes), finish without the ECO stage, sign-off layout and netlist checks",16,53312,+7.3 (func SS extracted),0.0,"-36.4 (func SS, 12 endpoints); -25.5 (func FF, 94 endpoints)",0 (global route),"0 router violations; DRC passes on 40 of 196 windows; LVS clean",7945
+eco-fourth,eco-stage.rst,"ECO with buffers and reroute on the fourth pass's routed database (stopped in the router's first pass)",16,57100,+7.3 (SS; before the reroute),0.0,"-0.8 (FF; 165 hold buffers, before the reroute)",not run,"1,495,063 router violations at 60% of pass 0",not counted
+eco-swap-flops,eco-stage.rst,"threshold-swap ECO on the fourth pass's routed database (241 swaps)",16,53312,+7.3 (SS; extracted),0.0,"-34.9 (SS) / -26.0 (FF), 35 endpoints, scan inputs",0,not run,7945
+fifth-pass,route-fifth.rst,"clock tree and repair (restart with a 5 ps hold margin)",16,53171,0.0,0.0,"+0.1 (estimated parasitics; 6,765 hold buffers)",not run,not run,7934
+fifth-pass,route-fifth.rst,"detailed route (14 passes), threshold-swap ECO without setup phase, finish, whole signoff run",16,53171,-45.3 (func SS extracted),-156.2,"-3.4 (func FF, 12 endpoints)",0 (global route),"0 router violations; sign-off routing and DRC fail on dropped patches; LVS misses 9 M2 pieces",7934
+eco-setup-fifth,route-fifth.rst,"ECO with setup phase on the fifth pass's routed database",16,53171,+7.8 (SS; ECO's extracted figure),0.0,"-3.4 (FF; ECO's figure)",0,not run,7934

@@ -1,0 +1,123 @@
+Fifth full pass: macro gates in the RTL, scan-input buffers and the swap ECO
+============================================================================
+
+The run ``fifth-pass`` is ``make route`` and then ``make signoff`` in a clean clone of the repository, eight threads,
+in an empty build folder. ``make route`` started at commit 01cc81b and was restarted twice at the clock tree, at
+572d3a5 and e8cc290, with synthesis and placement kept by their stage hashes. ``make signoff`` ran at 2dfa522, whose
+flow inputs up to detailed routing are the same, and ran the ECO stage, finish and the six sign-off steps side by
+side. Its changes against ``fourth-pass`` (``route-fourth.rst``) are:
+
+- the macros' clock gates on the clocks of their shift groups in the RTL (``equiv-macro-gates.rst``);
+- a buffer on every scan input beside its pin, and the scan inputs repaired on the tree as if they changed 30 ps
+  early, since routed hold on the chains' first flops came out 14 to 34 ps below the estimate;
+- a 10% slew margin in every repair of the flow, the tree's repair included;
+- the ECO stage by threshold swaps only (``eco-stage.rst``).
+
+The first start of the tree used a 15 ps hold margin, which took the hold buffers to 10.6% of the cell area (12,156
+buffers), and was stopped and restarted at 5 ps.
+
+Placement, clock tree and routing
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass
+     - Fifth pass
+   * - synthesis and placement
+     - 43,849 cells; 44,024 at detailed placement, 56.4%, hold -4.3 ps
+     - 43,839 cells; 44,071 at detailed placement, 56.5%, hold -4.0 ps
+   * - clock tree and repair
+     - 53,312 cells, 7,945 µm², 6,936 hold buffers
+     - 53,171 cells, 7,934 µm², 6,765 hold buffers (6.22% of the cell area), hold +0.1 ps on the estimate
+   * - global route
+     - no overflow, 556,450 µm
+     - no overflow, 553,626 µm
+   * - detailed route
+     - 12 passes, 2 h 24 min, 21.1 GB
+     - 14 passes, 2 h 00 min, 20.4 GB
+
+Global placement took 14 minutes and the tree 20 (hold repair 11 minutes). The macro-group rule held with the RTL's
+connections, with cuts at *x* = 85.4, 122.2 and 189.2 µm, and the chains came out as in the fourth pass (four of 536
+or 537 flops a group). The floorplan and chain checks and ``signoff run --early`` pass on the placed database.
+
+The router's violations by pass::
+
+    25253, 5566, 4868, 175, 86, 55, 35, 19, 8, 8, 7, 6, 6, 0
+
+Passes 0 to 3 took 29, 30, 24 and 13 minutes, pass 5 took 10, and the rest under 4 minutes each.
+
+ECO stage
+---------
+
+The stage as the run had it (threshold swaps for slew and hold, no setup phase) read on the extracted parasitics::
+
+    [INFO FLW-0921] ECO routed, slow: setup -45.4 ps (TNS -0.2 ns), hold -17.1 ps (TNS -0.1 ns)
+    [INFO FLW-0921] ECO routed, fast: setup 282.1 ps (TNS 0.0 ns), hold -11.4 ps (TNS -0.4 ns)
+    [INFO FLW-0922] ECO routed: 8 setup and 152 hold endpoints failing, 42 slew violations, after 5.9 min
+    [INFO FLW-0925] ECO swapped 2 drivers to a faster flavour for slew.
+    [INFO FLW-0927] ECO swapped 264 cells to a slower flavour for hold in 289 iterations.
+    [INFO FLW-0921] ECO hold, fast: setup 282.1 ps (TNS 0.0 ns), hold -3.4 ps (TNS -0.0 ns)
+    [INFO FLW-0922] ECO hold: 8 setup and 15 hold endpoints failing, 42 slew violations, after 13.1 min
+
+It extracted the parasitics itself and then wrote its database. Extraction drops the router's patches, and the
+routing and DRC failures below follow from that. The stage now extracts in a run of its own
+(``flow/eco_extract.tcl``) and only reads the SPEF.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole ``signoff run`` with ``--record`` beside the shift-peak run, the shift simulation,
+both reset simulations and ``make measure``. The verdict was ``SIGNOFF FAIL lsu-func (not signed off): 22 passed;
+failed: equiv, routing, drc, lvs; open: slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fifth pass
+   * - equiv
+     - proved; the check failed only on the stale pending row of the fourth pass, now removed
+   * - rtl
+     - passes (291 outputs, registers and 1,380 macro inputs; 6 of 27,484 points on random runs)
+   * - routing
+     - no open and no short, but 14,697 M2 minimum-area, 8,631 corner-spacing and 1,062 to 15 minimum-area
+       violations on M3 to M6, with the note ``no wire has a patch: extract_parasitics drops them``
+   * - drc
+     - 13,063 V1 enclosures by M2, 1,586 M3 and 307 M2 corner spacings, 22 others, on 40 of 196 windows
+   * - lvs
+     - nine M2 pieces missing from the GDS, each a 3 nm segment that the GDS writer joined away (``Joining path
+       ... because of short-edged begin or end segments`` in ``6_1_merge.log``)
+   * - slack
+     - setup -45.3 ps at SS in ``func`` on 8 endpoints (tag compare to bank 4's ``raddr_in``); hold -3.4 ps at FF
+       on 12 endpoints (tag macro 0's ``waddr_in``) in ``func`` and ``capture``; every other item passes
+   * - electrical
+     - slew up to 0.366 ns at SS and 0.3957 ns at FF on the SE pins of 33 to 42 store-queue flops
+   * - clocks
+     - passes: port skew 32.0 ps at SS (58.8 ps allowed), clock-pin slew 54.5 ps at TT
+   * - IR, functional peak
+     - 50.94 mW, 1.417% on VDD and 1.233% on VSS, at the tag macros
+   * - IR, shift peak (``lsu-shift-peak``)
+     - 10.98 mW, 0.290% on VDD and 0.256% on VSS
+   * - bench, coverage, mutants
+     - pass; coverage 100% of 899 lines and 329 branches; mutants 29 of 30 and 19 of 20
+   * - crossings, structure, gatesim, sdc, constrained, exceptions, corners, parasitics, macros, grid, placement
+     - pass
+
+The setup miss is a macro-capture path: bank 4's ``rclk`` arrives 454.6 ps after the edge with the early derate,
+against 581.7 ps at the launching flop with the late one. The hold misses end at tag macro 0's write-address pins,
+whose paths hold only buffers that are already of the slowest flavour. The slew miss is one scan-enable net,
+``net10503``, a ``BUFx24`` driving 79 loads in a 19 × 12 µm box. The driver's own slew is 26 ps, and the wires add
+121 ps of delay and bring the slew to 365 ps at the far pins. A threshold swap cannot mend that. A fanout bound in
+the flow's repairs would split the net before routing.
+
+The project's scripts (``make measure`` and the simulations):
+
+- clock skew 98.7 ps at SS (insertion 483.4 to 582.1 ps, earliest ``u_miss.buffer[0]``, latest
+  ``u_odd_store_lanes.data[15]``) and 53.2 ps at FF, against 80 ps; the tree's own estimate had read 48.4 ps at SS
+- setup -45.3 ps at SS (8 endpoints) and hold -2.7 ps at SS and -3.4 ps at FF with the flow SDC, each corner in a
+  run of its own
+- SLVT 7.9% of the cells, hold buffers 6.22% of the cell area, outline and starting utilization pass
+- the staggered shift simulation passes on the final netlist (``SCAN PASS``), and both four-state reset simulations
+  pass
