@@ -7,13 +7,13 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is not signed off. The fifth full pass (run ``fifth-pass``, Hondarribia-LSU run record, Fifth full pass)
-built the floorplan with two bank clusters and reached a final database, and ``make views`` built every view below
-from it. Its whole sign-off run proves the final netlist equal to the RTL and to the synthesized netlist and passes
-the clock, IR and power checks, but its ECO stage wrote a database that had lost the router's patches, so sign-off's
-routing and DRC checks fail on it, and nine M2 pieces are missing from its GDS. Setup misses by 45.3 ps on 8
-endpoints, hold by 3.4 ps on 12, and slew on one scan-enable net. The floorplan, pins, chains, timing models, power
-and IR figures below come from this run, and the open items are listed at the end.
+The block is not signed off. The fifth full pass (Hondarribia-LSU run record, Fifth full pass) built the floorplan
+with two bank clusters, and its second sign-off (run ``fifth-eco``) passes routing, DRC, LVS, setup, the clock, IR and
+power checks and proves the final netlist equal to the RTL and to the synthesized netlist. Hold misses by 3.4 ps at
+FF on 12 endpoints, one scan-enable net is over the slew limit, and the core-clock skew misses its target. ``make
+views`` built every view below from the final database of the first sign-off (run ``fifth-pass``), whose ECO had
+dropped the router's patches, and again from that of ``fifth-eco``. The floorplan, pins, chains, timing models,
+power and IR figures below come from these runs, and the open items are listed at the end.
 
 
 Floorplan
@@ -474,25 +474,17 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short:
+Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short (run ``fifth-eco``):
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Fifth pass (run ``fifth-pass``)
-   * - routing, DRC
-     - the ECO stage extracted parasitics and then wrote its database, which dropped the router's patches: 14,697 M2
-       minimum-area and 8,631 corner-spacing violations in the routing check, 13,063 V1 enclosures and other markers
-       in DRC. The stage now extracts in a run of its own
-   * - LVS
-     - nine 3 nm M2 pieces of the database missing from the GDS, joined away when the flow streamed it
-   * - setup
-     - -45.3 ps at SS in ``func`` on 8 endpoints, tag compare to bank 4's read address; +7.8 ps after the ECO's new
-       setup phase on the same database (run ``eco-setup-fifth``)
+     - Fifth pass
    * - hold
-     - -3.4 ps at FF on 12 endpoints, tag macro 0's write address
+     - -3.4 ps at FF on 12 endpoints at tag macro 0's write inputs in ``func`` and ``capture``, -2.5 ps on 5 in
+       ``shift``
    * - slew
      - up to 0.366 ns at SS on the scan-enable pins of one 79-load net
    * - clock skew
@@ -500,9 +492,8 @@ Every miss of the fifth pass stands in ``signoff/pending`` with its figure and c
 
 For integration this means:
 
-* The GDS of the fifth pass is not clean and must not be used for a chip-level DRC or LVS.
+* Only the GDS of ``fifth-eco`` is clean. The GDS of ``fifth-pass`` must not be used for a chip-level DRC or LVS.
 * The abstract's outline, pins and supply pins follow this floorplan, and did not change between the fourth and
   fifth passes.
-* The timing models are true to the fifth pass's database, which misses setup inside the block by 45.3 ps. Their
-  port arcs are the ones to budget against.
+* The timing models are true to the fifth pass's database. Their port arcs are the ones to budget against.
 * The bump plan's pad size and grid phase are unconfirmed.

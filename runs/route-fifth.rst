@@ -121,3 +121,71 @@ The project's scripts (``make measure`` and the simulations):
 - SLVT 7.9% of the cells, hold buffers 6.22% of the cell area, outline and starting utilization pass
 - the staggered shift simulation passes on the final netlist (``SCAN PASS``), and both four-state reset simulations
   pass
+
+Second sign-off on the same routed database
+-------------------------------------------
+
+The run ``fifth-eco`` is ``make signoff`` again in the same clone, after ``git pull`` to commit 0909893. The stage
+hashes kept synthesis to detailed routing, and the ECO stage, finish and the six steps ran again. The ECO now
+extracted in a run of its own and had its setup phase::
+
+    [INFO FLW-0929] ECO swapped 6 cells to a faster flavour for setup in 6 iterations.
+    [INFO FLW-0921] ECO setup, slow: setup 7.8 ps (TNS 0.0 ns), hold -17.1 ps (TNS -0.1 ns)
+    [INFO FLW-0927] ECO swapped 264 cells to a slower flavour for hold in 289 iterations.
+    [INFO FLW-0921] ECO hold, fast: setup 282.1 ps (TNS 0.0 ns), hold -3.4 ps (TNS -0.0 ns)
+    [INFO FLW-0922] ECO hold: 0 setup and 15 hold endpoints failing, 42 slew violations, after 8.9 min
+
+The GDS merge no longer joined any short path (none of the nine warnings of the first finish), so those 3 nm
+pieces were left over from the lost patches too.
+
+The verdict was ``SIGNOFF FAIL lsu-func (not signed off): 23 passed; failed: routing, drc, lvs; open: slack,
+electrical``. The three failures were only the pending rows written after the first run, each reported as
+``nothing fails under the pending row ...: remove the row``, so routing, DRC and LVS pass, and the rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``fifth-pass``
+     - ``fifth-eco``
+   * - routing, DRC, LVS
+     - fail (patches dropped; nine M2 pieces missing from the GDS)
+     - pass (DRC on 40 of 196 windows)
+   * - setup at SS
+     - -45.3 ps, 8 endpoints
+     - +7.7 ps, met in every mode and corner
+   * - hold at FF
+     - -3.4 ps, 12 endpoints
+     - -3.4 ps on 12 endpoints in ``func`` and ``capture`` (tag macro 0's ``waddr_in``), -2.5 ps on 5 in ``shift``
+       (``u_evict.odd_words``)
+   * - slew
+     - 33 to 42 pins, up to 0.3957 ns
+     - unchanged
+   * - equiv, rtl, clocks, crossings, gatesim, bench, coverage, mutants, power, IR
+     - pass (equiv only on its stale row)
+     - pass; IR 1.417% and 1.233% at 50.94 mW, shift peak 0.290% and 0.256% at 10.98 mW
+   * - project scripts
+     - skew 98.7 ps at SS; scan and reset simulations pass
+     - the same; setup +7.8 ps at SS and hold -3.4 ps at FF with the flow SDC
+
+Hold is now short by a few picoseconds on paths whose cells the ECO can no longer slow, and both slew and skew need
+changes before routing.
+
+Next
+----
+
+* Bound the fanout in the flow's repairs (or split the scan-enable tree by region), so that no scan-enable net
+  reaches 79 loads, and route again.
+* Find why the routed skew (98.7 ps at SS) is twice the tree's estimate (48.4 ps), starting from the odd store
+  lanes' leaf and the miss buffer's.
+* Give the tag macros' write inputs a hold margin of their own on the tree, or let the ECO add delay cells once
+  an incremental route is available.
+
+Not checked
+-----------
+
+- The ECO's setup phase and the separate extraction ran only on this routed database.
+- The model comparison in the integration notes quotes the first final database (``fifth-pass``). ``make views``
+  ran again on the ``fifth-eco`` database, and its result is given at the end of this record.
+- CI was last run before the ECO and makefile changes of this pass (1,465 s, 6 of 6 steps, at low priority beside
+  detailed routing).

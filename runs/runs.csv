@@ -70,3 +70,4 @@ eco-swap-flops,eco-stage.rst,"threshold-swap ECO on the fourth pass's routed dat
 fifth-pass,route-fifth.rst,"clock tree and repair (restart with a 5 ps hold margin)",16,53171,0.0,0.0,"+0.1 (estimated parasitics; 6,765 hold buffers)",not run,not run,7934
 fifth-pass,route-fifth.rst,"detailed route (14 passes), threshold-swap ECO without setup phase, finish, whole signoff run",16,53171,-45.3 (func SS extracted),-156.2,"-3.4 (func FF, 12 endpoints)",0 (global route),"0 router violations; sign-off routing and DRC fail on dropped patches; LVS misses 9 M2 pieces",7934
 eco-setup-fifth,route-fifth.rst,"ECO with setup phase on the fifth pass's routed database",16,53171,+7.8 (SS; ECO's extracted figure),0.0,"-3.4 (FF; ECO's figure)",0,not run,7934
+fifth-eco,route-fifth.rst,"second make signoff on the fifth pass's routed database: ECO with separate extraction and setup phase, finish, whole signoff run",16,53171,+7.7 (func SS extracted),0.0,"-3.4 (func FF, 12 endpoints); -2.5 (shift FF, 5 endpoints)",0 (global route),"0 router violations; sign-off routing, DRC (40 of 196 windows) and LVS pass",7934

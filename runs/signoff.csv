@@ -14,8 +14,8 @@ lsu-func,exceptions,12
 lsu-func,hold_slack_ns,-0.003423
 lsu-func,max_delays_ns,13.676
 lsu-func,period_ns,1.176
-lsu-func,power_mw,50.9363
-lsu-func,setup_slack_ns,-0.045347
+lsu-func,power_mw,50.9368
+lsu-func,setup_slack_ns,0.007716
 lsu-func,synth_cells,43839
 lsu-func,timed_endpoints,55562
 lsu-func,wire_length_um,457625

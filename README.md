@@ -17,16 +17,15 @@ side by side at the centre of that edge. Each cluster's lane select and forward 
 review.
 
 The block is **not signed off**, and release 1.0 has not been made. The fifth full pass (runs/route-fifth.rst) is
-`make route` and `make signoff` in a clean clone. It routed clean in fourteen detailed-route passes, and its whole
-`signoff run` proves the final netlist equal to the RTL and to the synthesized netlist (the equivalence miss of the
-fourth pass is closed, see runs/equiv-macro-gates.rst; the check itself failed only on its stale pending row, now
-removed), and passes crossings, structure, clocks, the bench, coverage, mutants, power and the IR drop of both peak
-loads. It fails routing, DRC and LVS and misses setup, hold, slew and the skew target. The routing and DRC failures, and perhaps the LVS
-failure, come from the run's ECO stage, which extracted parasitics and then wrote its database, and extraction drops
-the router's patches. The stage now extracts in a run of its own. Setup (-45.3 ps at SS on 8 endpoints) was met by
-the ECO's new setup phase on the same database (+7.8 ps, run `eco-setup-fifth`), which the recorded run did not
-have. The slew miss is one scan-enable net of 79 loads whose routed wires add 121 ps, and the skew is 98.7 ps at
-SS against 80 ps. Each miss stands in `signoff/pending` with its figure and cause.
+`make route` and then `make signoff` in a clean clone; `make signoff` ran twice on the same routed database, the
+second time (`fifth-eco`) with the ECO stage as it now stands. That whole `signoff run` proves the final netlist
+equal to the RTL and to the synthesized netlist (the equivalence miss of the fourth pass is closed, see
+runs/equiv-macro-gates.rst), meets setup in every mode and corner, and passes routing, DRC, LVS, clocks, crossings,
+structure, gate-level simulation, the bench, coverage, mutants, power and the IR drop of both peak loads. Its
+verdict was SIGNOFF FAIL only because three pending rows written after the first run no longer had a miss under
+them, and they are removed. What remains open: hold misses by 3.4 ps at FF on 12 endpoints at tag macro 0's write
+inputs (2.5 ps on 5 in `shift`), one scan-enable net of 79 loads is over the slew limit (0.366 ns at SS), and the
+skew is 98.7 ps at SS against 80 ps. Each stands in `signoff/pending` with its figure and cause.
 
 The ECO stage adds no cell and touches no wire. It swaps threshold flavours on the routed database, because the
 router re-routed the whole block when it was given a few changed nets (runs/eco-stage.rst).
@@ -38,10 +37,10 @@ in `signoff/pending`, and the known weaknesses of the verification in doc/verifi
 Targets
 -------
 
-Figures name the run that made them. `fifth-pass` is `make route` and `make signoff` in a clean clone, with the
-whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its final
-database (runs/route-fifth.rst). `eco-setup-fifth` is the ECO stage with its setup phase on the same routed
-database. runs/runs.csv has every run.
+Figures name the run that made them. `fifth-eco` is the second `make signoff` of the fifth pass in a clean clone,
+with the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its
+final database; `fifth-pass` is the first, on the same routed database with the earlier ECO stage
+(runs/route-fifth.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,24 +49,24 @@ database. runs/runs.csv has every run.
 | load hit latency from the registered request | at most 5 cycles | 4 | fifth-pass |
 | bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | fifth-pass |
 | mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | fifth-pass |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved (fourth pass: 12 macro clock gates differed) | fifth-pass |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | fifth-pass |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved (fourth pass: 12 macro clock gates differed) | fifth-eco |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | fifth-eco |
 | cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,071 at detailed placement with `SQ_ENTRIES` = 16, 53,171 after the clock tree and hold repair | fifth-pass |
 | starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 56.3% after global placement, 279.45 x 62.10 um die (17,354 um2) | fifth-pass |
 | global route | no overflow | none | fifth-pass |
-| setup, three modes, SS and FF, extracted | slack at least 0 | -45.3 ps at SS in `func` on 8 endpoints (missed); +7.8 ps after the ECO's setup phase | fifth-pass, eco-setup-fifth |
-| hold, three modes, SS and FF, extracted | slack at least 0 | -3.4 ps at FF on 12 endpoints (missed; fourth pass -37.4 ps) | fifth-pass |
-| slew and capacitance | within the library limits | slew up to 0.366 ns at SS on 33 scan-enable pins of one net (missed) | fifth-pass |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.417% VDD, 1.233% VSS on 50.94 mW, at the tag macros | fifth-pass |
-| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.290% VDD, 0.256% VSS on 10.98 mW | fifth-pass |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | failed: the ECO's database had lost the router's patches, and nine 3 nm M2 pieces were lost in the GDS (missed) | fifth-pass |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 32.0 ps at SS, clock-pin slew 54.5 ps at TT | fifth-pass |
-| SLVT share of cells | at most 35% | 7.9% | fifth-pass |
-| hold buffers | under 8% of cell area | 6.22% (6,765 buffers, 493.3 um2) | fifth-pass |
-| core-clock skew over every `clk` sink | within 80 ps | 98.7 ps slow (missed), 53.2 ps fast, extracted (fourth pass: 80.2 and 43.1 ps) | fifth-pass |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +7.7 ps at SS (-45.3 ps before the ECO's setup phase, run `fifth-pass`) | fifth-eco |
+| hold, three modes, SS and FF, extracted | slack at least 0 | -3.4 ps at FF on 12 endpoints in `func` and `capture`, -2.5 ps on 5 in `shift` (missed; fourth pass -37.4 ps) | fifth-eco |
+| slew and capacitance | within the library limits | slew up to 0.366 ns at SS on 33 scan-enable pins of one net (missed) | fifth-eco |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.417% VDD, 1.233% VSS on 50.94 mW, at the tag macros | fifth-eco |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.290% VDD, 0.256% VSS on 10.98 mW | fifth-eco |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on 40 of 196 windows (run `fifth-pass` failed all three: its ECO had dropped the router's patches) | fifth-eco |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 32.0 ps at SS, clock-pin slew 54.5 ps at TT | fifth-eco |
+| SLVT share of cells | at most 35% | 7.9% | fifth-eco |
+| hold buffers | under 8% of cell area | 6.22% (6,765 buffers, 493.3 um2) | fifth-eco |
+| core-clock skew over every `clk` sink | within 80 ps | 98.7 ps slow (missed), 53.2 ps fast, extracted (fourth pass: 80.2 and 43.1 ps) | fifth-eco |
 | scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group | fifth-pass |
-| staggered shift simulation through every chain | passes on the final netlist | passes | fifth-pass |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | fifth-pass |
+| staggered shift simulation through every chain | passes on the final netlist | passes | fifth-eco |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | fifth-eco |
 
 
 Building and testing
