@@ -189,3 +189,7 @@ Not checked
   ran again on the ``fifth-eco`` database, and its result is given at the end of this record.
 - CI was last run before the ECO and makefile changes of this pass (1,465 s, 6 of 6 steps, at low priority beside
   detailed routing).
+
+``make views`` on the ``fifth-eco`` database passed all six steps: the abstract with 635 signal pins and twelve
+supply pins at the bump sites, the four timing models with all 132 compared arcs within 2 ps of the database, the
+netlist, SPEF, SDC, the scan definition (16 chains, 2,148 test edges a pattern) and the IR reports of both loads.
