@@ -187,8 +187,8 @@ Not checked
 - The ECO's setup phase and the separate extraction ran only on this routed database.
 - The model comparison in the integration notes quotes the first final database (``fifth-pass``). ``make views``
   ran again on the ``fifth-eco`` database, and its result is given at the end of this record.
-- CI was last run before the ECO and makefile changes of this pass (1,465 s, 6 of 6 steps, at low priority beside
-  detailed routing).
+- CI ran on a clean clone of commit ec99fe7 (6 of 6 steps in 1,004 s, with ``make views`` beside it on two
+  threads), not on the later commit that only changes a comment and this record.
 
 ``make views`` on the ``fifth-eco`` database passed all six steps: the abstract with 635 signal pins and twelve
 supply pins at the bump sites, the four timing models with all 132 compared arcs within 2 ps of the database, the
