@@ -107,14 +107,30 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
-# The ECO on the routed database (flow/eco.tcl) swaps threshold flavours only, on the flow's eight
-# threads, a fixed count, so that it repeats exactly. Setup and hold are repaired to 2 ps over the
-# SDC's requirement, and each iteration swaps one cell on the worst path.
+# The ECO on the routed database runs on the flow's eight threads, a fixed count, so that it repeats
+# exactly. Its first run (flow/eco.tcl) swaps threshold flavours: clock buffers for skew, then
+# drivers for slew, then one cell on the worst path per iteration for setup and for hold, each to
+# 2 ps over the SDC's requirement.
 export ECO_THREADS = 8
+# The clock swaps aim at 70 ps of skew at SS, 10 ps inside the target.
+export ECO_SKEW_TARGET = 70
+export ECO_SKEW_ITERATIONS = 200
 export ECO_SETUP_MARGIN = 2
 export ECO_SETUP_ITERATIONS = 600
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_ITERATIONS = 600
+
+# What the swaps leave (flow/eco_route.tcl): a net over its slew limit is split among buffers of at
+# most ECO_SLEW_FANOUT loads each, and hold misses get hold buffers to ECO_INSERT_HOLD_MARGIN ps,
+# which covers the gap between the new nets' placement estimate and their routes. The router
+# then routes the changed nets, for at most ECO_ROUTE_END_ITERATION passes, as many as the
+# detailed route allows. A start that stops on a pin without an access point (DRT-1231) is followed
+# by another with that pin's net unrouted, ECO_ROUTE_ATTEMPTS starts at most.
+export ECO_SLEW_FANOUT = 20
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+export ECO_INSERT_HOLD_MARGIN = 4
+export ECO_ROUTE_END_ITERATION = 15
+export ECO_ROUTE_ATTEMPTS = 4
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,46 +1,10 @@
+set eco_common [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $eco_common
 set_thread_count $::env(ECO_THREADS)
 set block [ord::get_db_block]
 set start_seconds [clock seconds]
-
-proc report_timing {step} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    utl::info FLW 921 [format "ECO %s, %s: setup %.1f ps (TNS %.1f ns), hold %.1f ps (TNS %.1f ns)" $step $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
-  utl::info FLW 922 [format "ECO %s: %d setup and %d hold endpoints failing, %d slew violations, after %.1f min" \
-    $step [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [llength [slew_violators]] \
-    [expr {([clock seconds] - $::start_seconds) / 60.0}]]
-}
-
-# Pins over their slew limit, from the checker's own report
-proc slew_violators {} {
-  set report $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set pins {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-
-# CONSTRAINTS
-# The port budgets and the test-control hold delay take the mean clock arrival, so the SDC is read
-# on the placement estimate of the routed tree. Read on no parasitics, that arrival came out short
-# and hold read -164 ps. The SPEF follows the SDC, because a set_load after read_spef is timed
-# wrongly until the SPEF is read again.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-source $::env(LSU_FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
 # flow/eco_extract.tcl extracts in a run of its own, because extraction drops the router's patches
@@ -50,25 +14,13 @@ set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_3_fillcell.odb]} {
   error "ECO needs $spef extracted from 5_3_fillcell.odb"
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-# The mean arrival that the port budgets count from is taken again on the extracted tree, as
-# sign-off takes it, and the SPEF read once more after the SDC's loads.
-source $::env(LSU_FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+load_timing $spef
 report_timing routed
 
 # THRESHOLD SWAPS
-# The ECO changes only threshold flavours. The flavours of a cell share its footprint and pins, so
-# the routed wires stay as they are and the parasitics stay valid. A detailed route on the fourth
-# pass's routed database after hold buffers were added re-ran track assignment over all 568,565
-# guides and counted 1.5 million violations at 60% of its first pass (runs/eco-stage.rst), so the
-# ECO adds no cell.
+# This run changes only threshold flavours. The flavours of a cell share its footprint and pins, so
+# the routed wires stay as they are and the parasitics stay valid. What the swaps cannot mend gets
+# new cells in the next run (flow/eco_route.tcl).
 set flavours {SL L R}
 proc twin {inst step} {
   set master [[$inst getMaster] getName]
@@ -93,6 +45,100 @@ proc swap {inst master} {
   dict set ::swaps [$inst getName] [list [[$inst getMaster] getName] [$master getName]]
   $inst swapMaster $master
 }
+
+# CLOCK SKEW
+# The tree was balanced on the placement estimate (flow/cts_balance.tcl), and its routed wires
+# spread the arrivals further: the fifth pass read 48.4 ps at SS after the tree and 98.7 ps on the
+# extracted final database. On the extracted tree, the buffers on the clock path of the latest sink
+# take a faster flavour and those on the path of the earliest a slower one, one cell at a time,
+# nearest the sink first. A swap is kept only if the spread at SS falls (or, on a tie, if the sink
+# moves toward the others). The sinks are those of
+# scripts/clock_skew.tcl: every flop clock pin that clk reaches with scan_mode at 0, and every macro
+# clock pin. The data paths that the new arrivals change are repaired by the phases below.
+set_case_analysis 0 [get_ports scan_mode]
+set skew_sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+    lappend skew_sinks $pin
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && $pin ne "" && [$pin liberty_port] ne "NULL" && [get_property [$pin liberty_port] is_clock]} {
+      lappend skew_sinks $pin
+    }
+  }
+}
+
+proc clock_arrivals {} {
+  sta::find_timing_cmd 0
+  set arrivals {}
+  foreach pin $::skew_sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} continue
+    lappend arrivals [list [expr {[$path arrival] * 1e12}] $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# The buffers and inverters on a sink's clock path, nearest the sink first
+proc clock_cells {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set cells {}
+  foreach point [$path pins] {
+    if {[get_property $point is_port] || [get_property $point direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $point]]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set cells [linsert $cells 0 $inst]
+    }
+  }
+  return $cells
+}
+
+set arrivals [clock_arrivals]
+set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+utl::info FLW 936 [format "ECO clock skew at SS %.1f ps over %d sinks before the clock swaps." $skew [llength $arrivals]]
+set tried {}
+set clock_swaps 0
+for {set iteration 0} {$iteration < $::env(ECO_SKEW_ITERATIONS) && $skew > $::env(ECO_SKEW_TARGET)} {incr iteration} {
+  set kept 0
+  foreach {end step} {end -1 0 1} {
+    lassign [lindex $arrivals $end] before sink
+    foreach inst [clock_cells $sink] {
+      if {[dict exists $tried [$inst getName]]} continue
+      dict set tried [$inst getName] 1
+      set master [twin $inst $step]
+      if {$master eq ""} continue
+      set original [$inst getMaster]
+      swap $inst $master
+      set trial [clock_arrivals]
+      set trial_skew [expr {[lindex $trial end 0] - [lindex $trial 0 0]}]
+      # A swap is kept if the spread falls, or if it stays and the sink moves by more than half
+      # a picosecond toward the others, as when two leaves tie for the latest arrival.
+      set after [lindex [lsearch -inline -index 1 $trial $sink] 0]
+      set moved [expr {($before - $after) * -$step}]
+      if {$trial_skew < $skew - 0.05 || ($trial_skew <= $skew + 0.01 && $moved > 0.5)} {
+        set arrivals $trial
+        set skew $trial_skew
+        set kept 1
+        incr clock_swaps
+        break
+      }
+      $inst swapMaster $original
+      dict unset swaps [$inst getName]
+    }
+    if {$kept} break
+  }
+  if {!$kept} break
+}
+set arrivals [clock_arrivals]
+utl::info FLW 937 [format "ECO clock skew at SS %.1f ps after %d clock swaps in %d iterations, %.1f to %.1f ps." \
+  [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] $clock_swaps $iteration [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+unset_case_analysis [get_ports scan_mode]
+sta::delays_invalid
+report_timing clock
 
 # SLEW
 # A driver over the limit takes the next faster flavour. A buffer already at the fastest one passes

@@ -23,7 +23,7 @@ global_place_inputs := flow/layer_parasitics.tcl flow/shift_groups.tcl flow/scan
 detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
 cts_inputs := flow/cts_setup.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 route_inputs := flow/fastroute.tcl flow/route_setup.tcl
-eco_inputs := flow/eco_extract.tcl flow/eco.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+eco_inputs := flow/eco_extract.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
@@ -77,13 +77,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # The ECO takes the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so finish reads
-# the repaired database under the flow's own name.
+# the repaired database under the flow's own name. Its first run swaps threshold flavours on the
+# extracted parasitics (flow/eco.tcl), and its second adds buffers for what is left and routes the
+# nets that they change (flow/eco_route.tcl).
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef \
+	  $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_RESULTS)/5_4_eco_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $(FLOW_RESULTS)/5_4_eco_route.odb $@
+	cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
