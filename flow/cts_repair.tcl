@@ -59,8 +59,8 @@ estimate_parasitics -placement
 
 # SLEW AND CAPACITANCE ON THE BUILT TREE
 # The flow repairs slew only at placement. On the built tree the scan-enable nets to the cloned
-# clock gates read 570 ps of slew at the slow corner on the estimate, and 1.16 ns extracted.
-# repair_design_helper applies the flow's slew margin.
+# clock gates read 570 ps of slew at the slow corner on the estimate, and 1.16 ns extracted. The
+# helper keeps the flow's slew margin.
 repair_design_helper
 
 # SETUP AND HOLD REPAIR
