@@ -120,6 +120,11 @@ export ECO_SETUP_ITERATIONS = 600
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_ITERATIONS = 600
 
+# The second run (flow/eco_route.tcl) is off. On the fifth pass's routed database it split the two
+# scan-enable nets over the slew limit and added 190 hold buffers, but the router, given the 500
+# changed nets, stopped three times on a pin without an access point and then held 321 violations
+# (157 shorts) from its fifth pass to its fifteenth (run fifth-eco-route, runs/eco-route.rst).
+export ECO_ROUTE = 0
 # What the swaps leave (flow/eco_route.tcl): a net over its slew limit is split among buffers of at
 # most ECO_SLEW_FANOUT loads each, and hold misses get hold buffers to ECO_INSERT_HOLD_MARGIN ps,
 # which covers the gap between the new nets' placement estimate and their routes. The router

@@ -11,6 +11,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))"
 
+# The ECO's second run is switched in flow/config.mk.
+ECO_ROUTE := $(shell sed -n 's/^export ECO_ROUTE = //p' flow/config.mk)
+
 # STAGE INPUTS
 # ORFS decides by file dates, which a fresh checkout renews. Each stage here reruns only when the
 # hash of its inputs changes: its files, its section of flow/config.mk, the ORFS command line and
@@ -78,16 +81,19 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS
 
 # The ECO takes the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so finish reads
 # the repaired database under the flow's own name. Its first run swaps threshold flavours on the
-# extracted parasitics (flow/eco.tcl), and its second adds buffers for what is left and routes the
-# nets that they change (flow/eco_route.tcl).
+# extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds buffers for what is
+# left and routes the nets that they change (flow/eco_route.tcl).
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef \
 	  $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_RESULTS)/5_4_eco_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	cp $(FLOW_RESULTS)/5_4_eco_route.odb $@
-	cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc
+	if [ "$(ECO_ROUTE)" = 1 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  cp $(FLOW_RESULTS)/5_4_eco_route.odb $@ && cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	else \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $@ && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
