@@ -9,8 +9,9 @@ needs beyond it.
 
 The block is not signed off. The fifth full pass (Hondarribia-LSU run record, Fifth full pass) built the floorplan
 with two bank clusters, and its second sign-off (run ``fifth-eco``) passes routing, DRC, LVS, setup, the clock, IR and
-power checks and proves the final netlist equal to the RTL and to the synthesized netlist. Hold misses by 3.4 ps at
-FF on 12 endpoints, one scan-enable net is over the slew limit, and the core-clock skew misses its target. ``make
+power checks and proves the final netlist equal to the RTL and to the synthesized netlist. Its third sign-off (run
+``fifth-clock-eco``, with the ECO's clock phase) also meets hold (+2.0 ps) and the core-clock skew (65.8 ps at SS),
+and leaves one scan-enable net over the slew limit. The views have not been rebuilt from that database. ``make
 views`` built every view below from the final database of the first sign-off (run ``fifth-pass``), whose ECO had
 dropped the router's patches, and again from that of ``fifth-eco``. The floorplan, pins, chains, timing models,
 power and IR figures below come from these runs, and the open items are listed at the end.
@@ -474,7 +475,8 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short (run ``fifth-eco``):
+Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short (run
+``fifth-clock-eco``):
 
 .. list-table::
    :header-rows: 1
@@ -482,13 +484,11 @@ Every miss of the fifth pass stands in ``signoff/pending`` with its figure and c
 
    * - Item
      - Fifth pass
-   * - hold
-     - -3.4 ps at FF on 12 endpoints at tag macro 0's write inputs in ``func`` and ``capture``, -2.5 ps on 5 in
-       ``shift``
    * - slew
      - up to 0.366 ns at SS on the scan-enable pins of one 79-load net
-   * - clock skew
-     - 98.7 ps at SS over every ``clk`` sink, against 80 ps
+   * - hold and clock skew
+     - met in ``fifth-clock-eco`` (+2.0 ps; 65.8 ps at SS), whose database the views below were not built from;
+       the views' database (``fifth-eco``) missed hold by 3.4 ps at FF and read 98.7 ps of skew at SS
 
 For integration this means:
 

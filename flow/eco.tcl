@@ -20,7 +20,7 @@ report_timing routed
 # THRESHOLD SWAPS
 # This run changes only threshold flavours. The flavours of a cell share its footprint and pins, so
 # the routed wires stay as they are and the parasitics stay valid. What the swaps cannot mend gets
-# new cells in the next run (flow/eco_route.tcl).
+# new cells in a second run (flow/eco_route.tcl), which is off unless ECO_ROUTE = 1.
 set flavours {SL L R}
 proc twin {inst step} {
   set master [[$inst getMaster] getName]

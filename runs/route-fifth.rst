@@ -171,6 +171,53 @@ electrical``. The three failures were only the pending rows written after the fi
 Hold is now short by a few picoseconds on paths whose cells the ECO can no longer slow, and both slew and skew need
 changes before routing.
 
+Third sign-off: the ECO's clock phase
+-------------------------------------
+
+The run ``fifth-clock-eco`` is ``make signoff`` once more in the same clone, at commit 1256ccf. The stage hashes
+kept synthesis to detailed routing, and the ECO, finish and the six steps ran again. The ECO now has a clock phase
+before its swaps for slew, setup and hold, and its second run (new cells with a partial reroute) is off
+(``eco-route.rst``)::
+
+    [INFO FLW-0937] ECO clock skew at SS 69.1 ps after 7 clock swaps in 7 iterations, 507.7 to 576.7 ps.
+    [INFO FLW-0929] ECO swapped 5 cells to a faster flavour for setup in 5 iterations.
+    [INFO FLW-0921] ECO hold, slow: setup 4.0 ps (TNS 0.0 ns), hold -2.8 ps (TNS -0.0 ns)
+    [INFO FLW-0921] ECO hold, fast: setup 283.8 ps (TNS 0.0 ns), hold 2.0 ps (TNS 0.0 ns)
+
+The three hold endpoints that the ECO left at SS are scan-enable paths that the flow SDC times with
+``scan_enable`` free; sign-off holds it by case analysis in every mode and does not time them.
+
+The verdict was ``SIGNOFF FAIL lsu-func (not signed off): 26 passed; failed: slack; open: electrical``. The
+``slack`` failure was only its pending row (``nothing fails under the pending row lsu-func:slack: remove the row``):
+setup (+4.0 ps at SS) and hold (+2.0 ps) are met in every mode and corner, and the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``fifth-eco``
+     - ``fifth-clock-eco``
+   * - setup, worst of three modes and three corners
+     - +7.7 ps
+     - +4.0 ps
+   * - hold, worst
+     - -3.4 ps at FF on 12 endpoints, -2.5 ps on 5 in ``shift``
+     - +2.0 ps, met
+   * - slew
+     - 33 to 42 pins, up to 0.3957 ns
+     - unchanged (open)
+   * - core-clock skew (``scripts/clock_skew.tcl``, extracted)
+     - 98.7 ps at SS, 53.2 ps at FF
+     - 65.8 ps at SS (483.5 to 549.3 ps), 44.9 ps at FF: met
+   * - routing, DRC, LVS, equiv, rtl, clocks, crossings, gatesim, bench, coverage, mutants, power, IR
+     - pass
+     - pass; power 50.96 mW
+   * - SLVT share, hold buffers, scan and reset simulations
+     - 7.9%, 6.22%, pass
+     - 7.9%, 6.22% (the swaps add no cell), pass
+
+The one open item is the slew of the 79-load scan-enable net, which needs a fanout bound before routing.
+
 Next
 ----
 

@@ -71,3 +71,8 @@ fifth-pass,route-fifth.rst,"clock tree and repair (restart with a 5 ps hold marg
 fifth-pass,route-fifth.rst,"detailed route (14 passes), threshold-swap ECO without setup phase, finish, whole signoff run",16,53171,-45.3 (func SS extracted),-156.2,"-3.4 (func FF, 12 endpoints)",0 (global route),"0 router violations; sign-off routing and DRC fail on dropped patches; LVS misses 9 M2 pieces",7934
 eco-setup-fifth,route-fifth.rst,"ECO with setup phase on the fifth pass's routed database",16,53171,+7.8 (SS; ECO's extracted figure),0.0,"-3.4 (FF; ECO's figure)",0,not run,7934
 fifth-eco,route-fifth.rst,"second make signoff on the fifth pass's routed database: ECO with separate extraction and setup phase, finish, whole signoff run",16,53171,+7.7 (func SS extracted),0.0,"-3.4 (func FF, 12 endpoints); -2.5 (shift FF, 5 endpoints)",0 (global route),"0 router violations; sign-off routing, DRC (40 of 196 windows) and LVS pass",7934
+eco-route-try,eco-route.rst,"ECO second run on the fifth-eco swaps: slew and hold buffers, partial reroute",16,53265,+7.8 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"router stopped with DRT-1231 in pass 0",7934
+eco-route-try2,eco-route.rst,"ECO with clock phase, then second run: 269 new cells, partial reroute",16,53440,+4.0 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"two DRT-1231 restarts; 752 violations after pass 0 of the third start; stopped in pass 1",-
+fifth-eco-route,eco-route.rst,"make signoff at c957ab5: ECO with clock phase and second run on the fifth pass's routed database",16,53440,+4.0 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"three DRT-1231 restarts, then 321 violations held from pass 5 to pass 15; signoff run stopped",-
+eco-pin-access,eco-route.rst,"pin_access probe on the legalized database of the second run",16,53440,-,-,-,-,"every standard-cell pin has a preferred access point after pin_access (538 without before, all on new cells)",-
+fifth-clock-eco,route-fifth.rst,"third make signoff on the fifth pass's routed database at 1256ccf: ECO with clock phase and swaps only, finish, whole signoff run",16,53171,+4.0 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7934

@@ -11,11 +11,11 @@ lsu-func,core_area_um2,16620.8
 lsu-func,die_area_um2,17353.8
 lsu-func,excepted_endpoints,70
 lsu-func,exceptions,12
-lsu-func,hold_slack_ns,-0.003423
+lsu-func,hold_slack_ns,0.002004
 lsu-func,max_delays_ns,13.676
 lsu-func,period_ns,1.176
-lsu-func,power_mw,50.9368
-lsu-func,setup_slack_ns,0.007716
+lsu-func,power_mw,50.9555
+lsu-func,setup_slack_ns,0.004015
 lsu-func,synth_cells,43839
 lsu-func,timed_endpoints,55562
 lsu-func,wire_length_um,457625

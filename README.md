@@ -17,18 +17,19 @@ side by side at the centre of that edge. Each cluster's lane select and forward 
 review.
 
 The block is **not signed off**, and release 1.0 has not been made. The fifth full pass (runs/route-fifth.rst) is
-`make route` and then `make signoff` in a clean clone; `make signoff` ran twice on the same routed database, the
-second time (`fifth-eco`) with the ECO stage as it now stands. That whole `signoff run` proves the final netlist
-equal to the RTL and to the synthesized netlist (the equivalence miss of the fourth pass is closed, see
-runs/equiv-macro-gates.rst), meets setup in every mode and corner, and passes routing, DRC, LVS, clocks, crossings,
-structure, gate-level simulation, the bench, coverage, mutants, power and the IR drop of both peak loads. Its
-verdict was SIGNOFF FAIL only because three pending rows written after the first run no longer had a miss under
-them, and they are removed. What remains open: hold misses by 3.4 ps at FF on 12 endpoints at tag macro 0's write
-inputs (2.5 ps on 5 in `shift`), one scan-enable net of 79 loads is over the slew limit (0.366 ns at SS), and the
-skew is 98.7 ps at SS against 80 ps. Each stands in `signoff/pending` with its figure and cause.
+`make route` and then `make signoff` in a clean clone; `make signoff` ran three times on the same routed database,
+the last time (`fifth-clock-eco`, commit 1256ccf) with the ECO stage as it now stands. That whole `signoff run`
+proves the final netlist equal to the RTL and to the synthesized netlist, meets setup (+4.0 ps) and hold (+2.0 ps)
+in every mode and corner, and passes routing, DRC, LVS, clocks, crossings, structure, gate-level simulation, the
+bench, coverage, mutants, power and the IR drop of both peak loads; the project's skew script reads 65.8 ps at SS.
+Its verdict was SIGNOFF FAIL only on the pending row of `slack`, which no longer had a miss under it and is
+removed, and on the one open item: a scan-enable net of 79 loads over the slew limit (0.366 ns at SS against
+0.32 ns). It stands in `signoff/pending` with its figure and cause.
 
-The ECO stage adds no cell and touches no wire. It swaps threshold flavours on the routed database, because the
-router re-routed the whole block when it was given a few changed nets (runs/eco-stage.rst).
+The ECO stage works on the routed database on parasitics extracted in a run of its own. It swaps threshold
+flavours only: clock buffers for skew, then drivers for slew, cells on the worst setup and hold paths. A second
+run that adds buffers and routes the changed nets again is written (`flow/eco_route.tcl`) but off, because the
+router left 321 violations after it (runs/eco-route.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). Open items stand
@@ -37,10 +38,10 @@ in `signoff/pending`, and the known weaknesses of the verification in doc/verifi
 Targets
 -------
 
-Figures name the run that made them. `fifth-eco` is the second `make signoff` of the fifth pass in a clean clone,
+Figures name the run that made them. `fifth-clock-eco` is the third `make signoff` of the fifth pass in a clean clone,
 with the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its
-final database; `fifth-pass` is the first, on the same routed database with the earlier ECO stage
-(runs/route-fifth.rst). runs/runs.csv has every run.
+final database; `fifth-eco` is the second and `fifth-pass` the first, on the same routed database with earlier
+ECO stages (runs/route-fifth.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,24 +50,24 @@ final database; `fifth-pass` is the first, on the same routed database with the 
 | load hit latency from the registered request | at most 5 cycles | 4 | fifth-pass |
 | bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | fifth-pass |
 | mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | fifth-pass |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved (fourth pass: 12 macro clock gates differed) | fifth-eco |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | fifth-eco |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved (fourth pass: 12 macro clock gates differed) | fifth-clock-eco |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | fifth-clock-eco |
 | cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,071 at detailed placement with `SQ_ENTRIES` = 16, 53,171 after the clock tree and hold repair | fifth-pass |
 | starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 56.3% after global placement, 279.45 x 62.10 um die (17,354 um2) | fifth-pass |
 | global route | no overflow | none | fifth-pass |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +7.7 ps at SS (-45.3 ps before the ECO's setup phase, run `fifth-pass`) | fifth-eco |
-| hold, three modes, SS and FF, extracted | slack at least 0 | -3.4 ps at FF on 12 endpoints in `func` and `capture`, -2.5 ps on 5 in `shift` (missed; fourth pass -37.4 ps) | fifth-eco |
-| slew and capacitance | within the library limits | slew up to 0.366 ns at SS on 33 scan-enable pins of one net (missed) | fifth-eco |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +4.0 ps at SS (-45.3 ps before the ECO's setup phase, run `fifth-pass`) | fifth-clock-eco |
+| hold, three modes, SS and FF, extracted | slack at least 0 | met, +2.0 ps (run `fifth-eco`: -3.4 ps at FF) | fifth-clock-eco |
+| slew and capacitance | within the library limits | slew up to 0.366 ns at SS on 33 scan-enable pins of one net (missed) | fifth-clock-eco |
 | static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.417% VDD, 1.233% VSS on 50.94 mW, at the tag macros | fifth-eco |
 | static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.290% VDD, 0.256% VSS on 10.98 mW | fifth-eco |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on 40 of 196 windows (run `fifth-pass` failed all three: its ECO had dropped the router's patches) | fifth-eco |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 32.0 ps at SS, clock-pin slew 54.5 ps at TT | fifth-eco |
-| SLVT share of cells | at most 35% | 7.9% | fifth-eco |
-| hold buffers | under 8% of cell area | 6.22% (6,765 buffers, 493.3 um2) | fifth-eco |
-| core-clock skew over every `clk` sink | within 80 ps | 98.7 ps slow (missed), 53.2 ps fast, extracted (fourth pass: 80.2 and 43.1 ps) | fifth-eco |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on a sample of the die's windows (run `fifth-pass` failed all three: its ECO had dropped the router's patches) | fifth-clock-eco |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 32.0 ps at SS, clock-pin slew 54.5 ps at TT | fifth-clock-eco |
+| SLVT share of cells | at most 35% | 7.9% | fifth-clock-eco |
+| hold buffers | under 8% of cell area | 6.22% (6,765 buffers, 493.3 um2) | fifth-clock-eco |
+| core-clock skew over every `clk` sink | within 80 ps | 65.8 ps slow, 44.9 ps fast, extracted (run `fifth-eco`: 98.7 and 53.2 ps) | fifth-clock-eco |
 | scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group | fifth-pass |
-| staggered shift simulation through every chain | passes on the final netlist | passes | fifth-eco |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | fifth-eco |
+| staggered shift simulation through every chain | passes on the final netlist | passes | fifth-clock-eco |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | fifth-clock-eco |
 
 
 Building and testing
@@ -82,7 +83,7 @@ CI runs `.ci/run`, which calls `make test`.
 |---|---|
 | `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains, `signoff --early` on the placed database, the floorplan check and the scan chain check |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for setup, hold and slew, on parasitics extracted in a run of its own; `make` alone builds to GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
 | `make signoff` | rebuilds to GDS where needed, then runs side by side `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts (hours; outside CI) |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition and the IR reports of both peak loads |
