@@ -16,7 +16,7 @@ partial channels,place-channels.rst,global placement,12,44895,-234.2,-8320,not r
 place-final,place-channels.rst,global placement,12,38657,-71.6,-83.1,not run,4.9% of tiles (placer estimate),not run,5896
 place-final,place-channels.rst,detailed placement,12,38687,0.0,0.0,not run,"14,895 (5 iterations)",not run,5903
 place-sq16,place-sq16.rst,detailed placement,16,44282,0.0,0.0,-2.5 (ideal clocks),"7,597 (5 iterations, platform adjustment 0.25); 1,641 (5 iterations, 0.1 on M4 to M7)",not run,6870
-first-pass,cts-first.rst,clock tree and repair,16,51341,0.0,0.0,+4.4 (estimated parasitics; 5,581 hold buffers),not run,not run,7848
+first-pass,cts-first.rst,clock tree and repair,16,51341,0.0,0.0,"+4.4 (estimated parasitics; 5,581 hold buffers)",not run,not run,7848
 first-pass,route-first.rst,global route (10 passes),16,51479,not run,not run,not run,"1,894 (M4 1,160, M6 640, M2 91)",not run,not measured
 pins-centre,route-second.rst,detailed placement and 5-pass global route probe,16,43749,0.0,0.0,-11.2 (ideal clocks),"333 (5 iterations; M6 205, M4 81, M2 45)",not run,6807
 second-pass,route-second.rst,clock tree and repair,16,50919,0.0,0.0,"+3.8 (estimated parasitics; 5,155 hold buffers)",not run,not run,7855
