@@ -64,6 +64,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LSU_FLOW_SDC = $(SDC_FILE)
+
+# The repair on the built tree also bounds fanout (flow/cts_repair.tcl): a 79-load scan-enable net
+# left the fifth pass 46 ps over the slew limit on routed wires that the estimate had under it.
+export LSU_MAX_FANOUT = 32
+
 # Routed hold between registers came out up to 13 ps below the estimate after the tree in the
 # fourth pass (7.8 ps short at FF), but a 15 ps margin took the hold buffers from 6.4% to 10.6% of
 # the cell area (8% at most). The margin stays at 5 ps, and the ECO on the routed database mends

@@ -61,6 +61,11 @@ estimate_parasitics -placement
 # The flow repairs slew only at placement. On the built tree the scan-enable nets to the cloned
 # clock gates read 570 ps of slew at the slow corner on the estimate, and 1.16 ns extracted. The
 # helper keeps the flow's slew margin.
+# The estimate still misjudges a dense net with many loads: in the fifth pass one scan-enable net of
+# 79 store-queue flops in a 19 x 12 um box read 0.366 ns of slew at SS on its routed wires against
+# 0.32 ns, where the estimate here had kept it under 0.288 ns. Every net is split to at most
+# LSU_MAX_FANOUT loads before the slew repair.
+set_max_fanout $::env(LSU_MAX_FANOUT) [current_design]
 repair_design_helper
 
 # SETUP AND HOLD REPAIR
