@@ -76,3 +76,4 @@ eco-route-try2,eco-route.rst,"ECO with clock phase, then second run: 269 new cel
 fifth-eco-route,eco-route.rst,"make signoff at c957ab5: ECO with clock phase and second run on the fifth pass's routed database",16,53440,+4.0 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"three DRT-1231 restarts, then 321 violations held from pass 5 to pass 15; signoff run stopped",-
 eco-pin-access,eco-route.rst,"pin_access probe on the legalized database of the second run",16,53440,-,-,-,-,"every standard-cell pin has a preferred access point after pin_access (538 without before, all on new cells)",-
 fifth-clock-eco,route-fifth.rst,"third make signoff on the fifth pass's routed database at 1256ccf: ECO with clock phase and swaps only, finish, whole signoff run",16,53171,+4.0 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7934
+sixth-pass,route-sixth.rst,"make signoff at c563d41 in a clean clone: fanout bound 32 in the clock-tree repair, whole flow, ECO swaps, whole signoff run",16,53624,+9.1 (func SS extracted),0.0,"-3.1 (FF, 6 SI links)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7973

@@ -1,0 +1,91 @@
+Sixth full pass: a fanout bound in the clock-tree repair
+========================================================
+
+The run ``sixth-pass`` is one ``make signoff`` in a clean clone of the repository at commit c563d41, eight threads,
+in an empty build folder, from synthesis through the ECO stage, finish and the six sign-off steps side by side.
+
+What changed
+------------
+
+The fifth pass's one electrical miss was a scan-enable net of 79 store-queue flops in a 19 x 12 um box, driven by a
+``BUFx24``, whose routed wires brought the slew to 0.366 ns at SS against 0.32 ns where the estimate at the clock
+tree had kept it under the 10% margin (runs/route-fifth.rst). The repair on the built tree
+(flow/cts_repair.tcl) now sets a fanout bound of ``LSU_MAX_FANOUT`` = 32 loads before its slew repair. The tree's
+log::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0035] Found 299 fanout violations.
+    [INFO RSZ-0038] Inserted 462 buffers in 305 nets.
+
+Setup repair then ran from -206.4 ps to +5.0 ps on the estimate, and hold repair inserted 6,766 hold buffers
+(6,178 endpoints). The stage ended with 53,624 cells, setup met and hold +0.4 ps on the estimate.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global placement
+     - 43,930 cells, 56.3% utilization, 2.8 min
+   * - clock tree and repairs
+     - 53,624 cells, setup WNS 0.0 ps, hold +0.4 ps on the estimate
+   * - global route
+     - no overflow (0 / 0 / 0), 559,513 um, 3.6 min
+   * - detailed route
+     - violations 25,839, 5,836, 4,638, 305, 55, then 0 after the sixth pass; 36 min, 21.0 GB
+   * - ECO (swaps only)
+     - see below
+
+The ECO stage on extracted parasitics (flow/eco.tcl)::
+
+    [INFO FLW-0921] ECO routed, slow: setup -26.9 ps (TNS -0.7 ns), hold -15.7 ps (TNS -0.3 ns)
+    [INFO FLW-0921] ECO routed, fast: setup 285.8 ps (TNS 0.0 ns), hold -13.4 ps (TNS -0.7 ns)
+    [INFO FLW-0936] ECO clock skew at SS 96.4 ps over 8592 sinks before the clock swaps.
+    [INFO FLW-0937] ECO clock skew at SS 69.1 ps after 10 clock swaps in 10 iterations, 503.5 to 572.7 ps.
+    [INFO FLW-0929] ECO swapped 10 cells to a faster flavour for setup in 10 iterations.
+    [INFO FLW-0927] ECO swapped 234 cells to a slower flavour for hold in 253 iterations.
+    [INFO FLW-0921] ECO hold, slow: setup 9.1 ps (TNS 0.0 ns), hold 3.4 ps (TNS 0.0 ns)
+    [INFO FLW-0921] ECO hold, fast: setup 282.1 ps (TNS 0.0 ns), hold -3.1 ps (TNS -0.0 ns)
+    [INFO FLW-0922] ECO hold: 0 setup and 6 hold endpoints failing, 0 slew violations, after 4.8 min
+
+and 19 warnings ``FLW-0926 ECO found no cell left to swap on the hold path`` to flops of ``u_evict.odd_words``,
+mostly at their SI pins.
+
+Sign-off
+--------
+
+The ``signoff run`` of ``make signoff``::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row lsu-func:electrical: remove the row
+    FAIL  slack        48 of 51 items passed
+            fail hold/func/FF: -0.003143 ns (at least 0), u_evict.odd_words[154]$_DFFE_PP_/QN to u_evict.odd_words[202]$_DFFE_PP_/SI; 6 of 18705 endpoints miss, by 0.008437 ns in all
+            fail hold/capture/FF: -0.003143 ns (at least 0), ... 6 of 18729 endpoints miss
+            fail hold/shift/FF: -0.003143 ns (at least 0), ... 6 of 17231 endpoints miss
+    SIGNOFF FAIL lsu-func (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: lock, placement, size, grid, structure, design, LVS, parasitics, crossings, corners,
+equiv, power (50.997 mW), macros, coverage, bench, routing, DRC, IR, gatesim, rtl, mutants, exceptions, clocks,
+constrained, sdc and goals. The shift-peak run passed IR on 11.021 mW. The project's steps: the staggered shift
+simulation passed through all 16 chains over 4,292 staggered shift edges, both four-state reset simulations
+passed, and ``make measure`` read::
+
+    PASS: clock skew 65.8 ps at the slow corner (target at most 80 ps), insertion delay 479.6 to 545.4 ps
+    PASS: clock skew 41.2 ps at the fast corner (target at most 80 ps), insertion delay 277.7 to 318.9 ps
+    PASS: SLVT share 7.9% (4224 of 53624 standard cells ...; target at most 35%)
+    PASS: hold-buffer area 493.7 um2 is 6.19% of the standard-cell area 7973.2 um2 (...; target under 8%)
+
+What is open
+------------
+
+The slew miss is closed by the fanout bound: the electrical check passes, and its pending row is removed.
+
+Hold is short by 3.1 ps at FF on 6 scan links (Q to SI) between flops of the odd eviction words. These flops are
+among the latest clock sinks at FF (``u_evict.odd_words[221]``, ``[231]`` and ``[230]`` at 318.6 to 318.9 ps
+against a mean of 298.7 ps), and the links hold no cell that a threshold swap can slow further. The fifth pass's
+ECO met hold there at +2.0 ps on a different tree. The fix needs a new cell on each link: either the ECO's second
+run (hold buffers and a partial reroute, off since the fifth pass's try left router violations, runs/eco-route.rst)
+or more hold margin on SI links at the clock tree, as the scan inputs already get.

@@ -10,21 +10,23 @@ tag macros.
 
 ![Routed block](doc/layout.png)
 
-The picture is the fifth full pass's routed block (`fifth-pass`, `make picture`). The eight data banks stand in two
+The picture is the fifth full pass's routed block (`fifth-pass`, `make picture`); the sixth pass has the same
+floorplan. The eight data banks stand in two
 clusters on the south edge, the even banks at the west end and the odd banks at the east end, and the two tag macros
 side by side at the centre of that edge. Each cluster's lane select and forward merge are built at the cluster, so
 64 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
 review.
 
-The block is **not signed off**, and release 1.0 has not been made. The fifth full pass (runs/route-fifth.rst) is
-`make route` and then `make signoff` in a clean clone; `make signoff` ran three times on the same routed database,
-the last time (`fifth-clock-eco`, commit 1256ccf) with the ECO stage as it now stands. That whole `signoff run`
-proves the final netlist equal to the RTL and to the synthesized netlist, meets setup (+4.0 ps) and hold (+2.0 ps)
-in every mode and corner, and passes routing, DRC, LVS, clocks, crossings, structure, gate-level simulation, the
-bench, coverage, mutants, power and the IR drop of both peak loads; the project's skew script reads 65.8 ps at SS.
-Its verdict was SIGNOFF FAIL only on the pending row of `slack`, which no longer had a miss under it and is
-removed, and on the one open item: a scan-enable net of 79 loads over the slew limit (0.366 ns at SS against
-0.32 ns). It stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**, and release 1.0 has not been made. The latest whole run is the sixth full pass
+(`sixth-pass`, runs/route-sixth.rst): one `make signoff` in a clean clone at commit c563d41, from synthesis to the
+sign-off steps, with the clock-tree repair now bounding fanout to 32 loads. Its `signoff run` proves the final
+netlist equal to the RTL and to the synthesized netlist, meets setup in every mode and corner (+9.1 ps at SS), and
+passes electrical (the fifth pass's slew miss is gone), routing, DRC, LVS, clocks, crossings, structure, gate-level
+simulation, the bench, coverage, mutants, power and the IR drop of both peak loads; the project's skew script
+reads 65.8 ps at SS and 41.2 ps at FF. Its verdict was SIGNOFF FAIL on `slack`, with hold short by 3.1 ps at FF on
+6 scan links between flops of the odd eviction words, and on `electrical` only because that check's pending row
+no longer had a miss under it (the row is removed). The hold miss stands in `signoff/pending` with its figure and
+cause.
 
 The ECO stage works on the routed database on parasitics extracted in a run of its own. It swaps threshold
 flavours only: clock buffers for skew, then drivers for slew, cells on the worst setup and hold paths. A second
@@ -38,10 +40,10 @@ in `signoff/pending`, and the known weaknesses of the verification in doc/verifi
 Targets
 -------
 
-Figures name the run that made them. `fifth-clock-eco` is the third `make signoff` of the fifth pass in a clean clone,
-with the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its
-final database; `fifth-eco` is the second and `fifth-pass` the first, on the same routed database with earlier
-ECO stages (runs/route-fifth.rst). runs/runs.csv has every run.
+Figures name the run that made them. `sixth-pass` is one `make signoff` in a clean clone at commit c563d41, with
+the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its final
+database (runs/route-sixth.rst). `fifth-clock-eco`, `fifth-eco` and `fifth-pass` are the fifth pass's three
+`make signoff` runs on one routed database (runs/route-fifth.rst). runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,24 +52,24 @@ ECO stages (runs/route-fifth.rst). runs/runs.csv has every run.
 | load hit latency from the registered request | at most 5 cycles | 4 | fifth-pass |
 | bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | fifth-pass |
 | mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | fifth-pass |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved (fourth pass: 12 macro clock gates differed) | fifth-clock-eco |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | fifth-clock-eco |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,071 at detailed placement with `SQ_ENTRIES` = 16, 53,171 after the clock tree and hold repair | fifth-pass |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved | sixth-pass |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | sixth-pass |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,071 at detailed placement with `SQ_ENTRIES` = 16, 53,624 after the clock tree, fanout bound and hold repair | sixth-pass |
 | starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 56.3% after global placement, 279.45 x 62.10 um die (17,354 um2) | fifth-pass |
-| global route | no overflow | none | fifth-pass |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +4.0 ps at SS (-45.3 ps before the ECO's setup phase, run `fifth-pass`) | fifth-clock-eco |
-| hold, three modes, SS and FF, extracted | slack at least 0 | met, +2.0 ps (run `fifth-eco`: -3.4 ps at FF) | fifth-clock-eco |
-| slew and capacitance | within the library limits | slew up to 0.366 ns at SS on 33 scan-enable pins of one net (missed) | fifth-clock-eco |
+| global route | no overflow | none | sixth-pass |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +9.1 ps at SS (-36.7 ps before the ECO's setup phase) | sixth-pass |
+| hold, three modes, SS and FF, extracted | slack at least 0 | **missed**: -3.1 ps at FF on 6 scan links in the odd eviction words (fifth-clock-eco: +2.0 ps) | sixth-pass |
+| slew and capacitance | within the library limits | pass (fifth-clock-eco: 0.366 ns at SS on 33 scan-enable pins of one 79-load net) | sixth-pass |
 | static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.417% VDD, 1.233% VSS on 50.94 mW, at the tag macros | fifth-eco |
 | static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.290% VDD, 0.256% VSS on 10.98 mW | fifth-eco |
 | routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on a sample of the die's windows (run `fifth-pass` failed all three: its ECO had dropped the router's patches) | fifth-clock-eco |
 | clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 32.0 ps at SS, clock-pin slew 54.5 ps at TT | fifth-clock-eco |
-| SLVT share of cells | at most 35% | 7.9% | fifth-clock-eco |
-| hold buffers | under 8% of cell area | 6.22% (6,765 buffers, 493.3 um2) | fifth-clock-eco |
-| core-clock skew over every `clk` sink | within 80 ps | 65.8 ps slow, 44.9 ps fast, extracted (run `fifth-eco`: 98.7 and 53.2 ps) | fifth-clock-eco |
+| SLVT share of cells | at most 35% | 7.9% | sixth-pass |
+| hold buffers | under 8% of cell area | 6.19% (6,769 buffers, 493.7 um2) | sixth-pass |
+| core-clock skew over every `clk` sink | within 80 ps | 65.8 ps slow, 41.2 ps fast, extracted | sixth-pass |
 | scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group | fifth-pass |
-| staggered shift simulation through every chain | passes on the final netlist | passes | fifth-clock-eco |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | fifth-clock-eco |
+| staggered shift simulation through every chain | passes on the final netlist | passes | sixth-pass |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | sixth-pass |
 
 
 Building and testing
