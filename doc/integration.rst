@@ -7,15 +7,14 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is not signed off. The fifth full pass (Hondarribia-LSU run record, Fifth full pass) built the floorplan
-with two bank clusters, and its second sign-off (run ``fifth-eco``) passes routing, DRC, LVS, setup, the clock, IR and
-power checks and proves the final netlist equal to the RTL and to the synthesized netlist. Its third sign-off (run
-``fifth-clock-eco``, with the ECO's clock phase) also meets hold (+2.0 ps) and the core-clock skew (65.8 ps at SS),
-and leaves one scan-enable net over the slew limit. The views have not been rebuilt from that database. ``make
-views`` built every view below from the final database of the first sign-off (run ``fifth-pass``), whose ECO had
-dropped the router's patches, and again from that of ``fifth-eco``. The floorplan, pins, chains, timing models,
-power and IR figures below come from these runs, and the open items are listed at the end.
-
+The block is not signed off. The latest whole run is the sixth full pass (Hondarribia-LSU run record, Sixth full
+pass; run ``sixth-pass``, one ``make signoff`` in a clean clone). It passes routing, DRC, LVS, setup, electrical,
+the clock, IR and power checks, proves the final netlist equal to the RTL and to the synthesized netlist, and reads
+65.8 ps of core-clock skew at SS; hold is 3.1 ps short at FF on 6 scan links. ``make views`` built every view below
+from the final database of ``sixth-pass``: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports, and the
+timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's timing on
+all 132 arcs compared. The floorplan, pins and chains below hold for that database; figures that name a fifth-pass
+run come from the fifth pass, which has the same floorplan, and the open items are listed at the end.
 
 Floorplan
 ---------
@@ -475,25 +474,25 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss of the fifth pass stands in ``signoff/pending`` with its figure and cause. In short (run
-``fifth-clock-eco``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``sixth-pass``):
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Fifth pass
+     - Sixth pass
+   * - hold
+     - 3.1 ps short at FF on 6 scan links (Q to SI) between flops of the odd eviction words, in every mode; the
+       ECO's second run inserted hold buffers on that database but left 77 router violations (run
+       ``sixth-eco-route``), so the views come from the database without them
    * - slew
-     - up to 0.366 ns at SS on the scan-enable pins of one 79-load net
-   * - hold and clock skew
-     - met in ``fifth-clock-eco`` (+2.0 ps; 65.8 ps at SS), whose database the views below were not built from;
-       the views' database (``fifth-eco``) missed hold by 3.4 ps at FF and read 98.7 ps of skew at SS
+     - met (the fifth pass's 79-load scan-enable net is split by the fanout bound)
 
 For integration this means:
 
-* Only the GDS of ``fifth-eco`` is clean. The GDS of ``fifth-pass`` must not be used for a chip-level DRC or LVS.
-* The abstract's outline, pins and supply pins follow this floorplan, and did not change between the fourth and
-  fifth passes.
-* The timing models are true to the fifth pass's database. Their port arcs are the ones to budget against.
+* The GDS of ``sixth-pass`` is clean in the sign-off routing, DRC and LVS checks.
+* The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
+* The timing models are true to the sixth pass's database. Their port arcs are the ones to budget against. The
+  hold miss lies on internal scan links and touches no port arc.
 * The bump plan's pad size and grid phase are unconfirmed.

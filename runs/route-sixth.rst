@@ -89,3 +89,23 @@ against a mean of 298.7 ps), and the links hold no cell that a threshold swap ca
 ECO met hold there at +2.0 ps on a different tree. The fix needs a new cell on each link: either the ECO's second
 run (hold buffers and a partial reroute, off since the fifth pass's try left router violations, runs/eco-route.rst)
 or more hold margin on SI links at the clock tree, as the scan inputs already get.
+
+The ECO's second run on this database
+-------------------------------------
+
+``make signoff`` was started again in the same clone with ``ECO_ROUTE = 1`` (run ``sixth-eco-route``; the
+committed configuration keeps it off). flow/eco_route.tcl read::
+
+    [INFO FLW-0921] ECO swapped, fast: setup 284.2 ps (TNS 0.0 ns), hold -3.1 ps (TNS -0.0 ns)
+    [INFO RSZ-0032] Inserted 306 hold buffers.
+    [INFO FLW-0921] ECO hold_buffers, fast: setup 284.2 ps (TNS 0.0 ns), hold 4.0 ps (TNS 0.0 ns)
+    [INFO FLW-0933] ECO legalized 306 new and 0 changed cells, with 53624 locked.
+    [ERROR DRT-1231] Pin u_odd_store_lanes.data\[12\]\[23\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_evict.odd_words\[198\]$_DFFE_PP_/SI does not have access point
+    [INFO FLW-0935] ECO routed the changed nets after 37.5 min.
+
+The third start's router passes read 572, 157, 159, 81 and then 77 violations in each of six passes, so the run was
+stopped before finish and sign-off. The hold buffers mend the estimate (+4.0 ps at FF), but with a margin of 4 ps
+at both corners the hold repair added 306 buffers for 6 failing endpoints, and the router again fails to place them
+among the locked cells, as on the fifth pass (runs/eco-route.rst). What this run points to: insert hold buffers
+only for the failing endpoints, or give SI links a hold margin at the clock tree, before detailed routing.

@@ -77,3 +77,4 @@ fifth-eco-route,eco-route.rst,"make signoff at c957ab5: ECO with clock phase and
 eco-pin-access,eco-route.rst,"pin_access probe on the legalized database of the second run",16,53440,-,-,-,-,"every standard-cell pin has a preferred access point after pin_access (538 without before, all on new cells)",-
 fifth-clock-eco,route-fifth.rst,"third make signoff on the fifth pass's routed database at 1256ccf: ECO with clock phase and swaps only, finish, whole signoff run",16,53171,+4.0 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7934
 sixth-pass,route-sixth.rst,"make signoff at c563d41 in a clean clone: fanout bound 32 in the clock-tree repair, whole flow, ECO swaps, whole signoff run",16,53624,+9.1 (func SS extracted),0.0,"-3.1 (FF, 6 SI links)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7973
+sixth-eco-route,route-sixth.rst,"ECO second run on the sixth pass's routed database: 306 hold buffers, partial reroute",16,53930,+9.1 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"two DRT-1231 restarts, then 77 violations held for six passes; stopped before finish",-
