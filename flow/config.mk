@@ -125,19 +125,28 @@ export ECO_SETUP_ITERATIONS = 600
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_ITERATIONS = 600
 
-# The second run (flow/eco_route.tcl) is off. On the fifth pass's routed database it split the two
-# scan-enable nets over the slew limit and added 190 hold buffers, but the router, given the 500
-# changed nets, stopped three times on a pin without an access point and then held 321 violations
-# (157 shorts) from its fifth pass to its fifteenth (run fifth-eco-route, runs/eco-route.rst).
-export ECO_ROUTE = 0
-# What the swaps leave (flow/eco_route.tcl): a net over its slew limit is split among buffers of at
-# most ECO_SLEW_FANOUT loads each, and hold misses get hold buffers to ECO_INSERT_HOLD_MARGIN ps,
-# which covers the gap between the new nets' placement estimate and their routes. The router
-# then routes the changed nets, for at most ECO_ROUTE_END_ITERATION passes, as many as the
-# detailed route allows. A start that stops on a pin without an access point (DRT-1231) is followed
-# by another with that pin's net unrouted, ECO_ROUTE_ATTEMPTS starts at most.
+# The second run (flow/eco_route.tcl) adds cells for what the swaps leave and routes the nets that
+# they change. On the fifth pass's routed database it split the two scan-enable nets over the slew
+# limit and added 190 hold buffers, and on the sixth pass's it added 306 hold buffers for 6 failing
+# endpoints; in both, the router, given the hundreds of changed nets among locked cells, stopped on
+# pins without an access point and then held 321 and 77 violations (runs fifth-eco-route and
+# sixth-eco-route, runs/eco-route.rst and runs/route-sixth.rst). It now buffers only the endpoints
+# that miss hold.
+export ECO_ROUTE = 1
+# A net over its slew limit is split among buffers of at most ECO_SLEW_FANOUT loads each. Each hold
+# endpoint with less than ECO_HOLD_ENDPOINT_SLACK ps gets up to ECO_HOLD_CHAIN buffers of
+# ECO_HOLD_BUFFER in front of its pin, until it has ECO_INSERT_HOLD_MARGIN ps on the placement
+# estimate of the new nets. The router then routes the changed nets, for at most
+# ECO_ROUTE_END_ITERATION passes, as many as the detailed route allows. A start that stops on a pin
+# without an access point (DRT-1231) is followed by another with that pin's net unrouted,
+# ECO_ROUTE_ATTEMPTS starts at most.
 export ECO_SLEW_FANOUT = 20
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+# On the sixth pass's database the swaps left 6 hold endpoints under 0 ps, 26 under 2 ps (the swaps'
+# own margin) and 317 under 4 ps, at either corner.
+export ECO_HOLD_ENDPOINT_SLACK = 2
+export ECO_HOLD_CHAIN = 3
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_INSERT_HOLD_MARGIN = 4
 export ECO_ROUTE_END_ITERATION = 15
 export ECO_ROUTE_ATTEMPTS = 4

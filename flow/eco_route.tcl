@@ -36,8 +36,17 @@ proc net_record {} {
   return $nets
 }
 
+proc hold_endpoints {slack_max} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -endpoint_path_count 1 \
+      -group_path_count 10000 -slack_max $slack_max] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
 set slew_pins [slew_violators]
-set hold_count [sta::endpoint_violation_count min]
+set hold_count [llength [hold_endpoints $::env(ECO_HOLD_ENDPOINT_SLACK)]]
 if {![llength $slew_pins] && !$hold_count} {
   utl::info FLW 930 "ECO found no slew or hold miss left, and adds no cell."
   write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
@@ -105,11 +114,40 @@ dict for {net_name _} $split_nets {
 report_timing slew_buffers
 
 # HOLD
-# Hold buffers, with the margin that the new nets' placement estimate needs against their routes.
-if {[sta::endpoint_violation_count min] > 0} {
-  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_INSERT_HOLD_MARGIN) \
-    -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
+# Only the endpoints whose hold slack after the swaps is under ECO_HOLD_ENDPOINT_SLACK ps, at either
+# corner, get hold buffers: each in front of the endpoint's pin alone and beside it, one after
+# another until the endpoint has ECO_INSERT_HOLD_MARGIN ps on the placement estimate of the new
+# nets, ECO_HOLD_CHAIN buffers at most. On the sixth pass's database a hold repair of every endpoint
+# under the margin (repair_timing -hold) added 306 buffers for 6 failing endpoints, and the router
+# could not fit them among the locked cells (run sixth-eco-route). Slacks are in ps.
+set hold_pins [hold_endpoints $::env(ECO_HOLD_ENDPOINT_SLACK)]
+utl::info FLW 939 "ECO found [llength $hold_pins] hold endpoints with less than $::env(ECO_HOLD_ENDPOINT_SLACK) ps."
+set hold_buffers 0
+foreach name $hold_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    utl::warn FLW 940 "ECO leaves the hold endpoint $name, which is not a cell pin, unbuffered."
+    continue
+  }
+  set before [get_property $pin slack_min]
+  set added 0
+  while {$added < $::env(ECO_HOLD_CHAIN) && [get_property $pin slack_min] < $::env(ECO_INSERT_HOLD_MARGIN)} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name eco_hold$hold_buffers -net_name eco_hold_net$hold_buffers
+    incr hold_buffers
+    incr added
+  }
+  utl::info FLW 941 [format "ECO hold at %s: %.1f ps, %.1f ps after %d buffers" $name $before \
+    [get_property $pin slack_min] $added]
 }
+utl::info FLW 942 "ECO inserted $hold_buffers hold buffers of $::env(ECO_HOLD_BUFFER)."
 report_timing hold_buffers
 
 # LEGALIZATION

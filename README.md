@@ -30,9 +30,10 @@ cause.
 
 The ECO stage works on the routed database on parasitics extracted in a run of its own. It swaps threshold
 flavours only: clock buffers for skew, then drivers for slew, cells on the worst setup and hold paths. A second
-run that adds buffers and routes the changed nets again is written (`flow/eco_route.tcl`) but off, because the
-router left 321 violations after it on the fifth pass (runs/eco-route.rst) and 77 after 306 hold buffers on the
-sixth (`sixth-eco-route`, runs/route-sixth.rst). `make views` built the hand-off views from the final database of
+run adds cells and routes the changed nets again (`flow/eco_route.tcl`). It was off after the router left 321
+violations on the fifth pass (runs/eco-route.rst) and 77 after 306 hold buffers on the sixth (`sixth-eco-route`,
+runs/route-sixth.rst), and is now on with hold buffers only in front of the endpoints that the swaps leave under
+2 ps. `make views` built the hand-off views from the final database of
 `sixth-pass`; its timing models came within 2 ps of the database on all 132 port arcs compared.
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
