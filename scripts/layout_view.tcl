@@ -7,8 +7,8 @@ gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible false
 gui::set_display_controls "Shape Types/Pins" visible false
-save_image -width 1400 $::env(PICTURE_PNG)
+save_image -width 2400 $::env(PICTURE_PNG)
