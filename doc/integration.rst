@@ -7,14 +7,15 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is not signed off. The latest whole run is the sixth full pass (Hondarribia-LSU run record, Sixth full
-pass; run ``sixth-pass``, one ``make signoff`` in a clean clone). It passes routing, DRC, LVS, setup, electrical,
-the clock, IR and power checks, proves the final netlist equal to the RTL and to the synthesized netlist, and reads
-65.8 ps of core-clock skew at SS; hold is 3.1 ps short at FF on 6 scan links. ``make views`` built every view below
-from the final database of ``sixth-pass``: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports, and the
-timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's timing on
-all 132 arcs compared. The floorplan, pins and chains below hold for that database; figures that name a fifth-pass
-run come from the fifth pass, which has the same floorplan, and the open items are listed at the end.
+The block is signed off for release 1.0. Run ``release-pass`` is one ``make signoff`` in a clean clone at commit
+3b1216f (Hondarribia-LSU run record, Sixth full pass, sections Hold buffers for the failing endpoints alone and
+Release run). Its ``signoff run`` gave SIGNOFF PASS: it passes routing, DRC, LVS, setup and hold in every mode and
+corner, electrical, the clock, IR and power checks, proves the final netlist equal to the RTL and to the
+synthesized netlist, and the project's skew script reads 65.8 ps of core-clock skew at SS. ``make views`` builds
+every view below from that run's final database: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports,
+and the timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's
+timing on all 132 arcs compared. The floorplan, pins and chains below hold for that database; figures that name a
+fifth-pass run come from the fifth pass, which has the same floorplan, and the open items are listed at the end.
 
 Floorplan
 ---------
@@ -316,8 +317,9 @@ cluster's group 3's, and both tag macros group 2's. The flop order of each chain
 chains.
 
 The staggered shift simulation passed through every chain of the third pass's final netlist (4,244 shift edges,
-each group 1,061 pulses, run ``third-pass``). On the final netlists of the fourth and fifth passes it passes too
-(runs ``fourth-pass`` and ``fifth-pass``).
+each group 1,061 pulses, run ``third-pass``). On the final netlists of the fourth, fifth and sixth passes and of
+the release it passes too (runs ``fourth-pass``, ``fifth-pass``, ``sixth-pass`` and ``release-pass``, the last
+over 4,292 staggered shift edges).
 
 
 Timing models
@@ -451,6 +453,9 @@ pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites
    * - fifth pass (run ``fifth-pass``)
      - 50.94 mW; 1.417% (9.92 mV) on VDD at tag macro 1 and 1.233% (8.63 mV) on VSS at tag macro 0, met
      - 10.98 mW; 0.290% (2.03 mV) on VDD and 0.256% (1.79 mV) on VSS at the clock root, met
+   * - release (run ``release-pass``)
+     - 51.00 mW; 1.418% (9.93 mV) on VDD at tag macro 1 and 1.233% (8.63 mV) on VSS at tag macro 0, met
+     - 11.02 mW; 0.305% (2.13 mV) on VDD and 0.270% (1.89 mV) on VSS at the clock root, met
 
 The limit is 3% per rail at 1.25 times each peak, which is 2.4% at the peak itself. The block uses all of it,
 because it is fed from the bumps directly. Any drop in the bumps, the package or a chip-level grid adds to it and
@@ -474,25 +479,31 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``sixth-pass``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-pass``):
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Sixth pass
+     - Release
    * - hold
-     - 3.1 ps short at FF on 6 scan links (Q to SI) between flops of the odd eviction words, in every mode; the
-       ECO's second run inserted hold buffers on that database but left 77 router violations (run
-       ``sixth-eco-route``), so the views come from the database without them
-   * - slew
-     - met (the fifth pass's 79-load scan-enable net is split by the fanout bound)
+     - met in every mode and corner, +2.0 ps at FF; the ECO puts one hold buffer in front of each of the 26
+       endpoints that its swaps leave under 2 ps (``sixth-pass`` missed by 3.1 ps at FF on 6 scan links without them)
+   * - router's report
+     - the ECO's routing of the changed nets ended with 9 violations in the router's own report, at three of its
+       hold buffers (3 shorts on M2 and 6 spacing and end-of-line violations on M3, at *x* = 193 to 207 µm and
+       *y* = 3 to 12 µm), while sign-off's routing check read 0 violations and 0 shorts and DRC and LVS passed. The
+       difference is not explained. A round that routes the nets of such violations again ended with none in a
+       probe (``ripup-probe``) and is not in the release's flow
+   * - crossings
+     - the floorplan check's count of nets across the clusters' inner edges stays over its plan
+       (``signoff/pending``)
 
 For integration this means:
 
-* The GDS of ``sixth-pass`` is clean in the sign-off routing, DRC and LVS checks.
+* The GDS of ``release-pass`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
+  windows. The three places above are worth a look in the chip's own DRC.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
-* The timing models are true to the sixth pass's database. Their port arcs are the ones to budget against. The
-  hold miss lies on internal scan links and touches no port arc.
+* The timing models are true to the release's database. Their port arcs are the ones to budget against.
 * The bump plan's pad size and grid phase are unconfirmed.

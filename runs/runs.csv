@@ -78,3 +78,6 @@ eco-pin-access,eco-route.rst,"pin_access probe on the legalized database of the 
 fifth-clock-eco,route-fifth.rst,"third make signoff on the fifth pass's routed database at 1256ccf: ECO with clock phase and swaps only, finish, whole signoff run",16,53171,+4.0 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7934
 sixth-pass,route-sixth.rst,"make signoff at c563d41 in a clean clone: fanout bound 32 in the clock-tree repair, whole flow, ECO swaps, whole signoff run",16,53624,+9.1 (func SS extracted),0.0,"-3.1 (FF, 6 SI links)",0 (global route),"0 router violations; sign-off routing, DRC and LVS pass",7973
 sixth-eco-route,route-sixth.rst,"ECO second run on the sixth pass's routed database: 306 hold buffers, partial reroute",16,53930,+9.1 (SS; ECO's estimate),0.0,"+4.0 (FF; estimate on new nets)",0 (incremental),"two DRT-1231 restarts, then 77 violations held for six passes; stopped before finish",-
+sixth-hold-eco,route-sixth.rst,"make signoff at 0f14451 (sign-off again at 3b1216f) on the repeat of sixth-pass's stages: ECO second run with one hold buffer in front of each of the 26 endpoints under 2 ps, partial reroute, finish, whole signoff run",16,53650,+9.1 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"router's last pass 9 violations (3 M2 shorts) at three new hold buffers; sign-off routing (0 violations), DRC and LVS pass; SIGNOFF PASS",7975
+ripup-probe,route-sixth.rst,"probe on sixth-hold-eco's ECO database: wires of the 8 signal nets in the router's report removed and routed again",16,53650,-,-,-,-,"19, 1, 1, then 0 violations in 14 min",-
+release-pass,route-sixth.rst,"make signoff at 3b1216f in a clean clone (release 1.0): whole flow, ECO swaps and hold buffers for the 26 endpoints under 2 ps, finish, whole signoff run; repeats sixth-hold-eco to the figure",16,53650,+9.1 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"router's last pass 9 violations (3 M2 shorts) at three new hold buffers; sign-off routing (0 violations), DRC and LVS pass; SIGNOFF PASS",7975
