@@ -495,7 +495,7 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
        hold buffers (3 shorts on M2 and 6 spacing and end-of-line violations on M3, at *x* = 193 to 207 µm and
        *y* = 3 to 12 µm), while sign-off's routing check read 0 violations and 0 shorts and DRC and LVS passed. The
        difference is not explained. A round that routes the nets of such violations again ended with none in a
-       probe (``ripup-probe``) and is not in the release's flow
+       probe (``ripup-probe``); it is written but off in the flow
    * - crossings
      - the floorplan check's count of nets across the clusters' inner edges stays over its plan
        (``signoff/pending``)

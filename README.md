@@ -27,7 +27,7 @@ hand-off views from the final database; doc/integration.rst has the integration 
 What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`), and, on the
 final database, 9 violations that the router's own report kept at three of the ECO's hold buffers (3 shorts on M2)
 while sign-off's routing check read none and DRC and LVS passed (runs/route-sixth.rst). A round that routes the nets
-of such violations again ended with none in a probe (`ripup-probe`); it is not in the release's flow.
+of such violations again ended with none in a probe (`ripup-probe`); it is written (`ECO_RIPUP_ROUNDS` in flow/config.mk) but off until a whole run takes it to sign-off.
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
@@ -37,7 +37,7 @@ Release 1.0
 -----------
 
 Release 1.0 is built from commit 3b1216f, whose `make signoff` is run `release-pass`; the commits after it add only
-records, documents and the layout picture. `signoff run signoff/lsu.toml --release` on that run's database gave
+records, documents, the layout picture and the ECO's rip-up round, which is off. `signoff run signoff/lsu.toml --release` on that run's database gave
 SIGNOFF PASS (29 checks passed, the record of runs/signoff.csv among them). The hand-off views are built by `make views` and are not committed (doc/integration.rst, section
 Hand-off views).
 
