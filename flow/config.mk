@@ -140,9 +140,9 @@ export ECO_ROUTE = 1
 # ECO_ROUTE_END_ITERATION passes, as many as the detailed route allows. A start that stops on a pin
 # without an access point (DRT-1231) is followed by another with that pin's net unrouted,
 # ECO_ROUTE_ATTEMPTS starts at most. Violations left at the end have the wires of the signal nets
-# that they name removed and routed again, ECO_RIPUP_ROUNDS rounds at most. It is off until a whole
-# run has taken it to sign-off: one round on the release's ECO database took the router's 9 violations
-# to 0 (probe ripup-probe), but it also routes a clock leaf net again.
+# that they name removed and routed again, ECO_RIPUP_ROUNDS rounds at most: one round on the
+# release 1.0 ECO database took the router's 9 violations to 0 (probe ripup-probe), also routing
+# one clock leaf net again.
 export ECO_SLEW_FANOUT = 20
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # On the sixth pass's database the swaps left 6 hold endpoints under 0 ps, 26 under 2 ps (the swaps'
@@ -153,7 +153,7 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_INSERT_HOLD_MARGIN = 4
 export ECO_ROUTE_END_ITERATION = 15
 export ECO_ROUTE_ATTEMPTS = 4
-export ECO_RIPUP_ROUNDS = 0
+export ECO_RIPUP_ROUNDS = 2
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,4 +1,4 @@
-# Procedures that the ECO's two runs share (flow/eco.tcl and flow/eco_route.tcl).
+# Procedures that the ECO's runs share (flow/eco.tcl, flow/eco_route.tcl and flow/metal_eco.tcl).
 
 proc report_timing {step} {
   foreach corner $::env(CORNERS) {
@@ -48,5 +48,78 @@ proc load_timing {spef} {
       source $::env(LSU_FLOW_SDC)
       set_propagated_clock [all_clocks]
     }
+  }
+}
+
+# ROUTING
+# The router can stop with DRT-1231 (a pin without an access point) on a net whose wires it keeps.
+# The wires of each such pin's net are then removed as well, and the router starts again,
+# ECO_ROUTE_ATTEMPTS starts at most.
+proc route_changed {route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
+      error $message
+    }
+    set cleared 0
+    foreach {line pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO cannot find the pin $pin that the router named"
+      }
+      if {[[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 938 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point;\
+      removed the wires of $cleared of their nets, routing again."
+  }
+}
+
+# The signal nets that the router's report names, and the number of violations in it
+proc route_violations {report} {
+  if {![file exists $report]} { error "ECO cannot read the router's report $report" }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "ECO cannot find the net $name that the router named" }
+      if {![$net isSpecial]} { lappend names $name }
+    }
+  }
+  return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
+}
+
+# The router can also end its passes with a few violations between new nets and old nets whose
+# wires it keeps: on the sixth pass's database, 9 at three of the new hold buffers, 3 of them
+# shorts on M2, from its fifth pass to its fifteenth (run sixth-hold-eco). The wires of every signal
+# net that its report names are then removed, and those nets are routed again, ECO_RIPUP_ROUNDS
+# rounds at most. On that database one such round ended with no violation (probe ripup-probe).
+proc route_until_clean {route_args report} {
+  route_changed $route_args
+  for {set round 1} {$round <= $::env(ECO_RIPUP_ROUNDS)} {incr round} {
+    lassign [route_violations $report] count names
+    if {$count == 0} break
+    if {![llength $names]} {
+      utl::warn FLW 943 "ECO route left $count violations on supply nets alone, which it does not route again."
+      break
+    }
+    global_route -start_incremental
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+    utl::warn FLW 944 "ECO route left $count violations; round $round removed the wires of the [llength $names] signal nets\
+      they name ([join $names {, }]), routing again."
+    route_changed $route_args
   }
 }

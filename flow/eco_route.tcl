@@ -203,78 +203,10 @@ foreach net [$block getNets] {
 utl::info FLW 934 "ECO removed the wires of $rewired changed nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net whose wires it keeps.
-# The wires of each such pin's net are then removed as well, and the router starts again,
-# ECO_ROUTE_ATTEMPTS starts at most.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-proc route_changed {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$::route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
-      error $message
-    }
-    set cleared 0
-    foreach {line pin} $pins {
-      set iterm [$::block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO cannot find the pin $pin that the router named"
-      }
-      if {[[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr cleared
-      }
-    }
-    utl::warn FLW 938 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point;\
-      removed the wires of $cleared of their nets, routing again."
-  }
-}
-
-# The signal nets that the router's report names, and the number of violations in it
-proc route_violations {report} {
-  if {![file exists $report]} { error "ECO cannot read the router's report $report" }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} { error "ECO cannot find the net $name that the router named" }
-      if {![$net isSpecial]} { lappend names $name }
-    }
-  }
-  return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
-}
-
-route_changed
-# The router can also end its passes with a few violations between new nets and old nets whose
-# wires it keeps: on the sixth pass's database, 9 at three of the new hold buffers, 3 of them
-# shorts on M2, from its fifth pass to its fifteenth (run sixth-hold-eco). The wires of every signal
-# net that its report names are then removed, and those nets are routed again, ECO_RIPUP_ROUNDS
-# rounds at most. On that database one such round ended with no violation.
-for {set round 1} {$round <= $::env(ECO_RIPUP_ROUNDS)} {incr round} {
-  lassign [route_violations $drc_report] count names
-  if {$count == 0} break
-  if {![llength $names]} {
-    utl::warn FLW 943 "ECO route left $count violations on supply nets alone, which it does not route again."
-    break
-  }
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-  utl::warn FLW 944 "ECO route left $count violations; round $round removed the wires of the [llength $names] signal nets\
-    they name ([join $names {, }]), routing again."
-  route_changed
-}
+route_until_clean $route_args $drc_report
 lassign [route_violations $drc_report] count names
 if {$count > 0} {
   utl::warn FLW 945 "ECO route ends with $count violations on [llength $names] signal nets."

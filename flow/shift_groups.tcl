@@ -317,3 +317,7 @@ source [file dirname [info script]]/place_report.tcl
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_chains.tcl
+
+# SPARE CELLS
+# Placed after the chains are stitched, so that no spare flop joins a chain
+source [file dirname [info script]]/spare_cells.tcl

@@ -22,7 +22,7 @@ config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/{/^\# [A-Z ]*$$/!p;}' flow/
 keep_if_changed = set -eo pipefail; mkdir -p $(FLOW_STAMPS); { $(1); } | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 synth_inputs := $(FLOW_RTL) flow/synth.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 floorplan_inputs := flow/prepare_netlist.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-global_place_inputs := flow/layer_parasitics.tcl flow/shift_groups.tcl flow/scan_chains.tcl flow/place_report.tcl
+global_place_inputs := flow/layer_parasitics.tcl flow/shift_groups.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/place_report.tcl
 detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
 cts_inputs := flow/cts_setup.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 route_inputs := flow/fastroute.tcl flow/route_setup.tcl
@@ -99,7 +99,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.o
 	$(ORFS) do-finish do-gds
 
 # TARGETS
-.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan power-sources cts grt route eco final FORCE
+.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan check-spares power-sources cts grt route eco final FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -120,6 +120,10 @@ CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 check-floorplan: $(CHECK_ODB)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk \
 	  $(FLOW_WORK)/reports/asap7/lsu/base/synth_stat.txt
+
+# Spares by kind and their reach over the free core (flow/spare_cells.tcl)
+check-spares: $(CHECK_ODB)
+	openroad -python -exit -no_splash scripts/check_spares.py $(CHECK_ODB) $(SPARE_LIST)
 
 # Bump sites and the M9 straps they feed, as power.sources for signoff/lsu.toml
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb

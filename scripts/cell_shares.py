@@ -64,16 +64,19 @@ print(f"database {args.odb}")
 
 # CELL CLASSES
 # Tap, fill and decap cells have no logic function and are counted apart. Tie cells, clock gates,
-# clock and repair buffers count as standard cells.
+# clock and repair buffers count as standard cells. Spare cells and their ties (spare_*) are also
+# counted apart, and the shares below leave them out.
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 physical = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() in PHYSICAL_TYPES]
-cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_TYPES]
+placed = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_TYPES]
+spares = [inst for inst in placed if inst.getName().startswith("spare_")]
+cells = [inst for inst in placed if not inst.getName().startswith("spare_")]
 if not cells:
     stop("no standard cells in the database")
 physical_kinds = Counter(inst.getMaster().getType() for inst in physical)
-print(f"cells: {len(cells)} standard cells, {len(macros)} macros, and apart from them "
-      f"{physical_kinds['CORE_WELLTAP']} tap and {physical_kinds['CORE_SPACER']} fill or decap cells")
+print(f"cells: {len(cells)} standard cells, {len(macros)} macros, and apart from them {len(spares)} spare cells "
+      f"with their ties, {physical_kinds['CORE_WELLTAP']} tap and {physical_kinds['CORE_SPACER']} fill or decap cells")
 
 # SLVT SHARE
 slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_SL")]
@@ -81,8 +84,8 @@ slvt_share = 100 * len(slvt) / len(cells)
 flavours = Counter(inst.getMaster().getName().rsplit("_", 1)[-1] for inst in cells)
 print("threshold flavours: " + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())))
 judge(slvt_share <= args.slvt_max,
-      f"SLVT share {slvt_share:.1f}% ({len(slvt)} of {len(cells)} standard cells, tap, fill and decap cells "
-      f"and macros not counted; target at most {args.slvt_max:g}%)")
+      f"SLVT share {slvt_share:.1f}% ({len(slvt)} of {len(cells)} standard cells, spare, tap, fill and decap "
+      f"cells and macros not counted; target at most {args.slvt_max:g}%)")
 
 # HOLD BUFFERS
 # OpenROAD names the buffers of repair_timing -hold holdN, and the other repair and tree buffers
@@ -99,7 +102,7 @@ else:
     print("note: no holdN cells, so hold repair has not run on this database or inserted nothing")
 judge(hold_share < args.hold_max,
       f"hold-buffer area {hold_area:.1f} um2 is {hold_share:.2f}% of the standard-cell area {cell_area:.1f} um2 "
-      f"(macros, tap, fill and decap cells not counted; target under {args.hold_max:g}%)")
+      f"(macros, spare, tap, fill and decap cells not counted; target under {args.hold_max:g}%)")
 
 # OUTLINE
 die, core = block.getDieArea(), block.getCoreArea()
@@ -119,10 +122,13 @@ judge(abs(aspect - args.aspect) <= 0.01 * args.aspect,
 # against the core. The figure of this database, with scan, tree and repair cells, is reported.
 core_area = core_size[0] * core_size[1]
 macro_area = sum(map(area, macros))
+spare_area = sum(map(area, spares))
 utilization = 100 * (cell_area + macro_area) / core_area
 tap_area = sum(area(inst) for inst in physical if inst.getMaster().getType() == "CORE_WELLTAP")
 print(f"utilization: {utilization:.1f}% of the {core_area:.1f} um2 core ({cell_area:.1f} um2 standard cells, "
-      f"{macro_area:.1f} um2 macros; {100 * (cell_area + macro_area + tap_area) / core_area:.1f}% with the tap cells)")
+      f"{macro_area:.1f} um2 macros; {100 * (cell_area + macro_area + spare_area) / core_area:.1f}% with the "
+      f"{spare_area:.1f} um2 of spare cells, {100 * (cell_area + macro_area + spare_area + tap_area) / core_area:.1f}% "
+      f"with the tap cells too)")
 synthesized = load(args.synth_odb)
 synth_dbu = synthesized.getDefUnits()
 synth_cells = [inst for inst in synthesized.getInsts() if not inst.getMaster().isBlock()]

@@ -96,7 +96,9 @@ print(f"checking {odb_path}")
 
 flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
 test_control = {inst.getName() for inst in flops if inst.getName().startswith("u_test_clock.")}
-scan_flops = {inst.getName() for inst in flops} - test_control
+# Spare flops are a test exclusion: tied off and unused, they hold no state of the design.
+spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_")}
+scan_flops = {inst.getName() for inst in flops} - test_control - spare_flops
 
 # TRACE
 chains = []
@@ -141,10 +143,10 @@ check(not broken, f"{CHAINS} chains each run from scan_in[c] to scan_out[c] ({';
 
 # MEMBERSHIP
 missing = sorted(scan_flops - set(chain_of))
-stray = sorted(set(chain_of) & test_control)
+stray = sorted(set(chain_of) & (test_control | spare_flops))
 check(not missing and not stray,
-      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control flops in none"
-      f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': test control chained ' + ', '.join(stray) if stray else ''}")
+      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control and {len(spare_flops)} spare flops in none"
+      f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': test control or spare chained ' + ', '.join(stray) if stray else ''}")
 
 # LENGTHS
 lengths = [len(chain["flops"]) for chain in chains]

@@ -328,7 +328,8 @@ def source_of(net, depth=0):
     return source_of(inst.findITerm(pin).getNet(), depth + 1) if pin else None
 
 
-flops = [inst for inst in insts if re.match(r"(SDFH|DFFHQN)", inst.getMaster().getName())]
+# Spare flops stand outside the chains (scripts/check_spares.py holds them).
+flops = [inst for inst in insts if re.match(r"(SDFH|DFFHQN)", inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
 test_control = [inst for inst in flops if inst.getName().startswith("u_test_clock.")]
 scan = [inst for inst in flops if inst not in test_control]
 plain = [inst.getName() for inst in scan if not inst.getMaster().getName().startswith("SDFH")]

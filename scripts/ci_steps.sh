@@ -43,6 +43,7 @@ step "flow to global placement" make ci-place
 step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --no-print-directory ci-place-odb)"'
 step "floorplan check" make check-floorplan
 step "scan chain check" make check-chains
+step "spare cell check" make check-spares
 step "signoff function" function_result
 
 for name in "${misses[@]}"; do

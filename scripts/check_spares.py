@@ -1,0 +1,158 @@
+import math
+import re
+import sys
+
+import odb
+
+PREFIX = "spare_"
+KINDS = {
+    "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L",
+    "inv": "INVx2_ASAP7_75t_L",
+    "aoi22": "AOI22x1_ASAP7_75t_L",
+    "oai22": "OAI22x1_ASAP7_75t_L",
+    "buf": "BUFx2_ASAP7_75t_L",
+    "flop": "DFFHQNx1_ASAP7_75t_L",
+    "tie": "TIELOx1_ASAP7_75t_L",
+}
+SHARE_PERCENT = (0.75, 1.25)
+REACH_UM = 20.0
+HALO_UM = 1.08
+CHANNEL_UM = 10.044
+SAMPLE_UM = 1.0
+
+failures = []
+
+
+def check(ok, text):
+    print(("pass  " if ok else "FAIL  ") + text)
+    if not ok:
+        failures.append(text)
+
+
+# DATABASE
+odb_path = sys.argv[1]
+list_path = sys.argv[2] if len(sys.argv) > 2 else None
+db = odb.dbDatabase.create()
+odb.read_db(db, odb_path)
+block = db.getChip().getBlock()
+dbu = block.getDefUnits()
+um = lambda value: value / dbu
+print(f"checking {odb_path}")
+
+# SPARES BY KIND
+# An instance spare_N_KIND_M is one spare of KIND in cluster N, and spare_N_tie ties its inputs.
+insts = list(block.getInsts())
+spares = [inst for inst in insts if inst.getName().startswith(PREFIX)]
+by_kind = {kind: [] for kind in KINDS}
+strays = []
+for inst in spares:
+    match = re.fullmatch(PREFIX + r"(\d+)_([a-z0-9]+?)(_\d+)?", inst.getName())
+    kind = match[2] if match else None
+    if kind not in KINDS or inst.getMaster().getName() != KINDS[kind]:
+        strays.append(inst.getName())
+        continue
+    by_kind[kind].append(inst)
+clusters = len(by_kind["tie"])
+counts = ", ".join(f"{len(found)} {kind}" for kind, found in by_kind.items())
+check(not strays and clusters > 0 and all(found for found in by_kind.values()),
+      f"spares by kind: {counts} ({len(strays)} with another name or master{': ' + strays[0] if strays else ''})")
+
+standard = [inst for inst in insts if not inst.getMaster().isBlock()
+            and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+            and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+gates = [inst for inst in spares if inst not in by_kind["tie"]]
+share = 100.0 * len(gates) / max(1, len(standard))
+check(SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1],
+      f"{len(gates)} spares are {share:.2f}% of {len(standard)} standard cells (ties, taps and fill not counted; "
+      f"{SHARE_PERCENT[0]} to {SHARE_PERCENT[1]}% planned)")
+
+# TIES, CLOCKS, OUTPUTS AND DONT_TOUCH
+# Every input of a spare is on its own cluster's tie net, but a flop's clock, which is on a clock
+# net. Outputs drive nothing, and only the flops may be touched by the tools.
+loose = []
+for inst in gates:
+    cluster = inst.getName().split("_")[1]
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        net = iterm.getNet()
+        if inst in by_kind["flop"] and mterm.getName() == "CLK":
+            if net is None or net.getSigType() != "CLOCK" and not net.getName().startswith(("clknet", "u_test_clock")):
+                loose.append(f"{inst.getName()}/CLK")
+        elif mterm.getIoType() == "INPUT":
+            if net is None or net.getName() != f"{PREFIX}{cluster}_tie_low":
+                loose.append(f"{inst.getName()}/{mterm.getName()}")
+        elif net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            loose.append(f"{inst.getName()}/{mterm.getName()}")
+check(not loose, f"every spare input on its cluster's tie and every flop clock on a clock net, every output open ({len(loose)} not{': ' + ', '.join(loose[:3]) if loose else ''})")
+touchable = [inst.getName() for inst in spares if inst.isDoNotTouch() == (inst in by_kind["flop"])]
+check(not touchable, f"spare gates and ties dont_touch, spare flops not ({len(touchable)} not{': ' + touchable[0] if touchable else ''})")
+unplaced = [inst.getName() for inst in spares if not inst.isPlaced()]
+check(not unplaced, f"every spare placed ({len(unplaced)} not)")
+
+# REACH
+# The free core is the core less the macros with their halo and each macro's channel on its pin side,
+# which holds no spares. The channels are measured apart.
+core = block.getCoreArea()
+keepouts = []
+channels = []
+for inst in insts:
+    if not inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    left, bottom, right, top = um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())
+    keepouts.append((left - HALO_UM, bottom - HALO_UM, right + HALO_UM, top + HALO_UM))
+    if inst.getOrient() == "MY":
+        channels.append((right, um(core.yMin()), right + CHANNEL_UM, top))
+    else:
+        channels.append((left - CHANNEL_UM, um(core.yMin()), left, top))
+inside = lambda x, y, boxes: any(a <= x <= c and b <= y <= d for a, b, c, d in boxes)
+free_points = []
+channel_points = []
+x = um(core.xMin()) + SAMPLE_UM / 2
+while x < um(core.xMax()):
+    y = um(core.yMin()) + SAMPLE_UM / 2
+    while y < um(core.yMax()):
+        if not inside(x, y, keepouts):
+            (channel_points if inside(x, y, channels) else free_points).append((x, y))
+        y += SAMPLE_UM
+    x += SAMPLE_UM
+check(bool(free_points), f"{len(free_points)} um2 of free core and {len(channel_points)} um2 of macro channels sampled")
+
+centre = lambda inst: (um(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, um(inst.getBBox().yMin() + inst.getBBox().yMax()) / 2)
+in_channels = [inst.getName() for inst in spares if inside(*centre(inst), channels) or inside(*centre(inst), keepouts)]
+check(not in_channels, f"no spare in a macro channel or halo ({len(in_channels)}{': ' + in_channels[0] if in_channels else ''})")
+
+
+def furthest(points, places):
+    worst, where = 0.0, None
+    for x, y in points:
+        nearest = min(math.hypot(x - px, y - py) for px, py in places)
+        if nearest > worst:
+            worst, where = nearest, (x, y)
+    return worst, where
+
+
+for kind in KINDS:
+    places = [centre(inst) for inst in by_kind[kind]]
+    if not places or not free_points:
+        check(False, f"reach of {kind}: no spare of this kind")
+        continue
+    worst, where = furthest(free_points, places)
+    channel_worst, _ = furthest(channel_points, places) if channel_points else (0.0, None)
+    check(worst <= REACH_UM, f"every free point within {worst:.1f} um of a spare {kind} (at most {REACH_UM}; worst at "
+          f"{where[0]:.1f}, {where[1]:.1f} um), macro channels within {channel_worst:.1f} um")
+
+# LIST
+if list_path:
+    with open(list_path, "w") as handle:
+        handle.write("# instance master x_um y_um orientation\n")
+        for inst in sorted(spares, key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item.getName())]):
+            x_dbu, y_dbu = inst.getLocation()
+            handle.write(f"{inst.getName()} {inst.getMaster().getName()} {um(x_dbu):.3f} {um(y_dbu):.3f} {inst.getOrient()}\n")
+    print(f"wrote {list_path}")
+
+print(f"\n{'FAIL' if failures else 'PASS'}: {len(failures)} failed")
+sys.exit(1 if failures else 0)
