@@ -24,10 +24,12 @@ set cluster_cells {
 set tie_master TIELOx1_ASAP7_75t_L
 set tie_output L
 
-# The spares make about 1% of the standard cells, and no point of the free core may lie further
-# than the reach from a cluster.
-set spare_share 0.01
-set reach 20.0
+# The spares make about 1% of the standard cells at the end. The tree and the repairs add about
+# 22% to the cells after global placement (43,946 to 53,650 in run release-pass), so the count is
+# 1.2% of the cells here. No point of the free core may lie further than 20 um from a spare of
+# each kind. A cluster is about 5 um long and legalization moves it, so the grid is planned to 16.
+set spare_share 0.012
+set reach 16.0
 
 # KEEP-OUTS
 # Macros with their halo, and each macro's channel on its pin side, from the core's south edge to
@@ -70,23 +72,94 @@ for {set x [expr {$core_left + 0.5}]} {$x < $core_right} {set x [expr {$x + 1.0}
 }
 set free_area [llength $samples]
 
-# COUNT AND PITCH
-# Taps and macros are not counted. The clusters stand on a square grid whose pitch gives the count
-# over the free core, and a grid point that falls on a keep-out is dropped.
-set cells 0
+# REGIONS
+# The strips over the bank clusters and the centre between them, split where each cluster's
+# innermost channel ends. The channels below the strips hold no spares.
+set centre_x [expr {($core_left + $core_right) / 2}]
+set west_edge $core_left
+set east_edge $core_right
+set strip_bottom $core_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu) - $halo - $channel}]
+  set right [expr {[$box xMax] / double($dbu) + $halo + $channel}]
+  if {$left + $right < 2 * $centre_x} {
+    set west_edge [expr {max($west_edge, $right)}]
+  } else {
+    set east_edge [expr {min($east_edge, $left)}]
+  }
+  set strip_bottom [expr {max($strip_bottom, [$box yMax] / double($dbu) + $halo)}]
+}
+set regions [dict create \
+  west [list $core_left $strip_bottom $west_edge $core_top] \
+  centre [list $west_edge $core_bottom $east_edge $core_top] \
+  east [list $east_edge $strip_bottom $core_right $core_top]]
+
+# COUNT AND GRID
+# Each region gets clusters in proportion to the cells placed in it, so the dense centre gets more.
+# They stand on an even grid of rows and columns about as far apart as the region's free area per
+# cluster. A point where the cluster would touch a keep-out moves along its row to the nearest
+# place where it fits, and is dropped if there is none within half a column. Taps and macros are
+# not counted.
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  incr cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict incr cells all
+  dict for {name box} $regions {
+    if {[inside $x $y [list $box]]} { dict incr cells $name }
+  }
 }
 set per_cluster [expr {[llength $cluster_cells] / 2}]
-set wanted [expr {int(ceil($spare_share * $cells / $per_cluster))}]
-set pitch [expr {sqrt($free_area / double($wanted))}]
-set points {}
-for {set x [expr {$core_left + $pitch / 2}]} {$x < $core_right} {set x [expr {$x + $pitch}]} {
-  for {set y [expr {$core_bottom + $pitch / 2}]} {$y < $core_top} {set y [expr {$y + $pitch}]} {
-    if {[free $x $y]} { lappend points [list $x $y] }
+set wanted [expr {int(ceil($spare_share * [dict get $cells all] / $per_cluster))}]
+set in_regions [tcl::mathop::+ {*}[lmap name [dict keys $regions] { dict get $cells $name }]]
+
+set cluster_length 0.0
+foreach master_name [concat $tie_master [dict values $cluster_cells]] {
+  set cluster_length [expr {$cluster_length + [[[ord::get_db] findMaster $master_name] getWidth] / double($dbu)}]
+}
+proc fitted {x y span length} {
+  for {set step 0.0} {$step <= $span} {set step [expr {$step + 0.5}]} {
+    foreach candidate [list [expr {$x - $step}] [expr {$x + $step}]] {
+      set left [expr {$candidate - $length / 2 - 0.5}]
+      set right [expr {$candidate + $length / 2 + 0.5}]
+      if {[free $left $y] && [free $candidate $y] && [free $right $y]} { return [list $candidate $y] }
+    }
   }
+  return {}
+}
+
+set points {}
+set plan {}
+dict for {name box} $regions {
+  lassign $box left bottom right top
+  set free_area 0
+  foreach sample $samples {
+    if {[inside {*}$sample [list $box]]} { incr free_area }
+  }
+  set count [expr {max(1, round($wanted * [dict get $cells $name] / double($in_regions)))}]
+  set pitch [expr {sqrt($free_area / double($count))}]
+  set rows [expr {max(1, round(($top - $bottom) / $pitch))}]
+  set columns [expr {int(ceil($count / double($rows)))}]
+  set column_pitch [expr {($right - $left) / $columns}]
+  set row_pitch [expr {($top - $bottom) / $rows}]
+  set placed 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set point [fitted [expr {$left + ($column + 0.5) * $column_pitch}] [expr {$bottom + ($row + 0.5) * $row_pitch}] \
+        [expr {$column_pitch / 2}] $cluster_length]
+      if {[llength $point]} {
+        lappend points $point
+        incr placed
+      }
+    }
+  }
+  lappend plan [format "%s %d cells, %d clusters in %d rows of %.1f um by %.1f um over %d um2" \
+    $name [dict get $cells $name] $placed $rows $column_pitch $row_pitch $free_area]
 }
 
 # REACH
@@ -113,7 +186,9 @@ set added 0
 while 1 {
   lassign [furthest $samples $points] worst distance
   if {$distance <= $reach} break
-  lappend points $worst
+  set point [fitted {*}$worst $reach $cluster_length]
+  if {![llength $point]} { error "no room for a spare cluster near [format {%.1f %.1f} {*}$worst] um" }
+  lappend points $point
   incr added
 }
 
@@ -126,7 +201,7 @@ foreach point $points {
   lassign $point x y
   set row [expr {int(floor(($y - $core_bottom) / 0.27))}]
   set y_dbu [expr {round(($core_bottom + $row * 0.27) * $dbu)}]
-  set x_dbu [expr {round($x * $dbu)}]
+  set x_dbu [expr {round(($x - $cluster_length / 2) * $dbu)}]
   set prefix spare_$index
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
@@ -163,5 +238,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 910 [format "Spare cells: %d clusters of %d (%d on a %.1f um grid over %.0f um2 of free core, %d more for the %.0f um reach), %d spares for %d cells." \
-  $index $per_cluster [expr {$index - $added}] $pitch $free_area $added $reach [expr {$index * $per_cluster}] $cells]
+utl::info FLW 910 [format "Spare cells: %d clusters of %d (%s; %d more for the %.0f um reach), %d spares for %d cells." \
+  $index $per_cluster [join $plan {, }] $added $reach [expr {$index * $per_cluster}] [dict get $cells all]]

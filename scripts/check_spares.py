@@ -15,7 +15,7 @@ KINDS = {
     "flop": "DFFHQNx1_ASAP7_75t_L",
     "tie": "TIELOx1_ASAP7_75t_L",
 }
-SHARE_PERCENT = (0.75, 1.25)
+SHARE_PERCENT = (0.75, 1.5)
 REACH_UM = 20.0
 HALO_UM = 1.08
 CHANNEL_UM = 10.044
@@ -65,7 +65,7 @@ gates = [inst for inst in spares if inst not in by_kind["tie"]]
 share = 100.0 * len(gates) / max(1, len(standard))
 check(SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1],
       f"{len(gates)} spares are {share:.2f}% of {len(standard)} standard cells (ties, taps and fill not counted; "
-      f"{SHARE_PERCENT[0]} to {SHARE_PERCENT[1]}% planned)")
+      f"{SHARE_PERCENT[0]} to {SHARE_PERCENT[1]}% allowed, 1% planned at the end)")
 
 # TIES, CLOCKS, OUTPUTS AND DONT_TOUCH
 # Every input of a spare is on its own cluster's tie net, but a flop's clock, which is on a clock
