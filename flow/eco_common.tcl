@@ -52,17 +52,30 @@ proc load_timing {spef} {
 }
 
 # ROUTING
-# The router can stop with DRT-1231 (a pin without an access point) on a net whose wires it keeps.
-# The wires of each such pin's net are then removed as well, and the router starts again,
-# ECO_ROUTE_ATTEMPTS starts at most.
-proc route_changed {route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} return
+# Each detailed route of an ECO runs in an OpenROAD session of its own. The router keeps the markers
+# of an earlier start in the block and writes them into the report of the next start in the same
+# session: in run release-pass, 9 markers of a start that had stopped on DRT-1231 ended the report,
+# though the written wires held none of them. A start that stops on a pin without an access point
+# (DRT-1231) has the wires of that pin's net removed, and a route that leaves violations has the
+# wires of the signal nets that the report names removed and routed globally again. Either way the
+# database goes to the next session (flow/eco_reroute.tcl), ECO_ROUTE_ATTEMPTS stopped starts and
+# ECO_RIPUP_ROUNDS rounds at most. The procedure returns 1 once the route is final.
+proc route_session {route_args report next_odb} {
+  set state_file [file rootname $next_odb].state
+  lassign {0 0} restarts rounds
+  if {[file exists $state_file]} {
+    set file [open $state_file]
+    lassign [read $file] restarts rounds
+    close $file
+  }
+  file delete $next_odb
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
+    if {$restarts + 1 >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
       error $message
     }
     set cleared 0
@@ -76,9 +89,35 @@ proc route_changed {route_args} {
         incr cleared
       }
     }
-    utl::warn FLW 938 "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point;\
-      removed the wires of $cleared of their nets, routing again."
+    incr restarts
+    utl::warn FLW 938 "ECO route start stopped on [expr {[llength $pins] / 2}] pins without an access point;\
+      removed the wires of $cleared of their nets, routing again in a new session."
+  } else {
+    lassign [route_violations $report] count names
+    if {$count == 0 || $rounds >= $::env(ECO_RIPUP_ROUNDS)} {
+      if {$count > 0} { utl::warn FLW 945 "ECO route ends with $count violations on [llength $names] signal nets." }
+      return 1
+    }
+    if {![llength $names]} {
+      utl::warn FLW 943 "ECO route left $count violations on supply nets alone, which it does not route again."
+      return 1
+    }
+    global_route -start_incremental
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+    incr rounds
+    utl::warn FLW 944 "ECO route left $count violations; round $rounds removed the wires of the [llength $names] signal\
+      nets they name ([join $names {, }]), routing again in a new session."
   }
+
+  set file [open $state_file w]
+  puts $file "$restarts $rounds"
+  close $file
+  write_db $next_odb
+  return 0
 }
 
 # The signal nets that the router's report names, and the number of violations in it
@@ -96,30 +135,4 @@ proc route_violations {report} {
     }
   }
   return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
-}
-
-# The router can also end its passes with a few violations between new nets and old nets whose
-# wires it keeps: on the sixth pass's database, 9 at three of the new hold buffers, 3 of them
-# shorts on M2, from its fifth pass to its fifteenth (run sixth-hold-eco). The wires of every signal
-# net that its report names are then removed, and those nets are routed again, ECO_RIPUP_ROUNDS
-# rounds at most. On that database one such round ended with no violation (probe ripup-probe).
-proc route_until_clean {route_args report} {
-  route_changed $route_args
-  for {set round 1} {$round <= $::env(ECO_RIPUP_ROUNDS)} {incr round} {
-    lassign [route_violations $report] count names
-    if {$count == 0} break
-    if {![llength $names]} {
-      utl::warn FLW 943 "ECO route left $count violations on supply nets alone, which it does not route again."
-      break
-    }
-    global_route -start_incremental
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-    utl::warn FLW 944 "ECO route left $count violations; round $round removed the wires of the [llength $names] signal nets\
-      they name ([join $names {, }]), routing again."
-    route_changed $route_args
-  }
 }

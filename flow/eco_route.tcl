@@ -203,19 +203,6 @@ foreach net [$block getNets] {
 utl::info FLW 934 "ECO removed the wires of $rewired changed nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-route_until_clean $route_args $drc_report
-lassign [route_violations $drc_report] count names
-if {$count > 0} {
-  utl::warn FLW 945 "ECO route ends with $count violations on [llength $names] signal nets."
-}
-utl::info FLW 935 [format "ECO routed the changed nets after %.1f min, with %d violations left." \
-  [expr {([clock seconds] - $::start_seconds) / 60.0}] $count]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_route.sdc
+# ROUTE
+# The route ends here or in further sessions of flow/eco_reroute.tcl, which finish the stage.
+source [file join [file dirname $eco_common] eco_route_end.tcl]

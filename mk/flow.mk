@@ -26,7 +26,8 @@ global_place_inputs := flow/layer_parasitics.tcl flow/shift_groups.tcl flow/scan
 detail_place_inputs := flow/release_channels.tcl flow/place_report.tcl
 cts_inputs := flow/cts_setup.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/place_report.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 route_inputs := flow/fastroute.tcl flow/route_setup.tcl
-eco_inputs := flow/eco_extract.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+eco_inputs := flow/eco_extract.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_end.tcl \
+  flow/eco_reroute.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
@@ -82,14 +83,22 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS
 # The ECO takes the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so finish reads
 # the repaired database under the flow's own name. Its first run swaps threshold flavours on the
 # extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds buffers for what is
-# left and routes the nets that they change (flow/eco_route.tcl).
+# left and routes the nets that they change (flow/eco_route.tcl). A route that must start again
+# leaves 5_4_eco_reroute.odb, and each further session (flow/eco_reroute.tcl) routes it in a new
+# OpenROAD process, six sessions at most.
+ECO_REROUTE := $(FLOW_RESULTS)/5_4_eco_reroute.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef \
-	  $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_RESULTS)/5_4_eco_route.sdc
+	  $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_RESULTS)/5_4_eco_route.sdc $(ECO_REROUTE) $(basename $(ECO_REROUTE)).state
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	if [ "$(ECO_ROUTE)" = 1 ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
+	  for session in 2 3 4 5 6; do \
+	    [ -f $(ECO_REROUTE) ] || break; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$session || exit 1; \
+	  done; \
+	  [ ! -f $(ECO_REROUTE) ] || { echo "ECO route still not final after six sessions"; exit 1; }; \
 	  cp $(FLOW_RESULTS)/5_4_eco_route.odb $@ && cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	else \
 	  cp $(FLOW_RESULTS)/5_4_eco.odb $@ && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
