@@ -27,14 +27,15 @@ set tie_output L
 # The spares make about 1% of the standard cells at the end. The tree and the repairs add about
 # 22% to the cells after global placement (43,946 to 53,650 in run release-pass), so the count is
 # 1.2% of the cells here. No point of the free core may lie further than 20 um from a spare of
-# each kind. A cluster is about 5 um long and legalization moves it, so the grid is planned to 16.
+# each kind. A cluster is 4.3 um long and legalization moves it, so the grid is planned to 16.
 set spare_share 0.012
 set reach 16.0
 
 # KEEP-OUTS
 # Macros with their halo, and each macro's channel on its pin side, from the core's south edge to
 # the macro's top, as flow/macros.tcl lays them out.
-set halo $::env(MACRO_ROWS_HALO_X)
+# The placement stage does not see MACRO_ROWS_HALO_X, so the halo is repeated here.
+set halo 1.08
 set channel 10.044
 set ::spare_keepouts {}
 set ::spare_channels {}
