@@ -46,6 +46,58 @@ foreach inst [$design getInsts] {
 detailed_placement
 utl::info FLW 916 "Moved $moved_leaves leaf clock buffers to the centre of their registers."
 
+# SPARE FLOPS
+# The tree builder can hang a lone spare flop on an upper net of its group's tree, beside the
+# buffers, where the balancing below cannot delay it: in the first release 1.1 run one such flop
+# arrived 42 ps before every other register. Each spare flop moves to the nearest leaf net under the
+# same root, a net whose loads are all registers and dummy loads.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set leaf_nets {}
+foreach inst [$design getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} { dict lappend leaf_nets [[tree_root $net] getName] [list $net {*}[$inst getLocation]] }
+}
+set moved_spares 0
+foreach inst [$design getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  set root [[tree_root [$clock getNet]] getName]
+  if {![dict exists $leaf_nets $root]} { utl::error FLW 917 "No leaf net under $root for [$inst getName]." }
+  lassign [$inst getLocation] x y
+  set nearest [lindex [lsort -integer -index 1 [lmap entry [dict get $leaf_nets $root] {
+    lassign $entry net net_x net_y
+    list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]
+  }]] 0 0]
+  if {$nearest eq [$clock getNet]} continue
+  $clock disconnect
+  $clock connect $nearest
+  incr moved_spares
+}
+utl::info FLW 918 "Moved $moved_spares spare flops to the nearest leaf net of their group's tree."
+
 # LATENCY BALANCING
 source [file join [file dirname [info script]] cts_balance.tcl]
 
