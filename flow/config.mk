@@ -147,9 +147,10 @@ export ECO_ROUTE = 1
 export ECO_SLEW_FANOUT = 20
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # On the sixth pass's database the swaps left 6 hold endpoints under 0 ps, 26 under 2 ps (the swaps'
-# own margin) and 317 under 4 ps, at either corner.
+# own margin) and 317 under 4 ps, at either corner. In run r11-gate 23 endpoints still missed hold
+# after three buffers each, so a chain may be six long.
 export ECO_HOLD_ENDPOINT_SLACK = 2
-export ECO_HOLD_CHAIN = 3
+export ECO_HOLD_CHAIN = 6
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_INSERT_HOLD_MARGIN = 4
 export ECO_ROUTE_END_ITERATION = 15

@@ -46,6 +46,34 @@ foreach inst [$design getInsts] {
 detailed_placement
 utl::info FLW 916 "Moved $moved_leaves leaf clock buffers to the centre of their registers."
 
+# GATE ROOT BUFFERS
+# A clock gate's output drives one root buffer, which the tree builder can leave far from the gate.
+# In run r11-gate an ICGx1 drove its root buffer over 12 um of a bank channel, and its routed output
+# slew came out at 141 ps at SS; its registers were clocked about 100 ps late, and 40 of the 50
+# routed hold misses were on them, though the estimate at the tree had judged that subtree early.
+# Every root buffer more than 4 um from its gate moves beside the gate, so that the gate's
+# output net is short and the buffer drives the distance.
+set moved_roots 0
+foreach inst [$design getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} continue
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  if {abs($gate_x - $root_x) + abs($gate_y - $root_y) <= 4 * $dbu} continue
+  $root setLocation $gate_x $gate_y
+  $root setPlacementStatus PLACED
+  incr moved_roots
+}
+detailed_placement
+utl::info FLW 919 "Moved $moved_roots gate root buffers beside their clock gates."
+
 # SPARE FLOPS
 # The tree builder can hang a lone spare flop on an upper net of its group's tree, beside the
 # buffers, where the balancing below cannot delay it: in the first release 1.1 run one such flop
