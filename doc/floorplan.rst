@@ -673,6 +673,95 @@ east of it. Its third full pass left 1,637 of 1,745 routing violations in the st
 (Hondarribia-LSU run record, Placement regions for the eviction words and the merge).
 
 
+Spare cells
+-----------
+
+Spare cells let a later logic fix go in by a change of the metal layers alone. ``flow/spare_cells.tcl`` places them
+right after global placement, once the chains are stitched, so that detailed placement legalizes them with the rest
+and no spare joins a chain.
+
+A cluster holds ten cells and one tie cell, all from cells that the flow's don't-use list allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Kind
+     - Master
+     - Count in a cluster
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2, so that an inverter pair fits in one cluster
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1, driving ``spare_N_tie_low``
+
+Every register of the design is a ``DFFHQN`` from synthesis, swapped for the ``SDFH`` scan flop after
+floorplanning. The don't-use list bars ``SDF*`` so that repair never adds a scan flop, so the spare flop is the
+``DFFHQNx1`` that synthesis maps to. The gates take the LVT flavour of most of the logic. An instance is named
+``spare_N_KIND_M`` (cluster *N*), so a later change finds the spares by name. Every input of a cluster is on its
+tie net and every output is open. The spare gates, the ties and the tie nets are dont_touch. The flops are not,
+because the tree builder stops on a dont_touch flop.
+
+The flop's clock pin is on the clock of the shift group around it, so the tree reaches it and a change can use it as
+it stands. We first tied it to the tie net, which puts no load on the tree. On a database of that kind, OpenSTA's
+``check_setup`` listed every spare flop's clock pin as an unclocked register pin, and sign-off's ``constrained``
+check asks for a clean ``check_setup``. The cost is about 60 sinks on a tree of about 8,700.
+
+The spare flops are outside the scan chains. Their data input is tied low and their output drives nothing, so they
+hold no state of the design and no fault on them can reach an output. A chain through them would also have to be
+cut by a later change that uses one. ``scripts/check_chains.py`` counts them apart and fails if one is chained. A
+spare flop that a change puts to use is not scanned, and its logic is then outside the scan test.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+About 1% of the placed standard cells are spares. The tree and the repairs add about 22% to the cells after global
+placement (43,946 to 53,650 in ``release-pass``), so the count is 1.2% of the cells at global placement, 53
+clusters of ten for the release's 44,000.
+
+Spares go where the logic is. The free core is the core less the macros with their 1.08 µm halos and less each
+macro's 10.044 µm channel on its pin side, from the core's south edge to the macro's top. The channels hold no
+spares. The free core is then the centre between the clusters' inner channels (6,941 µm²) and the two strips over
+the clusters (1,900 µm² each), 10,911 µm² in all, sampled on a 1 µm grid. Each region gets clusters in proportion
+to the cells placed in it after global placement. In ``fourth-pass`` the centre held 64% and each strip about 41%
+of its area, so the centre gets about four fifths of the clusters.
+
+In a region with *A* µm² free and *n* clusters, the clusters stand in round(*h* / √(*A* / *n*)) rows over the
+region's height *h*, with as many columns as *n* needs, and each grid point moves along its row to where the whole
+cluster clears every keep-out. A point of the free core then lies at most half a column and half a row from a
+cluster. On the centre's 127.8 × 59.9 µm with about 44 clusters that is 5 rows 14 µm by 12 µm apart, at most 9.2 µm
+from a cluster. On a strip's 74.7 × 25.2 µm with 5 to 8 clusters it is one or two rows, at most 14.7 µm. The target
+is 20 µm from a spare of each kind. A cluster is 4.3 µm long and legalization moves its cells, so the planned grid
+must reach within 16 µm, and a point further than that gets a cluster of its own.
+
+A point deep in a bank channel lies up to about 47 µm from the nearest spare, in the strip above. A change in a
+channel therefore takes a spare from the strip, over at most 35 µm of wire down the channel.
+
+``scripts/check_spares.py`` (``make check-spares``) counts the spares by kind and holds their share of the standard
+cells between 0.75% and 1.5%, their ties, open outputs and dont_touch flags, and the largest distance from a point
+of the free core to the nearest spare of each kind to 20 µm. It prints the channels' figure apart. CI runs it after
+global placement, and ``make views`` writes the spare-cell list with it. On release 1.0's final database, which has
+no spares, it fails on every kind.
+
 Checks
 ------
 
@@ -698,8 +787,9 @@ floorplan and scan targets:
 * four shift groups of equal counts, contiguous in *x*, with each macro clocked from the group around its pin edge,
   and each macro's group printed
 
-``scripts/check_chains.py`` (``make check-chains``) holds the 16 chains and the macro groups. CI runs both on the
-database after global placement. The pair items pass on ``fourth-pass`` and fail on the stacked column's database of
+``scripts/check_chains.py`` (``make check-chains``) holds the 16 chains and the macro groups, and
+``scripts/check_spares.py`` the spare cells (`Spare cells`_). CI runs all three on the database after global
+placement. The pair items pass on ``fourth-pass`` and fail on the stacked column's database of
 ``fp-clusters``.
 
 Still open

@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
 # GDS, abstract, timing models for the functional and shift modes at both corners, netlist, SPEF,
-# SDC, scan definition and the IR reports of both peak loads, all from the final database. Every
-# step runs even after a failed one, and the target fails if any step failed. A step also runs
-# alone (make views-models), and then builds nothing of the flow and fails on a missing file.
+# SDC, scan definition, the IR reports of both peak loads and the spare-cell list, all from the
+# final database. Every step runs even after a failed one, and the target fails if any step failed.
+# A step also runs alone (make views-models), and then builds nothing of the flow and fails on a
+# missing file.
 VIEW_DIR := build/views
 VIEW_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEW_ORFS := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(VIEW_DIR)/orfs
-VIEW_STEPS := files abstract models compare scan ir
+VIEW_STEPS := files abstract models compare scan ir spares
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 
@@ -112,3 +113,10 @@ VIEW_IR_RUNS := build/signoff/lsu-func build/signoff/lsu-shift-peak
 views-ir:
 	@mkdir -p $(VIEW_DIR)/ir
 	python3 scripts/ir_report.py --odb $(VIEW_ODB) --out $(VIEW_DIR)/ir $(VIEW_IR_RUNS)
+
+# SPARE CELLS
+# The spares by kind and place, for metal-only changes (flow/spare_cells.tcl)
+views-spares:
+	@mkdir -p $(VIEW_DIR)
+	set -o pipefail; openroad -python -no_splash -exit scripts/check_spares.py $(VIEW_ODB) $(VIEW_DIR)/lsu_spares.csv 2>&1 \
+	  | grep -v '^swig/python detected a memory leak' | tee $(VIEW_DIR)/spares.txt

@@ -146,13 +146,17 @@ for kind in KINDS:
           f"{where[0]:.1f}, {where[1]:.1f} um), macro channels within {channel_worst:.1f} um")
 
 # LIST
+# One line a spare for the hand-off: instance, kind, master, lower-left corner in um, orientation
 if list_path:
+    kind_of = {inst.getName(): kind for kind, found in by_kind.items() for inst in found}
+    natural = lambda inst: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", inst.getName())]
     with open(list_path, "w") as handle:
-        handle.write("# instance master x_um y_um orientation\n")
-        for inst in sorted(spares, key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item.getName())]):
+        handle.write("instance,type,master,x_um,y_um,orientation\n")
+        for inst in sorted(spares, key=natural):
             x_dbu, y_dbu = inst.getLocation()
-            handle.write(f"{inst.getName()} {inst.getMaster().getName()} {um(x_dbu):.3f} {um(y_dbu):.3f} {inst.getOrient()}\n")
-    print(f"wrote {list_path}")
+            handle.write(f"{inst.getName()},{kind_of.get(inst.getName(), '')},{inst.getMaster().getName()},"
+                         f"{um(x_dbu):.3f},{um(y_dbu):.3f},{inst.getOrient()}\n")
+    print(f"wrote {len(spares)} spares to {list_path}")
 
 print(f"\n{'FAIL' if failures else 'PASS'}: {len(failures)} failed")
 sys.exit(1 if failures else 0)

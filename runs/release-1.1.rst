@@ -1,0 +1,185 @@
+Release 1.1: spare cells, the router's own report and the timing on record
+==========================================================================
+
+Release 1.1 adds spare cells for metal-only changes, explains and removes the gap between the router's own report
+and sign-off's routing check that release 1.0 left, and records the timing paths that a later change starts from.
+The RTL, the outline, the 52% start and every limit are those of 1.0.
+
+The router's report in release 1.0
+----------------------------------
+
+The ECO's routing in ``release-pass`` ended with 9 violations in the router's own report
+(``5_4_eco_drc.rpt``), while sign-off's routing check read 0 violations and 0 shorts, and DRC and LVS passed. We read
+that run's flow logs, the report, the databases from ``5_4_eco_route.odb`` to ``6_final.odb``, sign-off's routing
+folder and ``signoff help layout``, and ran the router's checker (``drt::check_drc``) on the databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - #
+     - Layer
+     - Type
+     - Place (µm)
+     - Nets
+   * - 1
+     - M2
+     - short
+     - *x* 192.99 to 193.06, *y* 2.74
+     - ``_01929_``, ``eco_hold_net018042``
+   * - 2
+     - M2
+     - short
+     - *x* 206.92 to 206.96, *y* 12.37
+     - ``net11078``, ``eco_hold_net1618058``
+   * - 3
+     - M2
+     - short
+     - *x* 202.82 to 202.88, *y* 11.29
+     - ``clknet_3_3_0__41340_``, ``eco_hold_net1418056``
+   * - 4
+     - M3
+     - spacing
+     - *x* 192.73, *y* 4.84 to 4.88
+     - ``_02331_``, ``VSS``
+   * - 5 to 9
+     - M3
+     - spacing, end-of-line spacing, three end-of-line keep-outs
+     - *x* 202.82 to 202.84, *y* 11.27 to 11.28
+     - ``_01874_``, ``eco_hold_net1418056``
+
+Three of the nets are outputs of new hold buffers in front of scan inputs of ``u_evict.odd_words``. The router's
+gcell is 0.57 µm and its first passes work in tiles of seven gcells. No marker crosses the edge of such a tile, and
+none lies within 1 µm of an edge of sign-off's own tiles, whose reports list nothing in *x* 185 to 215 µm, *y* 0 to
+20 µm.
+
+The written wires do not hold the shapes that the markers describe. Short 1 lies 35 nm beyond the end of
+``eco_hold_net018042``'s M2 patch, and ``_01929_`` has no M2 on that track. Markers 5 to 9 describe an 8 nm gap on
+one M3 track where ``eco_hold_net1418056`` has one continuous wire. ``drt::check_drc`` over *x* 185 to 215 µm and *y*
+0 to 20 µm found nothing at the nine places in ``5_4_eco_route.odb`` or in ``6_final.odb`` (11 markers on its own tile
+lines, which go away on a 0.64 µm grid). Finish changed no wire: ``5_4_eco_route.odb``, ``5_route.odb`` and
+``6_1_fill.odb`` are the same file, and the DEFs of the first and of ``6_final.odb`` are identical.
+
+The nine came from the route start that had stopped. The ECO's second start stopped on DRT-1231 in its third pass
+with 9 violations, and its third start, in the same OpenROAD session, counted 9 more at every progress line::
+
+    [ERROR DRT-1231] Pin u_pipeline.merge_lane_chunk\[17\]$_DFFE_PP_/SI does not have access point
+    [WARNING FLW-0938] ECO route attempt 2 stopped on 1 pins without an access point; removed the wires of 1 of their nets, routing again.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 9 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Second start
+     - Third start
+   * - 0
+     - 45
+     - 54
+   * - 1
+     - 9 (3 M2 shorts, 1 end-of-line, 2 spacing, 3 keep-outs)
+     - 18
+   * - 2
+     - stopped at 20% with 9
+     - 18
+   * - 3
+     -
+     - 9
+   * - 4 to 15
+     -
+     - 9, the passes around the markers in 0 s
+
+The router does not read the design again for a new start in the same session. In OpenROAD's detailed router, a new
+start rebuilds the index of its markers but keeps the block's list of them, and a pass removes only the markers that
+it finds through the index. The nine of the stopped start therefore stayed in the list and were written into the
+last report. This rests on the counts and types above and on the router's public source, not on a rerun of that
+ECO with a report after each pass, which was not made.
+
+The fix is at the cause. Every detailed-route start of the ECO now runs in an OpenROAD session of its own
+(``flow/eco_reroute.tcl``): a start that stops on DRT-1231, and a rip-up round for violations that a start leaves,
+write the database and end the session, and the make recipe starts the next one. The rip-up round
+(``ECO_RIPUP_ROUNDS`` = 2) is on. A test of the sessions on the platform's small ``gcd`` design, with a violation
+report forced for the first session, ran the rip-up round, wrote the database, and routed it to 0 in the second
+session.
+
+Spare cells in the flow
+-----------------------
+
+Three release runs in clean clones stopped early and were started again. Two more were stopped by hand in
+synthesis and global placement, at commits bc5443a and 2340b85, to take in the regional grid and the routing
+sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Stage reached
+     - What stopped it
+   * - ``r11-halo`` (93f0d05)
+     - global placement
+     - ``flow/spare_cells.tcl`` read ``MACRO_ROWS_HALO_X``, which the placement stage does not see (``can't read
+       "::env(MACRO_ROWS_HALO_X)"``). The halo is now repeated in the script.
+   * - ``r11-spare-tree`` (3ad9b41)
+     - detailed routing, stopped there
+     - the clock tree's balancing ended at 87.5 ps of skew at SS on the estimate (37.1 ps in ``release-pass``),
+       485.2 to 572.7 ps, and stayed there for four passes
+   * - ``r11-gate`` (f297651)
+     - the ECO's routing, stopped there
+     - routed hold at SS of -90.7 ps on the ECO's own timing, with 826 endpoints failing (``release-pass``: -15.7
+       ps and 205). The swaps left 195 failing and the hold buffers 23. Sign-off's ``slack`` alone on its final
+       database read setup +4.1 ps and hold -8.7 ps at FF (15 endpoints, ``req_addr[8]`` to
+       ``u_load_queue.addr[4][8]``) and -1.2 ps at SS (``scan_in[7]`` to ``u_even_store_lanes.data[0][8]``)
+
+In ``r11-spare-tree`` the spares themselves passed every check after global placement: 57 clusters (8 in the west
+strip, 44 in the centre, 5 in the east strip), 570 spares that are 1.28% of the 44,573 standard cells there, every
+free point within 14.9 µm of a spare of each kind, the 16 chains with all 8,582 scan flops and none of the 57 spare
+flops, and ``signoff run --early`` on that database (``placement``, ``constrained``, ``exceptions``, ``sdc``). On its
+placed database, sign-off's ``structure``, ``equiv`` and ``crossings`` passed with the spares in, with no entry for
+them.
+
+The early arrival was one spare flop. On the tree's database, ``spare_56_flop_0`` arrived at 507 ps at SS and every
+other register at 550 ps or later. The tree builder had hung it on ``clknet_1_1__leaf_u_test_clock.group_clock[3]_regs``,
+a net of the second level that otherwise drives buffers, at the east end of the block. The balancing puts delay
+chains only in front of clock cells, so it could not delay a register on such a net. ``flow/cts_repair.tcl`` now
+moves every spare flop, before the balancing, to the nearest leaf net under the same root, a net whose loads are
+all registers and dummy loads. On that database the move took 17 of the 57 spare flops to another leaf net and
+``spare_56_flop_0`` to ``clknet_leaf_13_u_test_clock.group_clock[3]_regs``.
+
+The ECO's routing in ``r11-gate`` also tried the routing sessions. Its first start stopped on a pin without an
+access point, and the second start, in a new OpenROAD session, ended with no violation in the router's own report::
+
+    [ERROR DRT-1231] Pin u_odd_store_lanes.data\[12\]\[23\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0938] ECO route start stopped on 1 pins without an access point; removed the wires of 1 of their nets, routing again in a new session.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0935] ECO routed the changed nets, this session in 15.0 min, with 0 violations left.
+
+That ECO added 260 hold buffers and removed the wires of 153 changed nets, ten times the 26 buffers of
+``release-pass``.
+
+The late gated subtree
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``r11-gate`` the tree's balancing ended at 43.3 ps of skew at SS on the estimate, and detailed routing ended
+with no violation, but the ECO read the routed hold at SS as -90.7 ps::
+
+    [INFO FLW-0921] ECO routed, slow: setup -29.8 ps (TNS -0.6 ns), hold -90.7 ps (TNS -14.2 ns)
+    [INFO FLW-0922] ECO routed: 28 setup and 826 hold endpoints failing, 2 slew violations, after 1.9 min
+    [INFO FLW-0922] ECO hold: 0 setup and 195 hold endpoints failing, 0 slew violations, after 7.2 min
+    [INFO FLW-0922] ECO hold_buffers: 0 setup and 23 hold endpoints failing, 0 slew violations, after 2.3 min
+
+On the routed database with its extracted SPEF, at SS with the flow's constraints, 40 of the 50 failing hold
+endpoints had their clock from one gate, ``_76500_``, the ICGx1 of a group of ``u_miss.buffer[1]`` words. The
+worst path (-42.7 ps on that view) ran from ``u_miss.buffer[0][327]``, clocked at 469 ps, to the scan input of
+``u_miss.buffer[1][327]``, clocked at 600 ps. The gate's output slew was 141 ps, where every other gate's was 75 ps
+at most, because its one load, the subtree's root buffer, stood 12 µm away across bank 2's channel. The balancing
+had judged that subtree early on the estimate and had put a chain of two delay buffers under its root. Eleven gates
+had their root buffer more than 4 µm away, against ten in ``release-pass``, where the longest net of that kind
+gave 72 ps of slew.
+
+``flow/cts_repair.tcl`` now moves such a root buffer beside its gate before the balancing, so that the weak gate
+drives a short net and the ``BUFx24`` drives the distance. On the tree's database of ``r11-gate`` the step moved
+the 11 buffers, and ``_76500_``'s root buffer from *x* = 66.96 to 54.59 µm. The ECO may also put up to six hold
+buffers in front of an endpoint (three before), since 23 endpoints still missed hold after three.
