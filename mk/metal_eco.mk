@@ -36,4 +36,4 @@ metal-eco: final
 
 signoff-eco:
 	@mkdir -p $(dir $(METAL_STEPS))
-	@$(call metal_timed,signoff-eco,signoff run signoff/lsu_eco.toml -j 8 --out build/signoff/lsu-eco)
+	@$(call metal_timed,signoff-eco,signoff run signoff/lsu_eco.toml -j 8 --record --out build/signoff/lsu-eco)

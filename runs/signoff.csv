@@ -6,16 +6,16 @@ lsu-func,bench_shift_end_ns,1417.5
 lsu-func,bench_shift_start_ns,417.5
 lsu-func,bench_workload_end_ns,6680.86
 lsu-func,bench_workload_start_ns,6650.28
-lsu-func,cell_area_um2,7975.07
+lsu-func,cell_area_um2,8074.11
 lsu-func,core_area_um2,16620.8
 lsu-func,die_area_um2,17353.8
 lsu-func,excepted_endpoints,70
 lsu-func,exceptions,12
-lsu-func,hold_slack_ns,0.002013
+lsu-func,hold_slack_ns,0.001928
 lsu-func,max_delays_ns,13.676
 lsu-func,period_ns,1.176
-lsu-func,power_mw,50.9972
-lsu-func,setup_slack_ns,0.009057
+lsu-func,power_mw,51.3024
+lsu-func,setup_slack_ns,0.002425
 lsu-func,synth_cells,43839
 lsu-func,timed_endpoints,55562
-lsu-func,wire_length_um,462614
+lsu-func,wire_length_um,467958

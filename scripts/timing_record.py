@@ -79,8 +79,9 @@ def limit_of(entry):
 def path_kind(entry):
     if entry["start_kind"] == "port" or entry["end_kind"] == "port":
         return "port budget"
+    # The macro's read address and enable are inputs too, but they start a read.
     if entry["end_kind"] == "macro":
-        return "macro write"
+        return "macro read" if re.search(r"/r(addr|en)", entry["end"]) else "macro write"
     if entry["end"].startswith(S4_LANE_REGISTER):
         return "S3 merge"
     if entry["start_kind"] == "macro":
