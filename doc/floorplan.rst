@@ -575,8 +575,10 @@ The builder balances each gated net on its own. After the tree, ``flow/cts_balan
 down at both corners on the skew script's own timing, with BUFx2 chains ahead of the early clock cells (Hondarribia-LSU
 run record, Clock tree: skew of the gated subtrees). It also balances the register-port flops through the clock mux.
 ``flow/cts_repair.tcl`` moves each leaf buffer to the centre of its registers and clusters the register trees at 20
-sinks within 25 µm (Hondarribia-LSU run record, Electrical and clock fixes at the clock tree). The tree is then
-repaired for slew and capacitance, and for setup and hold at both corners.
+sinks within 25 µm (Hondarribia-LSU run record, Electrical and clock fixes at the clock tree). Before the
+balancing it also moves a clock gate's lone root buffer beside the gate when the builder left it more than 4 µm
+away, and each spare flop to the nearest leaf net of its group's tree (Hondarribia-LSU run record, Release 1.1).
+The tree is then repaired for slew and capacitance, and for setup and hold at both corners.
 
 In ``fp-clusters`` the tree and its repair met setup at SS with the flow SDC and 5% OCV and left hold at +0.3 ps,
 with 5,784 hold buffers (5.37% of cell area) and 7.6% SLVT cells. The skew script read 49.1 ps at SS (insertion 540
@@ -736,7 +738,7 @@ Count and grid
 
 About 1% of the placed standard cells are spares. The tree and the repairs add about 22% to the cells after global
 placement (43,946 to 53,650 in ``release-pass``), so the count is 1.2% of the cells at global placement, 53
-clusters of ten for the release's 44,000.
+clusters of ten for the release's 44,000. The rounding to whole rows and columns gives 57.
 
 Spares go where the logic is. The free core is the core less the macros with their 1.08 µm halos and less each
 macro's 10.044 µm channel on its pin side, from the core's south edge to the macro's top. The channels hold no
@@ -753,7 +755,7 @@ from a cluster. On a strip's 74.7 × 25.2 µm with 5 to 8 clusters it is one or 
 is 20 µm from a spare of each kind. A cluster is 4.3 µm long and legalization moves its cells, so the planned grid
 must reach within 16 µm, and a point further than that gets a cluster of its own.
 
-A point deep in a bank channel lies up to about 47 µm from the nearest spare, in the strip above. A change in a
+A point deep in a bank channel lies up to about 48 µm from the nearest spare, in the strip above. A change in a
 channel therefore takes a spare from the strip, over at most 35 µm of wire down the channel.
 
 ``scripts/check_spares.py`` (``make check-spares``) counts the spares by kind and holds their share of the standard
@@ -761,6 +763,13 @@ cells between 0.75% and 1.5%, their ties, open outputs and dont_touch flags, and
 of the free core to the nearest spare of each kind to 20 µm. It prints the channels' figure apart. CI runs it after
 global placement, and ``make views`` writes the spare-cell list with it. On release 1.0's final database, which has
 no spares, it fails on every kind.
+
+In run ``release-1.1`` the script placed 57 clusters after global placement: 8 in the west strip in two rows 19.0 by
+12.6 µm apart, 44 in the centre in five rows 14.0 by 12.0 µm apart, and 5 in the east strip in one row 15.2 µm
+apart. On the final database the 570 spares are 1.04% of the 54,727 standard cells, every point of the free core
+lies within 15.4 µm of a spare of each kind (the buffers are the furthest), and a point in a channel within 48.3
+µm. The 57 spare flops add 0.7% to the tree's 8,585 sinks, and 17 of them moved to a nearer leaf net after the
+tree was built (`Clock tree`_).
 
 Checks
 ------

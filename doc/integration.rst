@@ -7,15 +7,16 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is signed off for release 1.0. Run ``release-pass`` is one ``make signoff`` in a clean clone at commit
-3b1216f (Hondarribia-LSU run record, Sixth full pass, sections Hold buffers for the failing endpoints alone and
-Release run). Its ``signoff run`` gave SIGNOFF PASS: it passes routing, DRC, LVS, setup and hold in every mode and
-corner, electrical, the clock, IR and power checks, proves the final netlist equal to the RTL and to the
-synthesized netlist, and the project's skew script reads 65.8 ps of core-clock skew at SS. ``make views`` builds
-every view below from that run's final database: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports,
-and the timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's
-timing on all 132 arcs compared. The floorplan, pins and chains below hold for that database; figures that name a
-fifth-pass run come from the fifth pass, which has the same floorplan, and the open items are listed at the end.
+The block is signed off for release 1.1. Run ``release-1.1`` is one ``make signoff`` in a clean clone at commit
+9fee852 (Hondarribia-LSU run record, Release 1.1). Its ``signoff run`` gave SIGNOFF PASS: it passes routing, DRC,
+LVS, setup and hold in every mode and corner, electrical, the clock, IR and power checks, proves the final netlist
+equal to the RTL and to the synthesized netlist, and the project's skew script reads 66.3 ps of core-clock skew at
+SS. ``signoff run --release`` on that database gave SIGNOFF PASS, 29 checks passed with the record of ``runs/signoff.csv``. ``make views`` builds every view below from that
+run's final database: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports, the spare-cell list, and the
+timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's timing on
+all 132 arcs compared. Release 1.1 differs from release 1.0 (run ``release-pass``, commit 3b1216f) by its
+spare cells, two clock-tree steps and the ECO's routing, each start in a process of its own. The floorplan, pins and chains are those of 1.0.
+Figures that name an earlier run come from a pass with the same floorplan, and the open items are listed at the end.
 
 Floorplan
 ---------
@@ -26,7 +27,7 @@ the centre. The two tag macros stand side by side at the centre of the south edg
 takes the full height of the core, and a strip over each cluster holds the logic of its banks. The reasons and the
 derived areas and tracks are in Hondarribia-LSU floorplan, sections Bank clusters and Regions.
 
-.. list-table:: Macros as placed (run ``fifth-pass``)
+.. list-table:: Macros as placed (run ``release-1.1``)
    :header-rows: 1
    :widths: 34 30 16 20
 
@@ -93,7 +94,8 @@ edge. The north pins stand over the centre between the clusters, with the store 
 cluster strips. The fill pins and the eviction pins stand under the centre on either side of the tag pair and its
 channels, and the west pins stand above the west cluster. Pins are 0.024 × 0.5 µm, on the die boundary and on the
 layer's tracks. Hondarribia-LSU floorplan, section Pins, derives the segments. The table gives the ports from west
-to east and from south to north, with the spans of the pin centres in the abstract of run ``fifth-pass``
+to east and from south to north, with the spans of the pin centres in the abstract of run ``fifth-pass``, whose
+pin list ``release-1.1``'s abstract repeats byte for byte
 (``lsu_pins.csv``).
 
 .. list-table::
@@ -216,8 +218,8 @@ Clocks and resets
 
 Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in every mode. ``clk`` enters at the west edge and
 reaches every register through the four shift-group gates, whose enables are all high outside shift. The timing
-models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 483.4
-to 582.1 ps at SS and 280.7 to 333.9 ps at FF over every ``clk`` sink, without derates (run ``fifth-pass``).
+models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 475.1
+to 541.4 ps at SS and 278.6 to 322.8 ps at FF over every ``clk`` sink, without derates (run ``release-1.1``).
 
 Each reset enters through a two-flop synchronizer on its own clock, and is asserted and released with that clock
 running. The two resets are independent, and their order is free.
@@ -318,9 +320,37 @@ chains.
 
 The staggered shift simulation passed through every chain of the third pass's final netlist (4,244 shift edges,
 each group 1,061 pulses, run ``third-pass``). On the final netlists of the fourth, fifth and sixth passes and of
-the release it passes too (runs ``fourth-pass``, ``fifth-pass``, ``sixth-pass`` and ``release-pass``, the last
-over 4,292 staggered shift edges).
+both releases it passes too (runs ``fourth-pass``, ``fifth-pass``, ``sixth-pass``, ``release-pass`` and
+``release-1.1``, the last two over 4,292 staggered shift edges).
 
+
+Spare cells
+-----------
+
+The block carries 57 clusters of spare cells for metal-only changes, 570 spares in all
+(1.04% of the standard cells, run ``release-1.1``). Every cluster has two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``,
+one ``AOI22x1``, one ``OAI22x1``, one ``BUFx2`` and one ``DFFHQNx1``, all LVT, and one ``TIELOx1``. The plan, the
+count and the grid are in Hondarribia-LSU floorplan, section Spare cells.
+
+* An instance is named ``spare_N_KIND_M``, with *KIND* one of ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``,
+  ``buf`` and ``flop``, and the cluster's tie cell ``spare_N_tie``. ``make views`` writes ``lsu_spares.csv`` with
+  each spare's instance, kind, master, lower-left corner and orientation.
+* Every input is on the cluster's tie net ``spare_N_tie_low`` and every output is open. The gates, ties and tie nets
+  are dont_touch. A change disconnects the input it uses from the tie net.
+* The flop's clock pin is on the nearest leaf net of its shift group's tree, so a change can use it without a new
+  clock connection. Its data input is tied low.
+* Every point of the core outside the macros, their halos and their channels lies within 15.4 µm of a spare of
+  each kind. A point deep in a bank channel lies up to 48.3 µm away, and a change there takes a spare from
+  the strip above.
+* The spare flops are outside the scan chains. They hold no state of the design, so no fault on them reaches an
+  output. A spare flop that a change puts to use is not scanned.
+
+Sign-off's ``structure``, ``equiv``, ``rtl``, ``placement``, ``power`` and ``clocks`` checks passed with the spares in
+and no entry for them (run ``release-1.1``).
+
+A metal-only change is a scripted stage on a copy of the final database (``make metal-eco``), which reads the
+change from a file in ``eco/`` and holds the result to the release's database with ``signoff/lsu_eco.toml``. Its one
+trial is recorded in Hondarribia-LSU run record, Release 1.1, section Metal-only trial.
 
 Timing models
 -------------
@@ -342,12 +372,13 @@ them as to any cell. Setup and hold are single values against the clock pin. Clo
 the output load and hold only the late path.
 
 ``scripts/compare_models.py`` checks a few port arcs of each model against the same paths timed on the database
-with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On the fifth pass
-(run ``fifth-pass``) all 132 compared arcs of the four models agreed within that bound. On the third pass (run
+with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On release 1.1
+(run ``release-1.1``) all 132 compared arcs of the four models agreed within that bound, as on the fifth pass and
+on release 1.0. On the third pass (run
 ``views-third``) they agreed within 0.7 ps. A copy of the shift model with one setup
 arc raised by 5 ps failed, and so did the third pass's original ``func`` model, on 30 missing arcs.
 
-.. list-table:: Model and database, ps (run ``fifth-pass``)
+.. list-table:: Model and database, ps (run ``release-1.1``)
    :header-rows: 1
    :widths: 22 26 13 13 13 13
 
@@ -359,57 +390,110 @@ arc raised by 5 ps failed, and so did the third pass's original ``func`` model, 
      - FF database
    * - ``req_valid``
      - setup to ``clk``, rise
-     - 87.9
-     - 87.7
-     - 41.9
-     - 41.6
+     - 104.0
+     - 103.8
+     - 52.2
+     - 52.2
    * - ``req_valid``
      - hold to ``clk``, rise
-     - 342.4
-     - 342.4
-     - 216.7
-     - 216.7
+     - 310.5
+     - 310.5
+     - 202.1
+     - 202.1
    * - ``fill_valid``
      - setup to ``clk``, rise
-     - -219.5
-     - -219.5
-     - -152.4
-     - -152.4
+     - -204.1
+     - -203.5
+     - -147.9
+     - -148.0
    * - ``resp_valid``
      - ``clk`` to output, rise
-     - 644.1
-     - 644.1
-     - 367.1
-     - 367.1
+     - 608.2
+     - 608.2
+     - 350.3
+     - 350.3
    * - ``fill_credit``
      - ``clk`` to output, rise
-     - 632.1
-     - 632.1
-     - 361.4
-     - 361.4
+     - 597.7
+     - 597.7
+     - 345.2
+     - 345.2
    * - ``reg_req``
      - setup to ``clk_reg``, rise
-     - 44.3
-     - 44.9
-     - 15.8
-     - 16.2
+     - 49.0
+     - 48.8
+     - 17.9
+     - 18.1
    * - ``scan_in[0]``
      - setup to ``clk`` (shift), rise
-     - -248.8
-     - -248.1
-     - -169.1
-     - -169.5
+     - -243.8
+     - -243.7
+     - -167.8
+     - -167.8
    * - ``scan_out[15]``
      - ``clk`` to output (shift), rise
-     - 826.4
-     - 826.4
-     - 476.4
-     - 476.4
+     - 760.4
+     - 760.4
+     - 454.6
+     - 454.6
 
 On the compared outputs the early clock-to-output on the database lies 13 to 40 ps below the model's late figure
-(``resp_valid`` 613.6 ps at SS and 352.9 ps at FF). The models do not carry it, so hold at the top must leave that
+(``resp_valid`` 579.1 ps at SS and 336.7 ps at FF in ``release-1.1``). The models do not carry it, so hold at the top must leave that
 margin or be checked on the netlist and SPEF. The inputs' hold values reach 362 ps (``req_addr[5]`` at SS), because
 the clock reaches the registers that long after the pin.
+
+
+Timing margin
+-------------
+
+``make timing-record`` records, for a final database and the parasitics that sign-off extracted from it, the worst
+setup and hold path of every mode and corner with the clock arrivals at both ends and the largest cell and wire
+delay on the path, and the twenty worst setup endpoints of ``func`` at SS grouped by unit. Each mode and corner is
+timed in an OpenROAD run of its own, as sign-off times it, and the record fails when a worst slack differs from
+sign-off's by more than 1 ps. ``runs/timing-release-1.1.txt`` and ``runs/timing-release-1.0.txt`` hold the records
+of both releases. This is the margin that any later change or speed grade starts from.
+
+.. list-table:: Worst paths of release 1.1 (run ``release-1.1``), ps, with release 1.0's slack (run ``release-pass``)
+   :header-rows: 1
+   :widths: 12 10 40 10 28
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``func`` SS
+     - +2.4 (+9.1)
+     - ``u_store_queue.drain_head[8]`` to bank 7's ``wdata_in[58]``, clocks at 529.3 and 458.2, largest cell 92.4
+       (a ``BUFx2`` fanout buffer), largest net 50.0
+     - +10.2 (+11.0)
+     - ``u_odd_store_lanes.data[10][5]`` to the scan input of ``data[0][3]``, clocks at 480.0 and 556.0
+   * - ``func`` FF
+     - +290.5 (+285.8)
+     - ``req_tag[1]`` to a clock gate's enable
+     - +1.9 (+2.0)
+     - ``u_even_store_lanes.data[13][10]`` to the scan input of ``data[3][15]``, clocks at 268.5 and 319.3
+   * - ``capture`` SS / FF
+     - +5,151.2 / +5,295.1
+     - ``reg_req`` to the register-port gate's enable
+     - +10.2 / +1.9
+     - as ``func``
+   * - ``shift`` SS / FF
+     - +1,115.9 / +1,267.5
+     - ``u_store_queue.enable[4][0]`` to ``scan_out[14]``
+     - +10.2 / +1.9
+     - as ``func``
+
+
+In release 1.1, 19 of the twenty worst ``func`` endpoints at SS are limited by clock skew. The launching registers'
+clocks arrive 50 to 92 ps after the capturing ones once the common path is credited, against the 30 ps that the
+timing budget allows for skew and clock derate (Hondarribia-LSU specification, section Timing budget), and their
+paths are met by 2.4 to 11.2 ps. Nine end at the data banks, eight of them writes from the store queue's drain
+head and one a read address into bank 5, nine at ``u_miss.old_tag`` and ``u_miss.line`` from the tag lookup's hit
+register, and two in ``u_pipeline``, one of them the port budget from ``req_size[0]`` to ``req_ready`` (+8.4 ps).
+In release 1.0 all twenty were limited by skew of 61 to 71 ps, 17 of them bank writes and 3 in ``u_miss``, at 9.1
+to 14.8 ps. Neither release has an S3-merge path among the twenty. Hold at FF is thinnest on scan links inside ``u_miss``, and hold at SS on the input ``req_addr[31]``, whose
+minimum input delay is 0.
 
 
 Power and bumps
@@ -453,9 +537,12 @@ pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites
    * - fifth pass (run ``fifth-pass``)
      - 50.94 mW; 1.417% (9.92 mV) on VDD at tag macro 1 and 1.233% (8.63 mV) on VSS at tag macro 0, met
      - 10.98 mW; 0.290% (2.03 mV) on VDD and 0.256% (1.79 mV) on VSS at the clock root, met
-   * - release (run ``release-pass``)
+   * - release 1.0 (run ``release-pass``)
      - 51.00 mW; 1.418% (9.93 mV) on VDD at tag macro 1 and 1.233% (8.63 mV) on VSS at tag macro 0, met
      - 11.02 mW; 0.305% (2.13 mV) on VDD and 0.270% (1.89 mV) on VSS at the clock root, met
+   * - release 1.1 (run ``release-1.1``)
+     - 51.30 mW; 1.422% (9.95 mV) on VDD at tag macro 1 and 1.237% (8.66 mV) on VSS at tag macro 0, met
+     - 11.10 mW; 0.266% (1.87 mV) on VDD and 0.257% (1.80 mV) on VSS at clock buffers, met
 
 The limit is 3% per rail at 1.25 times each peak, which is 2.4% at the peak itself. The block uses all of it,
 because it is fed from the bumps directly. Any drop in the bumps, the package or a chip-level grid adds to it and
@@ -479,7 +566,7 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-pass``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.1``):
 
 .. list-table::
    :header-rows: 1
@@ -487,23 +574,21 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
 
    * - Item
      - Release
-   * - hold
-     - met in every mode and corner, +2.0 ps at FF; the ECO puts one hold buffer in front of each of the 26
-       endpoints that its swaps leave under 2 ps (``sixth-pass`` missed by 3.1 ps at FF on 6 scan links without them)
-   * - router's report
-     - the ECO's routing of the changed nets ended with 9 violations in the router's own report, at three of its
-       hold buffers (3 shorts on M2 and 6 spacing and end-of-line violations on M3, at *x* = 193 to 207 µm and
-       *y* = 3 to 12 µm), while sign-off's routing check read 0 violations and 0 shorts and DRC and LVS passed. The
-       difference is not explained. A round that routes the nets of such violations again ended with none in a
-       probe (``ripup-probe``); it is written but off in the flow
    * - crossings
      - the floorplan check's count of nets across the clusters' inner edges stays over its plan
        (``signoff/pending``)
+   * - setup margin
+     - +2.4 ps at SS (1.0: +9.1 ps), set by the ECO's threshold swaps at their 2 ps margin; the twenty worst
+       endpoints are limited by clock skew (`Timing margin`_)
+   * - router's report
+     - closed: the 9 violations that release 1.0's report kept were markers of a stopped route start, and every
+       routing stage of 1.1 ended with none
 
 For integration this means:
 
-* The GDS of ``release-pass`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
-  windows. The three places above are worth a look in the chip's own DRC.
+* The GDS of ``release-1.1`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
+  windows.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
 * The timing models are true to the release's database. Their port arcs are the ones to budget against.
+* A logic fix after the base layers can use the spare cells (`Spare cells`_) by a metal-only change.
 * The bump plan's pad size and grid phase are unconfirmed.

@@ -142,8 +142,8 @@ export ECO_ROUTE = 1
 # ECO_ROUTE_ATTEMPTS starts at most. Violations left at the end have the wires of the signal nets
 # that they name removed and routed again, ECO_RIPUP_ROUNDS rounds at most: one round on the
 # release 1.0 ECO database took the router's 9 violations to 0 (probe ripup-probe), also routing
-# one clock leaf net again. Every start runs in an OpenROAD session of its own, because the router
-# carries the markers of a stopped start into the report of the next one in the same session.
+# one clock leaf net again. Every start runs in an OpenROAD process of its own, because the router
+# carries the markers of a stopped start into the report of the next one in the same process.
 export ECO_SLEW_FANOUT = 20
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # On the sixth pass's database the swaps left 6 hold endpoints under 0 ps, 26 under 2 ps (the swaps'

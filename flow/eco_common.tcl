@@ -52,15 +52,15 @@ proc load_timing {spef} {
 }
 
 # ROUTING
-# Each detailed route of an ECO runs in an OpenROAD session of its own. The router keeps the markers
+# Each detailed route of an ECO runs in an OpenROAD process of its own. The router keeps the markers
 # of an earlier start in the block and writes them into the report of the next start in the same
-# session: in run release-pass, 9 markers of a start that had stopped on DRT-1231 ended the report,
+# process: in run release-pass, 9 markers of a start that had stopped on DRT-1231 ended the report,
 # though the written wires held none of them. A start that stops on a pin without an access point
 # (DRT-1231) has the wires of that pin's net removed, and a route that leaves violations has the
 # wires of the signal nets that the report names removed and routed globally again. Either way the
-# database goes to the next session (flow/eco_reroute.tcl), ECO_ROUTE_ATTEMPTS stopped starts and
+# database goes to the next process (flow/eco_reroute.tcl), ECO_ROUTE_ATTEMPTS stopped starts and
 # ECO_RIPUP_ROUNDS rounds at most. The procedure returns 1 once the route is final.
-proc route_session {route_args report next_odb} {
+proc route_once {route_args report next_odb} {
   set state_file [file rootname $next_odb].state
   lassign {0 0} restarts rounds
   if {[file exists $state_file]} {
@@ -91,7 +91,7 @@ proc route_session {route_args report next_odb} {
     }
     incr restarts
     utl::warn FLW 938 "ECO route start stopped on [expr {[llength $pins] / 2}] pins without an access point;\
-      removed the wires of $cleared of their nets, routing again in a new session."
+      removed the wires of $cleared of their nets, routing again in a new process."
   } else {
     lassign [route_violations $report] count names
     if {$count == 0 || $rounds >= $::env(ECO_RIPUP_ROUNDS)} {
@@ -110,7 +110,7 @@ proc route_session {route_args report next_odb} {
     global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
     incr rounds
     utl::warn FLW 944 "ECO route left $count violations; round $rounds removed the wires of the [llength $names] signal\
-      nets they name ([join $names {, }]), routing again in a new session."
+      nets they name ([join $names {, }]), routing again in a new process."
   }
 
   set file [open $state_file w]

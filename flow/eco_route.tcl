@@ -204,5 +204,5 @@ utl::info FLW 934 "ECO removed the wires of $rewired changed nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ROUTE
-# The route ends here or in further sessions of flow/eco_reroute.tcl, which finish the stage.
+# The route ends here or in further runs of flow/eco_reroute.tcl, which finish the stage.
 source [file join [file dirname $eco_common] eco_route_end.tcl]

@@ -126,5 +126,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/metal_
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ROUTE
-# The route ends here or in further sessions of flow/metal_eco_reroute.tcl, which finish the stage.
+# The route ends here or in further runs of flow/metal_eco_reroute.tcl, which finish the stage.
 source [file join [file dirname $eco_common] metal_eco_end.tcl]

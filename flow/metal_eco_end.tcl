@@ -1,10 +1,10 @@
 set drc_report $::env(REPORTS_DIR)/metal_eco_drc.rpt
 set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/metal_eco_maze.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-if {![route_session $route_args $drc_report $::env(RESULTS_DIR)/metal_eco_reroute.odb]} return
+if {![route_once $route_args $drc_report $::env(RESULTS_DIR)/metal_eco_reroute.odb]} return
 
 lassign [route_violations $drc_report] count names
-utl::info FLW 955 [format "Metal ECO routed the changed nets, this session in %.1f min, with %d violations left." \
+utl::info FLW 955 [format "Metal ECO routed the changed nets, this process in %.1f min, with %d violations left." \
   [expr {([clock seconds] - $::start_seconds) / 60.0}] $count]
 
 # CHECKS

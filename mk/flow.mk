@@ -84,8 +84,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS
 # the repaired database under the flow's own name. Its first run swaps threshold flavours on the
 # extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds buffers for what is
 # left and routes the nets that they change (flow/eco_route.tcl). A route that must start again
-# leaves 5_4_eco_reroute.odb, and each further session (flow/eco_reroute.tcl) routes it in a new
-# OpenROAD process, six sessions at most.
+# leaves 5_4_eco_reroute.odb, and each further start (flow/eco_reroute.tcl) routes it in a new
+# OpenROAD process, six starts at most.
 ECO_REROUTE := $(FLOW_RESULTS)/5_4_eco_reroute.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef \
@@ -94,11 +94,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	if [ "$(ECO_ROUTE)" = 1 ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
-	  for session in 2 3 4 5 6; do \
+	  for attempt in 2 3 4 5 6; do \
 	    [ -f $(ECO_REROUTE) ] || break; \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$session || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt || exit 1; \
 	  done; \
-	  [ ! -f $(ECO_REROUTE) ] || { echo "ECO route still not final after six sessions"; exit 1; }; \
+	  [ ! -f $(ECO_REROUTE) ] || { echo "ECO route still not final after six starts"; exit 1; }; \
 	  cp $(FLOW_RESULTS)/5_4_eco_route.odb $@ && cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	else \
 	  cp $(FLOW_RESULTS)/5_4_eco.odb $@ && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \

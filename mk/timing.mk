@@ -1,6 +1,6 @@
 # TIMING RECORD
 # The worst setup and hold paths of every mode and corner, and the worst setup endpoints of func at
-# SS, on a final database and the parasitics that sign-off extracted from it. The sessions run one
+# SS, on a final database and the parasitics that sign-off extracted from it. The runs go one
 # after another, and every one runs even after a failed one.
 RECORD_ODB ?= build/flow/results/asap7/lsu/base/6_final.odb
 RECORD_PARASITICS ?= build/signoff/lsu-func/parasitics
@@ -10,26 +10,26 @@ RECORD_OUT := build/timing_record
 RECORD_SUMMARY ?= $(RECORD_OUT)/summary.txt
 RECORD_MODES := func capture shift
 RECORD_CORNERS := SS FF
-RECORD_SESSIONS := $(foreach mode,$(RECORD_MODES),$(foreach corner,$(RECORD_CORNERS),$(mode)-$(corner)))
+RECORD_STEPS := $(foreach mode,$(RECORD_MODES),$(foreach corner,$(RECORD_CORNERS),$(mode)-$(corner)))
 RECORD_ORFS := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(RECORD_OUT)/orfs
 
-.PHONY: timing-record $(addprefix timing-record-,$(RECORD_SESSIONS))
+.PHONY: timing-record $(addprefix timing-record-,$(RECORD_STEPS))
 
 timing-record:
 	@mkdir -p $(RECORD_OUT); status=0; \
-	for session in $(RECORD_SESSIONS); do \
-	  $(MAKE) --no-print-directory timing-record-$$session || status=1; \
+	for step in $(RECORD_STEPS); do \
+	  $(MAKE) --no-print-directory timing-record-$$step || status=1; \
 	done; \
 	python3 scripts/timing_record.py $(RECORD_OUT) --database $(RECORD_ODB) --run "$(RECORD_RUN)" \
 	  --signoff-report $(RECORD_REPORT) --modes $(RECORD_MODES) --corners $(RECORD_CORNERS) \
 	  --summary $(RECORD_SUMMARY) || status=1; \
 	exit $$status
 
-# SESSIONS
+# RUNS
 # One openroad run a mode and corner, with the flow's slow Liberty at SS and its fast at FF. A
 # failed run leaves no record, so an old one is never summarized.
-$(addprefix timing-record-,$(RECORD_SESSIONS)): timing-record-%:
+$(addprefix timing-record-,$(RECORD_STEPS)): timing-record-%:
 	@mkdir -p $(RECORD_OUT)
 	set -o pipefail; mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	list=$(if $(filter %-SS,$*),SLOW,FAST)_LIB_FILES; \

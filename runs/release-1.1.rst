@@ -61,7 +61,7 @@ lines, which go away on a 0.64 µm grid). Finish changed no wire: ``5_4_eco_rout
 ``6_1_fill.odb`` are the same file, and the DEFs of the first and of ``6_final.odb`` are identical.
 
 The nine came from the route start that had stopped. The ECO's second start stopped on DRT-1231 in its third pass
-with 9 violations, and its third start, in the same OpenROAD session, counted 9 more at every progress line::
+with 9 violations, and its third start, in the same OpenROAD process, counted 9 more at every progress line::
 
     [ERROR DRT-1231] Pin u_pipeline.merge_lane_chunk\[17\]$_DFFE_PP_/SI does not have access point
     [WARNING FLW-0938] ECO route attempt 2 stopped on 1 pins without an access point; removed the wires of 1 of their nets, routing again.
@@ -90,25 +90,25 @@ with 9 violations, and its third start, in the same OpenROAD session, counted 9 
      -
      - 9, the passes around the markers in 0 s
 
-The router does not read the design again for a new start in the same session. In OpenROAD's detailed router, a new
+The router does not read the design again for a new start in the same process. In OpenROAD's detailed router, a new
 start rebuilds the index of its markers but keeps the block's list of them, and a pass removes only the markers that
 it finds through the index. The nine of the stopped start therefore stayed in the list and were written into the
 last report. This rests on the counts and types above and on the router's public source, not on a rerun of that
 ECO with a report after each pass, which was not made.
 
-The fix is at the cause. Every detailed-route start of the ECO now runs in an OpenROAD session of its own
+The fix is at the cause. Every detailed-route start of the ECO now runs in an OpenROAD process of its own
 (``flow/eco_reroute.tcl``): a start that stops on DRT-1231, and a rip-up round for violations that a start leaves,
-write the database and end the session, and the make recipe starts the next one. The rip-up round
-(``ECO_RIPUP_ROUNDS`` = 2) is on. A test of the sessions on the platform's small ``gcd`` design, with a violation
-report forced for the first session, ran the rip-up round, wrote the database, and routed it to 0 in the second
-session.
+write the database and end the process, and the make recipe starts the next one. The rip-up round
+(``ECO_RIPUP_ROUNDS`` = 2) is on. A test of these starts on the platform's small ``gcd`` design, with a violation
+report forced for the first process, ran the rip-up round, wrote the database, and routed it to 0 in the second
+process.
 
 Spare cells in the flow
 -----------------------
 
 Three release runs in clean clones stopped early and were started again. Two more were stopped by hand in
-synthesis and global placement, at commits bc5443a and 2340b85, to take in the regional grid and the routing
-sessions.
+synthesis and global placement, at commits bc5443a and 2340b85, to take in the regional grid and the separate
+route starts.
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +147,14 @@ moves every spare flop, before the balancing, to the nearest leaf net under the 
 all registers and dummy loads. On that database the move took 17 of the 57 spare flops to another leaf net and
 ``spare_56_flop_0`` to ``clknet_leaf_13_u_test_clock.group_clock[3]_regs``.
 
-The ECO's routing in ``r11-gate`` also tried the routing sessions. Its first start stopped on a pin without an
-access point, and the second start, in a new OpenROAD session, ended with no violation in the router's own report::
+The ECO's routing in ``r11-gate`` also tried the separate starts. Its first start stopped on a pin without an
+access point, and the second start, in a new OpenROAD process, ended with no violation in the router's own report::
 
     [ERROR DRT-1231] Pin u_odd_store_lanes.data\[12\]\[23\]$_DFFE_PP_/SE does not have access point
-    [WARNING FLW-0938] ECO route start stopped on 1 pins without an access point; removed the wires of 1 of their nets, routing again in a new session.
     ...
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO FLW-0935] ECO routed the changed nets, this session in 15.0 min, with 0 violations left.
+
+The stage's own closing line (FLW-0935) gave 15.0 minutes for the second start and 0 violations left.
 
 That ECO added 260 hold buffers and removed the wires of 153 changed nets, ten times the 26 buffers of
 ``release-pass``.
@@ -183,3 +183,164 @@ gave 72 ps of slew.
 drives a short net and the ``BUFx24`` drives the distance. On the tree's database of ``r11-gate`` the step moved
 the 11 buffers, and ``_76500_``'s root buffer from *x* = 66.96 to 54.59 µm. The ECO may also put up to six hold
 buffers in front of an endpoint (three before), since 23 endpoints still missed hold after three.
+
+Release run (release-1.1)
+-------------------------
+
+``release-1.1`` is one ``make signoff`` in a clean clone at commit 9fee852, eight threads, from synthesis through the
+ECO stage, finish and the six sign-off steps, in 139.6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global placement
+     - 57 spare clusters (8 west, 44 centre, 5 east), 570 spares and 57 ties, 4.6 min
+   * - clock tree and repairs
+     - 11 gate root buffers and 17 spare flops moved; skew 42.2 ps at SS and 31.9 ps at FF on the estimate after
+       balancing; 5,903 hold buffers; 54,578 cells, setup met and hold +0.7 ps on the estimate, 10.5 min
+   * - global route
+     - no overflow (0 / 0 / 0), 565,403 µm, 3.9 min
+   * - detailed route
+     - violations 26,082, 5,757, 5,195, 411, 112, 57 and then 0 after the fourteenth pass; 53.4 min, 21.4 GB
+   * - ECO swaps
+     - routed: setup -43.6 ps and hold -73.5 ps at SS on the ECO's timing; skew 106.2 ps at SS, 69.6 ps after 18
+       clock swaps; 317 cells slower for hold, 88 hold endpoints left failing
+   * - ECO second run
+     - 152 endpoints under 2 ps, 149 hold buffers, the wires of 37 changed nets removed; the first start stopped
+       on DRT-1231 at ``u_load_queue.older[13][14]``'s scan enable, the second routed 311, 30, 19, 1, 1 and then 0
+       violations in 15.1 min, and the router's report is empty
+   * - finish
+     - 6_final.odb, GDS, netlist, SPEF
+   * - sign-off
+     - SIGNOFF PASS, 28 checks passed and 6 not applicable; shift peak, staggered shift simulation over 4,292 edges,
+       both reset simulations and ``make measure`` passed
+
+Every routing stage ended with no violation in the router's own report and in sign-off's routing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-pass`` (1.0)
+     - ``release-1.1``
+   * - setup at SS, extracted
+     - +9.1 ps
+     - +2.4 ps
+   * - hold at FF / SS
+     - +2.0 / +11.0 ps
+     - +1.9 / +10.2 ps
+   * - core-clock skew, project script, SS / FF
+     - 65.8 / 41.2 ps
+     - 66.3 / 44.2 ps
+   * - clock-pin slew (TT), port skew (SS)
+     - 49.6 ps, 29.2 ps
+     - 53.6 ps, 31.5 ps
+   * - static drop, functional peak, VDD / VSS
+     - 1.418% / 1.233% on 51.0 mW
+     - 1.422% / 1.237% on 51.3 mW
+   * - static drop, shift peak, VDD / VSS
+     - 0.305% / 0.270% on 11.02 mW
+     - 0.266% / 0.257% on 11.10 mW
+   * - standard cells (spares and ties apart)
+     - 53,650
+     - 54,100 and 627
+   * - SLVT share, hold-buffer area
+     - 7.9%, 6.21% (6,795 buffers)
+     - 7.8%, 6.35% (6,968 buffers)
+   * - ECO hold buffers, changed nets, router's report at the end
+     - 26, 21, 9 (stale)
+     - 149, 37, 0
+   * - detailed route, whole run
+     - 42.7 min, 123 min
+     - 53.4 min, 139.6 min
+
+The setup margin at SS fell from 9.1 to 2.4 ps. The ECO's swaps stopped at their own 2 ps margin on the ECO's
+estimate, which sign-off's extraction confirmed, so the swaps, not the tree, set the figure. The measuring script's
+own timing at SS read hold -7.8 ps on 9 endpoints, where sign-off's ``slack`` passed on all 51 items (``release-pass``:
++4.3 ps on that script). The script times the flow's own constraints on the flow's own Liberty, and we did not find
+which of its paths sign-off times differently. `Timing on record`_ below times as sign-off does, and its worst
+slacks equal sign-off's.
+
+Sign-off's checks and the spares
+--------------------------------
+
+The spares went through the whole ``signoff run`` of ``release-1.1`` with no ``[[allow]]`` or other entry for them.
+``structure`` (7 of 7 items), ``equiv`` (6 of 6), ``rtl`` (7 of 7), ``placement`` (4 of 4), ``power`` (4 of 4) and
+``clocks`` (18 of 18, 8,651 clock pins with the 57 spare flops) passed. ``constrained`` passed too, which it would not
+have with the spare flops' clocks tied off: on a placed database of that kind, OpenSTA's ``check_setup`` listed all
+of them as unclocked register pins. The staggered shift simulation passed through the 16 chains, which hold none of
+the spare flops.
+
+Metal-only trial
+----------------
+
+The trial splices the spare inverter pair of cluster 27 into ``copy_issue_fill``, a data net with one driver and one
+load, the scan flop ``u_pipeline.s1_fill`` (``eco/metal_trial.tsv``). It keeps the function: the driver drives the
+first inverter, which drives the second, which drives the flop. The net was chosen for its slack and for a driver
+and load within 6 µm of the pair. ``make metal-eco`` ran on a copy of ``release-1.1``'s final database, and
+``make signoff-eco`` held the result to that database (run ``metal-trial``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Step
+     - Time
+     - Result
+   * - copy of the final database
+     - 0 s
+     - ``start.odb`` and its SDC in the variant's folder
+   * - stage (``flow/metal_eco.tcl``)
+     - 601 s
+     - 5 pins reconnected, the wires of 2 of the 4 touched nets removed, routed in one start in 9.7 min with 0
+       violations in the router's report; all 112,600 cells of the start kept their masters, places and
+       orientations
+   * - finish and GDS
+     - 153 s and 10 s
+     - 6_final.odb, GDS, netlist and SPEF of the variant
+   * - ``signoff run signoff/lsu_eco.toml``
+     - 932 s
+     - 29 checks passed: ``frozen`` 12 of 12 (base layers, placement, ports, pins, pin order, outline, clock tree,
+       logic, and V7 to M9 unchanged), ``routing`` 6 of 6, ``drc`` 3 of 3, ``lvs`` 7 of 7, ``slack`` 51 of 51
+       (setup +2.4 ps and hold +1.9 ps, as the release), ``equiv`` 6 of 6 against the unchanged synthesized
+       netlist; ``record`` failed because ``runs/signoff.csv`` had no row for ``lsu-eco``
+   * - the same with ``--record``
+     - 735 s
+     - SIGNOFF PASS, 29 checks passed (``record`` not applicable on the run that records); ``frozen`` figures 0
+       cells added, removed, resized or moved and 4 nets rerouted, and the same checks as above passed again
+
+The change file's comment gives the net's slack as measured on the final database of ``r11-gate`` (1,015 ps of
+setup at SS, 21.7 ps of hold at FF); on ``release-1.1`` it was not measured apart, and sign-off's ``slack`` passed
+on the trial with the release's own worst figures.
+
+The release itself carries no trial change. A development run of the same stage on the final database of
+``r11-gate`` routed in one start with no violation and kept all 112,625 cells in place, and a comparison of the
+two DEFs found four signal nets changed (``copy_issue_fill``, the two new nets and ``spare_27_tie_low``) and the
+supply nets and fill unchanged.
+
+Timing on record
+----------------
+
+``make timing-record`` on the final database and sign-off's parasitics of each release times every mode and corner
+in an OpenROAD run of its own, as sign-off does, and compares each worst slack with sign-off's report.
+``runs/timing-release-1.1.txt`` and ``runs/timing-release-1.0.txt`` are its records. In both, every worst slack
+equals sign-off's to 0.001 ps. A run pointed at a missing SPEF folder failed in all six runs and wrote no
+summary, and a record cut by one line failed the summary.
+
+In ``release-1.1`` the worst setup path of ``func`` at SS runs from ``u_store_queue.drain_head[8]`` to bank 7's
+write data (+2.4 ps), with its launch clock at 529.3 ps and its capture clock at 458.2 ps. Of the twenty worst
+endpoints, 19 are limited by clock skew of 50 to 92 ps after the common path is credited: nine at the data banks
+(eight writes and one read address), nine in ``u_miss`` from ``u_tag_lookup.written_hit[1]``, and one in
+``u_pipeline``. The twentieth is the port budget from ``req_size[0]`` to ``u_pipeline.req_ready`` (+8.4 ps). In
+``release-pass`` all twenty were skew-limited, 17 bank writes and three in ``u_miss``, at +9.1 to +14.8 ps. The
+timing budget allows 30 ps for skew and clock derate, so the tree's spread at these registers, not their logic,
+is the margin that a later speed grade must win back.
+
+Views
+-----
+
+``make views`` on ``release-1.1``'s final database passed all seven steps (files, abstract, models, compare, scan,
+ir and spares). The four timing models agreed with the database within 2 ps on all 132 compared arcs, the pin list
+equals release 1.0's byte for byte, and ``lsu_spares.csv`` lists the 627 spares and ties.

@@ -1,4 +1,24 @@
 name,figure,value
+lsu-eco,bench_drains_per_cycle,1
+lsu-eco,bench_load_hit_cycles,4
+lsu-eco,bench_loads_per_cycle,1
+lsu-eco,bench_shift_end_ns,1417.5
+lsu-eco,bench_shift_start_ns,417.5
+lsu-eco,bench_workload_end_ns,6680.86
+lsu-eco,bench_workload_start_ns,6650.28
+lsu-eco,cell_area_um2,8074.11
+lsu-eco,core_area_um2,16620.8
+lsu-eco,die_area_um2,17353.8
+lsu-eco,excepted_endpoints,70
+lsu-eco,exceptions,12
+lsu-eco,hold_slack_ns,0.001928
+lsu-eco,max_delays_ns,13.676
+lsu-eco,period_ns,1.176
+lsu-eco,power_mw,51.3025
+lsu-eco,setup_slack_ns,0.002425
+lsu-eco,synth_cells,43839
+lsu-eco,timed_endpoints,55562
+lsu-eco,wire_length_um,467972
 lsu-func,bench_drains_per_cycle,1
 lsu-func,bench_load_hit_cycles,4
 lsu-func,bench_loads_per_cycle,1

@@ -10,72 +10,94 @@ tag macros.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run `sixth-hold-eco` (`make picture`), which run `release-pass` repeats. The
-eight data banks stand in two clusters on the south edge, the even banks at the west end and the odd banks at the
-east end, and the two tag macros side by side at the centre of that edge. Each cluster's lane select and forward
-merge are built at the cluster, so 64 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan,
-and doc/design_review.rst keeps its review.
+The picture is the routed block of run `release-1.1` (`make picture`). The eight data banks stand in two clusters on
+the south edge, the even banks at the west end and the odd banks at the east end, and the two tag macros side by
+side at the centre of that edge. Each cluster's lane select and forward merge are built at the cluster, so 64
+merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
+review.
 
-The block is **signed off**: run `release-pass`, one `make signoff` in a clean clone at commit 3b1216f, from
-synthesis to the sign-off steps, gave SIGNOFF PASS (28 checks passed, 6 not applicable). The flow places and routes with the
-clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics extracted
-in a run of its own: its first run swaps threshold flavours (clock buffers for skew, then drivers for slew, cells on
-the worst setup and hold paths), and its second (`flow/eco_route.tcl`) puts one hold buffer in front of each
-endpoint that the swaps leave under 2 ps (26 endpoints) and routes only the nets it changes. `make views` built the
+The block is **signed off** as release 1.1: run `release-1.1`, one `make signoff` in a clean clone at commit
+9fee852, from synthesis to the sign-off steps, gave SIGNOFF PASS (28 checks passed, 6 not applicable), and
+`signoff run --release` on its database gave SIGNOFF PASS (29 checks passed, the record of runs/signoff.csv among
+them). The block carries 57 clusters of spare cells for metal-only changes, and a scripted metal-only change was
+tried once on the release's database (runs/release-1.1.rst). The flow places and routes with the clock-tree repair bounding fanout to 32 loads, and an ECO
+stage on the routed database works on parasitics extracted in a run of its own: its first run swaps threshold
+flavours (clock buffers for skew, then drivers for slew, cells on the worst setup and hold paths), and its second
+(`flow/eco_route.tcl`) puts hold buffers in front of each endpoint that the swaps leave under 2 ps (152 endpoints)
+and routes only the nets it changes, each route start in an OpenROAD process of its own. `make views` built the
 hand-off views from the final database; doc/integration.rst has the integration notes.
 
-What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`), and, on the
-final database, 9 violations that the router's own report kept at three of the ECO's hold buffers (3 shorts on M2)
-while sign-off's routing check read none and DRC and LVS passed (runs/route-sixth.rst). A round that routes the nets
-of such violations again ended with none in a probe (`ripup-probe`); it is written (`ECO_RIPUP_ROUNDS` in flow/config.mk) but off until a whole run takes it to sign-off.
+What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`). The 9
+violations that release 1.0's router report kept were markers of a route start that had stopped, carried into the
+next start's report in the same process; the written wires held none (runs/release-1.1.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
 weaknesses of the verification are in doc/verification.rst.
 
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 9fee852, whose `make signoff` in a clean clone is run `release-1.1`.
+`signoff run signoff/lsu.toml --release` on that run's database gave SIGNOFF PASS (29 checks passed, the record of
+runs/signoff.csv among them). It keeps the RTL, the outline, the 52% start and every limit of 1.0
+(runs/release-1.1.rst).
+
+| change since 1.0 | commits |
+|---|---|
+| 57 clusters of ten spare cells (two NAND2, two NOR2, two inverters, AOI22, OAI22, buffer, flop) placed after global placement, each flop on the nearest leaf of its group's tree, held by `scripts/check_spares.py`; `make views` lists them | bc5443a, 2340b85, 3ad9b41, f297651 |
+| every detailed-route start of the ECO in an OpenROAD process of its own, since the router carried the markers of a stopped start into the next start's report (the 9 violations that 1.0's report kept); the rip-up round on | bc5443a, 93f0d05 |
+| a clock gate's lone root buffer more than 4 um away moves beside the gate before balancing; ECO hold chains up to six buffers | 9fee852 |
+| the metal-only change procedure (`make metal-eco`, `signoff/lsu_eco.toml`), tried once | 6b3cd41, 99c9039 |
+| the timing record of every mode and corner (`make timing-record`) | 1f82a73, 99c9039 |
+
+The commits after 9fee852 add records, documents, the metal-only procedure and the timing record. They also
+reword comments and log messages of the ECO's routing scripts, which changes no result but the ECO stage's input
+hash, so a build at a later commit runs the ECO stage again. Release 1.0 stays buildable from commit 3b1216f.
+
 Release 1.0
 -----------
 
-Release 1.0 is built from commit 3b1216f, whose `make signoff` is run `release-pass`; the commits after it add only
-records, documents, the layout picture and the ECO's rip-up round, which is off. `signoff run signoff/lsu.toml --release` on that run's database gave
-SIGNOFF PASS (29 checks passed, the record of runs/signoff.csv among them). The hand-off views are built by `make views` and are not committed (doc/integration.rst, section
+Release 1.0 is built from commit 3b1216f, whose `make signoff` is run `release-pass`. `signoff run signoff/lsu.toml
+--release` on that run's database gave SIGNOFF PASS (29 checks passed, the record of runs/signoff.csv among them).
+The hand-off views of both releases are built by `make views` and are not committed (doc/integration.rst, section
 Hand-off views).
 
 Targets
 -------
 
-Figures name the run that made them. `release-pass` is one `make signoff` in a clean clone at commit 3b1216f, with
+Figures name the run that made them. `release-1.1` is one `make signoff` in a clean clone at commit 9fee852, with
 the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its final
-database (runs/route-sixth.rst). `sixth-pass` is the same flow before the ECO's hold buffers, and `fifth-clock-eco`,
-`fifth-eco` and `fifth-pass` are the fifth pass's three `make signoff` runs on one routed database
-(runs/route-fifth.rst). runs/runs.csv has every run.
+database (runs/release-1.1.rst). `release-pass` is the same for release 1.0 at commit 3b1216f
+(runs/route-sixth.rst), and its figure stands in parentheses where 1.1 changed it. runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-pass |
-| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | release-pass |
-| load hit latency from the registered request | at most 5 cycles | 4 | release-pass |
-| bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | release-pass |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-pass |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved | release-pass |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | release-pass |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,071 at detailed placement with `SQ_ENTRIES` = 16, 53,624 after the clock tree, fanout bound and hold repair, 53,650 after the ECO | sixth-pass, release-pass |
-| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-pass |
-| global route | no overflow | none | release-pass |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +9.1 ps at SS | release-pass |
-| hold, three modes, SS and FF, extracted | slack at least 0 | met, +2.0 ps at FF, +11.0 ps at SS (sixth-pass: -3.1 ps at FF before the ECO's hold buffers) | release-pass |
-| slew and capacitance | within the library limits | pass, worst slew 0.294 ns at SS against 0.32 | release-pass |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.418% VDD, 1.233% VSS at the peak on 51.0 mW, at the tag macros | release-pass |
-| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.305% VDD, 0.270% VSS at the peak on 11.02 mW | release-pass |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on 40 of the die's 196 windows; the router's own report kept 9 violations (see above) | release-pass |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 29.2 ps at SS, clock-pin slew 49.6 ps at TT | release-pass |
-| SLVT share of cells | at most 35% | 7.9% | release-pass |
-| hold buffers | under 8% of cell area | 6.21% (6,795 buffers, 495.6 um2) | release-pass |
-| core-clock skew over every `clk` sink | within 80 ps | 65.8 ps slow, 41.2 ps fast, extracted | release-pass |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group | fifth-pass |
-| staggered shift simulation through every chain | passes on the final netlist | passes | release-pass |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-pass |
-
+| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.1 |
+| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | release-1.1 |
+| load hit latency from the registered request | at most 5 cycles | 4 | release-1.1 |
+| bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | release-1.1 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.1 |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved | release-1.1 |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | release-1.1 |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,698 at detailed placement with `SQ_ENTRIES` = 16 (spares included), 54,100 at the end with 570 spares and 57 ties apart (1.0: 53,650, no spares) | release-1.1 |
+| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 570 in 57 clusters, 1.04%, within 15.4 um (macro channels within 48.3 um) | release-1.1 |
+| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.1 |
+| global route | no overflow | none | release-1.1 |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +2.4 ps at SS (1.0: +9.1) | release-1.1 |
+| hold, three modes, SS and FF, extracted | slack at least 0 | met, +1.9 ps at FF, +10.2 ps at SS (1.0: +2.0, +11.0) | release-1.1 |
+| slew and capacitance | within the library limits | pass | release-1.1 |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.422% VDD, 1.237% VSS at the peak on 51.3 mW, at the tag macros (1.0: 1.418%, 1.233% on 51.0 mW) | release-1.1 |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.266% VDD, 0.257% VSS at the peak on 11.10 mW (1.0: 0.305%, 0.270% on 11.02 mW) | release-1.1 |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on 40 of the die's 196 windows; the router's own report ended at 0 in every routing stage (1.0: 9 stale markers) | release-1.1 |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 31.5 ps at SS, clock-pin slew 53.6 ps at TT (1.0: 29.2, 49.6) | release-1.1 |
+| SLVT share of cells | at most 35% | 7.8% (1.0: 7.9%) | release-1.1 |
+| hold buffers | under 8% of cell area | 6.35%, 6,968 buffers (1.0: 6.21%, 6,795) | release-1.1 |
+| core-clock skew over every `clk` sink | within 80 ps | 66.3 ps slow, 44.2 ps fast, extracted (1.0: 65.8, 41.2) | release-1.1 |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group, spare flops in none | release-1.1 |
+| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.1 |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.1 |
+| metal-only change on the release's database | frozen base layers, clean routing, equivalence | SIGNOFF PASS on `signoff/lsu_eco.toml` (29 checks): no cell added, moved or resized, base layers, clock tree and M8/M9 unchanged, 4 nets rerouted with 0 router violations, DRC and LVS pass, equivalent to the synthesized netlist | metal-trial |
 
 Building and testing
 --------------------
@@ -88,13 +110,15 @@ CI runs `.ci/run`, which calls `make test`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains, `signoff --early` on the placed database, the floorplan check and the scan chain check |
+| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check and the spare-cell check |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
 | `make signoff` | rebuilds to GDS where needed, then runs side by side `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts (hours; outside CI) |
-| `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition and the IR reports of both peak loads |
-| `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list |
+| `make metal-eco`, `make signoff-eco` | a metal-only change from a file in `eco/` on a copy of the final database, as a flow variant of its own, and its sign-off against the release with `signoff/lsu_eco.toml` |
+| `make timing-record` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them |
+| `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains`, `make check-spares` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
 
 Contents
 --------
@@ -111,5 +135,6 @@ Contents
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl and Python hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | change files for metal-only changes |
 | `doc/` | specification, interface, floorplan, design review, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
