@@ -252,16 +252,22 @@ ports:
        request left six cycles late), and every run still passed. The interface fixes neither when a fill
        completes nor when the next request leaves, only the 100-cycle miss bound, so no port-level rule tells the
        two apart.
-   * - ``lsu_store_lanes`` (mutant 28): the drain mask's compare of the start chunk with chunk 0 stuck at 1
-     - Inferred, not proven. Chunk 0 takes its mask from the second entry whenever a crossing store drains, and
-       otherwise a drain writes the chunk-0 bank only when the store starts in chunk 0, where the compare is 1
-       anyway. If that holds, the mutant is equivalent for chunk 0. No proof or exhaustive case backs it.
+   * - ``lsu_store_lanes`` (mutant 28): in the synthesized netlist, the compare of the start chunk with chunk 1
+       held at 1 where it selects the upper lanes, in the odd half for lane 8 only
+     - The mutant sets lane 8 of bank 3's drain mask in drains that start in chunk 0, 2 or 3 with lane 8 as an
+       upper lane, and bank 3 is never written in those drains. The data banks take a drain mask only with its
+       bank's write, so no bank content and no port changes.
 
-Mutant 28 stays listed as a survivor until a proof or a test settles it. Draws on older RTL also left a
-register-port mutant (a new request no longer waits for the returned acknowledge to be low, which the shortest
-legal ``rst_reg_n`` pulse hides at 850 MHz against 100 MHz) and a store-queue mutant (the second entry of a
-draining crossing store claiming every bank, which only delays fill-word writes within the interface's bounds).
-Neither is in the current draw.
+The drain mask test (Hondarribia-LSU drain mask test) settles mutant 28 as far as its shape argument goes. It drives
+all 1,024 store shapes (64 offsets, sizes 1 to 16) from each of the 16 head entries and checks in every drain that
+exactly the banks with a non-zero mask are written. On the RTL it passes, and on a copy with the mutant it fails with
+5,508 invariant errors and no content or read-back error. The mutant stays a survivor of sign-off's draw, whose
+benches see only the ports.
+
+Draws on older RTL also left a register-port mutant (a new request no longer waits for the returned acknowledge to be
+low, which the shortest legal ``rst_reg_n`` pulse hides at 850 MHz against 100 MHz) and a store-queue mutant (the
+second entry of a draining crossing store claiming every bank, which only delays fill-word writes within the
+interface's bounds). Neither is in the current draw.
 
 Checks that were made to fail on a broken copy of the RTL:
 
