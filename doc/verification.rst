@@ -243,11 +243,12 @@ ports:
 
    * - Survivor
      - Why no port-level test catches it
-   * - ``lsu_miss`` (mutant 105): a fill word already in its bank is written again
+   * - ``lsu_miss`` (mutant 105): a fill word already in its bank is written again, in the synthesized netlist
+       for word 6 of fill buffer 0 only
      - The word is written again, with the same data, in every cycle until the fill buffer frees. A drain never
        targets the line being filled (Hondarribia-LSU interface, section Where requests meet), so no drain can
        come between the first write and a repeated one, and the cache never holds other data. The repeated writes
-       take each bank's write port ahead of the other fill buffer, whose words then wait. A copy with this change
+       take the bank's write port ahead of the other fill buffer, whose words then wait. A copy with this change
        altered the port traces of ``test=reset`` and of all five random runs (in the reset run a later fill
        request left six cycles late), and every run still passed. The interface fixes neither when a fill
        completes nor when the next request leaves, only the 100-cycle miss bound, so no port-level rule tells the
@@ -258,11 +259,20 @@ ports:
        upper lane, and bank 3 is never written in those drains. The data banks take a drain mask only with its
        bank's write, so no bank content and no port changes.
 
-The drain mask test (Hondarribia-LSU drain mask test) settles mutant 28 as far as its shape argument goes. It drives
+The bank write test (Hondarribia-LSU bank write test) settles mutant 28 as far as its shape argument goes. It drives
 all 1,024 store shapes (64 offsets, sizes 1 to 16) from each of the 16 head entries and checks in every drain that
-exactly the banks with a non-zero mask are written. On the RTL it passes, and on a copy with the mutant it fails with
-5,508 invariant errors and no content or read-back error. The mutant stays a survivor of sign-off's draw, whose
-benches see only the ports.
+exactly the banks with a non-zero mask are written. On the RTL it passes (run ``bank-writes``). On a copy with the
+mutant it fails with 5,508 drain invariant errors in the store passes, 576 more from the stores of its fill rounds,
+and no content, read-back or fill error (run ``bank-writes-mutant-28``). The mutant stays a survivor of sign-off's
+draw, whose benches see only the ports.
+
+The same test catches mutant 105. Its fill part sends misses that keep both fill buffers busy, evicts dirty
+victims with ``evict_ready`` held low at times, and puts drains on the banks of waiting fill words. At every clock
+edge it checks that each fill writes every word of its line exactly once between allocation and free, at the
+line's set and way, with its beat's data and a full mask, and that no fill word is written outside a fill. On the
+RTL it passes, with 514 fills. On a copy with the mutant at word 6 of buffer 0 it fails with 988 fill invariant
+errors, one for each repeated write of that word by the 303 fills of buffer 0, and no other error (run
+``bank-writes-mutant-105``). This mutant also stays a survivor of sign-off's draw.
 
 Draws on older RTL also left a register-port mutant (a new request no longer waits for the returned acknowledge to be
 low, which the shortest legal ``rst_reg_n`` pulse hides at 850 MHz against 100 MHz) and a store-queue mutant (the

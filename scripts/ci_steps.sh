@@ -44,7 +44,7 @@ step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --
 step "floorplan check" make check-floorplan
 step "scan chain check" make check-chains
 step "spare cell check" make check-spares
-step "drain mask test" make drain-mask-test
+step "bank write test" make bank-write-test
 step "signoff function" function_result
 
 for name in "${misses[@]}"; do

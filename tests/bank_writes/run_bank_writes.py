@@ -10,19 +10,35 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BENCH = ROOT / "tests/drain_masks/drain_masks_tb.sv"
+BENCH = ROOT / "tests/bank_writes/bank_writes_tb.sv"
 MACRO_MODELS = sorted((ROOT / "macros").glob("fakeregfile_*.sv"))
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 THREADS = 4
 
-# Mutant 28 of the sign-off mutation check, at source level. start_chunk is held at 1 for chunk 1 of
-# the odd half and lane 8 only, as in the netlist.
-MUTANT_FILE = "rtl/lsu_store_lanes.sv"
-MUTANT_FROM = "lane = head_enable[j] & (head_upper[j] ? start_chunk : next_chunk);"
-MUTANT_TO = ("lane = head_enable[j] & (head_upper[j] ? ((HALF == 1 && c == 1 && j == 0) ? 1'b1 : start_chunk)"
-             " : next_chunk);")
+# Survivors of the sign-off mutation check, at source level, with the check that must fail the run.
+# Mutant 28 holds start_chunk at 1 for chunk 1 of the odd half and lane 8 only, as in the netlist.
+# Mutant 105 requests word 6 of fill buffer 0 again after it is written, the one place that the
+# netlist's mutant select reaches.
+MUTANTS = {
+    "28": {
+        "file": "rtl/lsu_store_lanes.sv",
+        "from": "lane = head_enable[j] & (head_upper[j] ? start_chunk : next_chunk);",
+        "to": ("lane = head_enable[j] & (head_upper[j] ? ((HALF == 1 && c == 1 && j == 0) ? 1'b1 : start_chunk)"
+               " : next_chunk);"),
+        "check": "drain invariant",
+    },
+    "105": {
+        "file": "rtl/lsu_miss.sv",
+        "from": ("assign bank_write_request[f][k] = valid[f] & ~victim_pending[f] & (beats[f] > 4'(k))"
+                 " & ~written[f][k];"),
+        "to": ("assign bank_write_request[f][k] = valid[f] & ~victim_pending[f] & (beats[f] > 4'(k))"
+               " & ((f == 0 && k == 6) ? 1'b1 : ~written[f][k]);"),
+        "check": "fill invariant",
+    },
+}
 
-PASS_LINE = re.compile(r"PASS drain masks: 1024 shapes, every one at all 16 head entries$")
+PASS_LINE = re.compile(r"PASS bank writes: 1024 shapes, every one at all 16 head entries, \d+ fills, "
+                       r"every word written once$")
 FINISH_NOTE = re.compile(r"^- \S+: Verilog \$finish$")
 
 
@@ -32,12 +48,12 @@ def fail(text):
 
 
 # ARGUMENTS
-parser = argparse.ArgumentParser(description="Drain mask invariant test of the store queue and lane halves")
-parser.add_argument("--work", type=Path, default=ROOT / "build/drain_masks")
-parser.add_argument("--mutant", action="store_true", help="run on a copy of the RTL with mutant 28 applied")
+parser = argparse.ArgumentParser(description="Bank write test of the store drains and fill words")
+parser.add_argument("--work", type=Path, default=ROOT / "build/bank_writes")
+parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this mutant applied")
 parser.add_argument("--timeout", type=int, default=300, help="seconds for build and run each")
 args = parser.parse_args()
-work = args.work.resolve() / ("mutant" if args.mutant else "rtl")
+work = args.work.resolve() / (f"mutant_{args.mutant}" if args.mutant else "rtl")
 
 # TOOLS AND SOURCES
 if not shutil.which("verilator"):
@@ -55,16 +71,17 @@ work.mkdir(parents=True)
 
 # MUTANT COPY
 if args.mutant:
+    mutant = MUTANTS[args.mutant]
     copy = work / "src"
     copy.mkdir()
     for index, path in enumerate(sources):
         target = copy / path.name
         text = path.read_text()
-        if path == ROOT / MUTANT_FILE:
-            if text.count(MUTANT_FROM) != 1:
-                fail(f"the line to mutate occurs {text.count(MUTANT_FROM)} times in {MUTANT_FILE}")
-            text = text.replace(MUTANT_FROM, MUTANT_TO)
-            print(f"mutant 28 in {target}:\n  {MUTANT_TO}")
+        if path == ROOT / mutant["file"]:
+            if text.count(mutant["from"]) != 1:
+                fail(f"the line to mutate occurs {text.count(mutant['from'])} times in {mutant['file']}")
+            text = text.replace(mutant["from"], mutant["to"])
+            print(f"mutant {args.mutant} in {target}:\n  {mutant['to']}")
         target.write_text(text)
         sources[index] = target
 
@@ -99,7 +116,7 @@ print(f"kit cells: {', '.join(used)}, from {model_dir}")
 # BUILD
 started = time.time()
 command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--timescale", "1ns/1ps", "--top-module", "drain_masks_tb", "--Mdir", str(work / "obj"), "-o", "drain_masks",
+           "--timescale", "1ns/1ps", "--top-module", "bank_writes_tb", "--Mdir", str(work / "obj"), "-o", "bank_writes",
            str(BENCH), *map(str, sources), *map(str, MACRO_MODELS), str(cells)]
 try:
     result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -114,7 +131,7 @@ built = time.time()
 # RUN
 # The error limit is lifted so that the run counts every miss and prints its summary.
 try:
-    result = subprocess.run([str(work / "obj/drain_masks"), "+verilator+error+limit+1000000",
+    result = subprocess.run([str(work / "obj/bank_writes"), "+verilator+error+limit+1000000",
                              "+verilator+quiet"], capture_output=True,
                             text=True, timeout=args.timeout, cwd=work)
 except subprocess.TimeoutExpired:
@@ -127,11 +144,12 @@ print(f"build {built - started:.1f} s, simulation {time.time() - built:.1f} s, l
 lines = [line for line in log.splitlines() if line.strip() and not FINISH_NOTE.match(line)]
 passed = result.returncode == 0 and bool(lines) and PASS_LINE.search(lines[-1]) is not None
 if args.mutant:
-    killed = not passed and re.search(r"^errors: invariant [1-9]", log, re.M) is not None
+    check = MUTANTS[args.mutant]["check"]
+    killed = not passed and re.search(rf"^errors: .*\b{check} [1-9]", log, re.M) is not None
     if not killed:
-        fail("mutant 28 was not caught by the invariant check")
-    print("PASS: mutant 28 fails the drain mask test on the invariant check")
+        fail(f"mutant {args.mutant} was not caught by the {check} check")
+    print(f"PASS: mutant {args.mutant} fails the bank write test on the {check} check")
 elif not passed:
-    fail(f"drain mask test (simulation exit {result.returncode})")
+    fail(f"bank write test (simulation exit {result.returncode})")
 else:
-    print("PASS: drain mask test")
+    print("PASS: bank write test")

@@ -110,7 +110,7 @@ CI runs `.ci/run`, which calls `make test`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check and the drain mask test |
+| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check and the bank write test |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
@@ -119,7 +119,7 @@ CI runs `.ci/run`, which calls `make test`.
 | `make metal-eco`, `make signoff-eco` | a metal-only change from a file in `eco/` on a copy of the final database, as a flow variant of its own, and its sign-off against the release with `signoff/lsu_eco.toml` |
 | `make timing-record` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them |
 | `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains`, `make check-spares` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
-| `make drain-mask-test`, `make drain-mask-test-mutant` | every store shape drained from every store-queue entry on the RTL, checking that a drain writes exactly the banks with a non-zero byte mask; the second runs it on a copy with sign-off's surviving mask mutant and passes when the test fails |
+| `make bank-write-test`, `make bank-write-test-mutant MUTANT=28` or `MUTANT=105` | the data banks' write sources on the RTL: every store shape drained from every store-queue entry, checking that a drain writes exactly the banks with a non-zero byte mask, then miss traffic with both fill buffers, dirty victims and drains on the fill words' banks, checking that every fill writes each word of its line exactly once; the second runs it on a copy with one of sign-off's two surviving mutants and passes when that mutant's check fails the run |
 
 Contents
 --------
@@ -132,6 +132,7 @@ Contents
 | `model/` | Murphi protocol models and the Python reference model |
 | `tests/cases/` | transaction cases for the reference model |
 | `tests/scan/` | the staggered shift simulation of a gate netlist |
+| `tests/bank_writes/` | the white-box test of the data banks' write sources on the RTL |
 | `constraints/` | SDC by mode (`func`, `capture`, `shift`) and the flow's merged-mode SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl and Python hooks |
 | `scripts/` | the project's own checks |
