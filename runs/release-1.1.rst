@@ -344,3 +344,16 @@ Views
 ``make views`` on ``release-1.1``'s final database passed all seven steps (files, abstract, models, compare, scan,
 ir and spares). The four timing models agreed with the database within 2 ps on all 132 compared arcs, the pin list
 equals release 1.0's byte for byte, and ``lsu_spares.csv`` lists the 627 spares and ties.
+
+Repeat on another machine
+-------------------------
+
+``release-1.1-repeat`` is one ``make signoff`` in a clean clone at commit 19808be, whose flow files differ from
+9fee852 only in comments and messages, on another machine of the same kind, eight threads. It repeated
+``release-1.1`` to the figure: global route 565,403 µm with no overflow, skew at the tree 42.2 ps at SS and 31.9 ps
+at FF, detailed route 26,082 violations after the first pass and 0 at the end, the ECO's 149 hold buffers on 37
+nets with DRT-1231 in the first start and 0 violations in the second, SIGNOFF PASS with 28 checks passed, setup
++2.4 ps and hold +1.9 ps, 51.302 mW and 11.099 mW, skew 66.3 ps at SS and 44.2 ps at FF, the shift simulation over
+4,292 edges and both reset simulations. ``make measure``'s own timing again read hold -7.8 ps at SS on 9 endpoints.
+The machine was slower: detailed route took 101.9 minutes and the ECO's second start 35.5, and the whole run 264.5
+minutes, with CI runs and short simulations beside it for part of the time. ``make views`` was not run on it.
