@@ -82,7 +82,7 @@ sixth-hold-eco,route-sixth.rst,"make signoff at 0f14451 (sign-off again at 3b121
 ripup-probe,route-sixth.rst,"probe on sixth-hold-eco's ECO database: wires of the 8 signal nets in the router's report removed and routed again",16,53650,-,-,-,-,"19, 1, 1, then 0 violations in 14 min",-
 release-pass,route-sixth.rst,"make signoff at 3b1216f in a clean clone (release 1.0): whole flow, ECO swaps and hold buffers for the 26 endpoints under 2 ps, finish, whole signoff run; repeats sixth-hold-eco to the figure",16,53650,+9.1 (func SS extracted),0.0,"+2.0 (met in every mode and corner)",0 (global route),"router's last pass 9 violations (3 M2 shorts) at three new hold buffers; sign-off routing (0 violations), DRC and LVS pass; SIGNOFF PASS",7975
 r11-halo,release-1.1.rst,"make signoff at 93f0d05 in a clean clone (first release 1.1 run): stopped in global placement, where flow/spare_cells.tcl read MACRO_ROWS_HALO_X, which that stage does not see",16,-,-,-,not run,not run,not run,-
-r11-spare-tree,release-1.1.rst,"make signoff at 3ad9b41 in a clean clone: spares placed and checked after global placement; clock-tree balancing ended at 87.5 ps of skew at SS on the estimate, one spare flop on an upper tree net 42 ps early; stopped in detailed routing",16,-,-,-,0 (global route),not run,-
+r11-spare-tree,release-1.1.rst,"make signoff at 3ad9b41 in a clean clone: spares placed and checked after global placement; clock-tree balancing ended at 87.5 ps of skew at SS on the estimate, one spare flop on an upper tree net 42 ps early; stopped in detailed routing",16,-,-,-,-,0 (global route),not run,-
 r11-gate,release-1.1.rst,"make signoff at f297651 in a clean clone: spare flops on leaf nets (skew 43.3 ps at SS at the tree); routed hold at SS -90.7 ps on the ECO's view, 40 of 50 misses under one gate whose root buffer stood 12 um away; ECO 260 hold buffers; stopped after finish, sign-off slack alone",16,-,+4.1 (func SS extracted),0.0,"-8.7 (FF, 15 endpoints)",0 (global route),"detailed route 0; ECO route: DRT-1231 in the first start, 0 violations in the second (a new process)",-
 release-1.1,release-1.1.rst,"make signoff at 9fee852 in a clean clone (release 1.1): 57 spare clusters, gate root buffers and spare flops moved at the tree, ECO swaps and 149 hold buffers for the 152 endpoints under 2 ps, each route start in its own process, finish, whole signoff run",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",0 (global route),"detailed route 0; ECO route: DRT-1231 in the first start, 0 in the second (a new process), router's report empty; sign-off routing, DRC and LVS pass; SIGNOFF PASS",8074
 metal-trial,release-1.1.rst,"make metal-eco and make signoff-eco on a copy of release-1.1's final database: spare inverter pair of cluster 27 spliced into copy_issue_fill, 4 nets rerouted in one start (9.7 min), finish, whole signoff run with [frozen]",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",-,"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed; SIGNOFF PASS",8074
