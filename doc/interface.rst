@@ -420,13 +420,19 @@ and falls no later than 6 ``clk_reg`` cycles after the first edge that samples i
    * - 0x00
      - ID
      - RO
-     - 0x4C53_5501
-     - identifier, writes are ignored
+     - 0x4C53_5502
+     - identifier, writes are ignored. Release 1.1 reads 0x4C53_5501.
    * - 0x04
      - CONTROL
      - RW
      - 0
      - [0] way 0 disable, [1] way 1 disable, [2] forwarding disable, [31:3] read as 0
+   * - 0x08
+     - CROSSING
+     - RW
+     - 0
+     - [0] line-crossing forwarding disable, [31:1] read as 0 and writes to them are ignored. Release 1.1 has no
+       register here, and the address reads as 0 and ignores writes.
    * - other
      - none
      -
@@ -442,6 +448,21 @@ time ``reg_ack`` rises for it.
   keep one way. A read then returns the old bits 1:0.
 * Forwarding disable makes a load that overlaps an older store in the queue wait for that store to drain (see `Load
   response`_).
+
+CROSSING was added in release 1.2 as a metal-only change. It lives in the ``clk`` domain, is reset by ``rst_n`` and
+not by ``rst_reg_n``, and a write has taken effect by the time ``reg_ack`` rises for it, as for CONTROL.
+
+* With bit 0 set, a load whose access crosses a line and overlaps an older store in the queue waits for that store to
+  drain, exactly as every overlapping load does under CONTROL bit 2. A load inside one line is not affected, and
+  keeps forwarding at its usual latency.
+* CONTROL bit 2 still blocks every overlapping load, whatever CROSSING holds. With both set, a crossing load is
+  blocked once, by either.
+* Each pass of a load applies the value that CROSSING holds in the cycle of the pass's overlap check (S2 in
+  Hondarribia-LSU specification, Pipeline). A write that takes effect while a load is accepted or in the pipeline
+  may apply to that pass or not, and the order is free. A load that waits for a drain because of the bit keeps
+  waiting after the bit is cleared, until the next drain, and its replay then applies the new value. A load that
+  waits for a fill or a resource applies the value held at its replay.
+* In the test modes the bit reads as 0 and blocks nothing (see `Test modes`_).
 
 
 Resets
@@ -459,7 +480,7 @@ everything else. From then until reset ends:
   performed and acknowledged. A transfer whose ``reg_ack`` was already high finishes its handshake normally.
 
 Every ``clk``-domain register is reset: the load and store queues, the fill buffers, the eviction buffer, the LRU
-bits, CONTROL and the pipeline. Accepted stores that have not drained and loads that have not responded are lost,
+bits, CONTROL, CROSSING and the pipeline. Accepted stores that have not drained and loads that have not responded are lost,
 and so are dirty lines in the cache, because the tags are cleared. The bus interface is reset with ``rst_n`` and
 holds no credits afterwards. ``rst_n`` must be held low for at least four ``clk`` cycles with ``clk`` running.
 
@@ -471,7 +492,7 @@ samples ``rst_n`` high as cycle 1, the synchronizer takes cycles 1 and 2, the ta
 Register domain alone (``rst_reg_n``). ``rst_reg_n`` passes through a two-flop synchronizer on ``clk_reg``.
 ``reg_ack`` goes low and a transfer in progress is abandoned. A write that the ``clk`` domain has already performed
 stays performed. One that it has not yet performed may or may not be performed, and the order is free. CONTROL keeps
-its value, and core traffic is unaffected. ``rst_reg_n`` must be held low for at least four ``clk_reg`` cycles.
+its value, and so does CROSSING. Core traffic is unaffected. ``rst_reg_n`` must be held low for at least four ``clk_reg`` cycles.
 
 First access after each reset:
 
@@ -489,6 +510,10 @@ In functional operation ``scan_mode`` and ``scan_enable`` are both 0. In the tes
 carries the test clock, ``clk_reg`` is not used, and the register-port flip-flops are clocked from ``clk``. Nothing
 at the functional ports is defined in the test modes. While ``scan_enable`` is high the SRAM macros are neither read
 nor written. The chains, their order and their lengths are given by the scan definition that the flow writes.
+
+CROSSING bit 0 is held in a flip-flop that is on no chain. Its value is unknown in the test modes, so both of its
+uses, the forwarding check and the read data, are gated by ``scan_mode``. In the test modes it therefore blocks no
+load and reads as 0, and capture patterns see a known forwarding check.
 
 
 Where requests meet
@@ -525,7 +550,8 @@ table says that the order is free.
      - The fill request is held until the line's eviction has been accepted up to ``evict_last``. The bus
        interface then serves the fill after the eviction, and the fill returns the written-back data.
    * - Register access during either reset
-     - During core reset the access is held and is performed after the reset, on the reset value of CONTROL.
+     - During core reset the access is held and is performed after the reset, on the reset values of CONTROL and
+       CROSSING.
        During register reset it is abandoned, and whether a write not yet performed takes effect is free.
    * - Lookup overlapping the end of a fill
      - A lookup that reads the tags in the cycle in which the fill's tag is written sees the new tag. A load that
@@ -536,6 +562,6 @@ table says that the order is free.
        returns the data without the store. Drains behind that store wait too.
    * - Response and reuse of its tag
      - A load accepted in the cycle of another load's response may use that response's tag.
-   * - CONTROL write while accesses are in flight
+   * - CONTROL or CROSSING write while accesses are in flight
      - Passes under way may use either the old or the new setting, and the order is free. Results do not depend
        on it, only statuses and timing do.

@@ -449,7 +449,7 @@ to zero in 32 cycles, with ``req_ready`` held low. The LRU bits are flip-flops r
 Register port and crossing
 --------------------------
 
-``lsu_regport`` holds the register-port side on ``clk_reg`` and CONTROL on ``clk``.
+``lsu_regport`` holds the register-port side on ``clk_reg``, and CONTROL and CROSSING on ``clk``.
 
 * ``clk_reg`` side: a request starts only when ``reg_ack`` and the returned acknowledge level are both low. The
   request fields are registered at the start and held, the request level is raised, and ``reg_ack`` follows the
@@ -465,6 +465,13 @@ The rule that a request starts only after the returned acknowledge is low keeps 
 transfer abandoned by ``rst_reg_n`` from completing the next one. The crossing paths are discussed under
 `Clocking`_.
 
+CROSSING (address 0x08) came with release 1.2, as a metal-only change on the release 1.1 database. Its bit is written
+in the access cycle, like CONTROL, and is gated by ``scan_mode`` before its two uses. In S2 the forwarding-disable
+check becomes ``(CONTROL[2] | (CROSSING[0] & s2_cross)) & overlap``, so a blocked crossing load parks on a drain
+exactly as under CONTROL bit 2, and the drain wait, victim protection and reservation follow from the park. In the
+netlist the new term enters on the input of the forward block that carries CONTROL bit 2, which is off the overlap
+path. Release 1.1 has neither the register nor the term, and its ID reads 0x4C53_5501 instead of 0x4C53_5502.
+
 
 Resets
 ------
@@ -473,7 +480,7 @@ Both resets are active low, asynchronous at the pins and synchronized inside by 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
 
 * ``rst_n`` resets every ``clk``-domain control register: queue valid bits, pointers, wait state, fill and eviction
-  buffer state, credit counts, LRU bits, CONTROL, pipeline valid bits and the outputs. Data registers (store data,
+  buffer state, credit counts, LRU bits, CONTROL, CROSSING, pipeline valid bits and the outputs. Data registers (store data,
   line buffers, addresses) take no reset. The tag initialization follows.
 * ``rst_reg_n`` resets only the ``clk_reg`` side of ``lsu_regport``. The ``clk`` side sees the request level fall
   and drops its acknowledge.
@@ -519,6 +526,14 @@ on a free 850 MHz clock.
 
 In the test modes the register-port flops take group 0's clock through ``lsu_clock_mux`` instead of ``clk_reg``.
 Full scan with SDFH flops is inserted by the flow, and the chains invert through QN.
+
+Release 1.2 departs from full scan by one flip-flop. The CROSSING bit is a spare DFFHQNx1 connected after layout,
+and no chain passes through it. In the test modes its synchronous reset comes from the second stage of the core
+reset synchronizer, which carries pattern data in shift, so the bit holds whatever its input logic gave at its
+group's last shift edge. Its output is therefore ANDed with ``~scan_mode`` before the S2 term and before the read
+data. Capture patterns then see a known forwarding check and read data, and the stuck-at test loses the faults of
+the flop, of its input logic (the address 0x08 decode, the write select and the reset term) and of the ``scan_mode``
+gate's data input. The rest of the forward block and the read-data logic stay observable.
 
 
 Shift staggering and groups

@@ -4,7 +4,7 @@
 MEASURE_RESULTS := build/flow/results/asap7/lsu/base
 MEASURE_ODB ?= $(MEASURE_RESULTS)/6_final.odb
 MEASURE_SYNTH_ODB ?= $(MEASURE_RESULTS)/1_synth.odb
-MEASURE_OUT := build/measure
+MEASURE_OUT ?= build/measure
 MEASURE_ORFS := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(MEASURE_OUT)/orfs
 NETLIST ?= $(MEASURE_RESULTS)/6_final.v

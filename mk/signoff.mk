@@ -1,16 +1,23 @@
 # SIGN-OFF
-# The flow is rebuilt to GDS where its inputs changed. The sign-off command then judges the
-# functional peak in full and the shift peak for power and IR, and the project's own scripts
-# measure what it does not. The steps are independent and run side by side, each with a log of
-# its own (about 14 threads in all). Every step runs even after a failed one, and the target
-# fails if any step failed. Each miss stands in signoff/pending.
+# The flow is rebuilt to GDS where its inputs changed, and release 1.2's metal-only change is made on
+# its final database (mk/release_1_2.mk). Release 1.1 is signed off first and release 1.2 after it,
+# each even when the other failed, and the target fails if either did. For release 1.1 the sign-off
+# command judges the functional peak in full and the shift peak for power and IR, and the project's
+# own scripts measure what it does not. The steps are independent and run side by side, each with a
+# log of its own (about 14 threads in all). Each miss stands in signoff/pending.
 SIGNOFF_STEPS := signoff-run signoff-shift-peak scan-sim reset-sim reset-sim-synth measure
 SIGNOFF_LOG := build/signoff_steps.txt
 SIGNOFF_LOG_DIR := build/signoff_steps
 
-.PHONY: signoff signoff-run signoff-shift-peak reset-sim-synth
+.PHONY: signoff signoff-1-1 signoff-run signoff-shift-peak reset-sim-synth
 
 signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1-1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-2 || status=1; \
+	exit $$status
+
+signoff-1-1: final
 	@mkdir -p $(SIGNOFF_LOG_DIR); : > $(SIGNOFF_LOG); \
 	for step in $(SIGNOFF_STEPS); do \
 	  { if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG_DIR)/$$step.log 2>&1; \

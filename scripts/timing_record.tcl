@@ -268,6 +268,37 @@ if {$endpoint_count > 0} {
   }
 }
 
+# PATHS THROUGH CHANGED NETS
+# The worst setup and hold path through each net that a metal-only change made or rewired. A net
+# that the database lacks stops the run. One with no timed path through it, such as a net that the
+# mode's case analysis holds constant, is recorded with dashes.
+if {[info exists ::env(RECORD_THROUGH)] && [string trim $::env(RECORD_THROUGH)] ne ""} {
+  lappend record "" THROUGH
+  foreach name $::env(RECORD_THROUGH) {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      stop "no net $name in the database"
+    }
+    set line [list through $name]
+    foreach side {max min} {
+      set ends [sta::find_timing_paths -through $net -path_delay $side -group_path_count 1 -sort_by_slack]
+      set worst ""
+      foreach end $ends {
+        if {$worst eq "" || [$end slack] < [$worst slack]} {
+          set worst $end
+        }
+      }
+      if {$worst eq ""} {
+        lappend line [expr {$side eq "max" ? "setup" : "hold"}] - - -
+        continue
+      }
+      lappend line [expr {$side eq "max" ? "setup" : "hold"}] [ps [$worst slack]] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
+    }
+    lappend record [join $line]
+  }
+}
+
 # RECORD
 # The record is written under its own name only when complete, so that a failed run leaves none.
 lappend record "" END
