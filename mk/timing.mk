@@ -2,10 +2,13 @@
 # The worst setup and hold paths of every mode and corner, and the worst setup endpoints of func at
 # SS, on a final database and the parasitics that sign-off extracted from it. The runs go one
 # after another, and every one runs even after a failed one.
-RECORD_ODB ?= build/flow/results/asap7/lsu/base/6_final.odb
-RECORD_PARASITICS ?= build/signoff/lsu-func/parasitics
+# The record names its database inside the build folder and by the run that built it, so the run's
+# name must be given (make timing-record TIMING_RUN=release-1.1). TIMING_BUILD points at another
+# run's build folder.
+TIMING_BUILD ?= build
+RECORD_ODB ?= $(TIMING_BUILD)/flow/results/asap7/lsu/base/6_final.odb
+RECORD_PARASITICS ?= $(TIMING_BUILD)/signoff/lsu-func/parasitics
 RECORD_REPORT ?= $(dir $(RECORD_PARASITICS:/=))report.json
-RECORD_RUN ?= build of $(shell git rev-parse --short HEAD)
 RECORD_OUT := build/timing_record
 RECORD_SUMMARY ?= $(RECORD_OUT)/summary.txt
 RECORD_MODES := func capture shift
@@ -17,11 +20,12 @@ RECORD_ORFS := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_C
 .PHONY: timing-record $(addprefix timing-record-,$(RECORD_STEPS))
 
 timing-record:
+	@test -n "$(TIMING_RUN)" || { echo "FAIL: name the run that built the database, as in make timing-record TIMING_RUN=release-1.1"; exit 1; }
 	@mkdir -p $(RECORD_OUT); status=0; \
 	for step in $(RECORD_STEPS); do \
 	  $(MAKE) --no-print-directory timing-record-$$step || status=1; \
 	done; \
-	python3 scripts/timing_record.py $(RECORD_OUT) --database $(RECORD_ODB) --run "$(RECORD_RUN)" \
+	python3 scripts/timing_record.py $(RECORD_OUT) --database $(RECORD_ODB) --build-folder $(TIMING_BUILD) --run "$(TIMING_RUN)" \
 	  --signoff-report $(RECORD_REPORT) --modes $(RECORD_MODES) --corners $(RECORD_CORNERS) \
 	  --summary $(RECORD_SUMMARY) || status=1; \
 	exit $$status

@@ -101,6 +101,6 @@ Not run or not checked
 - The clock phase's figure against the skew script's: in the whole run after this change (``fifth-clock-eco``,
   ``route-fifth.rst``) the script read 65.8 ps at SS and 44.9 ps at FF, both within 80 ps.
 
-The runs' folders: ``/var/cache/lsu-eco7`` (``eco-route-try``), ``/var/cache/lsu-eco7b`` (``eco-route-try2``),
-``/var/cache/lsu-eco7c`` (``eco-pin-access``), and the logs and router report of ``fifth-eco-route`` in
-``/var/cache/lsu-ecoroute-result``.
+Runs ``eco-route-try``, ``eco-route-try2`` and ``eco-pin-access`` each kept their results in a build folder of
+their own. The logs of ``fifth-eco-route`` are in ``build/flow/logs/asap7/lsu/base`` of that run, and its router
+report in ``build/flow/reports/asap7/lsu/base``.

@@ -169,7 +169,7 @@ Not run or not checked
 - The stage on a routed block with few violations and spare tracks, as the revised floorplan is meant to give.
   On this database the fixes belong before routing.
 
-The run's folder is ``/var/cache/lsu-h-eco``, and its log is ``logs/asap7/lsu/base/5_4_eco.log`` there.
+The stage's log is ``build/flow/logs/asap7/lsu/base/5_4_eco.log`` of run ``eco-third``.
 
 Fourth pass: the reroute again, and threshold swaps instead
 -----------------------------------------------------------

@@ -28,8 +28,8 @@ Without it every bank sends its 64 read bits to the merge in the centre, and 235
 alone. The chain check passes (16 chains of 530 or 531 flops, each in its group), and ``make power-sources`` wrote
 the same ``signoff/bumps.toml`` as before, since the sites and the M9 straps do not depend on the macros.
 
-To see the check fail on a bad floorplan, a script in ``/tmp`` turned bank 3 to R180 and moved bank 4 to *x* =
-100 µm on a copy of the global placement. The check failed ten items, among them::
+To see the check fail on a bad floorplan, a script kept outside the repository turned bank 3 to R180 and moved
+bank 4 to *x* = 100 µm on a copy of the global placement. The check failed ten items, among them::
 
     FAIL  macros in R0 or MY only (u_data_banks.g_bank\[3\].u_bank.u_macro R180 turned)
     FAIL  east cluster banks 1, 3, 5, 7 from west to east, all R0 with the pins toward the centre (bank 3 R180 wrong)
