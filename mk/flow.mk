@@ -130,9 +130,11 @@ check-floorplan: $(CHECK_ODB)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk \
 	  $(FLOW_WORK)/reports/asap7/lsu/base/synth_stat.txt
 
-# Spares by kind and their reach over the free core (flow/spare_cells.tcl)
+# Spares by kind and their reach over the free core (flow/spare_cells.tcl). SPARE_CHANGE names the
+# change file of a metal-only change, whose spares are then held to its nets.
 check-spares: $(CHECK_ODB)
-	openroad -python -exit -no_splash scripts/check_spares.py $(CHECK_ODB) $(SPARE_LIST)
+	openroad -python -exit -no_splash scripts/check_spares.py $(CHECK_ODB) $(SPARE_LIST) \
+	  $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
 
 # Bump sites and the M9 straps they feed, as power.sources for signoff/lsu.toml
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb

@@ -30,8 +30,18 @@ $(CROSS_SYNTH): $(CROSS_COPY)/copy.sha $(FLOW_STAMPS)/synth.sha
 	$(ORFS) FLOW_VARIANT=cross_forward_synth VERILOG_FILES="$(addprefix $(CURDIR)/$(CROSS_COPY)/,$(FLOW_RTL))" \
 	  do-yosys-canonicalize do-yosys
 
-# The change on release 1.1's final database, then its sign-off against that database.
-cross-forward: $(CROSS_COPY)/copy.sha
+# The change on release 1.1's final database, made again when the change file, the metal-only
+# scripts or release 1.1's database change.
+CROSS_RESULTS := $(FLOW_WORK)/results/asap7/lsu/cross_forward
+CROSS_INPUTS := eco/cross_forward.tsv flow/metal_eco.tcl flow/metal_eco_end.tcl flow/metal_eco_reroute.tcl \
+  flow/eco_common.tcl mk/metal_eco.mk
+
+cross-forward: $(CROSS_RESULTS)/6_final.gds
+
+$(FLOW_STAMPS)/cross_forward.sha: $(FLOW_STAMPS)/finish.sha FORCE
+	@$(call keep_if_changed,cat $< $(CROSS_INPUTS))
+
+$(CROSS_RESULTS)/6_final.gds: $(FLOW_STAMPS)/cross_forward.sha $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory metal-eco METAL_ECO=cross_forward
 
 cross-forward-signoff: $(CROSS_SYNTH) $(CROSS_COPY)/copy.sha
@@ -42,7 +52,6 @@ cross-forward-signoff: $(CROSS_SYNTH) $(CROSS_COPY)/copy.sha
 # at the shift peak for power and IR. The project's own scripts then run on the change's netlist and
 # database: the staggered shift simulation on release 1.1's chains, both four-state reset
 # simulations, the measurements, the capture-mode check and the spare check against the change file.
-CROSS_RESULTS := $(FLOW_WORK)/results/asap7/lsu/cross_forward
 CROSS_STEPS := cross-forward-signoff cross-forward-shift-peak cross-forward-scan-sim cross-forward-reset-sim \
   cross-forward-reset-sim-synth cross-forward-measure cross-forward-spares capture-check
 CROSS_LOG := build/signoff_steps_1_2.txt
