@@ -86,3 +86,15 @@ cross-forward-measure:
 
 cross-forward-spares:
 	$(MAKE) --no-print-directory check-spares CHECK_ODB=$(CROSS_RESULTS)/6_final.odb SPARE_CHANGE=eco/cross_forward.tsv
+
+# TIMING RECORD OF RELEASE 1.2
+# Every net that the change makes, and every existing net that gains or loses a pin, tie nets aside.
+CROSS_NETS = $(sort $(shell awk -F'\t' 'NF == 4 && $$1 !~ /^\#/ { print $$3; if ($$2 != "-") print $$2 }' eco/cross_forward.tsv \
+  | grep -v '_tie_low$$'))
+
+.PHONY: cross-forward-timing-record
+
+cross-forward-timing-record:
+	$(MAKE) --no-print-directory timing-record TIMING_RUN=$(TIMING_RUN) RECORD_ODB=$(CROSS_RESULTS)/6_final.odb \
+	  RECORD_PARASITICS=build/signoff/lsu-cross-forward/parasitics RECORD_OUT=build/timing_record_1_2 \
+	  RECORD_THROUGH="$(CROSS_NETS)"

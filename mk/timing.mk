@@ -9,7 +9,9 @@ TIMING_BUILD ?= build
 RECORD_ODB ?= $(TIMING_BUILD)/flow/results/asap7/lsu/base/6_final.odb
 RECORD_PARASITICS ?= $(TIMING_BUILD)/signoff/lsu-func/parasitics
 RECORD_REPORT ?= $(dir $(RECORD_PARASITICS:/=))report.json
-RECORD_OUT := build/timing_record
+RECORD_OUT ?= build/timing_record
+# Nets whose worst paths are listed too, such as those of a metal-only change (mk/release_1_2.mk)
+RECORD_THROUGH ?=
 RECORD_SUMMARY ?= $(RECORD_OUT)/summary.txt
 RECORD_MODES := func capture shift
 RECORD_CORNERS := SS FF
@@ -41,6 +43,6 @@ $(addprefix timing-record-,$(RECORD_STEPS)): timing-record-%:
 	rm -f $(RECORD_OUT)/$${mode}_$$corner.txt $(RECORD_OUT)/$${mode}_$$corner.rpt; \
 	RECORD_ODB=$(RECORD_ODB) RECORD_SDC=constraints/lsu_$$mode.sdc RECORD_SPEF=$(RECORD_PARASITICS)/$$corner.spef \
 	  RECORD_MODE=$$mode RECORD_CORNER=$$corner RECORD_LIBS="$$libs" RECORD_FILE=$(RECORD_OUT)/$${mode}_$$corner.txt \
-	  RECORD_ENDPOINTS=$(if $(filter func-SS,$*),20,0) openroad -no_splash -exit scripts/timing_record.tcl 2>&1 \
+	  RECORD_ENDPOINTS=$(if $(filter func-SS,$*),20,0) RECORD_THROUGH="$(RECORD_THROUGH)" openroad -no_splash -exit scripts/timing_record.tcl 2>&1 \
 	  | grep -v '^\[WARNING STA-1212\]' | tee $(RECORD_OUT)/$${mode}_$$corner.log; \
 	test -s $(RECORD_OUT)/$${mode}_$$corner.txt

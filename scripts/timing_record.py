@@ -192,6 +192,31 @@ for unit in sorted({entry["unit"] for entry in entries}, key=lambda name: min(e[
         lines.append(f"  {entry['rank']:4} {entry['slack']:6.3f} {short(entry['launch']):>6} {short(entry['capture']):>6} "
                      f"{entry['crpr']:5.1f} {short(entry['skew']):>5}  {entry['kind']:21} {entry['end']} <- {entry['start']}")
 
+# PATHS THROUGH CHANGED NETS
+# Each through line is: through NET setup SLACK START END hold SLACK START END, with dashes where the
+# mode has no timed path through the net.
+through = {key: record.get("THROUGH", []) for key, record in records.items()}
+if any(through.values()):
+    lines.append("")
+    lines.append("Worst setup and hold path through each net that the change made or rewired, in every mode and corner.")
+    lines.append("A dash marks a net with no timed path in that mode, such as one that the mode's case analysis holds.")
+    nets = []
+    for (mode, corner), rows in through.items():
+        for words in rows:
+            if len(words) != 10 or words[0] != "through" or words[2] != "setup" or words[6] != "hold":
+                stop(f"through line not understood in {mode} {corner}: {' '.join(words)}")
+            if words[1] not in nets:
+                nets.append(words[1])
+    for net in nets:
+        lines.append(f"{net}:")
+        for (mode, corner), rows in through.items():
+            row = next((words for words in rows if words[1] == net), None)
+            if row is None:
+                failures.append(f"{mode} {corner} has no through line for {net}")
+                continue
+            lines.append(f"  {mode:7} {corner}  setup {row[3]:>9} {row[4]} -> {row[5]}")
+            lines.append(f"  {'':7} {'':2}  hold  {row[7]:>9} {row[8]} -> {row[9]}")
+
 if failures:
     lines.append("")
     lines.extend(f"FAIL: {failure}" for failure in failures)
