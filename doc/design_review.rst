@@ -288,3 +288,71 @@ the static drop, and found them to hold on hand figures.
        tag macro off the south edge, the pair's orientation and abutment (both R0 at *x* = 141.75 µm), and the
        pair's centring (-3.00 µm). On the pair's probe (run ``tag-pair``) the same items pass.
      - ``make check-floorplan``
+
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds CROSSING at register address 0x08 and a new ID by a metal-only change on the release 1.1 final
+database. Before the change was made, its plan was read against the requirements, the interface, the RTL, the
+spare cells and the sign-off configuration of the metal trial, independently of its writing, and its limits,
+errors and mode changes were worked through. E1 to E3 were found. A fourth row, E4, came from the change's first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - E1
+     - In both test modes the spare flop's reset term comes from the second stage of the core reset synchronizer,
+       a scan flop that carries pattern data in shift. The bit then holds what its input logic gave at its group's
+       last shift edge. In a capture pattern with CONTROL bit 2 loaded as 0, a crossing load in S2 and an
+       overlap, the forward block, the pass, the parked state and a read of 0x08 are unknown.
+     - medium
+     - The bit's output is ANDed with ``~scan_mode`` before the S2 term and before the read data, by one spare
+       NOR2 of a west cluster on the flop's inverted output. Functional behaviour is unchanged. The flop and its
+       decode stay a test exclusion, stated in Hondarribia-LSU specification, section Test modes and clock
+       gating.
+     - ``make capture-check`` on the change's netlist (fails on a copy with the gate bypassed); the staggered
+       shift simulation on the change's netlist; sign-off ``equiv`` with ``scan_mode`` held at 0
+   * - E2
+     - The spare-cell check of the hand-off views requires every spare input on its tie net and every output
+       open. The spares that the change uses break that rule, so ``make views`` fails on the 1.2 database.
+     - low
+     - The check reads the change file, holds the spares it names to the file's nets, holds the rest to the
+       present rules, and measures reach over the unused spares (``scripts/check_spares.py --change``).
+     - ``make views`` on the change's database; the check fails on the 1.1 database with either change file,
+       whose spare pins are still on their tie nets
+   * - E3
+     - The metal trial's configuration includes the design tables that name the 1.1 RTL, bench and model, and an
+       included key cannot be set again. A configuration built the same way would run the bench, gate
+       simulation, coverage, mutants and the rtl check on 1.1's sources. The 1.1 bench also expects 0x08 to read
+       0 and ID 0x4C53_5501, so gate simulation would fail on the 1.2 netlist.
+     - low
+     - ``signoff/lsu_cross_forward.toml`` carries its own design tables, whose design file
+       (``eco/cross_forward.json``) names the patched copy. The bench patch moves the unmapped-address case to
+       0x0C and expects the new ID.
+     - the change's sign-off run on ``signoff/lsu_cross_forward.toml`` (bench, gate simulation, coverage, mutants
+       and rtl on the patched copy)
+   * - E4
+     - The first change file built the logic from every gate and the flop of cluster 0 and most of cluster 4. With
+       the spare check reading the change file, the unused spares then left the west edge 26.8 to 29.3 µm from a
+       spare NAND2, NOR2, AOI22, OAI22 and from the nearest buffer and flop 20.6 and 21.0 µm, against 20 µm.
+     - low
+     - The change takes one gate of each two-gate kind from each of clusters 0, 4, 1, 5, 2 and 6, and the
+       one-gate kinds and the flop from cluster 1 alone, so every kind stays in clusters 0 and 4 and in cluster 5.
+     - the spare check on the change's database (``make cross-forward-spares``)
+
+Points worked through and found to hold: a write while a crossing load is parked (the new term enters where
+CONTROL bit 2 does, so the drain wait, victim protection and reservation follow it, and a load parked when the bit
+clears waits for the next drain of its older store); each reset alone, in mid-traffic and in the first cycle after
+it ends; the spare flop's clock on an ungated leaf of group 0, the leaf of CONTROL bit 2, so it is clocked in reset;
+timing at SS, since the term joins the side input of the forward block and none of the 20 worst endpoints lies in
+its cone; the spare supply of the west strip. A DFFHQNx1 output reaches the 320 ps slew limit at SS at about 27 fF,
+about 150 µm of route. The flop's output runs no further than cluster 6, and the 100 µm to the S2 term is driven by
+the spare buffer of cluster 1.

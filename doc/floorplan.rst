@@ -764,6 +764,12 @@ of the free core to the nearest spare of each kind to 20 µm. It prints the chan
 global placement, and ``make views`` writes the spare-cell list with it. On release 1.0's final database, which has
 no spares, it fails on every kind.
 
+After a metal-only change the script reads the change file (``--change``). The spares that the file names are
+used: each pin that the file names must be on the file's net, and their other pins keep the tie, open and clock
+rules. The rest are held to the rules above, and the share and the reach are measured over them alone. The
+spare-cell list marks each spare free or used. On release 1.1's database the check fails with either change
+file of ``eco/``, because the pins they name are still on their tie nets.
+
 In run ``release-1.1`` the script placed 57 clusters after global placement: 8 in the west strip in two rows 19.0 by
 12.6 µm apart, 44 in the centre in five rows 14.0 by 12.0 µm apart, and 5 in the east strip in one row 15.2 µm
 apart. On the final database the 570 spares are 1.04% of the 54,727 standard cells, every point of the free core

@@ -52,8 +52,9 @@ derived areas and tracks are in Hondarribia-LSU floorplan, sections Bank cluster
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into ``build/views/``. None of them is committed. Each
-step also runs alone (for example ``make views-models``) without rebuilding the flow.
+``make views`` builds every view of release 1.2 from the change's database into ``build/views/``, and ``make views
+VIEW_RELEASE=1.1`` those of release 1.1 into ``build/views_1_1/``. None of them is committed. Each step also runs
+alone (for example ``make views-models``) without rebuilding the flow.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +265,13 @@ the same way under the acknowledge level. These crossing paths are bounded by on
 check (Hondarribia-LSU specification, section Register port and crossing). At the top level ``clk_reg`` must be
 treated as asynchronous to ``clk``.
 
+Release 1.2 adds CROSSING at address 0x08 and reads ID 0x4C53_5502 (release 1.1: no register at 0x08, ID
+0x4C53_5501). Software can tell the two apart by the ID alone. CROSSING bit 0 makes a load that crosses a line
+and overlaps an older store wait for that store's drain, as CONTROL bit 2 does for every overlapping load, so
+bring-up can stop forwarding into line-crossing loads and keep it for loads inside one line. Both reset to 0 with
+``rst_n`` and keep their values through ``rst_reg_n`` (Hondarribia-LSU interface, section Register port). The
+port's timing and handshake are those of release 1.1.
+
 
 Test
 ----
@@ -351,6 +359,12 @@ and no entry for them (run ``release-1.1``).
 A metal-only change is a scripted stage on a copy of the final database (``make metal-eco``), which reads the
 change from a file in ``eco/`` and holds the result to the release's database with ``signoff/lsu_eco.toml``. Its one
 trial is recorded in Hondarribia-LSU run record, Release 1.1, section Metal-only trial.
+
+Release 1.2 used 19 spares for CROSSING (``eco/cross_forward.tsv``, run ``cross-forward``): the flop, OAI22,
+AOI22, buffer, a NAND2, a NOR2 and an inverter of cluster 1, a NAND2, a NOR2 and an inverter of clusters 0 and 4,
+a NAND2, a NOR2 and an inverter of cluster 5, a NAND2 and a NOR2 of cluster 2, a NOR2 of cluster 6, and the AOI22
+of cluster 36. ``lsu_spares.csv`` marks them used. The 551 spares left are 1.01% of the standard cells, and every
+free point still lies within 19.1 µm of an unused spare of each kind. The flop ``spare_1_flop_0`` is not scanned.
 
 Timing models
 -------------
@@ -452,6 +466,12 @@ delay on the path, and the twenty worst setup endpoints of ``func`` at SS groupe
 timed in an OpenROAD run of its own, as sign-off times it, and the record fails when a worst slack differs from
 sign-off's by more than 1 ps. ``runs/timing-release-1.1.txt`` and ``runs/timing-release-1.0.txt`` hold the records
 of both releases. This is the margin that any later change or speed grade starts from.
+
+``runs/timing-release-1.2.txt`` is the record of release 1.2's change (run ``cross-forward``). Its worst setup and hold
+slacks are release 1.1's within 0.7 ps, but for the capture mode's port setup at SS (+1.7 ps), and it also lists the worst setup and hold path through each of the 40 nets
+that the change made or rewired, in every mode and corner. Through the change's new nets the worst setup slack
+is +509.9 ps (the gated CROSSING bit into the forward block at SS) and the worst hold slack +12.8 ps (the bit's D
+input at FF). ``scan_mode`` has no timed path in any mode, since each holds it by case analysis.
 
 .. list-table:: Worst paths of release 1.1 (run ``release-1.1``), ps, with release 1.0's slack (run ``release-pass``)
    :header-rows: 1
@@ -566,7 +586,8 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.1``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (runs ``release-1.1`` and
+``cross-forward``):
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +604,18 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
    * - router's report
      - closed: the 9 violations that release 1.0's report kept were markers of a stopped route start, and every
        routing stage of 1.1 ended with none
+   * - flow SDC at SS
+     - the flow's merged SDC times ``scan_mode`` and ``scan_enable`` with their earliest change at the fast
+       corner's mean arrival, so ``make measure`` reads hold -7.8 ps at SS on 1.1 and -101.9 ps on 1.2 where
+       sign-off's mode SDCs pass; the fix is written and held for the next change of the base layers
+       (Hondarribia-LSU run record, Hold at SS in the flow's merged constraints). The hand-off views use the mode
+       SDCs
+   * - release 1.2
+     - signed off on its own configuration in run ``cross-forward`` on the database of ``release-1.1-repeat``; a
+       ``make signoff`` from a clean checkout and the ``--release`` run are still to come
+   * - test exclusion
+     - the CROSSING flop and its decode are not scanned (Hondarribia-LSU specification, section Test modes and
+       clock gating)
 
 For integration this means:
 

@@ -313,3 +313,188 @@ Known weaknesses:
 - The ports do not show whether a drain and a fill word met on one bank in a given cycle. The drain-and-fill sweep
   reaches that meeting at four of its offsets on the current RTL, which only the broken copy with the write-port
   fault shows, and a changed pipeline depth can move it to other offsets of the sweep.
+
+
+Release 1.2 cases
+-----------------
+
+Release 1.2 adds CROSSING at address 0x08. With its bit 0 set, a load that crosses a line and overlaps an older
+store in the queue waits for that store to drain, and the ID reads 0x4C53_5502. The release 1.1 bench stays as it
+is. Its changes for 1.2 are in ``eco/cross_forward_bench.patch`` and ``eco/cross_forward_model.patch``, which
+``make cross-forward-copy`` applies with the RTL patch to a copy. The bench still has twelve runs, and the new
+cases went into ``test=review`` and ``test=reset``. Of the 1.1 cases, only the unmapped address of the register
+case moved (from 0x08 to 0x0C) and the expected ID changed.
+
+The bench keeps a model of CROSSING in the same way as CONTROL's. In every run, a load that crosses a line while
+the bit is known to be set, and no write to the register has started since, must not answer before its
+overlapping older stores are committed. The cases below are stricter. A load they hold must stay unanswered for
+60 cycles with its store uncommitted, and it must then answer no earlier than five cycles after the commit,
+because the drain takes at least one cycle and the completing pass a whole pass after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 8 30
+
+   * - Case
+     - What it checks
+     - Run
+     - Failure on the 1.1 RTL
+   * - CROSSING register
+     - Reset value 0, write and read back, bits 31:1 ignored and read as 0, ID 0x4C53_5502. With the bit set
+       and again clear, writes with bit 0 opposite to ID, CONTROL and the unmapped addresses 0x09, 0x0A, 0x0C,
+       0x18, 0x48 and 0x88 leave CROSSING alone, those addresses read 0, and a CROSSING write leaves CONTROL alone
+     - review
+     - ``CROSSING reads 00000000, expected 1`` three times, and ``register 00 reads 4c535501``
+   * - Crossing loads over a store in either line, within a page and across a page
+     - Four placements of the overlap (first line in lanes 8 to 15 and in lanes 0 to 7, second line in lanes 0
+       to 7 and in lanes 8 to 15). The overlapping load is held and returns the store's bytes after the drain.
+       A crossing load beside the store answers in 5 cycles
+     - review
+     - All eight held loads: ``load N answered while the older store it overlaps is uncommitted``
+   * - Loads inside one line
+     - Two loads inside one line over uncommitted stores take 5 cycles with the bit clear and with it set (both
+       measured at 5). A crossing load over the same store takes 5 cycles with the bit clear and is held with it set
+     - review
+     - The crossing load with the bit set answered while its store was uncommitted. The loads inside one line
+       took 5 cycles both times, as they must
+   * - CONTROL bit 2 together with CROSSING
+     - Three steps, both bits set, CROSSING alone and CONTROL bit 2 alone. The crossing load over the store is
+       held in all three, the load inside one line only while CONTROL bit 2 is set, and a crossing load beside
+       the store answers in 5 cycles
+     - review
+     - In the step with CROSSING alone, the crossing load answered while its store was uncommitted
+   * - Bit cleared while a crossing load waits for a drain
+     - The held load stays unanswered for 60 cycles after the clear, until the drain. A new crossing load over
+       the same store answers in 5 cycles
+     - review
+     - The held load answered on its first pass
+   * - Bit set while a crossing load waits for a fill
+     - The load misses in its second line with the fill held, and the bit is set before the fill is released. The
+       replay applies the bit, so the load is held after the fill until the drain, with status 10 in its second half
+     - review
+     - The load answered after the fill while its store was uncommitted
+   * - Bit cleared while a crossing load waits for a fill
+     - The load misses and overlaps with the bit set. Whether it then waits for the drain is free, so only its
+       data and its single response are checked
+     - review
+     - Only the read-back of the bit before the load, ``CROSSING reads 00000000, expected 1``. The data check
+       cannot tell 1.1 apart
+   * - Bit set while crossing loads are in flight
+     - A crossing load over an uncommitted store enters every five cycles while the bit is written. Loads whose
+       overlap check came before ``reg_req`` rose must take 5 cycles, those accepted after ``reg_ack`` rose must be
+       held, and those between may do either. On 1.2: 3 before, 7 between (5 held), 2 after
+     - review
+     - Both loads accepted after ``reg_ack`` answered while the store was uncommitted
+   * - Bit cleared while crossing loads are in flight
+     - As above with the bit cleared. Loads that were held before the request keep waiting for the drain, and
+       loads accepted after ``reg_ack`` take 5 cycles. On 1.2: 3 before, 6 between (2 held), 2 after
+     - review
+     - The three loads from before the request answered on their first pass
+   * - Core reset in mid-traffic with the bit set
+     - The bit is set during random traffic, ``rst_n`` alone is held low for 120 cycles, and CROSSING reads 0
+       after it
+     - reset
+     - ``CROSSING reads 00000000, expected 1`` when the bit is set
+   * - Register-port reset in mid-transfer
+     - The bit is set before the two ``rst_reg_n`` pulses of the 1.1 case and still reads 1 after them, with core
+       traffic running
+     - reset
+     - ``CROSSING reads 00000000, expected 1`` when the bit is set
+   * - Accesses held across a core reset
+     - A CROSSING read raised during ``rst_n`` is performed after it and reads 0. A store offered during the tag
+       initialization is accepted in the first ready cycle, and a crossing load over it takes 5 cycles. A
+       CROSSING write raised during a second core reset is performed after it, reads 1 and holds a crossing load
+       until the drain
+     - reset
+     - The write held across the reset was not performed, and the crossing load answered while its store was
+       uncommitted
+   * - Bit kept through a register-port reset
+     - ``rst_reg_n`` alone while a crossing load is held. A read in the first ``clk_reg`` cycle after it returns 1,
+       and the held load and a new one both wait for the drain
+     - reset
+     - ``CROSSING reads 00000000 in the first clk_reg cycle after a register-port reset``, and both loads
+       answered while their store was uncommitted
+
+We ran the patched bench on the 1.1 RTL with the design table of the ECO pointed at the unpatched RTL, outside the
+repository. The review run stops at its twentieth failure, which it reached in the crossing case across a page, so the failures
+in the table come from a copy of the patched bench with that limit raised to 500. In that copy the review run had
+39 failures, the reset run 11 and the shift run 1 (the ID read after the shift). The other nine runs passed. The ID
+checks of the 1.1 cases fail there too, as expected.
+
+We also ran the bench on three copies of the 1.2 RTL with one fault each. Every other run passed on each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the copy
+     - Failure
+   * - The bit holds every overlapping load, crossing or not
+     - Loads inside one line: no answer with the bit set. CONTROL bit 2 with CROSSING: the load inside one line,
+       in the step with CROSSING alone
+   * - The bit has no reset on ``rst_n``
+     - Reset run: ``CROSSING reads 00000001, expected 0`` after the mid-traffic reset, the read held across the
+       reset returns 1, and the crossing load after that reset is held
+   * - The address decode of CROSSING looks at bits 3:0 only
+     - CROSSING register: the bit follows the writes to 0x18, 0x48 and 0x88
+
+Throughput with the bit clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch leaves the workload run alone, and the bit is clear after power-on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench and RTL
+     - ``loads_per_cycle``
+     - ``drains_per_cycle``
+     - ``load_hit_cycles``
+   * - 1.1 sign-off record
+     - 1
+     - 1
+     - 4
+   * - 1.1 bench, 1.1 RTL (``signoff/lsu.toml``)
+     - 1.000
+     - 1.000
+     - 4
+   * - 1.1 bench, 1.2 RTL
+     - 1.000
+     - 1.000
+     - 4
+   * - 1.2 bench, 1.2 RTL (``signoff/lsu_cross_forward.toml``)
+     - 1.000
+     - 1.000
+     - 4
+   * - 1.2 bench, 1.1 RTL
+     - 1.000
+     - 1.000
+     - 4
+
+The power window of the workload (6,650.3 ns to 6,680.9 ns) and the shift window are also unchanged. On the 1.2
+RTL all twelve runs passed and took 6.4 s together. The review run grew from 19,771 to 30,635 cycles and the reset
+run from 4,103 to 6,170. The 1.1 bench on the 1.1 RTL still passes all twelve runs.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model holds CROSSING as bit 0 at 0x08, cleared by a core reset and kept by a register-port reset, and returns
+the new ID. Forwarding needed no change, because the bit moves only the time at which a load answers, never its
+bytes. The case ``registers`` now uses 0x0C as its unmapped address and reads and writes CROSSING through both
+resets. The new case ``crossing_forward_disable`` repeats the loads of ``line_crossing`` with the bit set and gives
+the same bytes. A model test runs every case again with CROSSING set first and requires the same responses,
+fills and evictions. On the 1.1 model only the register test fails (ID and the reads of 0x08).
+
+Not run
+~~~~~~~
+
+- Gate-level runs, coverage and mutants with the patched bench were not run by hand. Sign-off ran them on the
+  patched copy under ``signoff/lsu_cross_forward.toml`` (Hondarribia-LSU run record, Release 1.2).
+- The test modes. At the ports nothing is defined in them, so the ``scan_mode`` gate on the bit is not checked by
+  the bench, and the shift run is unchanged. The gate is checked on the netlist by ``make capture-check``.
+- CROSSING writes in the random runs, which keep the stimulus of release 1.1.
+- The rule that a load held by the bit waits until the next drain is checked only where no other store drains in
+  the meantime. Which loads between the request and the acknowledge apply the new value is not checked, because
+  the order is free.
+- The protocol models were not run again for this change.

@@ -2,7 +2,7 @@
 # Release 1.2 is release 1.1 with the metal-only change eco/cross_forward.tsv. Its RTL, model and
 # testbench are release 1.1's with the patches in eco/, applied to a copy in CROSS_COPY, and its
 # netlist for equivalence is that copy synthesized by the flow's own synthesis step. The copy is made
-# again when the hash of its sources and patches changes.
+# again when the hash of its sources and patches changes, and synthesis when that of its RTL does.
 CROSS_COPY := build/eco/cross_forward
 CROSS_PATCHES := eco/cross_forward_rtl.patch eco/cross_forward_model.patch eco/cross_forward_bench.patch
 CROSS_SOURCES = $(sort $(shell find rtl tb model tests/cases -type f))
@@ -26,7 +26,10 @@ $(CROSS_COPY)/copy.sha: $(CROSS_COPY)/sources.sha
 # The flow's synthesis step with the same settings as release 1.1, as a variant of its own.
 cross-forward-synth: $(CROSS_SYNTH)
 
-$(CROSS_SYNTH): $(CROSS_COPY)/copy.sha $(FLOW_STAMPS)/synth.sha
+$(CROSS_COPY)/rtl.sha: $(CROSS_COPY)/copy.sha
+	cat $(addprefix $(CROSS_COPY)/,$(FLOW_RTL)) | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(CROSS_SYNTH): $(CROSS_COPY)/rtl.sha $(FLOW_STAMPS)/synth.sha
 	$(ORFS) FLOW_VARIANT=cross_forward_synth VERILOG_FILES="$(addprefix $(CURDIR)/$(CROSS_COPY)/,$(FLOW_RTL))" \
 	  do-yosys-canonicalize do-yosys
 

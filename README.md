@@ -27,13 +27,51 @@ flavours (clock buffers for skew, then drivers for slew, cells on the worst setu
 and routes only the nets it changes, each route start in an OpenROAD process of its own. `make views` built the
 hand-off views from the final database; doc/integration.rst has the integration notes.
 
-What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`). The 9
+What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`); the flow's
+merged SDC, which gives `scan_mode` and `scan_enable` their earliest change at the fast corner's clock arrival, so
+that `make measure` reads hold -7.8 ps at SS on 1.1 (and -101.9 ps on 1.2) where sign-off's mode SDCs pass, with its
+fix held for the next change of the base layers (runs/measure-hold.rst); and release 1.2's clean `make signoff`
+and `--release` run. The 9
 violations that release 1.0's router report kept were markers of a route start that had stopped, carried into the
 next start's report in the same process; the written wires held none (runs/release-1.1.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
 weaknesses of the verification are in doc/verification.rst.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the register CROSSING at 0x08, whose bit 0 stops forwarding into line-crossing loads while loads
+inside one line keep forwarding, and reads ID 0x4C53_5502. It is a metal-only change on release 1.1's final
+database: 19 spare cells and six pins of existing cells reconnected by `eco/cross_forward.tsv`, with no cell added,
+removed, resized or moved. The RTL, model and bench changes are patches in `eco/` on a copy, and release 1.1 is
+built from its own sources as before (runs/release-1.2.rst).
+
+**Release 1.2 is not released yet.** Its change, run `cross-forward` on the final database of
+`release-1.1-repeat`, gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, frozen and the
+no-cell-change targets among them), and every step of `make signoff-1-2` passed. A `make signoff` from a clean
+checkout, which rebuilds release 1.1 and the change and signs off both, and `signoff run --release` on its result are
+still to be run. Until then release 1.1 stands.
+
+| figure | release 1.1 (`release-1.1`) | release 1.2 (`cross-forward`) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks with frozen; `--release` not yet run on a clean build |
+| cells added, removed, resized, moved | - | 0, 0, 0, 0; 56 nets rerouted; router 0 violations |
+| setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +2.4, +1.9, +10.2 ps |
+| skew slow and fast | 66.3, 44.2 ps | 66.3, 44.2 ps |
+| IR drop at the functional and shift peaks (VDD) | 1.422%, 0.266% | 1.422%, 0.266% |
+| SLVT, hold buffers | 7.8%, 6.35% | 7.8%, 6.35% |
+| staggered shift simulation, reset simulations | pass | pass on the change's netlists |
+| spares left, worst reach | 570, 15.4 um | 551, 19.1 um |
+| capture-mode check of the unscanned CROSSING flop | - | pass |
+
+| change since 1.1 | commits |
+|---|---|
+| CROSSING and the new ID in the interface and specification, with 1.1's behaviour beside them; RTL, model and bench patches applied to a copy; the change's own sign-off configuration and design file | 6e651df |
+| the change file, balanced over the west clusters so that every spare kind stays within 20 um; the spare check reads a change file; the capture-mode check; `make views` from the change's database | 1900add |
+| the timing record lists the paths through the changed nets | 9aba6c7 |
+| the cause of `make measure`'s hold figure at SS, a constraint of the flow's merged SDC, with its fix held for the next change of the base layers (runs/measure-hold.rst) | 7617fd8 |
 
 Release 1.1
 -----------
@@ -110,14 +148,16 @@ CI runs `.ci/run`, which calls `make test`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check and the bank write test |
+| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check, the bank write test, and release 1.2's reference-model tests and bench on the patched copy |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
-| `make signoff` | rebuilds to GDS where needed, then runs side by side `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts (hours; outside CI) |
-| `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list |
+| `make signoff` | rebuilds to GDS where needed and makes release 1.2's metal-only change on it, then signs off release 1.1 (`make signoff-1-1`: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts, side by side) and release 1.2 (`make signoff-1-2`: the same on the change's database with `signoff/lsu_cross_forward.toml`, plus the capture-mode check and the spare check against the change file) (hours; outside CI) |
+| `make cross-forward-copy`, `make cross-forward-synth`, `make cross-forward` | release 1.2: the RTL, model and bench with the patches of `eco/` applied to a copy, that copy synthesized by the flow's synthesis step, and the change of `eco/cross_forward.tsv` on a copy of release 1.1's final database |
+| `make capture-check` | the capture-mode check of release 1.2's netlist: with the unscanned CROSSING flop unknown, the S2 forward term, read data bit 0 and everything the flop reaches stay known |
+| `make views` | the hand-off views of release 1.2 from the change's database (`VIEW_RELEASE=1.1` for release 1.1's): GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list with the used spares marked |
 | `make metal-eco`, `make signoff-eco` | a metal-only change from a file in `eco/` on a copy of the final database, as a flow variant of its own, and its sign-off against the release with `signoff/lsu_eco.toml` |
-| `make timing-record` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them |
+| `make timing-record TIMING_RUN=NAME`, `make cross-forward-timing-record TIMING_RUN=NAME` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them; for release 1.2 also the worst paths through every net that the change made or rewired |
 | `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains`, `make check-spares` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
 | `make bank-write-test`, `make bank-write-test-mutant MUTANT=28` or `MUTANT=105` | the data banks' write sources on the RTL: every store shape drained from every store-queue entry, checking that a drain writes exactly the banks with a non-zero byte mask, then miss traffic with both fill buffers, dirty victims and drains on the fill words' banks, checking that every fill writes each word of its line exactly once; the second runs it on a copy with one of sign-off's two surviving mutants and passes when that mutant's check fails the run |
 
@@ -137,6 +177,6 @@ Contents
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl and Python hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `eco/` | change files for metal-only changes |
+| `eco/` | change files for metal-only changes, and release 1.2's RTL, model and bench patches with its design file |
 | `doc/` | specification, interface, floorplan, design review, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
