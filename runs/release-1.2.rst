@@ -161,6 +161,14 @@ The project's own checks on the change's database and netlist:
 * ``make measure``: skew 66.3 ps slow and 44.2 ps fast, SLVT 7.8%, hold buffers 6.35%, outline unchanged, all as
   in ``release-1.1``.
 
+Hand-off views
+--------------
+
+``make views`` then built the views of release 1.2 from the change's database (it did not make the change again,
+since its inputs' hash was unchanged). All seven steps passed: files, abstract, the four timing models, the model
+comparison (132 port arcs within 2 ps of the database), the scan definition, the IR reports of both peak loads from
+the change's two sign-off runs, and the spare list, which marks 19 of the 627 spares and ties used.
+
 Hold in the flow's merged constraints
 -------------------------------------
 
@@ -243,6 +251,4 @@ Not run
 
 * ``make signoff`` from a clean checkout, which rebuilds release 1.1 and the change (about four and a half hours
   on this machine), and ``signoff run signoff/lsu_cross_forward.toml --release`` after it.
-* ``make views`` on the change's database as a whole. Its steps were run one by one against both databases while the
-  views were rewritten for the change; the IR step needed the change's sign-off runs, which now exist.
 * The protocol models, which the change does not touch.
