@@ -161,6 +161,12 @@ The project's own checks on the change's database and netlist:
 * ``make measure``: skew 66.3 ps slow and 44.2 ps fast, SLVT 7.8%, hold buffers 6.35%, outline unchanged, all as
   in ``release-1.1``.
 
+``signoff run signoff/lsu_cross_forward.toml --release`` on the same database, with the figures of the run above in
+runs/signoff.csv, ended::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lsu-cross-forward: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off views
 --------------
 
@@ -249,6 +255,7 @@ from the forward block's overlap path. ``net344``, the buffered ``scan_mode``, h
 Not run
 -------
 
-* ``make signoff`` from a clean checkout, which rebuilds release 1.1 and the change (about four and a half hours
-  on this machine), and ``signoff run signoff/lsu_cross_forward.toml --release`` after it.
+* ``make signoff`` from a clean checkout, which rebuilds release 1.1 and the change (about five hours on this
+  machine), and ``signoff run signoff/lsu_cross_forward.toml --release`` on its result. The ``--release`` run above
+  is on the reused database of ``release-1.1-repeat``.
 * The protocol models, which the change does not touch.

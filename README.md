@@ -50,13 +50,14 @@ built from its own sources as before (runs/release-1.2.rst).
 
 **Release 1.2 is not released yet.** Its change, run `cross-forward` on the final database of
 `release-1.1-repeat`, gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, frozen and the
-no-cell-change targets among them), and every step of `make signoff-1-2` passed. A `make signoff` from a clean
-checkout, which rebuilds release 1.1 and the change and signs off both, and `signoff run --release` on its result are
-still to be run. Until then release 1.1 stands.
+no-cell-change targets among them), every step of `make signoff-1-2` passed, and `signoff run --release` on that
+database gave SIGNOFF PASS (30 checks, the record among them). A `make signoff` from a clean checkout, which rebuilds
+release 1.1 and the change and signs off both, and `--release` on its result are still to be run. Until then
+release 1.1 stands.
 
 | figure | release 1.1 (`release-1.1`) | release 1.2 (`cross-forward`) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks with frozen; `--release` not yet run on a clean build |
+| sign-off | SIGNOFF PASS, 28 checks; `--release` 29 | SIGNOFF PASS, 29 checks with frozen; `--release` 30, on the reused database |
 | cells added, removed, resized, moved | - | 0, 0, 0, 0; 56 nets rerouted; router 0 violations |
 | setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +2.4, +1.9, +10.2 ps |
 | skew slow and fast | 66.3, 44.2 ps | 66.3, 44.2 ps |
