@@ -54,9 +54,10 @@ cross-forward-signoff: $(CROSS_SYNTH) $(CROSS_COPY)/copy.sha
 # The sign-off command judges the change on its own configuration, at the functional peak in full and
 # at the shift peak for power and IR. The project's own scripts then run on the change's netlist and
 # database: the staggered shift simulation on release 1.1's chains, both four-state reset
-# simulations, the measurements, the capture-mode check and the spare check against the change file.
+# simulations, the measurements, the chain check, the capture-mode check and the spare check against the
+# change file.
 CROSS_STEPS := cross-forward-signoff cross-forward-shift-peak cross-forward-scan-sim cross-forward-reset-sim \
-  cross-forward-reset-sim-synth cross-forward-measure cross-forward-spares capture-check
+  cross-forward-reset-sim-synth cross-forward-measure cross-forward-spares cross-forward-chains capture-check
 CROSS_LOG := build/signoff_steps_1_2.txt
 CROSS_LOG_DIR := build/signoff_steps_1_2
 
@@ -86,6 +87,9 @@ cross-forward-reset-sim-synth:
 
 cross-forward-measure:
 	$(MAKE) --no-print-directory measure MEASURE_ODB=$(CROSS_RESULTS)/6_final.odb MEASURE_OUT=build/measure_1_2
+
+cross-forward-chains:
+	$(MAKE) --no-print-directory check-chains CHECK_ODB=$(CROSS_RESULTS)/6_final.odb
 
 cross-forward-spares:
 	$(MAKE) --no-print-directory check-spares CHECK_ODB=$(CROSS_RESULTS)/6_final.odb SPARE_CHANGE=eco/cross_forward.tsv

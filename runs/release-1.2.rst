@@ -64,7 +64,7 @@ longest nets are the gated bit from cluster 6 to cluster 1 (about 20 µm) and th
 Sign-off of ``cross-forward``
 -----------------------------
 
-``make signoff-1-2`` ran the eight steps side by side. Every step passed::
+``make signoff-1-2`` ran its eight steps of that time side by side. Every step passed::
 
     pass  cross-forward-spares
     pass  cross-forward-reset-sim-synth
@@ -148,7 +148,9 @@ any setting. The bench, gate simulation, coverage, mutants and the rtl check ran
 
 The project's own checks on the change's database and netlist:
 
-* Spare check with the change file: 19 spares used (5 NAND2, 6 NOR2, 3 inverters, 2 AOI22, 1 OAI22, 1 buffer,
+* Spare check with the change file (it failed on release 1.1's database with either change file of ``eco/``, whose
+  pins are still on their tie nets: ``FAIL  62 pins of used spares on the nets of eco/cross_forward.tsv`` with the
+  first file): 19 spares used (5 NAND2, 6 NOR2, 3 inverters, 2 AOI22, 1 OAI22, 1 buffer,
   1 flop) and 551 left, 1.01% of the standard cells. Every pin that the file names is on its net, the other pins
   of the used spares keep their ties, and every free point lies within 14.6 to 19.1 µm of an unused spare of
   each kind (the flop furthest, at 30.6, 35.6 µm).
@@ -156,7 +158,9 @@ The project's own checks on the change's database and netlist:
   term (3 inputs in its cone), read data bit 0 (10 inputs) and everything the flop reaches (1,070 inputs) stay
   known, and each can be unknown with ``scan_mode`` at 0. On a copy of the netlist with the NOR2's ``scan_mode``
   input moved to the tie net it failed all three items.
-* Staggered shift simulation on release 1.1's chains: 16 chains over 4,292 edges, as in ``release-1.1``.
+* Staggered shift simulation on release 1.1's chains: 16 chains over 4,292 edges, as in ``release-1.1``. The
+  chain check (``make check-chains`` on the change's database, run by hand after ``make signoff-1-2`` and since
+  added to it) found the 16 chains of 536 or 537 flops unchanged.
 * Four-state reset simulations on the synthesized netlist of the patched RTL and on the final netlist: pass.
 * ``make measure``: skew 66.3 ps slow and 44.2 ps fast, SLVT 7.8%, hold buffers 6.35%, outline unchanged, all as
   in ``release-1.1``.
