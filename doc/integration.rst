@@ -299,6 +299,12 @@ inverse of the bit applied, and a chain of odd length inverts from ``scan_in`` t
 every link to its scan output. It found all 8,582 scan flops in the chains, lengths that differ by at most 0.19%
 and each chain inside its group. The two phase-counter flops are in no chain.
 
+Release 1.2 keeps these chains. Its CROSSING bit is a spare flop in no chain, and its output is gated by
+``scan_mode`` before both of its uses, so capture patterns see the forward block and the read data as in release
+1.1 with the bit at 0 (``make capture-check``). A test tool should treat the flop as unknown in every pattern and
+its input logic as untestable: the address 0x08 decode, the write select and the reset term, about 15 gates
+(Hondarribia-LSU specification, section Test modes and clock gating).
+
 =====  ================  =================  =====  ======  =========
 Chain  Scan input        Scan output        Group  Length  Inverting
 =====  ================  =================  =====  ======  =========
