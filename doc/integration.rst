@@ -302,7 +302,7 @@ and each chain inside its group. The two phase-counter flops are in no chain.
 Release 1.2 keeps these chains. Its CROSSING bit is a spare flop in no chain, and its output is gated by
 ``scan_mode`` before both of its uses, so capture patterns see the forward block and the read data as in release
 1.1 with the bit at 0 (``make capture-check``). A test tool should treat the flop as unknown in every pattern and
-its input logic as untestable: the address 0x08 decode, the write select and the reset term, about 15 gates
+its input logic as untestable: the address 0x08 decode, the write select and the reset term, 13 spare gates
 (Hondarribia-LSU specification, section Test modes and clock gating).
 
 =====  ================  =================  =====  ======  =========
