@@ -31,9 +31,9 @@ What is open: the floorplan check's count of nets across the clusters' inner edg
 merged SDC, which gives `scan_mode` and `scan_enable` their earliest change at the fast corner's clock arrival, so
 that `make measure` reads hold -7.8 ps at SS on 1.1 (and -101.9 ps on 1.2) where sign-off's mode SDCs pass, with its
 fix held for the next change of the base layers (runs/measure-hold.rst); and release 1.2's clean `make signoff`
-and `--release` run. The 9
-violations that release 1.0's router report kept were markers of a route start that had stopped, carried into the
-next start's report in the same process; the written wires held none (runs/release-1.1.rst).
+and `--release` run. The 9 violations that release 1.0's router report kept were markers of a route start that
+had stopped, carried into the next start's report in the same process; the written wires held none
+(runs/release-1.1.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
