@@ -1,5 +1,5 @@
 ECO on the routed database: clock swaps for skew, and buffers with a partial reroute
-===================================================================================
+====================================================================================
 
 Three misses were left after ``fifth-eco`` (``route-fifth.rst``): core-clock skew 98.7 ps at SS against 80 ps,
 hold -3.4 ps at FF at tag macro 0's write inputs (-2.5 ps in ``shift``), and one 79-load scan-enable net over the
