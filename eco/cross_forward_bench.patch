@@ -13,16 +13,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
  
    // CLOCKS
  
-@@ -276,6 +277,8 @@
-     bit cold1;
-     bit forward_disabled;
-     longint control_epoch;
-+    bit crossing_disabled;              // crosses a line while CROSSING is known to be set
-+    longint crossing_epoch;
-     longint older_stores;
-     bit overdue;
-   } load_record_t;
-@@ -375,6 +378,13 @@
+@@ -375,6 +376,15 @@
    bit control_writing = '0;
    longint control_epoch = '0;
  
@@ -31,55 +22,82 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
 +  bit crossing_expected = '0;
 +  bit crossing_known = 1'b1;
 +  bit crossing_writing = '0;
-+  longint crossing_epoch = '0;
++  longint crossing_unset_cycle = '0;    // last cycle in which the bit was not known to be set
++  int crossing_loads_checked = '0;
++  int crossing_loads_held = '0;
 +
    // CORE PORT MONITOR
  
    int core_reset_low = '0;
-@@ -453,6 +463,9 @@
+@@ -453,6 +463,8 @@
      control_expected = 3'b000;
      control_known = !control_writing;
      control_epoch++;
 +    crossing_expected = 1'b0;
 +    crossing_known = !crossing_writing;
-+    crossing_epoch++;
    endfunction
  
    function automatic void observe_commit();
-@@ -513,6 +526,8 @@
-     load.accept_cycle = cycle;
-     load.forward_disabled = control_known && !control_writing && control_expected[2];
-     load.control_epoch = control_epoch;
-+    load.crossing_disabled = load.crossing && crossing_known && !crossing_writing && crossing_expected;
-+    load.crossing_epoch = crossing_epoch;
-     load.older_stores = stores_accepted;
-     load.expected = '0;
-     for (int i = 0; i < 16; i++) begin
-@@ -619,6 +634,14 @@
+@@ -590,6 +602,31 @@
+       fail($sformatf("%s: status1 miss, but no fill of line %h has completed", name, load.line1));
+   endfunction
+ 
++  // The completing pass took the slot five cycles before the response, and CROSSING was known to be set
++  // from then on, so the pass applied the bit whichever cycle its overlap check came in. The pass therefore
++  // found no older overlapping store, and each had drained by its S1 cycle at the latest. A store drains
++  // in the cycle after its commit at the earliest, so the response comes five cycles after that commit or
++  // later.
++  function automatic void check_crossing_wait(load_record_t load);
++    bit held;
++    held = 1'b0;
++    foreach (pending_stores[i]) begin
++      store_record_t store;
++      store = pending_stores[i];
++      if (store.serial > load.older_stores || !load_overlaps_store(load, store))
++        continue;
++      held |= store.commit_cycle < 0 || store.commit_cycle > load.accept_cycle;
++      if (store.commit_cycle < 0)
++        fail($sformatf("line-crossing load %0d (address %h, size %0d, accepted cycle %0d) answered with CROSSING set while the overlapping older store %0d is uncommitted",
++                       load.id, load.address, load.size, load.accept_cycle, store.serial));
++      else if (cycle < store.commit_cycle + FIRST_PASS_LATENCY)
++        fail($sformatf("line-crossing load %0d (address %h, size %0d, accepted cycle %0d) answered with CROSSING set before the overlapping older store %0d could drain (committed in cycle %0d)",
++                       load.id, load.address, load.size, load.accept_cycle, store.serial, store.commit_cycle));
++    end
++    crossing_loads_checked++;
++    crossing_loads_held += held;
++  endfunction
++
+   function automatic void observe_response();
+     load_record_t load = '{default: '0};
+     load_result_t result = '{default: '0};
+@@ -619,6 +656,10 @@
            fail($sformatf("load %0d answered with forwarding disabled before the overlapping older store %0d was committed",
                           load.id, pending_stores[i].serial));
  
 +    // line-crossing forwarding disabled
-+    if (load.crossing_disabled && load.crossing_epoch == crossing_epoch)
-+      foreach (pending_stores[i])
-+        if (pending_stores[i].serial <= load.older_stores && load_overlaps_store(load, pending_stores[i])
-+            && (pending_stores[i].commit_cycle < 0 || pending_stores[i].commit_cycle >= cycle))
-+          fail($sformatf("line-crossing load %0d answered with CROSSING set before the overlapping older store %0d was committed",
-+                         load.id, pending_stores[i].serial));
++    if (load.crossing && crossing_unset_cycle < cycle - FIRST_PASS_LATENCY)
++      check_crossing_wait(load);
 +
      if (latency == FIRST_PASS_LATENCY && latency - 1 > hit_latency_max)
        hit_latency_max = latency - 1;
      result.accept_cycle = load.accept_cycle;
-@@ -1022,6 +1045,37 @@
+@@ -825,6 +866,8 @@
+       check_quiet();
+       plan_bus();
+     end
++    if (scan_mode || core_reset_active || !crossing_known || crossing_writing || !crossing_expected)
++      crossing_unset_cycle = cycle;
+   end
+ 
+   always @(negedge clk) begin
+@@ -1022,6 +1065,35 @@
      read_control_check();
    endtask
  
 +  task automatic write_crossing(input bit [31:0] value);
 +    crossing_writing = 1'b1;
-+    crossing_epoch++;
 +    register_access(1'b1, ADDRESS_CROSSING, value);
 +    crossing_writing = 1'b0;
-+    crossing_epoch++;
 +    if (trace)
 +      $display("%0d crossing write %h %s", cycle, value, reg_last_done ? "done" : "abandoned");
 +    if (!reg_last_done)
@@ -108,7 +126,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
    task automatic expect_register(input bit [7:0] address, input bit [31:0] value);
      register_access(1'b0, address, 32'h0);
      if (reg_last_done && reg_last_rdata != value)
-@@ -1327,9 +1381,9 @@
+@@ -1327,9 +1399,9 @@
      expect_register(ADDRESS_ID, IDENTIFIER);
      register_access(1'b1, ADDRESS_ID, 32'hFFFF_FFFF);
      expect_register(ADDRESS_ID, IDENTIFIER);
@@ -121,7 +139,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      expect_register(8'hFC, 32'h0);
      read_control_check();
      set_control(32'hFFFF_FFF8);
-@@ -1341,6 +1395,39 @@
+@@ -1341,6 +1413,39 @@
      set_control(32'h0);
    endtask
  
@@ -161,7 +179,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
    // FIRST DESIGN REVIEW CASES
  
    // R1: a store's hit and way follow a victim claim; a clean and a dirty target
-@@ -1835,10 +1922,309 @@
+@@ -1835,10 +1940,309 @@
                       model_evictions.size() != 0 ? model_evictions[0] : 26'h0));
    endtask
  
@@ -471,7 +489,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      case_stale_store_record(1'b0, 20'h10000);
      case_stale_store_record(1'b1, 20'h10010);
      case_store_without_buffer();
-@@ -1849,6 +2235,15 @@
+@@ -1849,6 +2253,15 @@
      case_two_misses_one_set();
      case_way_disable();
      case_forwarding_disable();
@@ -487,7 +505,38 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      case_tag_reuse();
      case_replacement_order();
      final_sweep();
-@@ -2966,6 +3361,90 @@
+@@ -2836,6 +3249,8 @@
+   int store_percent = 45;
+   int crossing_percent = 0;             // extra share of accesses forced across a line
+   int forward_disable_percent = 12;     // share of control writes that disable forwarding
++  int crossing_write_percent = 40;      // share of register writes that go to CROSSING
++  int crossing_set_percent = 50;        // share of CROSSING writes that set bit 0
+   int commit_hold_percent = 3;
+ 
+   function automatic int random_size();
+@@ -2896,8 +3311,12 @@
+       #(300.0 + real'(random_below(1500)));
+       if (traffic_done)
+         break;
+-      write_control({29'h0, chance(forward_disable_percent) ? 1'b1 : 1'b0, 2'(random_below(4))});
++      if (chance(crossing_write_percent))
++        write_crossing({31'(random_word()), chance(crossing_set_percent)});
++      else
++        write_control({29'h0, chance(forward_disable_percent) ? 1'b1 : 1'b0, 2'(random_below(4))});
+       read_control_check();
++      read_crossing_check();
+     end
+   endtask
+ 
+@@ -2961,11 +3380,98 @@
+     evict_stall_percent = 0;
+     settle();
+     set_control(32'h0);
++    set_crossing(32'h0);
++    $display("%0d line-crossing loads answered with CROSSING set over their whole last pass, %0d of them over an older store committed after their acceptance",
++             crossing_loads_checked, crossing_loads_held);
+     final_sweep();
+   endtask
  
    // RESETS
  
@@ -578,7 +627,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
    task automatic test_reset();
      bit [31:0] earlier;
      longint accepted;
-@@ -2984,6 +3463,7 @@
+@@ -2984,6 +3490,7 @@
      // core reset with an eviction half sent and a register write held across it
      wait_cycles(800);
      $display("CASE core reset in mid-traffic");
@@ -586,7 +635,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      for (int waited = 0; waited < 3000 && !(evict_active && evict_beats >= 3); waited++)
        @(negedge clk);
      if (!(evict_active && evict_beats >= 3))
-@@ -3006,6 +3486,7 @@
+@@ -3006,6 +3513,7 @@
      read_control_check();
      if (control_expected != 3'h5)
        fail("register write held across the core reset was not performed after it");
@@ -594,7 +643,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
  
      // second core reset, idle bus, stores still queued
      wait_cycles(600);
-@@ -3018,6 +3499,7 @@
+@@ -3018,6 +3526,7 @@
      // register-port reset in mid-transfer, core traffic running
      wait_cycles(600);
      $display("CASE register-port reset in mid-transfer");
@@ -602,7 +651,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      set_control(32'h5);
      earlier = {29'h0, control_expected};
      accepted = loads_accepted + stores_accepted;
-@@ -3060,6 +3542,7 @@
+@@ -3060,6 +3569,7 @@
      if (!reg_last_done || reg_last_rdata != IDENTIFIER)
        fail("identifier read in the first clk_reg cycle after reset failed");
      read_control_check();
@@ -610,7 +659,7 @@ diff -ru a/tb/lsu_tb.sv b/tb/lsu_tb.sv
      if (loads_accepted + stores_accepted - accepted < 20)
        fail("core traffic stalled during the register-port reset");
  
-@@ -3071,6 +3554,8 @@
+@@ -3071,6 +3581,8 @@
      fill_gap_percent = 0;
      evict_stall_percent = 0;
      settle();
