@@ -297,7 +297,7 @@ Release 1.2 adds CROSSING at register address 0x08 and a new ID by a metal-only 
 database. Before the change was made, its plan was read against the requirements, the interface, the RTL, the
 spare cells and the sign-off configuration of the metal trial, independently of its writing, and its limits,
 errors and mode changes were worked through. E1 to E3 were found. A fourth row, E4, came from the change's first
-run.
+run, and a fifth, E5, from the random runs once they wrote CROSSING.
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +347,24 @@ run.
      - The change takes one gate of each two-gate kind from each of clusters 0, 4, 1, 5, 2 and 6, and the
        one-gate kinds and the flop from cluster 1 alone, so every kind stays in clusters 0 and 4 and in cluster 5.
      - the spare check on the change's database (``make cross-forward-spares``)
+   * - E5
+     - While the oldest load waits for a drain with forwarding disabled, its protection and reservation are off.
+       With one way disabled, a committed line-crossing store at the head of the queue and a younger load that
+       needs other lines of the same two sets then evict each other's lines without end. Nothing drains, and
+       the oldest load is not answered. CROSSING makes the wait common. Release 1.1 has the same fault under
+       CONTROL bit 2
+     - high
+     - The drain hold: while the oldest load waits for a drain, no load allocates, and stores and line requests
+       still do (Hondarribia-LSU specification, section Victims). It is built from a NAND2 of cluster 36 and a
+       NAND2 and an inverter of cluster 27 on the reservation's input of the S2 allocation enable. Release 1.1
+       keeps the fault as an erratum
+     - the bench's random runs with CROSSING writes (seed 5 stalled without the hold); sign-off ``equiv`` on the
+       change's netlist; the seed sweep in Hondarribia-LSU verification, section Random runs with CROSSING
 
 Points worked through and found to hold: a write while a crossing load is parked (the new term enters where
 CONTROL bit 2 does, so the drain wait, victim protection and reservation follow it, and a load parked when the bit
-clears waits for the next drain of its older store); each reset alone, in mid-traffic and in the first cycle after
+clears waits for the next drain of its older store, although what the wait does to forward progress was missed
+there and came back as E5); each reset alone, in mid-traffic and in the first cycle after
 it ends; the spare flop's clock on an ungated leaf of group 0, the leaf of CONTROL bit 2, so it is clocked in reset;
 timing at SS, since the term joins the side input of the forward block and none of the 20 worst endpoints lies in
 its cone; the spare supply of the west strip. A DFFHQNx1 output reaches the 320 ps slew limit at SS at about 27 fF,

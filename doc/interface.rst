@@ -353,7 +353,10 @@ an older store still in the queue does not complete. It is replayed until every 
 
 The lines of the oldest load that has not yet responded are never chosen as victims, which lets it always complete.
 The protection is lifted while that load waits for a store to drain with forwarding disabled, to let the store get
-its line.
+its line. In release 1.2 no other load claims a line in that time. Release 1.1 lets them, and with one way
+disabled a younger load that needs other lines of the same sets as a line-crossing store can keep that store from
+draining, so the oldest load may never be answered (an erratum of releases 1.0 and 1.1, which needs CONTROL bit 2
+and a way disabled).
 
 Miss latency. With ``fill_req_ready`` and ``evict_ready`` held high, a load whose half missed responds no later than
 100 cycles after the last beat of the latest fill of its lines. The bench checks this bound in the workload run.

@@ -356,6 +356,16 @@ resident, younger replays already in S1 would otherwise take every freed fill bu
 reaches S2 again. The bench's ``test=thrash`` run (ten line-crossing loads over five line pairs of sets 63 and 0,
 both ways enabled) livelocked this way before the rule was added.
 
+Drain hold (release 1.2). While the oldest incomplete load waits for a drain, no load allocates. Stores and line
+requests still do, so the store ahead of the drain can get its lines. In S2 a load is refused allocation when the
+registered protection is off (``s2_load & ~protect_valid``). At a load's S2 that is true only during the wait,
+since a load accepted into an empty queue is protected from its S2 cycle on. A refused load waits for a resource event, and the end of the wait is one, since protection comes back
+with it. Release 1.1 has no drain hold. There, with one way disabled, a committed line-crossing store at the head
+of the queue and a younger load that needs other lines of the same two sets can evict each other's lines without
+end while the oldest load waits for that store to drain. Nothing drains, and the oldest load is not answered. The
+bench's random runs reached this with CROSSING set and with CONTROL bit 2 (Hondarribia-LSU verification,
+section Random runs with CROSSING).
+
 Claim. At allocation the victim's valid bit is cleared in the tag macro by a masked write of that bit, which keeps
 its tag and dirty bit readable. The write is made from the write register in the next cycle, and the bypass shows it
 to the lookup that reaches S2 in that cycle. The store queue clears its hit records on that set and way one cycle
@@ -470,7 +480,9 @@ in the access cycle, like CONTROL, and is gated by ``scan_mode`` before its two 
 check becomes ``(CONTROL[2] | (CROSSING[0] & s2_cross)) & overlap``, so a blocked crossing load parks on a drain
 exactly as under CONTROL bit 2, and the drain wait, victim protection and reservation follow from the park. In the
 netlist the new term enters on the input of the forward block that carries CONTROL bit 2, which is off the overlap
-path. Release 1.1 has neither the register nor the term, and its ID reads 0x4C53_5501 instead of 0x4C53_5502.
+path. The same change adds the drain hold (`Victims`_), because the wait that CROSSING adds made the livelock
+of release 1.1 under CONTROL bit 2 easier to reach. Release 1.1 has neither the register, the term nor the hold,
+and its ID reads 0x4C53_5501 instead of 0x4C53_5502.
 
 
 Resets

@@ -325,9 +325,8 @@ is. Its changes for 1.2 are in ``eco/cross_forward_bench.patch`` and ``eco/cross
 cases went into ``test=review`` and ``test=reset``. Of the 1.1 cases, only the unmapped address of the register
 case moved (from 0x08 to 0x0C) and the expected ID changed.
 
-The bench keeps a model of CROSSING in the same way as CONTROL's. In every run, a load that crosses a line while
-the bit is known to be set, and no write to the register has started since, must not answer before its
-overlapping older stores are committed. The cases below are stricter. A load they hold must stay unanswered for
+The bench keeps a model of CROSSING in the same way as CONTROL's, and checks held loads in every run (`Random runs
+with CROSSING`_). The cases below are stricter. A load they hold must stay unanswered for
 60 cycles with its store uncommitted, and it must then answer no earlier than five cycles after the commit,
 because the drain takes at least one cycle and the completing pass a whole pass after that.
 
@@ -473,8 +472,51 @@ The patch leaves the workload run alone, and the bit is clear after power-on.
      - 4
 
 The power window of the workload (6,650.3 ns to 6,680.9 ns) and the shift window are also unchanged. On the 1.2
-RTL all twelve runs passed and took 6.4 s together. The review run grew from 19,771 to 30,635 cycles and the reset
+RTL, before the random runs wrote CROSSING, all twelve runs passed and took 6.4 s together. The review run grew from 19,771 to 30,635 cycles and the reset
 run from 4,103 to 6,170. The 1.1 bench on the 1.1 RTL still passes all twelve runs.
+
+Random runs with CROSSING
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The random runs write CROSSING during traffic. Each register write goes to CROSSING with a chance of 40%, with
+bit 0 set in half of these writes and random values in bits 31:1, and every write is followed by a read of
+CONTROL and of CROSSING. CROSSING must read 0 in bits 31:1 and the last bit 0 written. The runs clear the bit
+before the final sweep.
+
+Held loads are checked per pass in every run. A line-crossing load is checked when the bench knows the bit to be
+set in every cycle from the slot of its completing pass, five cycles before the response, to the response. Any
+cycle with a register write in progress, a core reset or ``scan_mode`` high excludes the load. That pass applied
+the bit whatever cycle its overlap check fell in, so every older overlapping store had drained by its S1 cycle. A
+store drains one cycle after its commit at the earliest, so the load must answer at least five cycles after the
+commit of each such store. We do not check:
+
+- loads whose completing pass meets a CROSSING write, because the order is free
+- loads released after the bit was cleared, which wait until the next drain, because drains are not seen at the
+  ports
+- loads inside one line, and crossing loads with the bit clear, which misses and CONTROL also delay in random
+  traffic
+- stores that the bench has already proven drained
+
+On the 1.2 RTL the five seeds checked 57, 74, 30, 83 and 1,007 crossing loads. Only 2, 2, 1, 3 and 52 of them had
+an older overlapping store committed after their acceptance, so seeds 1 to 4 exercise the check lightly. On the
+1.1 RTL with the patched bench and model every seed failed the read-back (5 to 14 times), and seeds 3 and 5 also
+failed the held-load check (1 and 4 loads).
+
+The new stimulus found a livelock (review row E5). On the first 1.2 RTL, without the drain hold, seed 5 stalled
+for about 6,600 cycles and failed with ``load 643 (tag 10, address 4005987e) not answered within 6000 cycles``
+and ``request offered for 6000 cycles without acceptance``. CONTROL held 001, so only way 1 could be claimed, and
+CROSSING was set. The oldest load waited for store 574 to drain, which lifts its protection and its reservation.
+The committed head store 572 crossed into lines of sets 1 and 2, and the younger crossing load 648 needed other
+lines of the same sets. From cycle 18,600 the two evicted each other's lines about every 28 cycles, nothing
+drained, and the stall ended by chance at cycle 25,193. The 1.2 RTL now holds every load's allocation while the
+oldest load waits for a drain (Hondarribia-LSU specification, section Victims), and all twelve runs pass on it.
+
+Two sweeps outside the repository ran ``test=random`` with seeds 6 to 125 on the bench binaries that sign-off
+built. Without the drain hold 19 of the 120 seeds failed, every one with a load not answered within 6,000 cycles
+(85 such loads in all). With it none failed. A copy of the 1.1 bench with forwarding disabled by CONTROL bit 2 in
+60% of its CONTROL writes, on the unchanged 1.1 RTL, stalled in the same way in seeds 25, 45 and 85 of 16 tried.
+At the 1.1 bench's own 12% seeds 5, 10, 15 and 20 passed. Release 1.1 keeps this erratum, which needs CONTROL bit
+2 and a way disabled.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -493,7 +535,9 @@ Not run
   patched copy under ``signoff/lsu_cross_forward.toml`` (Hondarribia-LSU run record, Release 1.2).
 - The test modes. At the ports nothing is defined in them, so the ``scan_mode`` gate on the bit is not checked by
   the bench, and the shift run is unchanged. The gate is checked on the netlist by ``make capture-check``.
-- CROSSING writes in the random runs, which keep the stimulus of release 1.1.
+- The drain hold at the ports. A load refused by it waits for a resource event, and the bench cannot tell that
+  refusal from a refusal for want of a fill buffer or way. The hold is judged by the random runs, which stall
+  without it.
 - The rule that a load held by the bit waits until the next drain is checked only where no other store drains in
   the meantime. Which loads between the request and the acknowledge apply the new value is not checked, because
   the order is free.

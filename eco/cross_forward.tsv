@@ -3,7 +3,8 @@
 # The bit is the spare flop of cluster 1, on the clock leaf of CONTROL bit 2. The logic takes one gate of each
 # two-gate kind from clusters 0, 4, 1, 5, 2 and 6, and the one-gate kinds from cluster 1 alone, so that every
 # kind stays in clusters 0 and 4 at the west edge and in one cluster of each pair further east. The S2 term is
-# the AOI22 of cluster 36 beside the forward block.
+# the AOI22 of cluster 36 beside the forward block. The drain hold takes a NAND2 of cluster 36 and a NAND2 and an
+# inverter of cluster 27, beside the S2 allocation enable.
 
 # ADDRESS 0x08 DECODE
 spare_4_nand2_0/A	spare_4_tie_low	_05921_	existing
@@ -84,3 +85,16 @@ spare_36_aoi22_0/B1	spare_36_tie_low	crossing_enable_buffered	new
 spare_36_aoi22_0/B2	spare_36_tie_low	_26770_	existing
 spare_36_aoi22_0/Y	-	cross_forward_term	new
 _57782_/B	net10134	cross_forward_term	new
+
+# DRAIN HOLD
+# No load allocates while the oldest load waits for a drain. The hold ANDs ~(s2_load & ~protect_valid) into the
+# enable ~s2_copy & ~reserved, on its input from the reservation, which is early in S2.
+spare_36_nand2_0/A	spare_36_tie_low	lookup_load	existing
+spare_36_nand2_0/B	spare_36_tie_low	_00777_	existing
+spare_36_nand2_0/Y	-	drain_hold_n	new
+spare_27_nand2_0/A	spare_27_tie_low	net8233	existing
+spare_27_nand2_0/B	spare_27_tie_low	drain_hold_n	new
+spare_27_nand2_0/Y	-	allocate_enable_n	new
+spare_27_inv_0/A	spare_27_tie_low	allocate_enable_n	new
+spare_27_inv_0/Y	-	allocate_enable	new
+_42756_/B	net8233	allocate_enable	new

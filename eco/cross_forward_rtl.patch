@@ -21,27 +21,35 @@ diff -ru a/rtl/lsu.sv b/rtl/lsu.sv
    );
  
    // PIPELINE INTERCONNECT
-@@ -375,6 +378,7 @@
+@@ -375,6 +378,8 @@
      .allocate_request    (allocate_request),
      .overlap             (overlap),
      .forward_disable     (forward_disable),
 +    .cross_forward_disable (cross_forward_disable),
++    .protect_valid       (protect_valid),
      .park                (park),
      .park_index          (park_index),
      .park_missed         (park_missed),
 diff -ru a/rtl/lsu_pipeline.sv b/rtl/lsu_pipeline.sv
 --- a/rtl/lsu_pipeline.sv
 +++ b/rtl/lsu_pipeline.sv
-@@ -89,6 +89,7 @@
+@@ -89,6 +89,8 @@
    output logic [1:0]                 allocate_request,
    input  logic                       overlap,
    input  logic                       forward_disable,
 +  input  logic                       cross_forward_disable,
++  input  logic                       protect_valid,
  
    // S2 OUTCOME
    output logic                       park,
-@@ -439,7 +440,7 @@
-   assign reserved = reserve_valid & ~(s2_load & (s2_tag == reserve_index));
+@@ -436,10 +438,12 @@
+   assign lookup_load = s2_load;
+ 
+   assign miss = half_used & ~hit;
+-  assign reserved = reserve_valid & ~(s2_load & (s2_tag == reserve_index));
++  // While the oldest load waits for a drain its lines are unprotected, so no other load allocates.
++  // A younger load could otherwise keep evicting the lines of the store that has to drain.
++  assign reserved = (reserve_valid & ~(s2_load & (s2_tag == reserve_index))) | (s2_load & ~protect_valid);
    assign allocate_request = {2{~s2_copy & ~reserved}} & miss & ~in_fill & victim_ok;
  
 -  assign forward_blocked = forward_disable & overlap;
