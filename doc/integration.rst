@@ -272,6 +272,13 @@ bring-up can stop forwarding into line-crossing loads and keep it for loads insi
 ``rst_n`` and keep their values through ``rst_reg_n`` (Hondarribia-LSU interface, section Register port). The
 port's timing and handshake are those of release 1.1.
 
+Releases 1.0 and 1.1 have an erratum that release 1.2 fixes. With a way disabled in CONTROL and forwarding
+disabled by CONTROL bit 2, a line-crossing store at the head of the store queue and a younger load that needs other
+lines of the same two sets can evict each other's lines without end, while the oldest load waits for that store to
+drain. The block then answers no load and refuses new requests until the pattern breaks by chance. Software on
+1.1 must not set CONTROL bit 2 with a way disabled. Release 1.2 holds every load's allocation during such a wait
+(Hondarribia-LSU specification, section Victims), so any combination of CONTROL and CROSSING may be used.
+
 
 Test
 ----
@@ -619,6 +626,8 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
    * - release 1.2
      - signed off on its own configuration in run ``cross-forward`` on the database of ``release-1.1-repeat``; a
        ``make signoff`` from a clean checkout and the ``--release`` run are still to come
+   * - erratum of 1.1
+     - with a way disabled and CONTROL bit 2 set, loads can stall without end (`Register port`_); fixed in 1.2
    * - test exclusion
      - the CROSSING flop and its decode are not scanned (Hondarribia-LSU specification, section Test modes and
        clock gating)
