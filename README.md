@@ -153,7 +153,7 @@ CI runs `.ci/run`, which calls `make test`.
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
-| `make signoff` | rebuilds to GDS where needed and makes release 1.2's metal-only change on it, then signs off release 1.1 (`make signoff-1-1`: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts, side by side) and release 1.2 (`make signoff-1-2`: the same on the change's database with `signoff/lsu_cross_forward.toml`, plus the capture-mode check and the spare check against the change file) (hours; outside CI) |
+| `make signoff` | rebuilds to GDS where needed, then signs off release 1.1 while it makes release 1.2's metal-only change on the final database (`make signoff-1-1`: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts, side by side), and signs off release 1.2 after the change (`make signoff-1-2`: the same on the change's database with `signoff/lsu_cross_forward.toml`, plus the capture-mode check and the spare check against the change file) (hours; outside CI) |
 | `make cross-forward-copy`, `make cross-forward-synth`, `make cross-forward` | release 1.2: the RTL, model and bench with the patches of `eco/` applied to a copy, that copy synthesized by the flow's synthesis step, and the change of `eco/cross_forward.tsv` on a copy of release 1.1's final database |
 | `make capture-check` | the capture-mode check of release 1.2's netlist: with the unscanned CROSSING flop unknown, the S2 forward term, read data bit 0 and everything the flop reaches stay known |
 | `make views` | the hand-off views of release 1.2 from the change's database (`VIEW_RELEASE=1.1` for release 1.1's): GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list with the used spares marked |
