@@ -359,7 +359,8 @@ run, and a fifth, E5, from the random runs once they wrote CROSSING.
        NAND2 and an inverter of cluster 27 on the reservation's input of the S2 allocation enable. Release 1.1
        keeps the fault as an erratum
      - the bench's random runs with CROSSING writes (seed 5 stalled without the hold); sign-off ``equiv`` on the
-       change's netlist; the seed sweep in Hondarribia-LSU verification, section Random runs with CROSSING
+       change's netlist in run ``release-1.2``; the seed sweep in Hondarribia-LSU verification, section Random
+       runs with CROSSING
 
 Points worked through and found to hold: a write while a crossing load is parked (the new term enters where
 CONTROL bit 2 does, so the drain wait, victim protection and reservation follow it, and a load parked when the bit

@@ -7,15 +7,19 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is signed off for release 1.1. Run ``release-1.1`` is one ``make signoff`` in a clean clone at commit
-9fee852 (Hondarribia-LSU run record, Release 1.1). Its ``signoff run`` gave SIGNOFF PASS: it passes routing, DRC,
-LVS, setup and hold in every mode and corner, electrical, the clock, IR and power checks, proves the final netlist
-equal to the RTL and to the synthesized netlist, and the project's skew script reads 66.3 ps of core-clock skew at
-SS. ``signoff run --release`` on that database gave SIGNOFF PASS, 29 checks passed with the record of ``runs/signoff.csv``. ``make views`` builds every view below from that
-run's final database: GDS, abstract, netlist, SPEF, SDC, scan definition, IR reports, the spare-cell list, and the
-timing models of ``func`` and ``shift`` at SS and FF, whose port arcs came within 2 ps of the database's timing on
-all 132 arcs compared. Release 1.1 differs from release 1.0 (run ``release-pass``, commit 3b1216f) by its
-spare cells, two clock-tree steps and the ECO's routing, each start in a process of its own. The floorplan, pins and chains are those of 1.0.
+The block is signed off for release 1.2. Run ``release-1.2`` is one clean build with ``make signoff`` at commit
+669b428 (Hondarribia-LSU run record, Release 1.2). It rebuilt release 1.1 from synthesis, signed it off again, made
+release 1.2's metal-only change on its final database, and signed that off on its own configuration. The ``signoff
+run`` of 1.2 gave SIGNOFF PASS: it holds the base layers, placement, pins and clock tree to release 1.1's database,
+passes routing, DRC, LVS, setup and hold in every mode and corner, electrical, the clock, IR and power checks,
+proves the final netlist equal to the RTL and to the netlist synthesized from the patched RTL, and the project's
+skew script reads 66.3 ps of core-clock skew at SS. ``signoff run --release`` on that database gave SIGNOFF PASS, 30 checks passed with the record of ``runs/signoff.csv``.
+``make views`` builds every view below from the change's database: GDS, abstract, netlist, SPEF, SDC, scan
+definition, IR reports, the spare-cell list, and the timing models of ``func`` and ``shift`` at SS and FF, whose
+port arcs came within 2 ps of the database's timing on all 132 arcs compared (``make views`` on the database of ``release-1.2``, all seven steps passed). Release 1.1 (run
+``release-1.1``, commit 9fee852) stays available with ``make views VIEW_RELEASE=1.1``. It differs from release 1.0
+(run ``release-pass``, commit 3b1216f) by its spare cells, two clock-tree steps and the ECO's routing, each start
+in a process of its own. The floorplan, pins and chains of all three releases are those of 1.0.
 Figures that name an earlier run come from a pass with the same floorplan, and the open items are listed at the end.
 
 Floorplan
@@ -373,11 +377,12 @@ A metal-only change is a scripted stage on a copy of the final database (``make 
 change from a file in ``eco/`` and holds the result to the release's database with ``signoff/lsu_eco.toml``. Its one
 trial is recorded in Hondarribia-LSU run record, Release 1.1, section Metal-only trial.
 
-Release 1.2 used 19 spares for CROSSING (``eco/cross_forward.tsv``, run ``cross-forward``): the flop, OAI22,
+Release 1.2 used 22 spares (``eco/cross_forward.tsv``, run ``release-1.2``). For CROSSING: the flop, OAI22,
 AOI22, buffer, a NAND2, a NOR2 and an inverter of cluster 1, a NAND2, a NOR2 and an inverter of clusters 0 and 4,
 a NAND2, a NOR2 and an inverter of cluster 5, a NAND2 and a NOR2 of cluster 2, a NOR2 of cluster 6, and the AOI22
-of cluster 36. ``lsu_spares.csv`` marks them used. The 551 spares left are 1.01% of the standard cells, and every
-free point still lies within 19.1 µm of an unused spare of each kind. The flop ``spare_1_flop_0`` is not scanned.
+of cluster 36. For the drain hold: a NAND2 of cluster 36 and a NAND2 and an inverter of cluster 27. ``lsu_spares.csv``
+marks them used. The 548 spares left are 1.00% of the standard cells, and every free point still lies within
+19.1 µm of an unused spare of each kind. The flop ``spare_1_flop_0`` is not scanned.
 
 Timing models
 -------------
@@ -480,11 +485,11 @@ timed in an OpenROAD run of its own, as sign-off times it, and the record fails 
 sign-off's by more than 1 ps. ``runs/timing-release-1.1.txt`` and ``runs/timing-release-1.0.txt`` hold the records
 of both releases. This is the margin that any later change or speed grade starts from.
 
-``runs/timing-release-1.2.txt`` is the record of release 1.2's change (run ``cross-forward``). Its worst setup and hold
-slacks are release 1.1's within 0.7 ps, but for the capture mode's port setup at SS (+1.7 ps), and it also lists the worst setup and hold path through each of the 40 nets
-that the change made or rewired, in every mode and corner. Through the change's new nets the worst setup slack
-is +509.9 ps (the gated CROSSING bit into the forward block at SS) and the worst hold slack +12.8 ps (the bit's D
-input at FF). ``scan_mode`` has no timed path in any mode, since each holds it by case analysis.
+``runs/timing-release-1.2.txt`` is the record of release 1.2 (run ``release-1.2``). Its worst setup and hold slacks
+are release 1.1's within 1.1 ps, but for the capture mode's port setup at SS (+1.6 ps), and it also lists the worst
+setup and hold path through each of the 46 nets that the change made or rewired, in every mode and corner. Through
+the change's new nets the worst setup slack is +108.4 ps (the drain hold into the S2 allocation enable at SS) and
+the worst hold slack +12.5 ps (the CROSSING bit's D input at FF). ``scan_mode`` has no timed path in any mode, since each holds it by case analysis.
 
 .. list-table:: Worst paths of release 1.1 (run ``release-1.1``), ps, with release 1.0's slack (run ``release-pass``)
    :header-rows: 1
@@ -600,7 +605,7 @@ Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure and cause. In short (runs ``release-1.1`` and
-``cross-forward``):
+``release-1.2``):
 
 .. list-table::
    :header-rows: 1
@@ -616,16 +621,15 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
        endpoints are limited by clock skew (`Timing margin`_)
    * - router's report
      - closed: the 9 violations that release 1.0's report kept were markers of a stopped route start, and every
-       routing stage of 1.1 ended with none
+       routing stage of 1.1 and 1.2 ended with none
    * - flow SDC at SS
      - the flow's merged SDC times ``scan_mode`` and ``scan_enable`` with their earliest change at the fast
-       corner's mean arrival, so ``make measure`` reads hold -7.8 ps at SS on 1.1 and -101.9 ps on 1.2 where
+       corner's mean arrival, so ``make measure`` reads hold -7.8 ps at SS on 1.1 and -102.3 ps on 1.2 where
        sign-off's mode SDCs pass; the fix is written and held for the next change of the base layers
        (Hondarribia-LSU run record, Hold at SS in the flow's merged constraints). The hand-off views use the mode
        SDCs
    * - release 1.2
-     - signed off on its own configuration in run ``cross-forward`` on the database of ``release-1.1-repeat``; a
-       ``make signoff`` from a clean checkout and the ``--release`` run are still to come
+     - closed: signed off on its own configuration and with ``--release`` in run ``release-1.2``, a clean build
    * - erratum of 1.1
      - with a way disabled and CONTROL bit 2 set, loads can stall without end (`Register port`_); fixed in 1.2
    * - test exclusion
@@ -634,7 +638,7 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
 
 For integration this means:
 
-* The GDS of ``release-1.1`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
+* The GDS of ``release-1.1`` and of ``release-1.2`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
   windows.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
 * The timing models are true to the release's database. Their port arcs are the ones to budget against.

@@ -89,3 +89,4 @@ metal-trial,release-1.1.rst,"make metal-eco and make signoff-eco on a copy of re
 release-1.1-repeat,release-1.1.rst,"make signoff at 19808be in a clean clone on another machine: every stage and sign-off figure as release-1.1; 264.5 min",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",0 (global route),"detailed route 0; ECO route: DRT-1231 in the first start, 0 in the second; sign-off routing, DRC and LVS pass; SIGNOFF PASS",8074
 cross-forward-first,release-1.2.rst,"make cross-forward and signoff run signoff/lsu_cross_forward.toml on release-1.1-repeat's final database: first change file (cluster 0 emptied), 68 pins, 19 new nets, detailed route 33.8 min, finish, whole signoff run with [frozen]; the spare check with the change file then read 29.3 um of reach",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",-,"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 48 nets rerouted; SIGNOFF PASS",8074
 cross-forward,release-1.2.rst,"make cross-forward and make signoff-1-2 on release-1.1-repeat's final database: second change file (one gate a pair from clusters 0, 4, 1, 5, 2, 6), 64 pins, 19 new nets, detailed route 43.2 min, finish, whole signoff run with [frozen], shift peak, scan and reset simulations, measure, capture and spare checks",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",-,"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 56 nets rerouted; SIGNOFF PASS; --release SIGNOFF PASS (30, record 22/22)",8074
+release-1.2,release-1.2.rst,"one clean build with make signoff (started at 8fa35ee, restarted after the flow at 669b428 with the flow inputs unchanged): release 1.1 rebuilt to the figure and signed off, the change with the drain hold (73 pins, 22 new nets, detailed route 35.4 min), whole signoff run with [frozen], shift peak, scan and reset simulations, measure, capture, chain and spare checks",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",0 (global route),"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 60 nets rerouted; SIGNOFF PASS; --release SIGNOFF PASS (30, record 22/22)",8074

@@ -11,14 +11,14 @@ lsu-cross-forward,core_area_um2,16620.8
 lsu-cross-forward,die_area_um2,17353.8
 lsu-cross-forward,excepted_endpoints,70
 lsu-cross-forward,exceptions,12
-lsu-cross-forward,hold_slack_ns,0.001929
+lsu-cross-forward,hold_slack_ns,0.00193
 lsu-cross-forward,max_delays_ns,13.676
 lsu-cross-forward,period_ns,1.176
 lsu-cross-forward,power_mw,51.3031
-lsu-cross-forward,setup_slack_ns,0.002425
-lsu-cross-forward,synth_cells,43597
+lsu-cross-forward,setup_slack_ns,0.002424
+lsu-cross-forward,synth_cells,43928
 lsu-cross-forward,timed_endpoints,55565
-lsu-cross-forward,wire_length_um,468640
+lsu-cross-forward,wire_length_um,468673
 lsu-eco,bench_drains_per_cycle,1
 lsu-eco,bench_load_hit_cycles,4
 lsu-eco,bench_loads_per_cycle,1

@@ -16,24 +16,28 @@ side at the centre of that edge. Each cluster's lane select and forward merge ar
 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
 review.
 
-The block is **signed off** as release 1.1: run `release-1.1`, one `make signoff` in a clean clone at commit
-9fee852, from synthesis to the sign-off steps, gave SIGNOFF PASS (28 checks passed, 6 not applicable), and
-`signoff run --release` on its database gave SIGNOFF PASS (29 checks passed, the record of runs/signoff.csv among
-them). The block carries 57 clusters of spare cells for metal-only changes, and a scripted metal-only change was
-tried once on the release's database (runs/release-1.1.rst). The flow places and routes with the clock-tree repair bounding fanout to 32 loads, and an ECO
-stage on the routed database works on parasitics extracted in a run of its own: its first run swaps threshold
-flavours (clock buffers for skew, then drivers for slew, cells on the worst setup and hold paths), and its second
-(`flow/eco_route.tcl`) puts hold buffers in front of each endpoint that the swaps leave under 2 ps (152 endpoints)
-and routes only the nets it changes, each route start in an OpenROAD process of its own. `make views` built the
-hand-off views from the final database; doc/integration.rst has the integration notes.
+The block is **signed off** as release 1.2: run `release-1.2`, one clean build with `make signoff` (runs/release-1.2.rst),
+rebuilt release 1.1 from synthesis, made release 1.2's metal-only change on its final database and signed off both.
+Release 1.2 gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, the frozen base layers and
+the no-cell-change targets among them), and `signoff run --release` on it gave SIGNOFF PASS (30 checks passed, the record of runs/signoff.csv among them). Release 1.1 gave
+SIGNOFF PASS again (28 checks) and stands for any user who keeps its ID. Release 1.1 was signed off by run
+`release-1.1`, one `make signoff` in a clean clone at commit 9fee852 (SIGNOFF PASS, 28 checks; `--release` 29).
+The block carries 57 clusters of spare cells for metal-only changes. The flow places and routes with the
+clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics
+extracted in a run of its own: its first run swaps threshold flavours (clock buffers for skew, then drivers for
+slew, cells on the worst setup and hold paths), and its second (`flow/eco_route.tcl`) puts hold buffers in front of
+each endpoint that the swaps leave under 2 ps (152 endpoints) and routes only the nets it changes, each route start
+in an OpenROAD process of its own. `make views` builds the hand-off views from the final database;
+doc/integration.rst has the integration notes.
 
-What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`); the flow's
-merged SDC, which gives `scan_mode` and `scan_enable` their earliest change at the fast corner's clock arrival, so
-that `make measure` reads hold -7.8 ps at SS on 1.1 (and -101.9 ps on 1.2) where sign-off's mode SDCs pass, with its
-fix held for the next change of the base layers (runs/measure-hold.rst); and release 1.2's clean `make signoff`
-and `--release` run. The 9 violations that release 1.0's router report kept were markers of a route start that
-had stopped, carried into the next start's report in the same process; the written wires held none
-(runs/release-1.1.rst).
+What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`); and the
+flow's merged SDC, which gives `scan_mode` and `scan_enable` their earliest change at the fast corner's clock
+arrival, so that `make measure` reads hold -7.8 ps at SS on 1.1 (and -102.3 ps on 1.2) where sign-off's mode SDCs
+pass, with its fix held for the next change of the base layers (runs/measure-hold.rst). Releases 1.0 and 1.1 have
+an erratum that 1.2 fixes: with a way disabled and CONTROL bit 2 set, loads can stall without end (review row E5,
+doc/integration.rst, section Register port). The 9 violations that release 1.0's router report kept were markers
+of a route start that had stopped, carried into the next start's report in the same process; the written wires
+held none (runs/release-1.1.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
@@ -43,28 +47,26 @@ Release 1.2
 -----------
 
 Release 1.2 adds the register CROSSING at 0x08, whose bit 0 stops forwarding into line-crossing loads while loads
-inside one line keep forwarding, and reads ID 0x4C53_5502. It is a metal-only change on release 1.1's final
-database: 19 spare cells and six pins of existing cells reconnected by `eco/cross_forward.tsv`, with no cell added,
-removed, resized or moved. The RTL, model and bench changes are patches in `eco/` on a copy, and release 1.1 is
-built from its own sources as before (runs/release-1.2.rst).
+inside one line keep forwarding, reads ID 0x4C53_5502, and holds every load's allocation while the oldest load
+waits for a drain, which ends the livelock of review row E5. It is a metal-only change on release 1.1's final
+database: 22 spare cells and seven pins of existing cells reconnected by `eco/cross_forward.tsv`, with no cell
+added, removed, resized or moved. The RTL, model and bench changes are patches in `eco/` on a copy, and release 1.1
+is built from its own sources as before (runs/release-1.2.rst).
 
-**Release 1.2 is not released yet.** Its change, run `cross-forward` on the final database of
-`release-1.1-repeat`, gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, frozen and the
-no-cell-change targets among them), every step of `make signoff-1-2` passed, and `signoff run --release` on that
-database gave SIGNOFF PASS (30 checks, the record among them). A `make signoff` from a clean checkout, which rebuilds
-release 1.1 and the change and signs off both, and `--release` on its result are still to be run. Until then
-release 1.1 stands.
+Release 1.2 is built from commit 669b428 by `make signoff`, whose run is `release-1.2`: SIGNOFF PASS on
+`signoff/lsu_cross_forward.toml` (29 checks) and SIGNOFF PASS with `--release` (30 checks, record 22 of 22). The figures below are from that
+run, with release 1.1's beside them.
 
-| figure | release 1.1 (`release-1.1`) | release 1.2 (`cross-forward`) |
+| figure | release 1.1 (`release-1.1`) | release 1.2 (`release-1.2`) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 28 checks; `--release` 29 | SIGNOFF PASS, 29 checks with frozen; `--release` 30, on the reused database |
-| cells added, removed, resized, moved | - | 0, 0, 0, 0; 56 nets rerouted; router 0 violations |
+| sign-off | SIGNOFF PASS, 28 checks; `--release` 29 | SIGNOFF PASS, 29 checks with frozen; `--release` 30 |
+| cells added, removed, resized, moved | - | 0, 0, 0, 0; 60 nets rerouted; router 0 violations |
 | setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +2.4, +1.9, +10.2 ps |
 | skew slow and fast | 66.3, 44.2 ps | 66.3, 44.2 ps |
 | IR drop at the functional and shift peaks (VDD) | 1.422%, 0.266% | 1.422%, 0.266% |
 | SLVT, hold buffers | 7.8%, 6.35% | 7.8%, 6.35% |
 | staggered shift simulation, reset simulations | pass | pass on the change's netlists |
-| spares left, worst reach | 570, 15.4 um | 551, 19.1 um |
+| spares left, worst reach | 570, 15.4 um | 548, 19.1 um |
 | capture-mode check of the unscanned CROSSING flop | - | pass |
 
 | change since 1.1 | commits |
@@ -72,6 +74,9 @@ release 1.1 stands.
 | CROSSING and the new ID in the interface and specification, with 1.1's behaviour beside them; RTL, model and bench patches applied to a copy; the change's own sign-off configuration and design file | 6e651df |
 | the change file, balanced over the west clusters so that every spare kind stays within 20 um; the spare check reads a change file; the capture-mode check; `make views` from the change's database | 1900add |
 | the timing record lists the paths through the changed nets | 9aba6c7 |
+| the random runs write CROSSING and check held loads per pass | 7873c51 |
+| the drain hold: no load allocates while the oldest load waits for a drain (review row E5), three more spares | 7d7d018 |
+| `make signoff` signs off release 1.1 beside the metal-only change | 669b428 |
 | the cause of `make measure`'s hold figure at SS, a constraint of the flow's merged SDC, with its fix held for the next change of the base layers (runs/measure-hold.rst) | 7617fd8 |
 
 Release 1.1
@@ -105,38 +110,39 @@ Hand-off views).
 Targets
 -------
 
-Figures name the run that made them. `release-1.1` is one `make signoff` in a clean clone at commit 9fee852, with
-the whole `signoff run` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on its final
-database (runs/release-1.1.rst). `release-pass` is the same for release 1.0 at commit 3b1216f
-(runs/route-sixth.rst), and its figure stands in parentheses where 1.1 changed it. runs/runs.csv has every run.
+Figures name the run that made them. `release-1.2` is one clean build with `make signoff` at commit 669b428: release
+1.1's flow from synthesis, its sign-off, release 1.2's metal-only change, the whole `signoff run` on
+`signoff/lsu_cross_forward.toml` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on the
+change's database (runs/release-1.2.rst). Release 1.1's figure from run `release-1.1` (runs/release-1.1.rst) stands
+in parentheses where 1.2 changed it. runs/runs.csv has every run, release 1.0's `release-pass` among them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.1 |
-| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | release-1.1 |
-| load hit latency from the registered request | at most 5 cycles | 4 | release-1.1 |
-| bench coverage, lines and branches | 90% | 100% (899 lines) and 100% (329 branches), one reasoned exclusion | release-1.1 |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.1 |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved | release-1.1 |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,484 points on random runs | release-1.1 |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,698 at detailed placement with `SQ_ENTRIES` = 16 (spares included), 54,100 at the end with 570 spares and 57 ties apart (1.0: 53,650, no spares) | release-1.1 |
-| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 570 in 57 clusters, 1.04%, within 15.4 um (macro channels within 48.3 um) | release-1.1 |
-| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.1 |
-| global route | no overflow | none | release-1.1 |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +2.4 ps at SS (1.0: +9.1) | release-1.1 |
-| hold, three modes, SS and FF, extracted | slack at least 0 | met, +1.9 ps at FF, +10.2 ps at SS (1.0: +2.0, +11.0) | release-1.1 |
-| slew and capacitance | within the library limits | pass | release-1.1 |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.422% VDD, 1.237% VSS at the peak on 51.3 mW, at the tag macros (1.0: 1.418%, 1.233% on 51.0 mW) | release-1.1 |
-| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.266% VDD, 0.257% VSS at the peak on 11.10 mW (1.0: 0.305%, 0.270% on 11.02 mW) | release-1.1 |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the deck ran on 40 of the die's 196 windows; the router's own report ended at 0 in every routing stage (1.0: 9 stale markers) | release-1.1 |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 31.5 ps at SS, clock-pin slew 53.6 ps at TT (1.0: 29.2, 49.6) | release-1.1 |
-| SLVT share of cells | at most 35% | 7.8% (1.0: 7.9%) | release-1.1 |
-| hold buffers | under 8% of cell area | 6.35%, 6,968 buffers (1.0: 6.21%, 6,795) | release-1.1 |
-| core-clock skew over every `clk` sink | within 80 ps | 66.3 ps slow, 44.2 ps fast, extracted (1.0: 65.8, 41.2) | release-1.1 |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group, spare flops in none | release-1.1 |
-| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.1 |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.1 |
-| metal-only change on the release's database | frozen base layers, clean routing, equivalence | SIGNOFF PASS on `signoff/lsu_eco.toml` (29 checks): no cell added, moved or resized, base layers, clock tree and M8/M9 unchanged, 4 nets rerouted with 0 router violations, DRC and LVS pass, equivalent to the synthesized netlist | metal-trial |
+| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.2 |
+| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | release-1.2 |
+| load hit latency from the registered request | at most 5 cycles | 4 | release-1.2 |
+| bench coverage, lines and branches | 90% | 100% (905 lines) and 100% (333 branches), one reasoned exclusion (1.1: 899 and 329) | release-1.2 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.2 |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved, 8,608 registers (1.1: 8,607) | release-1.2 |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 8,660 registers on random runs | release-1.2 |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,698 at detailed placement with `SQ_ENTRIES` = 16 (spares included), 54,100 at the end with 570 spares and 57 ties apart | release-1.2 |
+| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 548 unused after the change, 1.00%, within 19.1 um (1.1: 570, 1.04%, 15.4 um) | release-1.2 |
+| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.2 |
+| global route | no overflow | none | release-1.2 |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +2.4 ps at SS | release-1.2 |
+| hold, three modes, SS and FF, extracted | slack at least 0 | met, +1.9 ps at FF, +10.2 ps at SS | release-1.2 |
+| slew and capacitance | within the library limits | pass | release-1.2 |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.422% VDD, 1.237% VSS at the peak on 51.3 mW, at the tag macros | release-1.2 |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.266% VDD, 0.257% VSS at the peak on 11.10 mW | release-1.2 |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the router's report ended at 0 in every routing stage and in the change's routing | release-1.2 |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 31.5 ps at SS, clock-pin slew 53.6 ps at TT | release-1.2 |
+| SLVT share of cells | at most 35% | 7.8% | release-1.2 |
+| hold buffers | under 8% of cell area | 6.35% | release-1.2 |
+| core-clock skew over every `clk` sink | within 80 ps | 66.3 ps slow, 44.2 ps fast, extracted | release-1.2 |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group, spare flops in none; the CROSSING flop is an unscanned test exclusion | release-1.2 |
+| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.2 |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.2 |
+| metal-only change on the release's database | frozen base layers, clean routing, equivalence | no cell added, removed, resized or moved, base layers, clock tree and M8/M9 unchanged, 60 nets rerouted with 0 router violations, DRC and LVS pass, equivalent to the netlist synthesized from the patched RTL | release-1.2 |
 
 Building and testing
 --------------------
