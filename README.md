@@ -16,11 +16,11 @@ side at the centre of that edge. Each cluster's lane select and forward merge ar
 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
 review.
 
-The block is **signed off** as release 1.2: run `release-1.2`, one clean build with `make signoff` (runs/release-1.2.rst),
+The block is **signed off** as release 1.2. Run `release-1.2`, one clean build with `make signoff` (runs/release-1.2.rst),
 rebuilt release 1.1 from synthesis, made release 1.2's metal-only change on its final database and signed off both.
 Release 1.2 gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, the frozen base layers and
 the no-cell-change targets among them), and `signoff run --release` on it gave SIGNOFF PASS (30 checks passed, the record of runs/signoff.csv among them). Release 1.1 gave
-SIGNOFF PASS again (28 checks) and stands for any user who keeps its ID. Release 1.1 was signed off by run
+SIGNOFF PASS again (28 checks) in the same run and stays buildable. Release 1.1 was signed off by run
 `release-1.1`, one `make signoff` in a clean clone at commit 9fee852 (SIGNOFF PASS, 28 checks; `--release` 29).
 The block carries 57 clusters of spare cells for metal-only changes. The flow places and routes with the
 clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics
@@ -55,7 +55,7 @@ is built from its own sources as before (runs/release-1.2.rst).
 
 Release 1.2 is built from commit 669b428 by `make signoff`, whose run is `release-1.2`: SIGNOFF PASS on
 `signoff/lsu_cross_forward.toml` (29 checks) and SIGNOFF PASS with `--release` (30 checks, record 22 of 22). The figures below are from that
-run, with release 1.1's beside them.
+run, with release 1.1's beside them. The run record tells how that build was started and restarted.
 
 | figure | release 1.1 (`release-1.1`) | release 1.2 (`release-1.2`) |
 |---|---|---|
