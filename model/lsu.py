@@ -4,8 +4,9 @@ import sys
 from dataclasses import dataclass, field
 
 LINE_BYTES = 64
-ID_VALUE = 0x4C53_5501
+ID_VALUE = 0x4C53_5502
 CONTROL_ADDRESS = 0x04
+CROSSING_ADDRESS = 0x08
 ID_ADDRESS = 0x00
 
 
@@ -47,6 +48,7 @@ class Unit:
     drained: dict = field(default_factory=dict)     # bytes drained into the cache, not yet evicted
     stores: list = field(default_factory=list)      # store queue in program order
     control: int = 0
+    crossing: int = 0
     output: list = field(default_factory=list)
 
     # BYTE VIEWS
@@ -139,6 +141,8 @@ class Unit:
     # REGISTERS AND RESETS
 
     def register_write(self, address, data):
+        if address == CROSSING_ADDRESS:
+            self.crossing = data & 1
         if address != CONTROL_ADDRESS:
             return
         if data & 3 == 3:
@@ -151,6 +155,8 @@ class Unit:
             value = ID_VALUE
         elif address == CONTROL_ADDRESS:
             value = self.control
+        elif address == CROSSING_ADDRESS:
+            value = self.crossing
         else:
             value = 0
         self.output.append(f"read {address:02x} {value:08x}")
@@ -160,6 +166,7 @@ class Unit:
         self.stores.clear()
         self.drained.clear()
         self.control = 0
+        self.crossing = 0
 
 
 # CASE FILES

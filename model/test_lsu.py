@@ -57,14 +57,28 @@ class HandChecked(unittest.TestCase):
 
     def test_registers(self):
         self.assertEqual(responses("registers.txt"), [
-            "read 00 4c535501",
+            "read 00 4c535502",
             "read 04 00000000",
+            "read 08 00000000",
             "read 04 00000002",
             "read 04 00000006",
             "read 08 00000000",
-            "read 00 4c535501",
+            "read 08 00000001",
             "read 04 00000006",
+            "read 0c 00000000",
+            "read 00 4c535502",
+            "read 08 00000001",
+            "read 04 00000006",
+            "read 08 00000001",
             "read 04 00000000",
+            "read 08 00000000",
+        ])
+
+    def test_crossing_forward_disable(self):
+        self.assertEqual(responses("crossing_forward_disable.txt"), [
+            "resp 6 0000000000000000000000002322bbaa 1",
+            "resp 3 2928272625242322bbaa171615141312 2",
+            "resp 4 ffffffffffffffffffffffffffbbaa17 2",
         ])
 
 
@@ -90,6 +104,17 @@ class CaseRules(unittest.TestCase):
         case = ["store 4 0x1000 1 0x5a", "store 4 0x1001 1 0x5b"]
         with self.assertRaises(lsu.CaseError):
             lsu.run_case(case)
+
+    # Only the timing of a load depends on CROSSING, so setting it first changes no response, fill or
+    # eviction.
+    def test_crossing_changes_no_result(self):
+        for name in sorted(CASES.glob("*.txt")):
+            with self.subTest(case=name.name):
+                lines = name.read_text().splitlines()
+                plain = lsu.run_case(lines).output
+                crossing = lsu.run_case(["write 0x08 0x1"] + lines).output
+                self.assertEqual([line for line in crossing if not line.startswith("read")],
+                                 [line for line in plain if not line.startswith("read")])
 
     def test_page_crossing_needs_frame(self):
         with self.assertRaises(lsu.CaseError):

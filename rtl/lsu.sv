@@ -102,6 +102,7 @@ module lsu #(
   // REGISTER PORT
   logic [1:0] way_disable;
   logic       forward_disable;
+  logic       cross_forward_disable;
 
   lsu_regport u_regport (
     .clk_reg         (reg_clock),
@@ -114,8 +115,10 @@ module lsu #(
     .reg_rdata       (reg_rdata),
     .clk             (core_clock),
     .core_reset_n    (core_reset_n),
+    .scan_mode       (scan_mode),
     .way_disable     (way_disable),
-    .forward_disable (forward_disable)
+    .forward_disable (forward_disable),
+    .cross_forward_disable (cross_forward_disable)
   );
 
   // PIPELINE INTERCONNECT
@@ -375,6 +378,8 @@ module lsu #(
     .allocate_request    (allocate_request),
     .overlap             (overlap),
     .forward_disable     (forward_disable),
+    .cross_forward_disable (cross_forward_disable),
+    .protect_valid       (protect_valid),
     .park                (park),
     .park_index          (park_index),
     .park_missed         (park_missed),

@@ -89,6 +89,8 @@ module lsu_pipeline #(
   output logic [1:0]                 allocate_request,
   input  logic                       overlap,
   input  logic                       forward_disable,
+  input  logic                       cross_forward_disable,
+  input  logic                       protect_valid,
 
   // S2 OUTCOME
   output logic                       park,
@@ -436,10 +438,12 @@ module lsu_pipeline #(
   assign lookup_load = s2_load;
 
   assign miss = half_used & ~hit;
-  assign reserved = reserve_valid & ~(s2_load & (s2_tag == reserve_index));
+  // While the oldest load waits for a drain its lines are unprotected, so no other load allocates.
+  // A younger load could otherwise keep evicting the lines of the store that has to drain.
+  assign reserved = (reserve_valid & ~(s2_load & (s2_tag == reserve_index))) | (s2_load & ~protect_valid);
   assign allocate_request = {2{~s2_copy & ~reserved}} & miss & ~in_fill & victim_ok;
 
-  assign forward_blocked = forward_disable & overlap;
+  assign forward_blocked = (forward_disable | (cross_forward_disable & s2_cross)) & overlap;
   assign pass = s2_load & ~(|miss) & ~forward_blocked;
 
   // FAILED LOAD PASS
