@@ -2,6 +2,7 @@
   "top": "lsu",
   "files": [
     "rtl/lsu_sync.sv",
+    "rtl/lsu_sync_clear.sv",
     "rtl/lsu_clock_gate.sv",
     "rtl/lsu_clock_mux.sv",
     "rtl/lsu_test_clock.sv",

@@ -12,17 +12,22 @@ module lsu_regport (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        scan_mode,
   output logic [1:0]  way_disable,
-  output logic        forward_disable
+  output logic        forward_disable,
+  output logic        cross_forward_disable
 );
 
   localparam logic [7:0]  ID_ADDRESS = 8'h00;
   localparam logic [7:0]  CONTROL_ADDRESS = 8'h04;
-  localparam logic [31:0] ID_VALUE = 32'h4C53_5501;
+  localparam logic [7:0]  CROSSING_ADDRESS = 8'h08;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_5502;
 
   // REGISTER CLOCK DOMAIN
   logic       request_start;
   logic       request_level;
+  logic       request_pending;
+  logic       acknowledge_accept;
   logic       request_write;
   logic [7:0] request_address;
   logic [2:0] request_wdata;
@@ -37,8 +42,11 @@ module lsu_regport (
   logic [2:0]  captured_wdata;
   logic        control_write;
   logic [2:0]  control;
+  logic        crossing_write;
+  logic        crossing;
   logic [31:0] read_data;
   logic        acknowledge_level;
+  logic        acknowledge_clear_n;
 
   // REQUEST
   // A request starts only once the returned acknowledge is low, so an acknowledge left over
@@ -64,9 +72,22 @@ module lsu_regport (
     end
   end
 
+  // The clk side sees the request only until reg_ack rises. A core reset after that point therefore
+  // never makes it capture an acknowledged request a second time.
+  assign acknowledge_accept = request_level & acknowledge_synchronized & ~reg_ack;
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_reset_n)
+      request_pending <= 1'b0;
+    else if (request_start)
+      request_pending <= 1'b1;
+    else if (acknowledge_accept)
+      request_pending <= 1'b0;
+  end
+
   lsu_sync u_request_sync (
     .clk (clk),
-    .d   (request_level),
+    .d   (request_pending),
     .q   (request_synchronized)
   );
 
@@ -104,12 +125,26 @@ module lsu_regport (
   assign way_disable = control[1:0];
   assign forward_disable = control[2];
 
+  // CROSSING REGISTER
+  // Both uses of the bit see 0 in the test modes.
+  assign crossing_write = capture_valid & captured_write & (captured_address == CROSSING_ADDRESS);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      crossing <= 1'b0;
+    else if (crossing_write)
+      crossing <= captured_wdata[0];
+  end
+
+  assign cross_forward_disable = crossing & ~scan_mode;
+
   // READ DATA
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       case (captured_address)
         ID_ADDRESS:      read_data <= ID_VALUE;
         CONTROL_ADDRESS: read_data <= {29'd0, control};
+        CROSSING_ADDRESS: read_data <= {31'd0, cross_forward_disable};
         default:         read_data <= 32'd0;
       endcase
     end
@@ -125,17 +160,23 @@ module lsu_regport (
       acknowledge_level <= 1'b0;
   end
 
-  lsu_sync u_acknowledge_sync (
-    .clk (clk_reg),
-    .d   (acknowledge_level),
-    .q   (acknowledge_synchronized)
+  // A core reset empties the acknowledge synchronizer at once, so an acknowledge already in flight
+  // never raises reg_ack for a transfer that the reset cancelled. The request is still pending then,
+  // and is performed again after the reset. The clear is held off in the test modes.
+  assign acknowledge_clear_n = core_reset_n | scan_mode;
+
+  lsu_sync_clear u_acknowledge_sync (
+    .clk     (clk_reg),
+    .clear_n (acknowledge_clear_n),
+    .d       (acknowledge_level),
+    .q       (acknowledge_synchronized)
   );
 
   // REGISTER PORT OUTPUTS
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n)
       reg_ack <= 1'b0;
-    else if (request_level && acknowledge_synchronized)
+    else if (acknowledge_accept)
       reg_ack <= 1'b1;
     else if (!request_level && !acknowledge_synchronized)
       reg_ack <= 1'b0;
@@ -144,7 +185,7 @@ module lsu_regport (
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n)
       reg_rdata <= 32'd0;
-    else if (request_level && acknowledge_synchronized && !reg_ack)
+    else if (acknowledge_accept)
       reg_rdata <= read_data;
   end
 
