@@ -37,10 +37,12 @@ source constraints/lsu_interface.tcl
 
 # TEST CONTROL
 # scan_mode and scan_enable come from the tester, which moves them at the latest 470 ps after the
-# clock edge at the pin and at the earliest with the mean register arrival at the fast corner.
-# Counted from the mean arrival, the latest change would have to beat the whole insertion delay to
-# the clock gates at the root, and counted from the pin, the earliest would break hold at every
-# flop. Sign-off holds both ports by case analysis in every mode.
+# clock edge at the pin and at the earliest with the mean register arrival. Counted from the mean
+# arrival, the latest change would have to beat the whole insertion delay to the clock gates at the
+# root, so it is given at the pin. OpenSTA keeps one reference pin for a port's delays on one edge,
+# so the latest change is set against the falling edge, and both delays add to each other because
+# the flow reads this file again on the built tree. Sign-off holds both ports by case analysis in
+# every mode.
 set test_controls [get_ports {scan_mode scan_enable}]
-set_input_delay -clock clk -max $scan_port_delay $test_controls
-set_input_delay -clock clk -min [mean_clock_arrival clk fast] $test_controls
+set_input_delay -clock clk -clock_fall -max [expr {$scan_port_delay - $clk_period / 2}] -add_delay $test_controls
+set_input_delay {*}$core_clock -min 0 -add_delay $test_controls
