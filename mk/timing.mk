@@ -10,7 +10,7 @@ RECORD_ODB ?= $(TIMING_BUILD)/flow/results/asap7/lsu/base/6_final.odb
 RECORD_PARASITICS ?= $(TIMING_BUILD)/signoff/lsu-func/parasitics
 RECORD_REPORT ?= $(dir $(RECORD_PARASITICS:/=))report.json
 RECORD_OUT ?= build/timing_record
-# Nets whose worst paths are listed too, such as those of a metal-only change (mk/release_1_2.mk)
+# Nets whose worst paths are listed too, such as those of a metal-only change
 RECORD_THROUGH ?=
 RECORD_SUMMARY ?= $(RECORD_OUT)/summary.txt
 RECORD_MODES := func capture shift

@@ -5,29 +5,14 @@
 # any step failed. A step also runs alone (make views-models), and then builds nothing of the flow
 # and fails on a missing file.
 
-# RELEASE
-# Release 1.2, the default, is the metal-only change eco/cross_forward.tsv on release 1.1's final
-# database (mk/release_1_2.mk). VIEW_RELEASE=1.1 hands over release 1.1 into a folder of its own.
-# VIEW_RESULTS may name another copy of the release's results folder, and nothing is built for it.
-VIEW_RELEASE ?= 1.2
-ifeq ($(VIEW_RELEASE),1.1)
+# DATABASE
+# The views come from the flow's final database. VIEW_RESULTS may name another copy of its results
+# folder, and nothing is built for it then.
 VIEW_RESULTS ?= $(FLOW_RESULTS)
-VIEW_DIR := build/views_1_1
+VIEW_DIR := build/views
 VIEW_BUILD := final
 VIEW_CHAINS := $(VIEW_RESULTS)/scan_chains.json
-VIEW_CHANGE :=
 VIEW_IR_RUNS := build/signoff/lsu-func build/signoff/lsu-shift-peak
-else ifeq ($(VIEW_RELEASE),1.2)
-VIEW_RESULTS ?= $(FLOW_WORK)/results/asap7/lsu/cross_forward
-VIEW_DIR := build/views
-# The change moves no scan flop, so the chains are release 1.1's.
-VIEW_BUILD := cross-forward
-VIEW_CHAINS := $(FLOW_RESULTS)/scan_chains.json
-VIEW_CHANGE := eco/cross_forward.tsv
-VIEW_IR_RUNS := build/signoff/lsu-cross-forward build/signoff/lsu-cross-forward-shift-peak
-else
-$(error VIEW_RELEASE is 1.1 or 1.2, not $(VIEW_RELEASE))
-endif
 ifeq ($(origin VIEW_RESULTS),command line)
 VIEW_BUILD :=
 endif
@@ -47,7 +32,7 @@ view_libs = $$($(VIEW_ORFS) print-$(1)_LIB_FILES | sed -n "s/^$(1)_LIB_FILES: //
 .PHONY: views $(addprefix views-,$(VIEW_STEPS))
 
 views: $(VIEW_BUILD)
-	@mkdir -p $(VIEW_DIR); status=0; echo "release $(VIEW_RELEASE) from $(VIEW_RESULTS)" > $(VIEW_DIR)/steps.txt; \
+	@mkdir -p $(VIEW_DIR); status=0; echo "views from $(VIEW_RESULTS)" > $(VIEW_DIR)/steps.txt; \
 	for step in $(VIEW_STEPS); do \
 	  if $(MAKE) --no-print-directory views-$$step; then echo "pass  views-$$step" >> $(VIEW_DIR)/steps.txt; \
 	  else echo "FAIL  views-$$step" >> $(VIEW_DIR)/steps.txt; status=1; fi; \
@@ -133,18 +118,15 @@ views-scan:
 	python3 scripts/scan_definition.py $(VIEW_CHAINS) $(VIEW_DIR)/lsu_scan.txt
 
 # IR REPORTS
-# Sign-off's power and IR runs of both peak loads: make signoff-run and signoff-shift-peak for
-# release 1.1, make cross-forward-signoff and cross-forward-shift-peak for release 1.2. Each must
-# have been run on this database, and each rail's map is drawn from its voltage file.
+# Sign-off's power and IR runs of both peak loads (make signoff-run and signoff-shift-peak). Each
+# must have been run on this database, and each rail's map is drawn from its voltage file.
 views-ir:
 	@mkdir -p $(VIEW_DIR)/ir
 	python3 scripts/ir_report.py --odb $(VIEW_ODB) --out $(VIEW_DIR)/ir $(VIEW_IR_RUNS)
 
 # SPARE CELLS
-# The spares by kind and place, for metal-only changes (flow/spare_cells.tcl), with those that the
-# release's change uses
+# The spares by kind and place, for metal-only changes (flow/spare_cells.tcl)
 views-spares:
 	@mkdir -p $(VIEW_DIR)
-	set -o pipefail; openroad -python -no_splash -exit scripts/check_spares.py $(VIEW_ODB) $(VIEW_DIR)/lsu_spares.csv \
-	  $(if $(VIEW_CHANGE),--change $(VIEW_CHANGE)) 2>&1 \
+	set -o pipefail; openroad -python -no_splash -exit scripts/check_spares.py $(VIEW_ODB) $(VIEW_DIR)/lsu_spares.csv 2>&1 \
 	  | grep -v '^swig/python detected a memory leak' | tee $(VIEW_DIR)/spares.txt

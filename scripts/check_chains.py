@@ -98,7 +98,9 @@ flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getNam
 test_control = {inst.getName() for inst in flops if inst.getName().startswith("u_test_clock.")}
 # Spare flops are a test exclusion: tied off and unused, they hold no state of the design.
 spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_")}
-scan_flops = {inst.getName() for inst in flops} - test_control - spare_flops
+# The acknowledge synchronizer's two stages have an asynchronous clear, and no ASAP7 scan flop has one.
+cleared_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")}
+scan_flops = {inst.getName() for inst in flops} - test_control - spare_flops - cleared_flops
 
 # TRACE
 chains = []
@@ -142,11 +144,16 @@ broken = [f"chain {chain['index']}: {chain['error'] or 'ends on ' + chain['end']
 check(not broken, f"{CHAINS} chains each run from scan_in[c] to scan_out[c] ({'; '.join(broken) or 'all'})")
 
 # MEMBERSHIP
+unexpected = sorted(name for name in cleared_flops if not name.startswith("u_regport.u_acknowledge_sync."))
+check(len(cleared_flops) == 2 and not unexpected,
+      f"{len(cleared_flops)} asynchronously cleared flops, the acknowledge synchronizer's two stages expected"
+      f"{': also ' + ', '.join(unexpected[:3]) if unexpected else ''}")
 missing = sorted(scan_flops - set(chain_of))
-stray = sorted(set(chain_of) & (test_control | spare_flops))
+stray = sorted(set(chain_of) & (test_control | spare_flops | cleared_flops))
 check(not missing and not stray,
-      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control and {len(spare_flops)} spare flops in none"
-      f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': test control or spare chained ' + ', '.join(stray) if stray else ''}")
+      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control, {len(spare_flops)} spare"
+      f" and {len(cleared_flops)} asynchronously cleared flops in none"
+      f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': excluded flop chained ' + ', '.join(stray) if stray else ''}")
 
 # LENGTHS
 lengths = [len(chain["flops"]) for chain in chains]

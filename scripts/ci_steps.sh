@@ -45,11 +45,6 @@ step "floorplan check" make check-floorplan
 step "scan chain check" make check-chains
 step "spare cell check" make check-spares
 step "bank write test" make bank-write-test
-
-# RELEASE 1.2 SOURCES
-step "release 1.2 copy" make cross-forward-copy
-step "release 1.2 reference model" bash -c 'cd build/eco/cross_forward && python3 -m unittest discover -s model -p "test_*.py"'
-step "release 1.2 bench" signoff run signoff/lsu_cross_forward.toml --only design,bench -j 4 --out build/signoff/ci-cross-forward
 step "signoff function" function_result
 
 for name in "${misses[@]}"; do
