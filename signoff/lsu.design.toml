@@ -47,8 +47,15 @@ driver = "BUFx2_ASAP7_75t_R"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.acknowledge_level", "u_regport.request_level"]
-reason = "four-phase handshake levels, each into a two-flop lsu_sync"
+from = ["u_regport.acknowledge_level", "u_regport.request_pending"]
+gated_by = ["u_core_reset_sync.stage2"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer; the synchronized core reset clears the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_regport.u_acknowledge_sync.stage1", "u_regport.u_acknowledge_sync.stage2"]
+reason = "the synchronized core reset clears both acknowledge synchronizer stages asynchronously, so that an acknowledge of a transfer that the reset cancelled never reaches reg_ack; the stages' input is held low by the same reset from before the clear is released until at least two clk cycles after, so the release cannot upset them"
 
 [[crossing]]
 scheme = "reset"
@@ -65,12 +72,12 @@ reason = "register-port reset, asserted and released through its own two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.request_address", "u_regport.request_wdata", "u_regport.request_write"]
-reason = "held on clk_reg from the request until the acknowledge returns, and captured on clk only when the synchronized request level changes"
+reason = "held on clk_reg from the start of a request until its reg_ack has fallen, and captured on clk only while the synchronized pending request is high and no acknowledge is out"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.read_data"]
-reason = "held on clk from the access until the next request, and loaded into reg_rdata on clk_reg only when the synchronized acknowledge level changes"
+reason = "changes on clk only in the edge where the acknowledge level rises and not again before the next capture, and is loaded into reg_rdata on clk_reg only in the edge where reg_ack rises on the synchronized acknowledge, which a core reset clears at once"
 
 # NETLIST
 [[allow]]
