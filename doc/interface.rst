@@ -154,7 +154,7 @@ South edge (``clk``):
    * - ``fill_data``
      - in
      - 64
-     - beat data, word 0 to 7 of the line in order
+     - beat data, word 0 to 7 of the line in order. In word *w*, bits 8k+7:8k are byte 8w+k of the line.
    * - ``fill_credit``
      - out
      - 1
@@ -174,7 +174,7 @@ South edge (``clk``):
    * - ``evict_data``
      - out
      - 64
-     - word 0 to 7 of the line in order
+     - word 0 to 7 of the line in order. In word *w*, bits 8k+7:8k are byte 8w+k of the line.
    * - ``evict_last``
      - out
      - 1
@@ -201,7 +201,8 @@ West edge:
    * - ``clk_reg``
      - in
      - 1
-     - register-port clock, 100 MHz, asynchronous to ``clk``
+     - register-port clock, 100 MHz, asynchronous to ``clk``. The register port is specified for ``clk_reg`` at up
+       to 100 MHz with ``clk`` at 850 MHz.
    * - ``rst_reg_n``
      - in
      - 1
@@ -258,7 +259,7 @@ A request is accepted in cycle *c* when ``req_valid`` and ``req_ready`` are both
 stores in program order. Every store accepted before a load is older than it, and every store accepted after it is
 younger.
 
-``req_ready`` is low in a cycle when any of these holds:
+``req_ready`` is low in a cycle when any of these holds, and high otherwise:
 
 * the core domain is in reset, or the tag initialization after reset is running
 * fewer than two store-queue entries are free at the start of the cycle, counting those that a store accepted in the
@@ -352,14 +353,14 @@ an older store still in the queue does not complete. It is replayed until every 
        was disabled, no fill buffer or no victim way was free, or an eviction was in the way)
 
 The lines of the oldest load that has not yet responded are never chosen as victims, which lets it always complete.
-The protection is lifted while that load waits for a store to drain with forwarding disabled, to let the store get
-its line. In release 1.2 no other load claims a line in that time. Release 1.1 lets them, and with one way
-disabled a younger load that needs other lines of the same sets as a line-crossing store can keep that store from
-draining, so the oldest load may never be answered (an erratum of releases 1.0 and 1.1, which needs CONTROL bit 2
-and a way disabled).
+A load's lines are protected from the cycle in which the load ahead of it responds. A miss that claims a way one
+cycle earlier may still take them. The protection is lifted while that load waits for a store to drain with
+forwarding disabled, to let the store get its line, and no other load claims a line in that time. Releases 1.0 and
+1.1 let them, which is an erratum of those releases (Hondarribia-LSU integration notes, section Register port).
 
 Miss latency. With ``fill_req_ready`` and ``evict_ready`` held high, a load whose half missed responds no later than
-100 cycles after the last beat of the latest fill of its lines. The bench checks this bound in the workload run.
+100 cycles after the last beat of the latest fill of its lines, unless the load waits for a drain under CONTROL bit
+2 or CROSSING bit 0. The bench checks this bound in the workload run.
 
 
 Fills and evictions
@@ -452,8 +453,7 @@ time ``reg_ack`` rises for it.
 * Forwarding disable makes a load that overlaps an older store in the queue wait for that store to drain (see `Load
   response`_).
 
-CROSSING was added in release 1.2 as a metal-only change. It lives in the ``clk`` domain, is reset by ``rst_n`` and
-not by ``rst_reg_n``, and a write has taken effect by the time ``reg_ack`` rises for it, as for CONTROL.
+CROSSING lives in the ``clk`` domain, is reset by ``rst_n`` and not by ``rst_reg_n``, and a write has taken effect by the time ``reg_ack`` rises for it, as for CONTROL.
 
 * With bit 0 set, a load whose access crosses a line and overlaps an older store in the queue waits for that store to
   drain, exactly as every overlapping load does under CONTROL bit 2. A load inside one line is not affected, and
@@ -465,7 +465,7 @@ not by ``rst_reg_n``, and a write has taken effect by the time ``reg_ack`` rises
   may apply to that pass or not, and the order is free. A load that waits for a drain because of the bit keeps
   waiting after the bit is cleared, until the next drain, and its replay then applies the new value. A load that
   waits for a fill or a resource applies the value held at its replay.
-* In the test modes the bit reads as 0 and blocks nothing (see `Test modes`_).
+* In the test modes both of its uses see 0 (see `Test modes`_).
 
 
 Resets
@@ -474,8 +474,8 @@ Resets
 The two domains are reset separately. While the logic behind a port is in reset, the port accepts no transfer.
 
 Core domain alone (``rst_n``). ``rst_n`` passes through a two-flop synchronizer on ``clk`` and acts from the third
-``clk`` edge after it falls. Transfers in the two cycles before may still take place, and their effect is lost with
-everything else. From then until reset ends:
+``clk`` edge after it falls. Transfers in the cycle in which ``rst_n`` falls and in the next two may still take place,
+and their effect is lost with everything else. From then until reset ends:
 
 * ``req_ready``, ``resp_valid``, ``fill_req_valid``, ``fill_credit`` and ``evict_valid`` are low
 * commits are ignored
@@ -501,7 +501,7 @@ First access after each reset:
 
 * A request offered in the first cycle in which ``req_ready`` is high after the tag initialization is accepted and
   served normally.
-* A register request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is performed and acknowledged
+* A register request that is high when ``rst_reg_n`` rises, or is raised later, is performed and acknowledged
   normally. It may take up to one extra round trip when an abandoned transfer's acknowledge is still being
   withdrawn.
 
@@ -512,11 +512,11 @@ Test modes
 In functional operation ``scan_mode`` and ``scan_enable`` are both 0. In the test modes (``scan_mode`` high) ``clk``
 carries the test clock, ``clk_reg`` is not used, and the register-port flip-flops are clocked from ``clk``. Nothing
 at the functional ports is defined in the test modes. While ``scan_enable`` is high the SRAM macros are neither read
-nor written. The chains, their order and their lengths are given by the scan definition that the flow writes.
+nor written. The chains, their order and their lengths are given by the scan definition that the flow writes. The
+two stages of the register port's acknowledge synchronizer are on no chain.
 
-CROSSING bit 0 is held in a flip-flop that is on no chain. Its value is unknown in the test modes, so both of its
-uses, the forwarding check and the read data, are gated by ``scan_mode``. In the test modes it therefore blocks no
-load and reads as 0, and capture patterns see a known forwarding check.
+CROSSING bit 0 is gated by ``scan_mode`` before both of its uses, the forwarding check and the read data. In the
+test modes both of its uses see 0, so capture patterns see a known forwarding check. The ports stay undefined.
 
 
 Where requests meet

@@ -343,7 +343,8 @@ load waits for a drain with forwarding disabled, because the store it waits for 
 Age is kept in an age matrix over the 16 load-queue entries. Without this rule, two line-crossing loads over the
 same two sets with one way disabled evict each other's lines forever. The protected lines are registered. They are
 computed from the loads that are valid and not completing, so they follow a new oldest load from the cycle in which
-it becomes the oldest, and a younger claim in that cycle cannot take them. A load accepted into an empty queue is
+the load ahead of it responds, and a younger claim in that cycle cannot take them. A miss that claims a way one
+cycle earlier may still take them. A load accepted into an empty queue is
 protected from its S2 cycle on. A change of the protected lines is a resource event, so a half refused on the old
 lines tries again.
 
@@ -356,15 +357,15 @@ resident, younger replays already in S1 would otherwise take every freed fill bu
 reaches S2 again. The bench's ``test=thrash`` run (ten line-crossing loads over five line pairs of sets 63 and 0,
 both ways enabled) livelocked this way before the rule was added.
 
-Drain hold (release 1.2). While the oldest incomplete load waits for a drain, no load allocates. Stores and line
+Drain hold. While the oldest incomplete load waits for a drain, no load allocates. Stores and line
 requests still do, so the store ahead of the drain can get its lines. In S2 a load is refused allocation when the
 registered protection is off (``s2_load & ~protect_valid``). At a load's S2 that is true only during the wait,
 since a load accepted into an empty queue is protected from its S2 cycle on. A refused load waits for a resource event, and the end of the wait is one, since protection comes back
-with it. Release 1.1 has no drain hold. There, with one way disabled, a committed line-crossing store at the head
-of the queue and a younger load that needs other lines of the same two sets can evict each other's lines without
-end while the oldest load waits for that store to drain. Nothing drains, and the oldest load is not answered. The
-bench's random runs reached this with CROSSING set and with CONTROL bit 2 (Hondarribia-LSU verification,
-section Random runs with CROSSING).
+with it. Without the hold, with one way disabled, a committed line-crossing store at the head of the queue and a
+younger load that needs other lines of the same two sets can evict each other's lines without end while the oldest
+load waits for that store to drain. Nothing drains, and the oldest load is not answered. The bench's random runs
+reached this with CROSSING set and with CONTROL bit 2 (Hondarribia-LSU verification, section Random runs with
+CROSSING).
 
 Claim. At allocation the victim's valid bit is cleared in the tag macro by a masked write of that bit, which keeps
 its tag and dirty bit readable. The write is made from the write register in the next cycle, and the bypass shows it
@@ -462,40 +463,51 @@ Register port and crossing
 ``lsu_regport`` holds the register-port side on ``clk_reg``, and CONTROL and CROSSING on ``clk``.
 
 * ``clk_reg`` side: a request starts only when ``reg_ack`` and the returned acknowledge level are both low. The
-  request fields are registered at the start and held, the request level is raised, and ``reg_ack`` follows the
-  synchronized acknowledge level.
-* ``clk`` side: the request level passes a two-flop synchronizer. When it is high and the acknowledge level is low,
-  the fields (stable, qualified by the synchronized level) are captured. In the next cycle the access is performed,
+  request fields are registered at the start and held, and the request level and the pending request are raised.
+  ``reg_ack`` rises when the synchronized acknowledge level is seen, and the pending request drops in the same edge.
+  The request level drops when ``reg_req`` is low with ``reg_ack`` high, and ``reg_ack`` drops once the request level
+  and the synchronized acknowledge are both low.
+* ``clk`` side: the pending request passes a two-flop synchronizer. When it is high and the acknowledge level is low,
+  the fields (stable, qualified by the synchronized request) are captured. In the next cycle the access is performed,
   the read data register is loaded and the acknowledge level is raised. The level drops when the synchronized
   request is low.
-* ``reg_rdata`` is loaded on ``clk_reg`` from the ``clk``-side read data register when the synchronized acknowledge
+* ``reg_rdata`` is loaded on ``clk_reg`` from the ``clk``-side read data register in the edge where ``reg_ack``
   rises.
 
 The rule that a request starts only after the returned acknowledge is low keeps an acknowledge left over from a
-transfer abandoned by ``rst_reg_n`` from completing the next one. The crossing paths are discussed under
-`Clocking`_.
+transfer abandoned by ``rst_reg_n`` from completing the next one. Two rules keep a core reset from splitting a
+transfer:
 
-CROSSING (address 0x08) came with release 1.2, as a metal-only change on the release 1.1 database. Its bit is written
-in the access cycle, like CONTROL, and is gated by ``scan_mode`` before its two uses. In S2 the forwarding-disable
-check becomes ``(CONTROL[2] | (CROSSING[0] & s2_cross)) & overlap``, so a blocked crossing load parks on a drain
-exactly as under CONTROL bit 2, and the drain wait, victim protection and reservation follow from the park. In the
-netlist the new term enters on the input of the forward block that carries CONTROL bit 2, which is off the overlap
-path. The same change adds the drain hold (`Victims`_), because the wait that CROSSING adds made the livelock
-of release 1.1 under CONTROL bit 2 easier to reach. Release 1.1 has neither the register, the term nor the hold,
-and its ID reads 0x4C53_5501 instead of 0x4C53_5502.
+* The pending request, not the request level, crosses to ``clk``, and it drops when ``reg_ack`` rises. A core reset
+  after that edge finds no request, so an acknowledged access is never performed a second time.
+* The acknowledge synchronizer (``lsu_sync_clear``) is cleared asynchronously while the synchronized core reset is
+  low. An acknowledge already on its way is lost with the reset, so ``reg_ack`` never rises on it, and the request,
+  still pending, is performed again after the reset on the reset values. The clear is released while the
+  acknowledge level is held low by the reset, so the release cannot upset the stages. It is held off by
+  ``scan_mode``.
+
+The crossing paths are discussed under `Clocking`_.
+
+CROSSING (address 0x08) is written in the access cycle, like CONTROL, and is gated by ``scan_mode`` before its two
+uses. In S2 the forwarding-disable check is ``(CONTROL[2] | (CROSSING[0] & s2_cross)) & overlap``, so a blocked
+crossing load parks on a drain exactly as under CONTROL bit 2, and the drain wait, victim protection and
+reservation follow from the park. The drain hold (`Victims`_) belongs with it, because the wait that CROSSING adds
+makes the livelock that the hold ends easier to reach.
 
 
 Resets
 ------
 
 Both resets are active low, asynchronous at the pins and synchronized inside by ``lsu_sync`` (two flops, no reset).
-Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The one
+exception is the register port's acknowledge synchronizer, whose two stages (DFFASRHQNx1) the synchronized core
+reset clears asynchronously (`Register port and crossing`_). They are on no scan chain.
 
 * ``rst_n`` resets every ``clk``-domain control register: queue valid bits, pointers, wait state, fill and eviction
   buffer state, credit counts, LRU bits, CONTROL, CROSSING, pipeline valid bits and the outputs. Data registers (store data,
   line buffers, addresses) take no reset. The tag initialization follows.
-* ``rst_reg_n`` resets only the ``clk_reg`` side of ``lsu_regport``. The ``clk`` side sees the request level fall
-  and drops its acknowledge.
+* ``rst_reg_n`` resets only the ``clk_reg`` side of ``lsu_regport``. The ``clk`` side sees the pending request
+  fall and drops its acknowledge.
 
 What each reset does at the ports, and the first access after it, is in Hondarribia-LSU interface, Resets.
 
@@ -539,13 +551,13 @@ on a free 850 MHz clock.
 In the test modes the register-port flops take group 0's clock through ``lsu_clock_mux`` instead of ``clk_reg``.
 Full scan with SDFH flops is inserted by the flow, and the chains invert through QN.
 
-Release 1.2 departs from full scan by one flip-flop. The CROSSING bit is a spare DFFHQNx1 connected after layout,
-and no chain passes through it. In the test modes its synchronous reset comes from the second stage of the core
-reset synchronizer, which carries pattern data in shift, so the bit holds whatever its input logic gave at its
-group's last shift edge. Its output is therefore ANDed with ``~scan_mode`` before the S2 term and before the read
-data. Capture patterns then see a known forwarding check and read data, and the stuck-at test loses the faults of
-the flop, of its input logic (the address 0x08 decode, the write select and the reset term) and of the ``scan_mode``
-gate's data input. The rest of the forward block and the read-data logic stay observable.
+The design departs from full scan by two flip-flops, the stages of the acknowledge synchronizer, because no ASAP7
+scan flop has an asynchronous clear. ``scan_mode`` holds their clear off in the test modes, so they are plain flops
+on group 0's clock whose value no pattern loads. Capture patterns see the synchronized acknowledge as unknown, and
+``reg_ack``, the pending request, the request level and ``reg_rdata`` can capture unknown values, which the tester
+must mask. The stuck-at test loses the faults of the two stages and of the clear's OR gate, and some of the
+register port's handshake logic behind them. CROSSING is an ordinary scanned register, and its two uses are still
+ANDed with ``~scan_mode``.
 
 
 Shift staggering and groups
@@ -711,12 +723,16 @@ tree then reads 55.5 ps at SS (insertion 495 to 551 ps) and 30.9 ps at FF. The r
 without that step, read 125.5 ps and 139.2 ps extracted, with one port register 87.2 ps from the mean and 29
 clock pins over the slew limit at the typical corner (Hondarribia-LSU run record, Third full pass).
 
-``clk_reg`` clocks only the register-port side of ``lsu_regport``. The request and acknowledge levels cross through
-``lsu_sync``, and the request fields and the read data cross as buses qualified by those levels. The buses are
-constrained with a maximum delay of one ``clk`` period (1.176 ns) and no hold check. This is safe because the
-request fields are held from the start of the request until the acknowledge falls, at least two synchronizer cycles
-before and after they are captured. The read data register changes only when the acknowledge level rises, two
-``clk_reg`` cycles before ``reg_rdata`` loads it. No multicycle or false path inside one clock is planned.
+``clk_reg`` clocks only the register-port side of ``lsu_regport``. The pending request crosses through ``lsu_sync``
+and the acknowledge level through ``lsu_sync_clear``, and the request fields and the read data cross as buses
+qualified by those levels. The buses are constrained with a maximum delay of one ``clk`` period (1.176 ns) and no
+hold check. This is safe because the request fields are held from the start of the request until ``reg_ack`` has
+fallen, at least two synchronizer cycles before and after they are captured. The read data register changes only
+in the edge where the acknowledge level rises, at least two ``clk_reg`` edges before ``reg_rdata`` loads it, and
+not again before the next capture. A core reset clears the synchronized acknowledge at once, so ``reg_rdata`` only
+loads after an acknowledge that followed the last change. The same maximum delay bounds the path from the
+synchronized core reset to the clear of the acknowledge synchronizer. No multicycle or false path inside one clock
+is planned.
 
 
 Timing budget
@@ -1088,7 +1104,7 @@ Chain rules:
 
 * each group has four chains, stitched by placement order, and no chain leaves its group, because a staggered group
   would otherwise capture a bit that its neighbour had already shifted
-* the phase counter and the group gates are in no chain
+* the phase counter, the group gates and the two stages of the acknowledge synchronizer are in no chain
 * the register-port flops are in group 0's chains
 * no chain ends on the first flop of a synchronizer, whose only load must be the second flop
 
