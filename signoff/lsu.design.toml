@@ -48,13 +48,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.acknowledge_level", "u_regport.request_pending"]
-gated_by = ["u_core_reset_sync.stage2"]
+gated_by = ["u_core_reset_sync.q"]
 reason = "four-phase handshake levels, each into a two-flop synchronizer; the synchronized core reset clears the acknowledge synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core_reset_sync.stage2"]
-to = ["u_regport.u_acknowledge_sync.stage1", "u_regport.u_acknowledge_sync.stage2"]
+from = ["u_core_reset_sync.q"]
+to = ["u_regport.u_acknowledge_sync.stage1", "u_regport.u_acknowledge_sync.q"]
 reason = "the synchronized core reset clears both acknowledge synchronizer stages asynchronously, so that an acknowledge of a transfer that the reset cancelled never reaches reg_ack; the stages' input is held low by the same reset from before the clear is released until at least two clk cycles after, so the release cannot upset them"
 
 [[crossing]]
