@@ -16,11 +16,11 @@ CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v
 THREADS = 4
 
 # Survivors of the sign-off mutation check, at source level, with the check that must fail the run.
-# Mutant 28 holds start_chunk at 1 for chunk 1 of the odd half and lane 8 only, as in the netlist.
+# Mutant 29 holds start_chunk at 1 for chunk 1 of the odd half and lane 8 only, as in the netlist.
 # Mutant 105 requests word 6 of fill buffer 0 again after it is written, the one place that the
 # netlist's mutant select reaches.
 MUTANTS = {
-    "28": {
+    "29": {
         "file": "rtl/lsu_store_lanes.sv",
         "from": "lane = head_enable[j] & (head_upper[j] ? start_chunk : next_chunk);",
         "to": ("lane = head_enable[j] & (head_upper[j] ? ((HALF == 1 && c == 1 && j == 0) ? 1'b1 : start_chunk)"
