@@ -263,25 +263,32 @@ Register port
 The register port is a four-phase handshake on ``clk_reg`` (Hondarribia-LSU interface, section Register port).
 ``lsu_regport`` registers ``reg_write``, ``reg_addr`` and ``reg_wdata`` on ``clk_reg`` at the edge that starts a
 transfer, so they must be stable while ``reg_req`` is high, within the port's 4.5 ns budget against ``clk_reg``.
-Only the request level and the acknowledge level cross between the clocks through two-flop synchronizers. The
-registered fields are captured in ``clk`` when the synchronized request level changes, and the read data returns
-the same way under the acknowledge level. These crossing paths are bounded by one ``clk`` period and have no hold
-check (Hondarribia-LSU specification, section Register port and crossing). At the top level ``clk_reg`` must be
-treated as asynchronous to ``clk``.
+Only the pending request and the acknowledge level cross between the clocks through two-flop synchronizers. The
+registered fields are captured in ``clk`` while the synchronized request is high, and the read data returns the
+same way under the acknowledge level. The synchronized core reset clears the acknowledge synchronizer
+asynchronously, so that no transfer completes on an acknowledge that a core reset cancelled. These crossing paths
+are bounded by one ``clk`` period and have no hold check (Hondarribia-LSU specification, section Register port and
+crossing). At the top level ``clk_reg`` must be treated as asynchronous to ``clk``.
 
-Release 1.2 adds CROSSING at address 0x08 and reads ID 0x4C53_5502 (release 1.1: no register at 0x08, ID
-0x4C53_5501). Software can tell the two apart by the ID alone. CROSSING bit 0 makes a load that crosses a line
-and overlaps an older store wait for that store's drain, as CONTROL bit 2 does for every overlapping load, so
-bring-up can stop forwarding into line-crossing loads and keep it for loads inside one line. Both reset to 0 with
-``rst_n`` and keep their values through ``rst_reg_n`` (Hondarribia-LSU interface, section Register port). The
-port's timing and handshake are those of release 1.1.
+CROSSING at address 0x08 makes a load that crosses a line and overlaps an older store wait for that store's drain,
+as CONTROL bit 2 does for every overlapping load, so bring-up can stop forwarding into line-crossing loads and keep
+it for loads inside one line. CONTROL and CROSSING reset to 0 with ``rst_n`` and keep their values through
+``rst_reg_n`` (Hondarribia-LSU interface, section Register port). The ID reads 0x4C53_5502, as in release 1.2,
+whose registers and their function release 1.3 keeps. Release 1.1 has no register at 0x08 and reads 0x4C53_5501.
+Software cannot tell 1.2 from 1.3 by the ID.
 
-Releases 1.0 and 1.1 have an erratum that release 1.2 fixes. With a way disabled in CONTROL and forwarding
-disabled by CONTROL bit 2, a line-crossing store at the head of the store queue and a younger load that needs other
-lines of the same two sets can evict each other's lines without end, while the oldest load waits for that store to
-drain. The block then answers no load and refuses new requests until the pattern breaks by chance. Software on
-1.1 must not set CONTROL bit 2 with a way disabled. Release 1.2 holds every load's allocation during such a wait
-(Hondarribia-LSU specification, section Victims), so any combination of CONTROL and CROSSING may be used.
+Earlier releases have two errata that release 1.3 fixes:
+
+* Releases 1.0 to 1.2: a register transfer that spans a core reset can go wrong. An acknowledge already in the
+  ``clk_reg`` synchronizer when ``rst_n`` acts still raises ``reg_ack`` during the reset, so a write is
+  acknowledged and then lost and a read returns the value from before the reset. A write acknowledged just before a
+  short core reset is performed again after it. Software on those releases must not reset the core domain while a
+  register transfer is in flight.
+* Releases 1.0 and 1.1: with a way disabled in CONTROL and forwarding disabled by CONTROL bit 2, a line-crossing
+  store at the head of the store queue and a younger load that needs other lines of the same two sets can evict
+  each other's lines without end, while the oldest load waits for that store to drain. Software on 1.1 must not set
+  CONTROL bit 2 with a way disabled. Release 1.2 and later hold every load's allocation during such a wait
+  (Hondarribia-LSU specification, section Victims).
 
 
 Test
@@ -305,26 +312,26 @@ Shift protocol, as ``lsu_scan.txt`` states it for a test tool:
 
 Every stage inverts through QN. Position 0 of a chain takes ``scan_in``, a flop at an odd position holds the
 inverse of the bit applied, and a chain of odd length inverts from ``scan_in`` to ``scan_out``. The chains of run
-``fifth-pass`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
-``scripts/check_chains.py`` traced each of them through the placed database, from its scan input through
-every link to its scan output. It found all 8,582 scan flops in the chains, lengths that differ by at most 0.19%
-and each chain inside its group. The two phase-counter flops are in no chain.
+``release-1.3`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
+``scripts/check_chains.py`` traced each of them through the placed database of that run, from its scan input
+through every link to its scan output. It found all 8,582 scan flops in the chains, lengths that differ by at most
+0.19% and each chain inside its group. The two phase-counter flops and the 57 spare flops are in no chain.
 
-Release 1.2 keeps these chains. Its CROSSING bit is a spare flop in no chain, and its output is gated by
-``scan_mode`` before both of its uses, so capture patterns see the forward block and the read data as in release
-1.1 with the bit at 0 (``make capture-check``). A test tool should treat the flop as unknown in every pattern and
-its input logic as untestable: the address 0x08 decode, the write select and the reset term, 13 spare gates
-(Hondarribia-LSU specification, section Test modes and clock gating).
+The two stages of the register port's acknowledge synchronizer are in no chain either, because they have an
+asynchronous clear and no ASAP7 scan flop has one. ``scan_mode`` holds the clear off, so in the test modes they
+are plain flops that no pattern loads. A test tool should treat them as unknown in every pattern, and with them
+what ``reg_ack``, the pending request, the request level and ``reg_rdata`` capture (Hondarribia-LSU specification,
+section Test modes and clock gating). CROSSING is scanned, and its two uses are gated by ``scan_mode``.
 
 =====  ================  =================  =====  ======  =========
 Chain  Scan input        Scan output        Group  Length  Inverting
 =====  ================  =================  =====  ======  =========
 0      ``scan_in[0]``    ``scan_out[0]``    0      536     no
-1      ``scan_in[1]``    ``scan_out[1]``    0      537     yes
+1      ``scan_in[1]``    ``scan_out[1]``    0      536     no
 2      ``scan_in[2]``    ``scan_out[2]``    0      536     no
-3      ``scan_in[3]``    ``scan_out[3]``    0      537     yes
+3      ``scan_in[3]``    ``scan_out[3]``    0      536     no
 4      ``scan_in[4]``    ``scan_out[4]``    1      536     no
-5      ``scan_in[5]``    ``scan_out[5]``    1      536     no
+5      ``scan_in[5]``    ``scan_out[5]``    1      537     yes
 6      ``scan_in[6]``    ``scan_out[6]``    1      536     no
 7      ``scan_in[7]``    ``scan_out[7]``    1      537     yes
 8      ``scan_in[8]``    ``scan_out[8]``    2      536     no
@@ -332,7 +339,7 @@ Chain  Scan input        Scan output        Group  Length  Inverting
 10     ``scan_in[10]``   ``scan_out[10]``   2      536     no
 11     ``scan_in[11]``   ``scan_out[11]``   2      537     yes
 12     ``scan_in[12]``   ``scan_out[12]``   3      536     no
-13     ``scan_in[13]``   ``scan_out[13]``   3      536     no
+13     ``scan_in[13]``   ``scan_out[13]``   3      537     yes
 14     ``scan_in[14]``   ``scan_out[14]``   3      536     no
 15     ``scan_in[15]``   ``scan_out[15]``   3      537     yes
 =====  ================  =================  =====  ======  =========
