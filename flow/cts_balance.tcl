@@ -238,7 +238,10 @@ utl::info FLW 910 "Removed [llength $chains] builder delay buffers, [report_span
 # 86 ps after the mean arrival at SS, beyond the port skew limit (5% of the period). They join the
 # sinks here with their clk arrival through the mux, as in capture and shift, and the mux input
 # moves up group 0's tree to the deepest net from which they arrive early at both corners. The
-# passes below then chain the mux like any early subtree.
+# passes below then chain the mux like any early subtree. The mux never moves onto the group
+# gate's own output: the gate is an ICGx1 at the group's centre, and the 47 um to the mux at the
+# west edge gave its output 217 ps of slew and made every register of group 0 70 ps late. The
+# targets are taken again after the move, in case the mux flops are then the latest sinks.
 unset_case_analysis [get_ports scan_mode]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set sinks [[sta::sta_to_db_pin $pin] getName] 1
@@ -273,7 +276,7 @@ foreach net [lrange $mux_path 1 end] previous [lrange $mux_path 0 end-1] {
 }
 set level 0
 set moved $mux_latest
-foreach tap [lrange $taps 1 end] {
+foreach tap [lrange $taps 1 end-1] {
   incr level
   set moved [lmap time $mux_latest leaf [lindex $taps 0 1] here [lindex $tap 1] { expr {$time - $leaf + $here} }]
   if {[tcl::mathfunc::max {*}[lmap time $moved target $targets { expr {$time - $target + $window_ps} }]] < 0} break
@@ -283,8 +286,9 @@ if {$level > 0} {
   $mux_input connect [lindex $taps $level 0]
 }
 utl::info FLW 915 [format "Register-port clock mux input moved up %d of %d levels, to %s, its flops from %.1f / %.1f ps to about %.1f / %.1f ps at SS / FF." \
-  $level [expr {[llength $taps] - 1}] [[lindex $taps $level 0] getName] {*}$mux_latest {*}$moved]
+  $level [expr {[llength $taps] - 2}] [[lindex $taps $level 0] getName] {*}$mux_latest {*}$moved]
 set span [survey]
+set targets [lmap index {1 3} { lindex $span $index }]
 set chained [dict create]
 for {set pass 1} {$pass <= 5} {incr pass} {
   set queue [lmap name [dict get $children ""] { list $name {0.0 0.0} }]
