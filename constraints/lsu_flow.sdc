@@ -6,13 +6,19 @@ set_clock_uncertainty -setup 35 [get_clocks {clk clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk clk_reg}]
 
 # REGISTER PORT CROSSING
-# The request level and the acknowledge level pass through two-flop synchronizers, and address,
+# The pending request, reg_ack and the acknowledge level pass through two-flop synchronizers, and address,
 # data and read data are captured only under a synchronized qualifier. One core period bounds
 # every crossing path, and hold does not apply between the two asynchronous clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk] $clk_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg] $clk_period
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# The synchronized core reset clears the acknowledge synchronizer one clk cycle before the core
+# reset acts. The clear and the path from the synchronizer on to reg_ack must both settle within
+# that cycle, so the clear gets 500 ps of it.
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset_sync.q*] \
+  -to [get_pins u_regport.u_acknowledge_sync.*/RESETN] 500
 
 # REGISTER PORT AGAINST CLK
 # The flow times the register port against clk, as in shift, where its flops run on group 0's

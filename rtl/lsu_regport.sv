@@ -27,7 +27,6 @@ module lsu_regport (
   logic       request_start;
   logic       request_level;
   logic       request_pending;
-  logic       acknowledge_accept;
   logic       request_write;
   logic [7:0] request_address;
   logic [2:0] request_wdata;
@@ -35,6 +34,7 @@ module lsu_regport (
 
   // CORE CLOCK DOMAIN
   logic        request_synchronized;
+  logic        reg_ack_synchronized;
   logic        capture_enable;
   logic        capture_valid;
   logic        captured_write;
@@ -72,16 +72,16 @@ module lsu_regport (
     end
   end
 
-  // The clk side sees the request only until reg_ack rises. A core reset after that point therefore
-  // never makes it capture an acknowledged request a second time.
-  assign acknowledge_accept = request_level & acknowledge_synchronized & ~reg_ack;
-
+  // Only reg_ack samples the cleared acknowledge synchronizer while a transfer is out, so that a
+  // clear close to a clk_reg edge cannot split one decision between flops. The pending request
+  // therefore drops an edge after reg_ack rises, and reg_ack itself crosses too, so that the clk side
+  // never captures an acknowledged request again after a core reset.
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n)
       request_pending <= 1'b0;
     else if (request_start)
       request_pending <= 1'b1;
-    else if (acknowledge_accept)
+    else if (reg_ack)
       request_pending <= 1'b0;
   end
 
@@ -91,8 +91,14 @@ module lsu_regport (
     .q   (request_synchronized)
   );
 
+  lsu_sync u_reg_ack_sync (
+    .clk (clk),
+    .d   (reg_ack),
+    .q   (reg_ack_synchronized)
+  );
+
   // CAPTURE
-  assign capture_enable = request_synchronized & ~acknowledge_level & ~capture_valid;
+  assign capture_enable = request_synchronized & ~reg_ack_synchronized & ~acknowledge_level & ~capture_valid;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
@@ -176,16 +182,18 @@ module lsu_regport (
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n)
       reg_ack <= 1'b0;
-    else if (acknowledge_accept)
+    else if (request_level && acknowledge_synchronized)
       reg_ack <= 1'b1;
     else if (!request_level && !acknowledge_synchronized)
       reg_ack <= 1'b0;
   end
 
+  // reg_rdata follows the read data register while a transfer waits, and holds from the edge where
+  // reg_ack rises. The read data register has been still for a clk_reg cycle or more by then.
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n)
       reg_rdata <= 32'd0;
-    else if (acknowledge_accept)
+    else if (request_level && !reg_ack)
       reg_rdata <= read_data;
   end
 
