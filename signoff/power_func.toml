@@ -1,7 +1,5 @@
 # FUNCTIONAL PEAK
-# Back-to-back line-crossing loads with forwarding, a drain and a fill beat every cycle, over the
-# burst that the workload run brackets with its two figures. Every bank and both tag macros are
-# active in it.
+# workload window, 14 cycles each with a crossing 16-byte load, forwarding, a drain and a fill beat
 [power]
 mode = "func"
 workload = "test=workload"

@@ -353,6 +353,9 @@ module lsu_tb;
 
   // bus behaviour
   bit fill_hold = '0;
+  longint fill_beat_limit = -1;         // beats_sent may not pass this, negative for no limit
+  bit beat_logging = '0;
+  bit beat_cycles[longint];
   int fill_gap_percent = '0;
   int fill_starve_percent = '0;
   int fill_starve_length = 40;
@@ -807,7 +810,7 @@ module lsu_tb;
     end
     next_fill_req_ready = !fill_request_hold && !chance(fill_request_stall_percent);
     next_evict_ready = !evict_hold && !chance(evict_stall_percent);
-    if (fill_hold || fills.size() == 0 || credits_received <= beats_sent)
+    if (fill_hold || fills.size() == 0 || credits_received <= beats_sent || (fill_beat_limit >= 0 && beats_sent >= fill_beat_limit))
       return;
     if (starve_left > 0) begin
       starve_left--;
@@ -824,6 +827,8 @@ module lsu_tb;
     if (fills[0].beats == 0 && last_beat_cycle == cycle)
       seamless_fills++;
     last_beat_cycle = cycle + 1;
+    if (beat_logging)
+      beat_cycles[cycle + 1] = 1'b1;
     fills[0].beats++;
     beats_sent++;
     if (fills[0].beats == 8) begin
@@ -3025,8 +3030,17 @@ module lsu_tb;
 
   // WORKLOAD
 
-  int probe_drains[int];
-  bit probe_valid[int];
+  localparam int PROBE_LEAD = 4;        // loads before each probe that stay off the victim line
+
+  int sweep_drained[int];               // backlog stores drained by a probe's S2 cycle, counted from the gate fill's last beat
+  bit sweep_valid[int];
+  int gate_replay = -1;                 // replay slot of the gate load, counted the same way
+  longint window_first = -1;            // the power iteration's window, in bench cycles
+  longint window_last = -1;
+  longint window_origin = -1;           // the power iteration's gate fill's last beat
+  longint window_loads[longint];        // load id by acceptance cycle
+  bit [31:0] window_addresses[longint]; // load address by acceptance cycle
+  bit [31:0] backlog_addresses[$];      // first byte of each backlog store, in drain order
 
   // Stores queue up until req_ready falls, which it does with one entry left.
   task automatic measure_store_queue(output int entries);
@@ -3046,124 +3060,268 @@ module lsu_tb;
     $display("store queue holds %0d entries", entries);
   endtask
 
-  // Every third backlog store crosses into the next line, so that pairs must drain in one cycle too.
-  function automatic bit backlog_crossing(input int index);
-    return index % 3 == 1;
+  function automatic bit covers(bit [31:0] address, bit [31:0] target);
+    for (int i = 0; i < 16; i++)
+      if (byte_address(address, 20'h0, i) == target)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
-  // Byte 0 of a backlog store marks its drain. A crossing store writes the later victim bytes with their
-  // current values, so that each of them still marks only its own store.
-  task automatic issue_backlog_store(input bit [25:0] victim, input int offset, input bit crossing);
-    bit [127:0] data;
-    int size;
-    size = crossing ? 64 - offset + 2 : 1;
-    data = random_data();
-    data[7:0] = ~golden_byte(base_of(victim) + offset);
-    for (int i = 1; offset + i < 64; i++)
-      data[8 * i +: 8] = golden_byte(base_of(victim) + offset + i);
-    issue_store(base_of(victim) + offset, size, data);
-  endtask
-
-  // Drains are not visible at the ports, so each iteration ends its burst with a probe load that misses in
-  // the set of the victim line, to which all backlog stores write. Its claim stops further drains into that
-  // line, and the write-back then shows how many backlog stores had drained. Sweeping the probe offset takes
-  // that count one cycle later in each iteration.
-  task automatic workload_iteration(input int offset, input int backlog, input bit [25:0] victim, input bit [25:0] other,
-                                    inout real loads, inout real load_cycles, input bit power_window);
-    bit [25:0] head_line;
-    bit [25:0] tail_line;
+  // Drains are not visible at the ports, so each sweep iteration ends its burst with a probe load that
+  // misses in the set of the victim line, to which the backlog stores write. Its claim stops further
+  // drains into that line, and the write-back then shows how many backlog stores had drained by the
+  // probe's S2 cycle. Moving the probe one cycle later in each iteration gives the drains cycle by cycle.
+  //
+  // A gate load that misses holds the committed backlog, since no store drains ahead of an older load.
+  // Its fill goes in first, the burst starts behind its replay, and the backlog drains from the gate
+  // load's response cycle, where the tail store's fill starts its beats. In the power iteration the first
+  // load of the burst misses in its second line and takes the freed fill buffer, so that a third fill
+  // follows the second with no gap. The sweep leaves that fill out, because its probes need the free
+  // buffer, and nothing that the backlog waits on depends on it.
+  task automatic workload_iteration(input int iteration, input int probe_offset, input bit power, input int stores,
+                                    input bit [25:0] victim, input bit [25:0] other, input bit [25:0] third_line,
+                                    inout real loads, inout real load_cycles);
+    bit [25:0] below;
+    bit [25:0] after;
+    bit [25:0] spare;
+    bit [25:0] gate_line;
     bit [25:0] probe_line;
-    longint first_backlog;
+    bit crossing_probe;
+    longint gate_last;
+    longint replay_cycle;
     longint burst_start;
     longint previous;
     longint probe_id;
     longint probe_cycle;
-    int index;
+    int burst;
     int drained;
+    bit bounded;
+    int relative;
     real start_ns = 0.0;
+    real end_ns = 0.0;
 
-    head_line = line_at(20'h3A000 + 20'(offset), 6'd40);
-    tail_line = line_at(20'h3B000 + 20'(offset), 6'd42);
-    probe_line = line_at(20'h3C000 + 20'(offset), 6'd10);
+    below = victim - 26'd1;
+    after = victim + 26'd1;
+    spare = line_at(20'h3E000, after[5:0]);
+    gate_line = line_at(20'h3A000 + 20'(iteration), 6'd40);
+    probe_line = line_at(20'h3C000 + 20'(iteration), victim[5:0]);
+    make_resident(below);
     make_resident(victim);
-    make_dirty(victim, 0);
+    make_dirty(victim, 32);
+    make_resident(spare);
+    make_resident(other);
+    make_resident(other + 1);
+    if (power)
+      make_resident(third_line);
 
-    // backlog behind a store whose line is still on its way
-    fill_hold = 1'b1;
-    issue_store(base_of(head_line), 8, random_data());
-    first_backlog = stores_accepted + 1;
-    for (int j = 0; j < backlog; j++)
-      issue_backlog_store(victim, 64 - backlog + j, backlog_crossing(j));
-    issue_store(base_of(tail_line), 8, random_data());
-    commit_through = first_backlog + backlog - 1;
+    // gate load, backlog on the victim line, tail store on the line after it
+    fill_beat_limit = beats_sent;
+    issue_load(base_of(gate_line), 8);
+    backlog_addresses.delete();
+    for (int j = 0; j < stores; j++) begin
+      bit [31:0] address;
+      address = j < stores - 1 ? base_of(victim) + 32'(stores - 2 - j) : base_of(after);
+      issue_store(address, 1, {120'h0, ~golden_byte(address)});
+      backlog_addresses.push_back(address);
+    end
+    commit_through = stores_accepted;
     align();
     for (int waited = 0; waited < 600; waited++) begin
-      if (uncommitted.size() == 1 && fills.size() == 2 && credits_received - beats_sent >= 16 && !evict_active && !seen_evict_valid)
+      if (uncommitted.size() == 0 && fills.size() == 2 && credits_received - beats_sent >= 16 && !evict_active && !seen_evict_valid)
         break;
       @(negedge clk);
     end
     wait_cycles(12);
 
+    // gate fill, then the replay slot
+    fill_beat_limit = beats_sent + 8;
+    while (beats_sent < fill_beat_limit)
+      @(negedge clk);
+    gate_last = last_beat_cycle;
+    replay_cycle = -1;
+    for (int waited = 0; waited < 40 && replay_cycle < 0; waited++) begin
+      @(negedge clk);
+      if (!req_ready)
+        replay_cycle = cycle + 1;
+    end
+    if (replay_cycle < 0) begin
+      fail("workload: the gate load was not replayed");
+      return;
+    end
+    if (gate_replay < 0)
+      gate_replay = int'(replay_cycle - gate_last);
+    else if (gate_replay != int'(replay_cycle - gate_last))
+      fail($sformatf("workload: gate load replayed %0d cycles after its fill's last beat, %0d in the first iteration",
+                     replay_cycle - gate_last, gate_replay));
+
     // burst
-    fill_hold = 1'b0;
-    start_ns = $realtime;
+    if (power) begin
+      window_origin = gate_last;
+      window_first = replay_cycle + FIRST_PASS_LATENCY;
+      window_last = window_first + stores - 1;
+      burst = int'(window_last - replay_cycle) + 4;
+    end else begin
+      burst = probe_offset;
+    end
     previous = -1;
     burst_start = -1;
-    for (int j = 0; j < offset; j++) begin
-      issue_load(base_of(j <= offset - 5 ? victim : other) + 49 + (j % 15), 16);
-      if (j == 0)
+    for (int j = 0; j < burst; j++) begin
+      bit [31:0] address;
+      if (cycle + 2 == replay_cycle + FIRST_PASS_LATENCY)
+        fill_beat_limit = -1;
+      if (power && cycle + 1 == window_first)
+        start_ns = clk_rise_ns;
+      if (power && cycle == window_last)
+        end_ns = clk_rise_ns;
+      if (power && j == 0)
+        address = base_of(third_line) + 56;
+      else if (!power && j >= burst - PROBE_LEAD)
+        address = base_of(other) + 49 + 32'(j % 15);
+      else
+        address = base_of(below) + 49 + 32'(j % 15);
+      issue_load(address, 16);
+      if (power) begin
+        window_loads[sent_cycle] = sent_id;
+        window_addresses[sent_cycle] = address;
+      end
+      if (power && j == 0)
+        continue;
+      if (burst_start < 0)
         burst_start = sent_cycle;
       previous = sent_cycle;
     end
-    loads += offset;
-    load_cycles += real'(previous - burst_start + 1);
-    if (power_window) begin
+    if (burst_start >= 0) begin
+      loads += real'(power ? burst - 1 : burst);
+      load_cycles += real'(previous - burst_start + 1);
+    end
+    fill_beat_limit = -1;
+    if (power) begin
       $display("FIGURE workload_start_ns %0.3f", start_ns);
-      $display("FIGURE workload_end_ns %0.3f", $realtime);
+      $display("FIGURE workload_end_ns %0.3f", end_ns);
     end
 
     // probe claims the dirty victim, then crossing loads keep coming while its miss is served
-    issue_load(base_of(probe_line), 8);
+    // Once the tail store's fill is done, the probe crosses into the line after the victim, so that a
+    // claim there shows the tail store as well.
+    crossing_probe = !power && probe_offset >= stores;
+    if (crossing_probe)
+      issue_load(base_of(probe_line) + 56, 16);
+    else
+      issue_load(base_of(probe_line), 8);
     probe_id = sent_id;
     probe_cycle = sent_cycle;
     for (int j = 0; j < 40; j++)
-      issue_load(base_of(other) + 49 + (j % 15), 16);
+      issue_load(base_of(other) + 49 + 32'(j % 15), 16);
     wait_load(probe_id);
     if (results.exists(probe_id) && results[probe_id].latency > 150)
       fail($sformatf("R5: miss with a dirty victim under crossing loads took %0d cycles", results[probe_id].latency));
     settle();
 
-    // drains that reached the victim before the claim
-    index = find_eviction(victim, burst_start);
-    if (index < 0) begin
-      fail($sformatf("workload offset %0d: dirty victim never written back", offset));
+    // drains that reached the claimed lines before the claim
+    if (find_eviction(victim, probe_cycle) < 0) begin
+      fail($sformatf("workload iteration %0d: dirty victim never written back", iteration));
       return;
     end
     drained = 0;
-    for (int j = 0; j < backlog; j++) begin
+    bounded = 1'b1;
+    foreach (backlog_addresses[j]) begin
+      bit [25:0] line;
+      int index;
       bit landed;
-      landed = evicted_byte(index, 64 - backlog + j) == golden_byte(base_of(victim) + 64 - backlog + j);
+      line = backlog_addresses[j][31:6];
+      if (line != victim && !crossing_probe) begin
+        bounded = drained < j;
+        break;
+      end
+      index = find_eviction(line, probe_cycle);
+      landed = index >= 0 && evicted_byte(index, int'(backlog_addresses[j][5:0])) == golden_byte(backlog_addresses[j]);
       if (landed && drained != j)
-        fail($sformatf("workload offset %0d: store %0d of the backlog drained before store %0d", offset, j, drained));
+        fail($sformatf("workload iteration %0d: store %0d of the backlog drained before store %0d", iteration, j, drained));
       if (landed)
         drained++;
     end
-    probe_drains[offset] = drained;
-    probe_valid[offset] = first_fill_request(probe_line, probe_cycle) >= 0
-                          && first_fill_request(probe_line, probe_cycle) <= probe_cycle + 6;
+    relative = int'(probe_cycle + 2 - gate_last);
+    if (power) begin
+      if (drained != stores - 1)
+        fail($sformatf("workload: %0d of the %0d backlog stores on the victim line drained before the probe after the window",
+                       drained, stores - 1));
+    end else begin
+      sweep_drained[relative] = drained;
+      sweep_valid[relative] = bounded && first_fill_request(probe_line, probe_cycle) >= 0
+                              && first_fill_request(probe_line, probe_cycle) <= probe_cycle + 6;
+    end
   endtask
+
+  // Cycle by cycle over the power window: a crossing 16-byte load accepted, a fill beat, a drain (from the
+  // sweep, which repeats the iteration up to its probe), and forwarding. A cycle has forwarding when the
+  // load in S3 answered on that first pass with a byte of a backlog store that drained no earlier than the
+  // load's S2 cycle, because before that drain the byte was only in the store queue.
+  function automatic void check_window();
+    int cycles;
+    int accepted;
+    int forwarded;
+    int drains;
+    int beats;
+    int complete;
+    int drain_at[$];
+    cycles = 0;
+    accepted = 0;
+    forwarded = 0;
+    drains = 0;
+    beats = 0;
+    complete = 0;
+    foreach (backlog_addresses[j]) begin
+      int found;
+      found = -1;
+      foreach (sweep_drained[relative])
+        if (found < 0 && sweep_valid[relative] && sweep_drained[relative] > j)
+          found = relative;
+      drain_at.push_back(found);
+    end
+    for (longint x = window_first; x <= window_last; x++) begin
+      int relative;
+      bit load_here;
+      bit forward_here;
+      bit drain_here;
+      bit beat_here;
+      relative = int'(x - window_origin);
+      load_here = window_loads.exists(x) && crosses(window_addresses[x], 16);
+      forward_here = 1'b0;
+      if (window_loads.exists(x - 3) && results.exists(window_loads[x - 3])
+          && results[window_loads[x - 3]].latency == FIRST_PASS_LATENCY)
+        foreach (backlog_addresses[j])
+          if (drain_at[j] >= 0 && window_origin + drain_at[j] >= x - 1 && covers(window_addresses[x - 3], backlog_addresses[j]))
+            forward_here = 1'b1;
+      drain_here = sweep_valid.exists(relative) && sweep_valid.exists(relative - 1) && sweep_valid[relative]
+                   && sweep_valid[relative - 1] && sweep_drained[relative] == sweep_drained[relative - 1] + 1;
+      beat_here = beat_cycles.exists(x);
+      cycles++;
+      accepted += load_here;
+      forwarded += forward_here;
+      drains += drain_here;
+      beats += beat_here;
+      complete += load_here && forward_here && drain_here && beat_here;
+      if (!(load_here && forward_here && drain_here && beat_here))
+        $display("window cycle %0d: load %b forwarding %b drain %b fill beat %b", x - window_first, load_here,
+                 forward_here, drain_here, beat_here);
+    end
+    $display("WINDOW cycles %0d loads accepted %0d forwarding %0d drains %0d fill beats %0d all four %0d", cycles,
+             accepted, forwarded, drains, beats, complete);
+    if (cycles == 0 || complete != cycles)
+      fail($sformatf("power window: %0d of %0d cycles hold a load, forwarding, a drain and a fill beat", complete, cycles));
+  endfunction
 
   task automatic test_workload();
     int entries;
-    int backlog;
-    int backlog_entries;
+    int stores;
     real loads = 0.0;
     real load_cycles = 0.0;
     bit [25:0] victim;
     bit [25:0] other;
-    int first_offset;
+    bit [25:0] third_line;
     int last_offset;
     int drain_start;
+    bit draining;
     bit measured;
     bit bracketed;
     real drains_per_cycle = 0.0;
@@ -3175,57 +3333,48 @@ module lsu_tb;
     measure_store_queue(entries);
     if (entries != STORE_QUEUE_ENTRIES)
       fail($sformatf("store queue holds %0d entries, expected %0d", entries, STORE_QUEUE_ENTRIES));
-    backlog = 0;
-    backlog_entries = 0;
-    while (backlog_entries + 1 + backlog_crossing(backlog) <= entries - 4) begin
-      backlog_entries += 1 + backlog_crossing(backlog);
-      backlog++;
-    end
-    if (backlog < 2)
-      fail($sformatf("store queue of %0d entries leaves no backlog", entries));
+    stores = entries - 2;
 
-    // prefill, misses then hits
     victim = line_at(20'h3D000, 6'd10);
     other = line_at(20'h3D000, 6'd20);
-    for (int pass = 0; pass < 2; pass++) begin
-      make_resident(victim);
-      make_resident(victim + 1);
-      make_resident(other);
-      make_resident(other + 1);
-    end
+    third_line = line_at(20'h3E000, 6'd30);
 
-    loads = 0.0;
-    load_cycles = 0.0;
-    first_offset = 6;
-    last_offset = 26;
-    for (int offset = first_offset; offset <= last_offset; offset++)
-      workload_iteration(offset, backlog, victim, other, loads, load_cycles, offset == last_offset);
+    // sweep, then the power iteration
+    last_offset = stores + 3;
+    for (int offset = 0; offset <= last_offset; offset++)
+      workload_iteration(offset, offset, 1'b0, stores, victim, other, third_line, loads, load_cycles);
+    beat_logging = 1'b1;
+    workload_iteration(last_offset + 1, 0, 1'b1, stores, victim, other, third_line, loads, load_cycles);
+    beat_logging = 1'b0;
 
     // Draining starts after the last probe that saw no backlog store drained. Each later probe, up to the
     // one that sees the whole backlog, gives the rate since then, and the figure is the lowest of them.
     drain_start = -1;
-    for (int k = first_offset; k <= last_offset; k++)
-      if (probe_valid[k]) begin
-        if (probe_drains[k] != 0)
-          break;
-        drain_start = k;
+    draining = 1'b0;
+    foreach (sweep_drained[k])
+      if (sweep_valid[k]) begin
+        draining |= sweep_drained[k] != 0;
+        if (!draining)
+          drain_start = k;
       end
     drains_per_cycle = 0.0;
     measured = 1'b0;
     bracketed = 1'b0;
-    for (int k = drain_start + 1; drain_start >= 0 && k <= last_offset && !bracketed; k++)
-      if (probe_valid[k]) begin
+    foreach (sweep_drained[k])
+      if (drain_start >= 0 && k > drain_start && sweep_valid[k] && !bracketed) begin
         real rate;
-        rate = real'(probe_drains[k]) / real'(k - drain_start);
+        rate = real'(sweep_drained[k]) / real'(k - drain_start);
         if (!measured || rate < drains_per_cycle)
           drains_per_cycle = rate;
         measured = 1'b1;
-        bracketed = probe_drains[k] == backlog;
+        bracketed = sweep_drained[k] == stores;
       end
     if (!bracketed)
       fail("drain rate not measurable: the probe sweep did not bracket the backlog");
-    for (int k = first_offset; k <= last_offset; k++)
-      $display("probe offset %0d: %0d of %0d backlog stores drained%s", k, probe_drains[k], backlog, probe_valid[k] ? "" : " (claim not on first pass)");
+    foreach (sweep_drained[k])
+      $display("probe S2 at gate fill + %0d: %0d of %0d backlog stores drained%s", k, sweep_drained[k], stores,
+               sweep_valid[k] ? "" : " (claim not on first pass)");
+    check_window();
 
     final_sweep();
     $display("FIGURE loads_per_cycle %0.3f", loads / load_cycles);
