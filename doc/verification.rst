@@ -17,10 +17,11 @@ Bench runs
    * - Run
      - Contents
    * - ``test=workload``
-     - store-queue depth, line fills, a committed backlog that includes line-crossing stores, bursts of
-       line-crossing 16-byte loads that forward from it while two fills send a beat every cycle, the miss bound
-       under crossing loads; prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power
-       window, and fails the run when a figure misses its limit
+     - store-queue depth, line fills, a committed backlog held by a load that misses, bursts of line-crossing
+       16-byte loads that forward from it while two fills send a beat every cycle, the miss bound under crossing
+       loads; prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power window, and
+       fails the run when a figure misses its limit or a cycle of the window lacks part of the peak (see `Power
+       window`_)
    * - ``test=shift``
      - ``clk`` at 2.5 ns, ``scan_mode`` and ``scan_enable`` high for 2,400 test edges, each chain's ``scan_in`` bit
        set before its group's edges, alternating from pulse to pulse in the first 400 edges (activity for the shift
@@ -48,13 +49,108 @@ Bench runs
        drains meeting fill words on every bank, forwarding from different entries in lanes 0 to 7 and 8 to 15,
        and forwarding disable with an overlap in one lane half (see `Bank clusters`_)
 
-Drains are not visible at the ports. The workload measures them through write-backs: the backlog stores all
-write one dirty line, a probe load that misses in that set at a swept offset claims the line, and the write-back
-shows how many stores had drained by then. The comment above the workload in the bench gives the method.
+Drains are not visible at the ports. The workload measures them through write-backs: the backlog stores write
+one dirty line and the line after it, a probe load that misses in that set at a swept cycle claims the line, and
+the write-back shows how many stores had drained by then. The comment above the workload in the bench gives the
+method.
 
 Every run also holds the register port to its round trip at 850 MHz: ``reg_ack`` must follow ``reg_req`` within
 six ``clk_reg`` cycles each way. The RTL takes three. The bound is not applied in shift, nor for eight
 ``clk_reg`` cycles after either reset, where the interface allows one extra round trip.
+
+Power window
+------------
+
+The functional power peak is back-to-back line-crossing 16-byte loads with forwarding, plus a store drain and a
+fill beat every cycle (Hondarribia-LSU specification, section Power and static IR drop). The sign-off power and IR
+run takes the activity of ``test=workload`` between its figures ``workload_start_ns`` and ``workload_end_ns``.
+They bracket 14 cycles of the run's last iteration, from the rising edge before the first cycle to the rising edge
+that ends the last, and every one of those cycles holds all four parts of the peak.
+
+The last iteration is built this way:
+
+- A gate load misses, and 14 committed single-byte stores follow it. No store drains ahead of an older load, so
+  the backlog waits for the gate load. Thirteen stores write the victim line. The last one writes the line after
+  it, which misses and sends the second fill request.
+- The gate fill's beats go in first. The burst of crossing loads starts behind the gate load's replay, and the
+  backlog drains one store a cycle from the gate load's response cycle, which is the first cycle of the window.
+- The second fill's beats are held until that cycle. The first load of the burst misses in its second line and
+  takes the freed fill buffer, so the third fill's beats follow the second's with no gap. That load answers
+  after the window.
+- The loads cross from the line below the victim into it. Each covers the byte of the thirteenth store, which
+  drains in the window's thirteenth cycle, so every load in the window forwards.
+
+The window cannot be longer. The link takes one request a cycle and the loads take every slot, so every drain in
+the window comes from the backlog. A request of either kind is accepted only while two store-queue entries are
+free, so at most 14 committed stores can wait in the 16-entry queue while loads are accepted. Row R12 of the
+design review puts the bound at the 16 entries, and this rule takes two off it. A line-crossing store takes two
+entries and would cost a cycle, so the backlog holds single-entry stores only. The second and third fills give 16
+beats, which cover the 14 cycles.
+
+The run checks the window cycle by cycle, prints one ``WINDOW`` line with the count of each part and of the
+cycles that hold all four, and fails when any cycle lacks a part. A part is counted in cycle *c* as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Counted in cycle *c* when
+   * - load
+     - a line-crossing 16-byte load is accepted in *c*
+   * - forwarding
+     - the load in S3 in *c* (accepted in *c* - 3) answered on that first pass with a byte of a backlog store that
+       drained in its S2 cycle (*c* - 1) or later. Until that drain the byte was only in the store queue.
+   * - drain
+     - the sweep's probe with its S2 in *c* saw one more backlog store drained than the probe with its S2 in
+       *c* - 1
+   * - fill beat
+     - ``fill_valid`` is high in *c*
+
+The drains come from the sweep, which repeats the last iteration up to a probe load at 18 points, one cycle apart
+and counted from the gate fill's last beat. The sweep leaves out the third fill, because each probe needs a free
+fill buffer for its claim, and nothing that the backlog waits on depends on that fill. The last four probes cross
+into the line after the victim to show the fourteenth store. Every iteration must replay the gate load the same
+number of cycles after its fill's last beat, and the last iteration's own probe must find all thirteen stores of
+the victim line drained.
+
+.. list-table:: ``WINDOW`` lines
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bench run
+     - Line
+   * - ``test=workload`` at commit af1c430, with the check added to a copy outside the repository
+     - ``WINDOW cycles 26 loads accepted 26 forwarding 21 drains 9 fill beats 16 all four 3``
+   * - ``test=workload`` at commit 8931a83
+     - ``WINDOW cycles 14 loads accepted 14 forwarding 14 drains 14 fill beats 14 all four 14``
+
+In the old stimulus a head store waited for its own fill, so nothing drained until that fill's eight beats were in,
+and the fills ended before the drains did. The count of 9 there leaves out the head store's own drain, because it
+wrote a line that no probe claimed.
+
+The throughput figures are measured as before, over the same bursts. ``loads_per_cycle`` counts every burst of the
+sweep and the last iteration's burst without its first load, which misses. ``drains_per_cycle`` takes the sweep's
+probes from the last one that saw no store drained to the first one that saw the whole backlog. Both read 1.000,
+and ``load_hit_cycles`` reads 4.
+
+The window leaves out:
+
+- Drains seen in the last iteration itself. They come from the sweep, which differs from it in the third fill and
+  in the four loads before each probe, which read another line to keep the victim line free for the claim.
+- A load response in every cycle. The load that opens the third fill misses, so the window's second cycle has no
+  response.
+- Pair drains. No line-crossing store drains in the window, so ``drains_per_cycle`` no longer covers a pair
+  draining at full rate.
+- Wide drains. Every drain writes one byte into one bank (bank 1, then bank 0), where the power estimate allows
+  about two bank writes. The loads read three of banks 6, 7, 0 and 1.
+- Other queue sizes. At ``SQ_ENTRIES`` below 16 the last store would wait for the second fill, and the check would
+  fail.
+
+We also ran the last iteration once with internal signals printed, in a copy outside the repository. It showed a
+drain, a fill beat and forwarded lanes in S3 in each of the 14 cycles, fill words written into all eight banks
+within the window, and both tag macros read in every cycle. The power and IR runs were not repeated on the new
+window.
 
 Bank clusters
 -------------
