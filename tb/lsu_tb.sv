@@ -38,7 +38,10 @@ module lsu_tb;
     end
   end
 
-  // Register clock at 10 ns with an odd phase, so its edges drift against clk.
+  // Register clock at 10 ns with an odd phase, so its edges drift against clk. A delay set during the high
+  // phase stretches the next low phase once, which lets a case place the next rising edge against clk.
+  real clk_reg_delay_ns = 0.0;
+
   initial begin
     #3.3;
     forever begin
@@ -48,7 +51,8 @@ module lsu_tb;
       end
       #5.0;
       clk_reg = 1'b0;
-      #5.0;
+      #(5.0 + clk_reg_delay_ns);
+      clk_reg_delay_ns = 0.0;
     end
   end
 
@@ -982,6 +986,126 @@ module lsu_tb;
     end
     reg_req_before = reg_req;
   end
+
+  // REGISTER TRANSFER TIMES
+
+  longint clk_reg_edges = '0;
+  bit request_sampled = '0;
+  longint request_edge = -1;            // first clk_reg edge that samples reg_req high
+  longint release_edge = -1;            // first edge after that which samples it low
+  longint ack_rise_edge = -1;
+  longint ack_fall_edge = -1;
+  real request_ns = -1.0;
+  real request_due_ns = -1.0;           // edge by which reg_ack must be high
+  real release_ns = -1.0;
+  real release_due_ns = -1.0;
+  real ack_rise_ns = -1.0;
+  bit ack_fell_early = '0;
+
+  always @(posedge clk_reg) begin
+    clk_reg_edges++;
+    if (reg_req && !request_sampled) begin
+      request_sampled = 1'b1;
+      request_edge = clk_reg_edges;
+      request_ns = $realtime;
+      release_edge = -1;
+      ack_rise_edge = -1;
+      ack_fall_edge = -1;
+      request_due_ns = -1.0;
+      release_due_ns = -1.0;
+      ack_fell_early = 1'b0;
+    end else if (!reg_req && request_sampled) begin
+      request_sampled = 1'b0;
+      release_edge = clk_reg_edges;
+      release_ns = $realtime;
+    end
+    if (request_edge >= 0 && clk_reg_edges == request_edge + ACKNOWLEDGE_CYCLES)
+      request_due_ns = $realtime;
+    if (release_edge >= 0 && clk_reg_edges == release_edge + ACKNOWLEDGE_CYCLES)
+      release_due_ns = $realtime;
+  end
+
+  always @(posedge reg_ack)
+    if (request_edge >= 0 && ack_rise_edge < 0) begin
+      ack_rise_edge = clk_reg_edges;
+      ack_rise_ns = $realtime;
+    end
+
+  always @(negedge reg_ack) begin
+    if (ack_rise_edge >= 0 && ack_fall_edge < 0)
+      ack_fall_edge = clk_reg_edges;
+    if (reg_req)
+      ack_fell_early = 1'b1;
+  end
+
+  // CORE RESET WINDOW
+
+  // The bench marks the core domain as in reset from the third clk edge that samples rst_n low until the
+  // second edge that samples it high again, where the synchronizer has passed the release on. reg_ack may
+  // not rise in between. A rise at the edge that opens the window was launched before the reset acted.
+  bit core_in_reset = '0;
+  int window_low_edges = '0;
+  int window_high_edges = '0;
+  real core_reset_fall_ns = -1.0;
+  real core_reset_open_ns = -1.0;
+  real core_reset_close_ns = -1.0;
+  longint core_reset_close_edge = '0;   // clk_reg edges counted when the window closed
+  int acks_in_reset = '0;
+
+  always @(negedge rst_n)
+    core_reset_fall_ns = $realtime;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      window_high_edges = 0;
+      window_low_edges++;
+      if (window_low_edges == 3) begin
+        core_in_reset = 1'b1;
+        core_reset_open_ns = $realtime;
+      end
+    end else begin
+      window_low_edges = 0;
+      if (core_in_reset) begin
+        window_high_edges++;
+        if (window_high_edges == 2) begin
+          core_in_reset = 1'b0;
+          core_reset_close_ns = $realtime;
+          core_reset_close_edge = clk_reg_edges;
+        end
+      end
+    end
+  end
+
+  always @(posedge reg_ack)
+    if (edge_checks && !scan_mode && core_in_reset && $realtime > core_reset_open_ns) begin
+      acks_in_reset++;
+      fail($sformatf("reg_ack rose while the core domain is in reset (rst_n fell at %0.3f ns, reset acted from %0.3f ns)",
+                     core_reset_fall_ns, core_reset_open_ns));
+    end
+
+  // HANDSHAKE JUDGEMENT
+
+  // A phase of the handshake is held to its bound when its six clk_reg cycles end before rst_n fell or begin
+  // after the core reset window closed.
+  function automatic bit clear_of_core_reset(real from_ns, real due_ns);
+    return (due_ns >= 0.0 && due_ns < core_reset_fall_ns) || from_ns > core_reset_close_ns;
+  endfunction
+
+  function automatic string handshake_fault();
+    if (ack_rise_edge < 0)
+      return "reg_ack never rose";
+    if (ack_rise_edge > request_edge + ACKNOWLEDGE_CYCLES && clear_of_core_reset(request_ns, request_due_ns))
+      return $sformatf("reg_ack rose %0d clk_reg cycles after reg_req was sampled high at %0.3f ns", ack_rise_edge - request_edge,
+                       request_ns);
+    if (ack_fell_early)
+      return "reg_ack fell while reg_req was high";
+    if (release_edge < 0 || ack_fall_edge < 0)
+      return "handshake not finished";
+    if (ack_fall_edge > release_edge + ACKNOWLEDGE_CYCLES && clear_of_core_reset(release_ns, release_due_ns))
+      return $sformatf("reg_ack fell %0d clk_reg cycles after reg_req was sampled low at %0.3f ns", ack_fall_edge - release_edge,
+                       release_ns);
+    return "";
+  endfunction
 
   // REGISTER PORT AGENT
 
@@ -3472,12 +3596,163 @@ module lsu_tb;
     write_crossing(32'h0);
   endtask
 
+  // REGISTER TRANSFERS ACROSS A CORE RESET
+
+  // clk_reg edges are 8.5 clk periods apart, so alternate rising edges fall in opposite halves of a clk
+  // period. Four placements over half a period therefore cover the relation of the two clocks.
+  localparam int REQUEST_SPACINGS = 48;   // rst_n falls 0 to 47 clk cycles after reg_req rises
+  localparam int RELEASE_SPACINGS = 24;   // or 0 to 23 cycles after reg_req falls
+  localparam int CLK_REG_PHASES = 4;
+
+  int sweep_points = '0;
+  int sweep_held = '0;                    // transfers with no reg_ack before the reset acted
+  int sweep_faults[5] = '{default: '0};   // failing points by check, in the order of the summary line
+  int sweep_held_wait = '0;               // clk_reg edges from the end of a reset to a held reg_ack, at most
+  bit [31:0] sweep_content[2] = '{default: '0};
+
+  // Stretches one low phase of clk_reg so that its next rising edge falls the given fraction of a period after
+  // a rising edge of clk, and returns at that edge.
+  task automatic place_clk_reg(input real fraction);
+    real offset;
+    @(posedge clk_reg);
+    offset = $realtime + 10.0 - clk_rise_ns;
+    offset = offset - clk_period_ns * $floor(offset / clk_period_ns);
+    clk_reg_delay_ns = fraction * clk_period_ns - offset;
+    if (clk_reg_delay_ns < 0.0)
+      clk_reg_delay_ns += clk_period_ns;
+    @(posedge clk_reg);
+  endtask
+
+  function automatic void judge_handshake(input string what, inout bit [4:0] faulted);
+    string fault;
+    fault = handshake_fault();
+    if (fault == "")
+      return;
+    faulted[4] = 1'b1;
+    fail($sformatf("reset sweep, %s: %s", what, fault));
+  endfunction
+
+  // One register transfer with a core reset placed against it. The transfer counts as held when reg_ack had
+  // not risen by the time the reset acted. A held write must take effect after the reset and a held read
+  // must return the reset value, while a write acknowledged before must be lost with the reset.
+  task automatic sweep_point(input bit crossing, input bit write, input bit after_release, input int spacing,
+                             input int low_cycles);
+    bit [7:0] address;
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [31:0] expected;
+    bit [31:0] seen;
+    bit [4:0] faulted;
+    bit held;
+    int phase;
+    int acks_before;
+    string name;
+    string what;
+    string times;
+
+    address = crossing ? ADDRESS_CROSSING : ADDRESS_CONTROL;
+    name = "CONTROL";
+    if (crossing)
+      name = "CROSSING";
+    value = crossing ? 32'h1 : (after_release ? 32'h6 : 32'h5);
+    phase = (spacing + int'(write) + 2 * int'(crossing)) % CLK_REG_PHASES;
+    what = $sformatf("%s %s, rst_n low %0d cycles from cycle %0d after reg_req %s, clk_reg edge %0d/16 of a clk period after clk",
+                     name, write ? $sformatf("write %0h", value) : "read", low_cycles, spacing, after_release ? "fell" : "rose",
+                     2 * phase + 1);
+    faulted = '0;
+    acks_before = acks_in_reset;
+    sweep_points++;
+
+    // nonzero value for the read
+    if (!write && sweep_content[crossing] == 0) begin
+      register_access(1'b1, address, value);
+      judge_handshake({what, ", setup write"}, faulted);
+      sweep_content[crossing] = value;
+    end
+    previous = sweep_content[crossing];
+
+    // transfer with the reset against it
+    place_clk_reg((2 * phase + 1) / 16.0);
+    fork
+      register_access(write, address, value);
+      begin
+        if (after_release)
+          @(negedge reg_req);
+        else
+          @(posedge reg_req);
+        wait_cycles(spacing);
+        core_reset(low_cycles);
+      end
+    join
+    while (core_in_reset)
+      @(negedge clk);
+    judge_handshake(what, faulted);
+    if (acks_in_reset != acks_before)
+      faulted[0] = 1'b1;
+    held = !(ack_rise_edge >= 0 && ack_rise_ns < core_reset_open_ns);
+    times = $sformatf("reg_ack rose at %0.3f ns, rst_n fell at %0.3f ns, reset acted from %0.3f to %0.3f ns", ack_rise_ns,
+                      core_reset_fall_ns, core_reset_open_ns, core_reset_close_ns);
+    if (held) begin
+      sweep_held++;
+      if (ack_rise_edge >= 0 && ack_rise_edge - core_reset_close_edge > sweep_held_wait)
+        sweep_held_wait = int'(ack_rise_edge - core_reset_close_edge);
+    end
+
+    // outcome
+    if (write) begin
+      register_access(1'b0, address, 32'h0);
+      judge_handshake({what, ", read back"}, faulted);
+      seen = reg_last_rdata;
+      expected = held ? value : 32'h0;
+      if (reg_last_done && seen != expected) begin
+        faulted[held ? 1 : 2] = 1'b1;
+        fail($sformatf("reset sweep, %s: %s reads %h after the reset, expected %h (%s)", what, name, seen, expected,
+                       times));
+      end
+      sweep_content[crossing] = seen;
+    end else begin
+      seen = reg_last_rdata;
+      expected = held ? 32'h0 : previous;
+      if (reg_last_done && seen != expected) begin
+        faulted[3] = 1'b1;
+        fail($sformatf("reset sweep, %s: read returned %h, expected %h (%s)", what, seen, expected, times));
+      end
+      sweep_content[crossing] = 32'h0;
+    end
+    for (int check = 0; check < 5; check++)
+      sweep_faults[check] += int'(faulted[check]);
+    if (trace && held)
+      $display("%0d reset sweep, %s: held, reads %h (%s)", cycle, what, seen, times);
+    else if (trace)
+      $display("%0d reset sweep, %s: acknowledged first, reads %h (%s)", cycle, what, seen, times);
+  endtask
+
+  // Writes and reads of CONTROL and CROSSING with rst_n falling at every clk cycle of the request and of the
+  // release, for 60-cycle resets and for the shortest legal one.
+  task automatic case_register_transfers_across_reset();
+    $display("CASE register transfers across core resets");
+    for (int crossing = 0; crossing < 2; crossing++) begin
+      register_access(1'b0, crossing ? ADDRESS_CROSSING : ADDRESS_CONTROL, 32'h0);
+      sweep_content[crossing] = reg_last_rdata;
+    end
+    for (int anchor = 0; anchor < 2; anchor++)
+      for (int length = 0; length < 2; length++)
+        for (int spacing = 0; spacing < (anchor == 0 ? REQUEST_SPACINGS : RELEASE_SPACINGS); spacing++)
+          for (int point = 0; point < 4; point++)
+            sweep_point(point[1], !point[0], anchor[0], spacing, length == 0 ? 60 : 4);
+    $display("reset sweep: %0d points, %0d held across the reset; failing points: reg_ack in reset %0d, held write %0d, acknowledged write %0d, read data %0d, handshake %0d; held reg_ack at most %0d clk_reg edges after the reset",
+             sweep_points, sweep_held, sweep_faults[0], sweep_faults[1], sweep_faults[2], sweep_faults[3], sweep_faults[4],
+             sweep_held_wait);
+    set_control(32'h0);
+    set_crossing(32'h0);
+  endtask
+
   task automatic test_reset();
     bit [31:0] earlier;
     longint accepted;
     power_on();
     load_bound = 4000;
-    cycle_limit = 60000;
+    cycle_limit = 150000;
     setup_pool(20'h50000);
     fill_gap_percent = 10;
     evict_stall_percent = 40;
@@ -3583,6 +3858,7 @@ module lsu_tb;
     settle();
     case_crossing_core_reset();
     case_crossing_register_reset();
+    case_register_transfers_across_reset();
     final_sweep();
   endtask
 
