@@ -28,7 +28,8 @@ Bench runs
        one shift group only (see `Shift stagger`_)
    * - ``test=reset``
      - core reset in mid-traffic, register-port reset in mid-transfer and with ``reg_ack`` high, the exact cycle of
-       the first ``req_ready``, an access in the first cycle after each reset
+       the first ``req_ready``, an access in the first cycle after each reset, register transfers swept against
+       core resets (see `Register port across a core reset`_)
    * - ``test=review``
      - register map, design-review faults R1 to R4 (R1 also with a claim of the other way in the store's set, at
        every store-queue entry and from either half), way and forwarding disable, a load that takes the tag of
@@ -181,6 +182,99 @@ On a scan-inserted netlist we ran ``test=shift`` by hand on the final netlist th
 All four passed with no change on a wrong edge, and outputs changed on the edges of every group (9,498, 27,907,
 71,624 and 1,747 changes in groups 0 to 3 from the first start). The other eleven runs and the synthesized netlist
 were not run again, because the bench changed only in the shift run.
+
+Register port across a core reset
+---------------------------------
+
+A core reset can meet a register transfer at any point of its handshake. The interface then asks for three things
+(Hondarribia-LSU interface, sections Resets and Where requests meet). ``reg_ack`` must not rise while the core
+domain is in reset, a request still high when the reset ends must be performed then on the reset values, and a
+transfer whose ``reg_ack`` was already high must finish normally. The ``test=reset`` run ends with a sweep of single
+transfers on an idle core, each with one core reset placed against it:
+
+- writes and reads of CONTROL (0x04) and CROSSING (0x08)
+- ``rst_n`` falling 0 to 47 ``clk`` cycles after ``reg_req`` rises, and 0 to 23 cycles after it falls
+- ``rst_n`` held low for 60 cycles, and for the shortest legal reset of 4
+- ``clk_reg`` placed with its rising edge 1/16, 3/16, 5/16 or 7/16 of a ``clk`` period after a rising edge of
+  ``clk``, in turn from one point to the next
+
+That gives 576 points, 384 timed from the request and 192 from the release. The bench places ``clk_reg`` by
+stretching one of its low phases. Because a ``clk_reg`` period is 8.5 ``clk`` periods, alternate edges then fall in
+the other half of the ``clk`` period, so the four placements cover the whole relation of the two clocks.
+
+The bench takes the core domain to be in reset from the third ``clk`` edge that samples ``rst_n`` low until the
+second edge that samples it high. A transfer whose ``reg_ack`` had not risen when that window opened counts as held.
+Each point checks:
+
+- ``reg_ack`` does not rise inside the window (a monitor that runs in every run)
+- a held write is read back after the reset with its new value
+- a write acknowledged before the window reads back as 0
+- a held read returns 0, and one acknowledged before the window returns the value held before the reset
+- every transfer of the point finishes its handshake, ``reg_ack`` never falls while ``reg_req`` is high, and
+  both phases meet the bound of six ``clk_reg`` cycles unless those cycles overlap the time from the fall of
+  ``rst_n`` to the end of the window
+
+The read back starts as soon as the window closes, so the bound is also held during the tag initialization. This is
+tighter than the round-trip monitor of the other runs, which skips eight ``clk_reg`` cycles after a core reset.
+
+We ran the bench on commit ba81e66, on the RTL of af1c430, with ``signoff run signoff/lsu.toml --only
+design,bench``. We also ran it on a copy outside the repository with the register port as it was before the mend,
+that is ``rtl/lsu_regport.sv`` of bd74af4 with the register-port part of ``eco/cross_forward_rtl.patch``, because
+bd74af4 itself does not elaborate. That file at bd74af4 is still the release 1.1 port, without the ``scan_mode``
+and ``cross_forward_disable`` pins that ``lsu.sv`` connects. The copy's failure limit was raised from 20 so that
+every point was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Failing points, bench on ba81e66
+     - Failing points, pre-mend copy
+   * - ``reg_ack`` rose inside the window
+     - 0
+     - 84
+   * - held write not performed after the reset
+     - 0
+     - 34
+   * - write acknowledged before the window still in effect
+     - 0
+     - 28
+   * - read data
+     - 0
+     - 46
+   * - handshake and round trip
+     - 0
+     - 0
+
+On the current RTL 228 of the 576 transfers were held, and the held ``reg_ack`` rose at most four ``clk_reg`` edges
+after the window closed. All twelve runs passed. The reset run grew from 7 µs to 127 µs simulated (107,636 cycles) and
+from 0.13 s to 1.4 to 2.3 s. The twelve runs took 9.0 s and 9.7 s together in two sign-off runs, against 5.8 s
+before the change, on a machine shared with other jobs.
+
+On the pre-mend copy 116 points failed. With 60-cycle resets every failure lies at 10 to 27 cycles after the
+request. There ``reg_ack`` rose up to 19.3 ns into the reset, the requester dropped ``reg_req``, a write read back 0
+and a read returned the value from before the reset. With 4-cycle resets ``reg_ack`` rose in the window at 23 to 27
+cycles. The writes there still read back their value, because the request was captured again after the short reset,
+so only the ``reg_ack`` check sees them. Reads at 21 to 27 cycles returned the old value, four of them with
+``reg_ack`` rising just after the window, which only the read check sees. At 27 to 41 cycles ``rst_n`` fell between
+the rise of ``reg_ack`` and the fall of ``reg_req``, and the acknowledged write was captured again and read back
+with its value. No point timed from the release failed, because the fall of ``reg_req`` has crossed to the ``clk``
+side before a 4-cycle reset ends. The other eleven runs passed on the copy.
+
+Two more copies of the current RTL and bench show that the handshake check can fail. With the bound cut to two
+cycles it failed 462 points. With ``reg_ack`` dropped as soon as the acknowledge synchronizer empties, the first
+core reset after a ``reg_ack`` rise made ``reg_ack`` fall while ``reg_req`` was high, and the port then stopped
+answering. All the copies were deleted afterwards.
+
+Not covered by the sweep:
+
+- core traffic during the transfer (the mid-traffic case with a held CONTROL write stays as before)
+- ``rst_reg_n`` together with ``rst_n``
+- metastability, since the synchronizers resolve at once in RTL simulation. In silicon an edge that meets the
+  setup window of a synchronizer can resolve either way, which moves a point by one cycle of that clock
+- the time from the end of a reset to a held ``reg_ack``, for which the interface gives no bound. The run prints it
+- gate-level runs, coverage and mutants, which were not run for this change
 
 Coverage
 --------
