@@ -263,7 +263,8 @@ Register port
 The register port is a four-phase handshake on ``clk_reg`` (Hondarribia-LSU interface, section Register port).
 ``lsu_regport`` registers ``reg_write``, ``reg_addr`` and ``reg_wdata`` on ``clk_reg`` at the edge that starts a
 transfer, so they must be stable while ``reg_req`` is high, within the port's 4.5 ns budget against ``clk_reg``.
-Only the pending request and the acknowledge level cross between the clocks through two-flop synchronizers. The
+Only the pending request, ``reg_ack`` and the acknowledge level cross between the clocks through two-flop
+synchronizers. The
 registered fields are captured in ``clk`` while the synchronized request is high, and the read data returns the
 same way under the acknowledge level. The synchronized core reset clears the acknowledge synchronizer
 asynchronously, so that no transfer completes on an acknowledge that a core reset cancelled. These crossing paths
@@ -320,7 +321,7 @@ through every link to its scan output. It found all 8,582 scan flops in the chai
 The two stages of the register port's acknowledge synchronizer are in no chain either, because they have an
 asynchronous clear and no ASAP7 scan flop has one. ``scan_mode`` holds the clear off, so in the test modes they
 are plain flops that no pattern loads. A test tool should treat them as unknown in every pattern, and with them
-what ``reg_ack``, the pending request, the request level and ``reg_rdata`` capture (Hondarribia-LSU specification,
+what ``reg_ack``, the pending request, the request level, the request fields and ``reg_rdata`` capture (Hondarribia-LSU specification,
 section Test modes and clock gating). CROSSING is scanned, and its two uses are gated by ``scan_mode``.
 
 =====  ================  =================  =====  ======  =========

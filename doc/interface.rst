@@ -404,8 +404,9 @@ The port uses a four-phase handshake on ``clk_reg``:
 
 #. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
 #. The unit performs the access in the ``clk`` domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
-   while ``reg_ack`` is high. ``reg_rdata`` changes only in the ``clk_reg`` edge in which ``reg_ack`` rises, for a
-   write too, where its value is not defined, and in a register reset, which sets it to 0.
+   while ``reg_ack`` is high, and holds from the ``clk_reg`` edge in which ``reg_ack`` rises until the next request
+   starts. After a write it holds a value that is not defined, and while a transfer waits for ``reg_ack`` it is not
+   defined. A register reset sets it to 0.
 #. The requester drops ``reg_req``.
 #. The unit drops ``reg_ack``.
 

@@ -464,27 +464,35 @@ Register port and crossing
 
 * ``clk_reg`` side: a request starts only when ``reg_ack`` and the returned acknowledge level are both low. The
   request fields are registered at the start and held, and the request level and the pending request are raised.
-  ``reg_ack`` rises when the synchronized acknowledge level is seen, and the pending request drops in the same edge.
+  ``reg_ack`` rises when the synchronized acknowledge level is seen, and the pending request drops in the next edge.
   The request level drops when ``reg_req`` is low with ``reg_ack`` high, and ``reg_ack`` drops once the request level
   and the synchronized acknowledge are both low.
-* ``clk`` side: the pending request passes a two-flop synchronizer. When it is high and the acknowledge level is low,
-  the fields (stable, qualified by the synchronized request) are captured. In the next cycle the access is performed,
-  the read data register is loaded and the acknowledge level is raised. The level drops when the synchronized
-  request is low.
-* ``reg_rdata`` is loaded on ``clk_reg`` from the ``clk``-side read data register in the edge where ``reg_ack``
-  rises.
+* ``clk`` side: the pending request and ``reg_ack`` each pass a two-flop synchronizer. When the request is high,
+  ``reg_ack`` is low and the acknowledge level is low, the fields (stable, qualified by the synchronized request) are
+  captured. In the next cycle the access is performed, the read data register is loaded and the acknowledge level
+  is raised. The level drops when the synchronized request is low.
+* ``reg_rdata`` follows the ``clk``-side read data register on ``clk_reg`` while a transfer waits for ``reg_ack``,
+  and holds from the edge where ``reg_ack`` rises.
 
 The rule that a request starts only after the returned acknowledge is low keeps an acknowledge left over from a
 transfer abandoned by ``rst_reg_n`` from completing the next one. Two rules keep a core reset from splitting a
 transfer:
 
-* The pending request, not the request level, crosses to ``clk``, and it drops when ``reg_ack`` rises. A core reset
-  after that edge finds no request, so an acknowledged access is never performed a second time.
+* ``reg_ack`` crosses to ``clk`` as well, and a capture waits for it to be low. The pending request drops one
+  ``clk_reg`` edge after ``reg_ack`` rises, long after the ``clk`` side has seen ``reg_ack``. A core reset after
+  ``reg_ack`` has risen therefore finds no request to capture, so an acknowledged access is never performed a
+  second time.
 * The acknowledge synchronizer (``lsu_sync_clear``) is cleared asynchronously while the synchronized core reset is
-  low. An acknowledge already on its way is lost with the reset, so ``reg_ack`` never rises on it, and the request,
-  still pending, is performed again after the reset on the reset values. The clear is released while the
-  acknowledge level is held low by the reset, so the release cannot upset the stages. It is held off by
-  ``scan_mode``.
+  low. The synchronized reset falls one ``clk`` cycle before the core reset acts, and the clear has 500 ps of that
+  cycle (a maximum delay in the constraints). An acknowledge already on its way is lost with the reset, so
+  ``reg_ack`` does not rise on it, and the request, still pending, is performed again after the reset on the reset
+  values. The clear is released while the acknowledge level is held low by the reset, so the release cannot upset
+  the stages. It is held off by ``scan_mode``.
+* While a transfer is out, ``reg_ack`` is the only flop that samples the cleared synchronizer. The pending request
+  and ``reg_rdata`` take their cue from ``reg_ack`` itself. A clear that lands close to a ``clk_reg`` edge can
+  therefore decide only whether ``reg_ack`` rises in that edge. Either outcome is allowed, since the edge falls in
+  the cycle before the core reset acts, and ``reg_ack`` may go metastable there and resolve within the ``clk_reg``
+  cycle.
 
 The crossing paths are discussed under `Clocking`_.
 
@@ -554,8 +562,8 @@ Full scan with SDFH flops is inserted by the flow, and the chains invert through
 The design departs from full scan by two flip-flops, the stages of the acknowledge synchronizer, because no ASAP7
 scan flop has an asynchronous clear. ``scan_mode`` holds their clear off in the test modes, so they are plain flops
 on group 0's clock whose value no pattern loads. Capture patterns see the synchronized acknowledge as unknown, and
-``reg_ack``, the pending request, the request level and ``reg_rdata`` can capture unknown values, which the tester
-must mask. The stuck-at test loses the faults of the two stages and of the clear's OR gate, and some of the
+``reg_ack``, the pending request, the request level, the request fields and ``reg_rdata`` can capture unknown
+values, which the tester must mask. The stuck-at test loses the faults of the two stages and of the clear's OR gate, and some of the
 register port's handshake logic behind them. CROSSING is an ordinary scanned register, and its two uses are still
 ANDed with ``~scan_mode``.
 
@@ -723,16 +731,18 @@ tree then reads 55.5 ps at SS (insertion 495 to 551 ps) and 30.9 ps at FF. The r
 without that step, read 125.5 ps and 139.2 ps extracted, with one port register 87.2 ps from the mean and 29
 clock pins over the slew limit at the typical corner (Hondarribia-LSU run record, Third full pass).
 
-``clk_reg`` clocks only the register-port side of ``lsu_regport``. The pending request crosses through ``lsu_sync``
-and the acknowledge level through ``lsu_sync_clear``, and the request fields and the read data cross as buses
-qualified by those levels. The buses are constrained with a maximum delay of one ``clk`` period (1.176 ns) and no
-hold check. This is safe because the request fields are held from the start of the request until ``reg_ack`` has
-fallen, at least two synchronizer cycles before and after they are captured. The read data register changes only
-in the edge where the acknowledge level rises, at least two ``clk_reg`` edges before ``reg_rdata`` loads it, and
-not again before the next capture. A core reset clears the synchronized acknowledge at once, so ``reg_rdata`` only
-loads after an acknowledge that followed the last change. The same maximum delay bounds the path from the
-synchronized core reset to the clear of the acknowledge synchronizer. No multicycle or false path inside one clock
-is planned.
+``clk_reg`` clocks only the register-port side of ``lsu_regport``. The pending request and ``reg_ack`` cross to
+``clk`` through ``lsu_sync``, the acknowledge level crosses back through ``lsu_sync_clear``, and the request fields
+and the read data cross as buses qualified by those levels. The buses are constrained with a maximum delay of one
+``clk`` period (1.176 ns) and no hold check. This is safe because the request fields are held from the start of the
+request until ``reg_ack`` has fallen, at least two synchronizer cycles before and after they are captured. The read
+data register changes only at a capture, in the edge where the acknowledge level rises or where a core reset
+clears it, and not again before the next capture. ``reg_rdata`` follows it while a transfer waits, and the value
+that ``reg_ack`` returns is the one loaded in the edge where ``reg_ack`` rises, at least two ``clk_reg`` edges after
+the last change, because the core reset clears the acknowledge synchronizer at once. The path from the
+synchronized core reset to that clear has a maximum delay of 500 ps, so that the clear and the path on to
+``reg_ack`` settle in the ``clk`` cycle before the core reset acts. No multicycle or false path inside one clock is
+planned.
 
 
 Timing budget

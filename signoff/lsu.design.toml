@@ -47,15 +47,15 @@ driver = "BUFx2_ASAP7_75t_R"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.acknowledge_level", "u_regport.request_pending"]
+from = ["u_regport.acknowledge_level", "u_regport.request_pending", "u_regport.reg_ack"]
 gated_by = ["u_core_reset_sync.q"]
-reason = "four-phase handshake levels, each into a two-flop synchronizer; the synchronized core reset clears the acknowledge synchronizer"
+reason = "handshake levels, each into a two-flop synchronizer: the pending request and reg_ack to clk, the acknowledge level to clk_reg, whose synchronizer the synchronized core reset clears"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset_sync.q"]
 to = ["u_regport.u_acknowledge_sync.stage1", "u_regport.u_acknowledge_sync.q"]
-reason = "the synchronized core reset clears both acknowledge synchronizer stages asynchronously, so that an acknowledge of a transfer that the reset cancelled never reaches reg_ack; the stages' input is held low by the same reset from before the clear is released until at least two clk cycles after, so the release cannot upset them"
+reason = "the synchronized core reset clears both acknowledge synchronizer stages asynchronously, one clk cycle before the core reset acts, within 500 ps by a maximum delay, so that an acknowledge of a transfer that the reset cancelled does not raise reg_ack; only reg_ack samples the stages while a transfer is out, and a clear close to a clk_reg edge decides only whether reg_ack rises in that edge, where it may go metastable and resolve within the clk_reg cycle; the acknowledge level is held low by the same reset from before the clear is released, so the release cannot upset the stages"
 
 [[crossing]]
 scheme = "reset"
@@ -72,12 +72,12 @@ reason = "register-port reset, asserted and released through its own two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.request_address", "u_regport.request_wdata", "u_regport.request_write"]
-reason = "held on clk_reg from the start of a request until its reg_ack has fallen, and captured on clk only while the synchronized pending request is high and no acknowledge is out"
+reason = "held on clk_reg from the start of a request until its reg_ack has fallen, and captured on clk only while the synchronized pending request is high, the synchronized reg_ack is low and no acknowledge is out"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.read_data"]
-reason = "changes on clk only in the edge where the acknowledge level rises and not again before the next capture, and is loaded into reg_rdata on clk_reg only in the edge where reg_ack rises on the synchronized acknowledge, which a core reset clears at once"
+reason = "changes on clk only at a capture, in the edge where the acknowledge level rises or where a core reset clears it, and not again before the next capture; reg_rdata follows it on clk_reg only while a transfer waits for reg_ack, and the value that reg_ack returns is the one loaded in the edge where reg_ack rises on the synchronized acknowledge, at least two clk_reg edges after the last change, since a core reset clears the synchronizer"
 
 # NETLIST
 [[allow]]
