@@ -111,7 +111,7 @@ that does not exist yet is marked planned.
      - No change to the link. The tag macros have one read port each and a crossing load reads both, so a second
        request a cycle could not be looked up either. The figures are measured over the burst, as specified.
      - ``test=workload`` (``FIGURE loads_per_cycle`` and ``FIGURE drains_per_cycle``, both 1.000, the run fails
-       below 1.0); planned: power window over the burst
+       below 1.0); the power window of 14 cycles with all four streams in each (row G4)
    * - S1
      - The eviction buffer is busy with line X. A miss on N claims dirty line V, which cannot be copied yet. A load
        from V then misses in the other way, and its fill request, compared only with the eviction buffer, fetches
@@ -371,3 +371,96 @@ timing at SS, since the term joins the side input of the forward block and none 
 its cone; the spare supply of the west strip. A DFFHQNx1 output reaches the 320 ps slew limit at SS at about 27 fF,
 about 150 µm of route. The flop's output runs no further than cluster 6, and the 100 µm to the S2 term is driven by
 the spare buffer of cluster 1.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 lays the block out again from sources that carry release 1.2's function and mend the register port
+across a core reset. G1 to G3 were found by probing release 1.2's register port with core resets in mid-transfer,
+and G4 by counting what the functional-peak power window holds. The mend was then read against the requirements,
+the interface and the RTL, independently of its writing, with a random bench of the register port that added
+path delays, and G5 to G8 were found. The fixes of G5 to G8 are in the RTL and constraints that release 1.3 is
+built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - A write of 5 to 0x04 is held with ``reg_req`` high, and ``rst_n`` falls 10 to 27 ``clk`` cycles later. The
+       acknowledge is already in the ``clk_reg`` synchronizer, so ``reg_ack`` rises about 19 ns after the core
+       reset acted, the requester drops ``reg_req``, and CONTROL reads 0 after the reset. A read in the same window
+       returns the value from before the reset
+     - high
+     - The synchronized core reset clears the acknowledge synchronizer asynchronously. The request is still
+       pending, and is performed after the reset on the reset values
+     - the case "register transfers across core resets" of ``test=reset`` (84 points with ``reg_ack`` rising in
+       reset, 34 lost writes and 46 wrong reads on release 1.2's register port, none on release 1.3's)
+   * - G2
+     - A write of 5 is acknowledged, and a core reset of four cycles falls before the ``clk`` side has seen the
+       request drop. The ``clk`` side captures the acknowledged request again after the reset, and CONTROL reads 5
+       where 0 was due
+     - medium
+     - Only the pending request crosses, and ``reg_ack`` crosses to ``clk`` as well, so a capture waits for it
+       to be low
+     - the same case (28 points on release 1.2's register port, none on release 1.3's)
+   * - G3
+     - After a short core reset the request of a read is captured again and the read data register is reloaded,
+       while ``reg_rdata`` loads from it on ``clk_reg`` under the acknowledge from before the reset. The qualified
+       crossing's reason, "held on clk from the access until the next request", was then untrue
+     - medium
+     - G1's clear means that the value ``reg_ack`` returns was loaded at least two ``clk_reg`` edges after the
+       last change. The reason is rewritten, and the case is not waived
+     - sign-off ``crossings``; the read points of the same case
+   * - G4
+     - The functional-peak window held a drain and a fill beat together in 3 of its 26 cycles, because the
+       committed stores waited behind a head store that waited for its own fill. The recorded 51.3 mW and
+       1.422% were for a lighter load than requirement 8 defines
+     - medium
+     - The workload builds a 14-cycle window with a line-crossing 16-byte load, forwarding, a drain and a fill
+       beat in every cycle, and checks each cycle
+     - ``test=workload``'s ``WINDOW`` check; the functional-peak power and IR run of ``release-1.3``
+   * - G5
+     - In the first mend, the clear's fall reached ``reg_ack``, the pending request and the ``reg_rdata`` enable by
+       different paths. With a clear 30 to 80 ps before a ``clk_reg`` edge and 50 ps between those paths, the
+       pending request dropped while ``reg_ack`` stayed low and the port hung, or ``reg_ack`` rose with the request
+       still pending and the write was repeated after the reset
+     - high
+     - Only ``reg_ack`` samples the cleared synchronizer while a transfer is out. The pending request drops an
+       edge after ``reg_ack`` rises, and ``reg_rdata`` follows the read data register while the transfer waits
+     - a random bench of the register port with added path delays, outside the repository (no failure on the
+       revised RTL); the bench's sweep and ``reg_rdata`` monitor
+   * - G6
+     - The clear had the whole ``clk`` period as its bound. With the clear at 1.15 ns and 0.10 ns on to
+       ``reg_ack``, ``reg_ack`` rose after the core reset had acted, and the acknowledged write read back 0
+     - low
+     - A maximum delay of 500 ps from the core reset synchronizer to the clear, with its reason in the
+       constraints
+     - sign-off ``slack`` and ``exceptions`` in every mode
+   * - G7
+     - The list of flops that capture unknown values in the test modes left out the request fields, which load on
+       a start term that includes the unscanned synchronizer's output
+     - low
+     - The specification and integration notes list them
+     - documents only
+   * - G8
+     - The crossing reasons said that the read data register changes only when the acknowledge level rises (it
+       also loads in the edge where a core reset clears the level) and that the clear can never let ``reg_ack``
+       rise (a clear close to an edge can, in the cycle before the core reset acts)
+     - low
+     - The reasons say both
+     - sign-off ``crossings`` lists them
+
+Points worked through and found to hold: the 6-cycle handshake bounds (``reg_ack`` rises by the fourth
+``clk_reg`` edge and falls by the third); the release of the clear, since the acknowledge level stays low from the
+first reset edge until two ``clk`` edges after the synchronized reset rises; a register reset alone, where the
+start term's wait for the returned acknowledge keeps a stale acknowledge from completing the next transfer; the
+request fields, stable for at least two ``clk`` edges before a capture; CONTROL and CROSSING through a register
+reset; the test modes, where ``scan_mode`` holds the clear off. A clear that lands within a flop's setup and hold
+window of a ``clk_reg`` edge can leave ``reg_ack`` metastable there. It resolves within the ``clk_reg`` cycle, and
+either outcome is allowed in that cycle.
