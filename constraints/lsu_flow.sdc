@@ -16,9 +16,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # The synchronized core reset clears the acknowledge synchronizer one clk cycle before the core
 # reset acts. The clear and the path from the synchronizer on to reg_ack must both settle within
-# that cycle, so the clear gets 500 ps of it.
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset_sync.q*] \
-  -to [get_pins u_regport.u_acknowledge_sync.*/RESETN] 500
+# that cycle, so the clear gets 500 ps of it. The bound is given from the clock, because the flow
+# replaces the reset synchronizer's flops with scan flops after reading this file.
+set acknowledge_clears [get_pins u_regport.u_acknowledge_sync.*/RESETN]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_clears 500
+# scan_mode holds the clear off in the test modes. Every mode that sign-off times holds scan_mode by
+# case analysis, so this path exists only in the merged constraints and belongs to no mode.
+set_false_path -from [get_ports scan_mode] -to $acknowledge_clears
 
 # REGISTER PORT AGAINST CLK
 # The flow times the register port against clk, as in shift, where its flops run on group 0's

@@ -22,8 +22,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # The synchronized core reset clears the acknowledge synchronizer one clk cycle before the core
 # reset acts. The clear and the path from the synchronizer on to reg_ack must both settle within
 # that cycle, so the clear gets 500 ps of it.
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset_sync.q*] \
-  -to [get_pins u_regport.u_acknowledge_sync.*/RESETN] 500
+set acknowledge_clears [get_pins u_regport.u_acknowledge_sync.*/RESETN]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_clears 500
 
 # PORTS
 # The SDFH scan input has an unconditional setup check, so the scan ports keep the north budget here.
