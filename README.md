@@ -10,74 +10,63 @@ tag macros.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run `release-1.1` (`make picture`). The eight data banks stand in two clusters on
+The picture is the routed block of run `release-1.3` (`make picture`). The eight data banks stand in two clusters on
 the south edge, the even banks at the west end and the odd banks at the east end, and the two tag macros side by
 side at the centre of that edge. Each cluster's lane select and forward merge are built at the cluster, so 64
 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
 review.
 
-The block is **signed off** as release 1.2. Run `release-1.2`, one clean build with `make signoff` (runs/release-1.2.rst),
-rebuilt release 1.1 from synthesis, made release 1.2's metal-only change on its final database and signed off both.
-Release 1.2 gave SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29 checks passed, the frozen base layers and
-the no-cell-change targets among them), and `signoff run --release` on it gave SIGNOFF PASS (30 checks passed, the record of runs/signoff.csv among them). Release 1.1 gave
-SIGNOFF PASS again (28 checks) in the same run and stays buildable. Release 1.1 was signed off by run
-`release-1.1`, one `make signoff` in a clean clone at commit 9fee852 (SIGNOFF PASS, 28 checks; `--release` 29).
+@@STATUS@@
+
 The block carries 57 clusters of spare cells for metal-only changes. The flow places and routes with the
 clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics
 extracted in a run of its own: its first run swaps threshold flavours (clock buffers for skew, then drivers for
 slew, cells on the worst setup and hold paths), and its second (`flow/eco_route.tcl`) puts hold buffers in front of
-each endpoint that the swaps leave under 2 ps (152 endpoints) and routes only the nets it changes, each route start
-in an OpenROAD process of its own. `make views` builds the hand-off views from the final database;
-doc/integration.rst has the integration notes.
+each endpoint that the swaps leave under 2 ps and routes only the nets it changes, each route start in an OpenROAD
+process of its own. `make views` builds the hand-off views from the final database; doc/integration.rst has the
+integration notes.
 
-What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`); and the
-flow's merged SDC, which gives `scan_mode` and `scan_enable` their earliest change at the fast corner's clock
-arrival, so that `make measure` reads hold -7.8 ps at SS on 1.1 (and -102.3 ps on 1.2) where sign-off's mode SDCs
-pass, with its fix held for the next change of the base layers (runs/measure-hold.rst). Releases 1.0 and 1.1 have
-an erratum that 1.2 fixes: with a way disabled and CONTROL bit 2 set, loads can stall without end (review row E5,
-doc/integration.rst, section Register port). The 9 violations that release 1.0's router report kept were markers
-of a route start that had stopped, carried into the next start's report in the same process; the written wires
-held none (runs/release-1.1.rst).
+@@OPEN@@
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
-its reason, and again to clock the macros' gates from their shift groups (doc/specification.rst). The known
-weaknesses of the verification are in doc/verification.rst.
+its reason, again to clock the macros' gates from their shift groups (doc/specification.rst), and for release 1.3.
+The known weaknesses of the verification are in doc/verification.rst.
+
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from sources that carry release 1.2's function, CROSSING at 0x08, the ID
+0x4C53_5502 and the drain hold, so the layout no longer needs 1.2's metal-only change. It mends the register port
+across a core reset (review rows G1 to G3, G5 and G6). A core reset clears the acknowledge synchronizer at once, so
+`reg_ack` never rises during the reset and a request still pending is performed after it, and `reg_ack` crosses to
+`clk` so that an acknowledged request is never captured again. Its functional-peak power and IR figures come from
+a window that holds a line-crossing 16-byte load, forwarding, a store drain and a fill beat in every cycle (row G4).
+The flow's merged SDC takes the earliest change of `scan_mode` and `scan_enable` from the mean clock arrival, the fix
+of runs/measure-hold.rst.
+
+@@REL13@@
+
+| change since 1.2 | commits |
+|---|---|
+| the sources carry release 1.2's RTL, model and bench cases | bd74af4 (its `lsu_regport.sv` is 1.1's, so it does not elaborate alone; the register port's part came with bfe6210) |
+| the register port across a core reset: the pending request, the cleared acknowledge synchronizer, `reg_ack` to `clk`, `reg_rdata` following the read data register while a transfer waits | bfe6210, 262fe1f, 7dd78cb |
+| the clear's 500 ps bound, given from the clock | 262fe1f, ef8d4b2 |
+| the flow SDC's test controls against the mean clock arrival | af1c430 |
+| the clock tree: the register-port clock mux never moves onto the group gate's own output | a29b683 |
+| `make signoff` and `make views` judge the flow's final database; release 1.2's make files move to `eco/`; the chain check leaves out the two asynchronously cleared flops | e75b6d7 |
+| the bench's sweep of register transfers against core resets, its `reg_rdata` and held-acknowledge checks | ba81e66, f4576c7, @@BENCH2@@ |
+| the power window of the workload run and its per-cycle check | 8931a83, @@WL2@@ |
+| the interface's eight clarifications | 9b87a13 |
 
 Release 1.2
 -----------
 
-Release 1.2 adds the register CROSSING at 0x08, whose bit 0 stops forwarding into line-crossing loads while loads
-inside one line keep forwarding, reads ID 0x4C53_5502, and holds every load's allocation while the oldest load
-waits for a drain, which ends the livelock of review row E5. It is a metal-only change on release 1.1's final
-database: 22 spare cells and seven pins of existing cells reconnected by `eco/cross_forward.tsv`, with no cell
-added, removed, resized or moved. The RTL, model and bench changes are patches in `eco/` on a copy, and release 1.1
-is built from its own sources as before (runs/release-1.2.rst).
-
-Release 1.2 is built from commit 669b428 by `make signoff`, whose run is `release-1.2`: SIGNOFF PASS on
-`signoff/lsu_cross_forward.toml` (29 checks) and SIGNOFF PASS with `--release` (30 checks, record 22 of 22). The figures below are from that
-run, with release 1.1's beside them. The run record tells how that build was started and restarted.
-
-| figure | release 1.1 (`release-1.1`) | release 1.2 (`release-1.2`) |
-|---|---|---|
-| sign-off | SIGNOFF PASS, 28 checks; `--release` 29 | SIGNOFF PASS, 29 checks with frozen; `--release` 30 |
-| cells added, removed, resized, moved | - | 0, 0, 0, 0; 60 nets rerouted; router 0 violations |
-| setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +2.4, +1.9, +10.2 ps |
-| skew slow and fast | 66.3, 44.2 ps | 66.3, 44.2 ps |
-| IR drop at the functional and shift peaks (VDD) | 1.422%, 0.266% | 1.422%, 0.266% |
-| SLVT, hold buffers | 7.8%, 6.35% | 7.8%, 6.35% |
-| staggered shift simulation, reset simulations | pass | pass on the change's netlists |
-| spares left, worst reach | 570, 15.4 um | 548, 19.1 um |
-| capture-mode check of the unscanned CROSSING flop | - | pass |
-
-| change since 1.1 | commits |
-|---|---|
-| CROSSING and the new ID in the interface and specification, with 1.1's behaviour beside them; RTL, model and bench patches applied to a copy; the change's own sign-off configuration and design file | 6e651df |
-| the change file, balanced over the west clusters so that every spare kind stays within 20 um; the spare check reads a change file; the capture-mode check; `make views` from the change's database | 1900add |
-| the timing record lists the paths through the changed nets | 9aba6c7 |
-| the random runs write CROSSING and check held loads per pass | 7873c51 |
-| the drain hold: no load allocates while the oldest load waits for a drain (review row E5), three more spares | 7d7d018 |
-| `make signoff` signs off release 1.1 beside the metal-only change | 669b428 |
-| the cause of `make measure`'s hold figure at SS, a constraint of the flow's merged SDC, with its fix held for the next change of the base layers (runs/measure-hold.rst) | 7617fd8 |
+Release 1.2 added CROSSING, the ID 0x4C53_5502 and the drain hold as a metal-only change on release 1.1's final
+database, 22 spare cells and seven pins of existing cells reconnected by `eco/cross_forward.tsv`. It is built from
+commit 669b428 by `make signoff`, whose run is `release-1.2`: SIGNOFF PASS on `signoff/lsu_cross_forward.toml` (29
+checks) and SIGNOFF PASS with `--release` (30 checks, record 22 of 22) (runs/release-1.2.rst). Its change file,
+patches, design file, configuration and make files stay in the tree, outside the build and CI, and run at commit
+1607712, where `make signoff` builds release 1.1 and makes the change.
 
 Release 1.1
 -----------
@@ -155,18 +144,16 @@ CI runs `.ci/run`, which calls `make test`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check, the bank write test, and release 1.2's reference-model tests and bench on the patched copy |
+| `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check and the bank write test |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
-| `make signoff` | rebuilds to GDS where needed, then signs off release 1.1 while it makes release 1.2's metal-only change on the final database (`make signoff-1-1`: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations and the measuring scripts, side by side), and signs off release 1.2 after the change (`make signoff-1-2`: the same on the change's database with `signoff/lsu_cross_forward.toml`, plus the capture-mode check and the spare check against the change file) (hours; outside CI) |
-| `make cross-forward-copy`, `make cross-forward-synth`, `make cross-forward` | release 1.2: the RTL, model and bench with the patches of `eco/` applied to a copy, that copy synthesized by the flow's synthesis step, and the change of `eco/cross_forward.tsv` on a copy of release 1.1's final database |
-| `make capture-check` | the capture-mode check of release 1.2's netlist: with the unscanned CROSSING flop unknown, the S2 forward term, read data bit 0 and everything the flop reaches stay known |
-| `make views` | the hand-off views of release 1.2 from the change's database (`VIEW_RELEASE=1.1` for release 1.1's): GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list with the used spares marked |
+| `make signoff` | rebuilds to GDS where needed, then runs eight steps side by side on the final database: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations on the synthesized and final netlists, the measuring scripts, and the chain and spare checks (hours; outside CI) |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list |
 | `make metal-eco`, `make signoff-eco` | a metal-only change from a file in `eco/` on a copy of the final database, as a flow variant of its own, and its sign-off against the release with `signoff/lsu_eco.toml` |
-| `make timing-record TIMING_RUN=NAME`, `make cross-forward-timing-record TIMING_RUN=NAME` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them; for release 1.2 also the worst paths through every net that the change made or rewired |
+| `make timing-record TIMING_RUN=NAME` | the worst setup and hold paths of every mode and corner and the twenty worst `func` endpoints at SS, timed as sign-off times them |
 | `make measure`, `make scan-sim`, `make reset-sim`, `make check-chains`, `make check-spares` | the project's own checks one at a time; `make measure` gives skew, cell shares and the final timing of each corner in a run of its own |
-| `make bank-write-test`, `make bank-write-test-mutant MUTANT=28` or `MUTANT=105` | the data banks' write sources on the RTL: every store shape drained from every store-queue entry, checking that a drain writes exactly the banks with a non-zero byte mask, then miss traffic with both fill buffers, dirty victims and drains on the fill words' banks, checking that every fill writes each word of its line exactly once; the second runs it on a copy with one of sign-off's two surviving mutants and passes when that mutant's check fails the run |
+| `make bank-write-test`, `make bank-write-test-mutant MUTANT=29` or `MUTANT=105` | the data banks' write sources on the RTL: every store shape drained from every store-queue entry, checking that a drain writes exactly the banks with a non-zero byte mask, then miss traffic with both fill buffers, dirty victims and drains on the fill words' banks, checking that every fill writes each word of its line exactly once; the second runs it on a copy with one of sign-off's two surviving mutants and passes when that mutant's check fails the run |
 
 Contents
 --------
@@ -184,6 +171,6 @@ Contents
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl and Python hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `eco/` | change files for metal-only changes, and release 1.2's RTL, model and bench patches with its design file |
+| `eco/` | change files for metal-only changes, and release 1.2's change file, patches, design file and make files, which run at commit 1607712 and are outside the build and CI |
 | `doc/` | specification, interface, floorplan, design review, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
