@@ -142,6 +142,9 @@ module lsu_tb;
   task automatic finish_run();
     $display("%0d cycles, %0d loads, %0d stores, %0d fills, %0d evictions, %0d core resets",
              cycle, loads_accepted, stores_accepted, fill_log.size(), eviction_log.size(), resets_seen);
+    $display("reg_rdata: %0d clk_reg edges judged, %0d changes", rdata_edges, rdata_changes);
+    if (rdata_edges == 0)
+      fail("reg_rdata never judged");
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -947,6 +950,42 @@ module lsu_tb;
       if (reg_ack && reg_ack_before && !reg_write && reg_rdata != reg_rdata_before)
         fail("reg_rdata changed while reg_ack was high");
     end
+  end
+
+  // REGISTER READ DATA
+
+  // Both outputs are sampled at falling edges of clk_reg, so each comparison spans one rising edge. A change
+  // to 0 is allowed while one of the last three samples of rst_reg_n is low, the reach of its synchronizer.
+  // The test modes clock the port from clk, so the watch stops there until the next register-port reset.
+  bit [2:0] reg_reset_samples = '1;     // rst_reg_n at the last three rising edges of clk_reg
+  bit rdata_watch = '0;
+  bit [31:0] rdata_previous = '0;
+  bit ack_previous = '0;
+  longint rdata_edges = '0;             // clk_reg edges judged
+  longint rdata_changes = '0;
+
+  always @(posedge clk_reg)
+    reg_reset_samples = {reg_reset_samples[1:0], rst_reg_n};
+
+  always @(posedge scan_mode)
+    rdata_watch = 1'b0;
+
+  always @(negedge clk_reg) begin
+    if (scan_mode) begin
+      rdata_watch = 1'b0;
+    end else if (rdata_watch) begin
+      rdata_edges++;
+      if (reg_rdata != rdata_previous) begin
+        rdata_changes++;
+        if (!(reg_ack && !ack_previous) && !(reg_reset_samples != 3'b111 && reg_rdata == 32'h0))
+          fail($sformatf("reg_rdata changed from %h to %h at a clk_reg edge where reg_ack did not rise", rdata_previous,
+                         reg_rdata));
+      end
+    end else if (!reg_reset_samples[0]) begin
+      rdata_watch = 1'b1;
+    end
+    rdata_previous = reg_rdata;
+    ack_previous = reg_ack;
   end
 
   // REGISTER ROUND TRIP
@@ -3606,8 +3645,9 @@ module lsu_tb;
 
   int sweep_points = '0;
   int sweep_held = '0;                    // transfers with no reg_ack before the reset acted
-  int sweep_faults[5] = '{default: '0};   // failing points by check, in the order of the summary line
-  int sweep_held_wait = '0;               // clk_reg edges from the end of a reset to a held reg_ack, at most
+  int sweep_faults[6] = '{default: '0};   // failing points by check, in the order of the summary line
+  int sweep_held_wait = -1;               // worst held reg_ack, in clk_reg cycles after the end of a reset
+  string sweep_held_worst = "";
   bit [31:0] sweep_content[2] = '{default: '0};
 
   // Stretches one low phase of clk_reg so that its next rising edge falls the given fraction of a period after
@@ -3623,7 +3663,7 @@ module lsu_tb;
     @(posedge clk_reg);
   endtask
 
-  function automatic void judge_handshake(input string what, inout bit [4:0] faulted);
+  function automatic void judge_handshake(input string what, inout bit [5:0] faulted);
     string fault;
     fault = handshake_fault();
     if (fault == "")
@@ -3634,7 +3674,8 @@ module lsu_tb;
 
   // One register transfer with a core reset placed against it. The transfer counts as held when reg_ack had
   // not risen by the time the reset acted. A held write must take effect after the reset and a held read
-  // must return the reset value, while a write acknowledged before must be lost with the reset.
+  // must return the reset value, while a write acknowledged before must be lost with the reset. A held
+  // request gets the round-trip bound as if the first clk_reg edge after the reset had sampled it.
   task automatic sweep_point(input bit crossing, input bit write, input bit after_release, input int spacing,
                              input int low_cycles);
     bit [7:0] address;
@@ -3642,8 +3683,9 @@ module lsu_tb;
     bit [31:0] previous;
     bit [31:0] expected;
     bit [31:0] seen;
-    bit [4:0] faulted;
+    bit [5:0] faulted;
     bit held;
+    int held_wait;
     int phase;
     int acks_before;
     string name;
@@ -3692,11 +3734,19 @@ module lsu_tb;
     held = !(ack_rise_edge >= 0 && ack_rise_ns < core_reset_open_ns);
     times = $sformatf("reg_ack rose at %0.3f ns, rst_n fell at %0.3f ns, reset acted from %0.3f to %0.3f ns", ack_rise_ns,
                       core_reset_fall_ns, core_reset_open_ns, core_reset_close_ns);
-    if (held) begin
-      sweep_held++;
-      if (ack_rise_edge >= 0 && ack_rise_edge - core_reset_close_edge > sweep_held_wait)
-        sweep_held_wait = int'(ack_rise_edge - core_reset_close_edge);
+    if (held && ack_rise_edge >= 0) begin
+      held_wait = int'(ack_rise_edge - core_reset_close_edge - 1);
+      if (held_wait > sweep_held_wait) begin
+        sweep_held_wait = held_wait;
+        sweep_held_worst = what;
+      end
+      if (held_wait > ACKNOWLEDGE_CYCLES) begin
+        faulted[5] = 1'b1;
+        fail($sformatf("reset sweep, %s: held reg_ack rose %0d clk_reg cycles after the first clk_reg edge after the reset, more than %0d (%s)",
+                       what, held_wait, ACKNOWLEDGE_CYCLES, times));
+      end
     end
+    sweep_held += int'(held);
 
     // outcome
     if (write) begin
@@ -3719,7 +3769,7 @@ module lsu_tb;
       end
       sweep_content[crossing] = 32'h0;
     end
-    for (int check = 0; check < 5; check++)
+    for (int check = 0; check < 6; check++)
       sweep_faults[check] += int'(faulted[check]);
     if (trace && held)
       $display("%0d reset sweep, %s: held, reads %h (%s)", cycle, what, seen, times);
@@ -3740,9 +3790,11 @@ module lsu_tb;
         for (int spacing = 0; spacing < (anchor == 0 ? REQUEST_SPACINGS : RELEASE_SPACINGS); spacing++)
           for (int point = 0; point < 4; point++)
             sweep_point(point[1], !point[0], anchor[0], spacing, length == 0 ? 60 : 4);
-    $display("reset sweep: %0d points, %0d held across the reset; failing points: reg_ack in reset %0d, held write %0d, acknowledged write %0d, read data %0d, handshake %0d; held reg_ack at most %0d clk_reg edges after the reset",
+    $display("reset sweep: %0d points, %0d held across the reset; failing points: reg_ack in reset %0d, held write %0d, acknowledged write %0d, read data %0d, handshake %0d, held reg_ack late %0d",
              sweep_points, sweep_held, sweep_faults[0], sweep_faults[1], sweep_faults[2], sweep_faults[3], sweep_faults[4],
-             sweep_held_wait);
+             sweep_faults[5]);
+    $display("reset sweep: held reg_ack at most %0d clk_reg cycles after the first clk_reg edge after the reset (bound %0d), first at %s",
+             sweep_held_wait, ACKNOWLEDGE_CYCLES, sweep_held_worst);
     set_control(32'h0);
     set_crossing(32'h0);
   endtask
