@@ -213,9 +213,17 @@ Each point checks:
 - every transfer of the point finishes its handshake, ``reg_ack`` never falls while ``reg_req`` is high, and
   both phases meet the bound of six ``clk_reg`` cycles unless those cycles overlap the time from the fall of
   ``rst_n`` to the end of the window
+- a held ``reg_ack`` rises no later than six ``clk_reg`` cycles after the first ``clk_reg`` edge that follows the
+  window. The interface states the bound for the core domain out of reset, so a held request is timed as if that
+  edge had sampled it
 
 The read back starts as soon as the window closes, so the bound is also held during the tag initialization. This is
 tighter than the round-trip monitor of the other runs, which skips eight ``clk_reg`` cycles after a core reset.
+
+Every run also has a monitor on ``reg_rdata``, which may change only in the ``clk_reg`` edge in which ``reg_ack``
+rises, or to 0 in a register-port reset (Hondarribia-LSU interface, section Register port). The bench takes that
+reset to act until the second edge after ``rst_reg_n`` is sampled high, for its two-flop synchronizer, and does not
+apply the monitor in the test modes. Each run prints how many edges and changes it judged.
 
 We ran the bench on commit ba81e66, on the RTL of af1c430, with ``signoff run signoff/lsu.toml --only
 design,bench``. We also ran it on a copy outside the repository with the register port as it was before the mend,
@@ -267,14 +275,25 @@ cycles it failed 462 points. With ``reg_ack`` dropped as soon as the acknowledge
 core reset after a ``reg_ack`` rise made ``reg_ack`` fall while ``reg_req`` was high, and the port then stopped
 answering. All the copies were deleted afterwards.
 
+With the bound on a held ``reg_ack`` added in f4576c7, the worst held transfer took three ``clk_reg`` cycles from
+the first edge after the window (a CONTROL write with a 60-cycle reset at cycle 0 after the request), and no point
+failed. On a copy with that bound cut to two cycles, 54 of the 228 held points failed, all of them at three cycles.
+
+The ``reg_rdata`` monitor passed in all twelve runs on the RTL and judged 595 changes in the reset run. On a copy in
+which ``reg_rdata`` is loaded from the read data register at every ``clk_reg`` edge, the survivor that the mutant
+check had left in the register port, the monitor failed 11 of the 12 runs and no other check failed. Only
+``test=thrash`` passed there, because its one register write and read carry 0, so ``reg_rdata`` never changes. The
+mutant check (``--only design,bench,mutants``) then caught 29 of the 30 mutants drawn over all modules and 19 of the
+20 in control logic, that one among them, and proved two more equivalent. The two survivors are in the drain mask of
+the store lanes and in the bank write request of the miss unit. Both copies were deleted afterwards.
+
 Not covered by the sweep:
 
 - core traffic during the transfer (the mid-traffic case with a held CONTROL write stays as before)
 - ``rst_reg_n`` together with ``rst_n``
 - metastability, since the synchronizers resolve at once in RTL simulation. In silicon an edge that meets the
   setup window of a synchronizer can resolve either way, which moves a point by one cycle of that clock
-- the time from the end of a reset to a held ``reg_ack``, for which the interface gives no bound. The run prints it
-- gate-level runs, coverage and mutants, which were not run for this change
+- gate-level runs and coverage, which were not run for these changes
 
 Coverage
 --------
