@@ -488,6 +488,11 @@ low, which the shortest legal ``rst_reg_n`` pulse hides at 850 MHz against 100 M
 second entry of a draining crossing store claiming every bank, which only delays fill-word writes within the
 interface's bounds). Neither is in the current draw.
 
+The chain check (``scripts/check_chains.py``) holds the flops outside the chains to the phase counter, the spares
+and the two stages of the acknowledge synchronizer. On a copy of the placed database of ``release-1.3`` with one
+more asynchronously cleared flop (``u_pipeline.extra_clear``) it failed with ``3 asynchronously cleared flops, the
+acknowledge synchronizer's two stages expected: also u_pipeline.extra_clear``.
+
 Checks that were made to fail on a broken copy of the RTL:
 
 - The head line request's wait for a resource event (pipeline-model finding M1). The original case 7 sweep did

@@ -1,0 +1,87 @@
+Release 1.3: the register port across a core reset, laid out again
+===================================================================
+
+Release 1.3 is built from sources that carry release 1.2's function (CROSSING at 0x08, the ID 0x4C53_5502 and the
+drain hold) and mend the register port across a core reset (Hondarribia-LSU design review, rows G1 to G3). The
+block is laid out again from synthesis, so release 1.2's metal-only change is not needed. The same build takes the
+flow SDC's fix of the test controls' earliest change (Hondarribia-LSU run record, Hold at SS in the flow's merged constraints),
+and the power window of the functional peak now holds all four of its streams in every cycle (row G4).
+
+Register port
+-------------
+
+In release 1.2 the two sides of the register port's four-phase crossing were reset separately. An acknowledge
+already in the ``clk_reg`` synchronizer still raised ``reg_ack`` after a core reset had cleared the ``clk`` side,
+and a request acknowledged just before a short core reset was captured again after it. The bench's new sweep of
+``test=reset`` (576 points) gave on that register port::
+
+    reg_ack rose in reset            84 points
+    held write lost                  34 points
+    acknowledged write performed again  28 points
+    read returned the wrong value    46 points
+
+The first mend sent the pending request across instead of the request level and cleared the acknowledge
+synchronizer asynchronously from the synchronized core reset (bfe6210). Read against the requirements and the
+RTL, independently of its writing, with a random bench that added path delays, it showed row G5: the clear's fall
+reached ``reg_ack``, the pending request and the ``reg_rdata`` enable by different paths, and with the clear 30 to
+80 ps before a ``clk_reg`` edge and 50 ps between the paths the port hung in one of six seeds. In the revision
+(262fe1f) only ``reg_ack`` samples the cleared synchronizer during a transfer, the pending request drops an edge
+after ``reg_ack``, ``reg_ack`` crosses to ``clk`` and blocks a capture, and ``reg_rdata`` follows the read data
+register while the transfer waits. The clear has 500 ps of the cycle before the core reset acts (row G6). On the
+revised RTL the sweep fails at no point, the worst held ``reg_ack`` rises 3 ``clk_reg`` cycles after the reset
+ends, and the same random bench found no failure.
+
+The two synchronizer stages are DFFASRHQNx1, which has no scan twin, so they are the only flops outside the rule
+of synchronous resets and outside the chains.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - What changed
+     - Result
+   * - ``r13-mux`` (af1c430)
+     - first build of the new sources with the first mend and the flow SDC fix
+     - the clock tree's balancing ended at 84.4 ps of skew at SS on the estimate (505.9 to 590.3 ps), against
+       46.2 ps after the fix below; stopped at the start of detailed routing
+   * - ``r13-review`` (a29b683)
+     - the clock-tree fix below
+     - stopped in the tree stage when row G5 was found, since the RTL had to change
+   * - ``r13-sdc`` (262fe1f)
+     - the revised register port and the clear's bound by cell name
+     - the floorplan's macro step stopped on ``STA-0562``: the scan swap had replaced the reset synchronizer's
+       flops, and the written SDC kept the bound with an empty ``-from``. The bound is now given from ``clk``
+       (ef8d4b2)
+   * - ``release-1.3`` (@@COMMIT@@)
+     - the release build
+     - @@RESULT@@
+
+The late group 0
+----------------
+
+In ``r13-mux`` the clock tree's balancing made the tree worse::
+
+    [INFO FLW-0910] Removed 83 builder delay buffers, skew 328.6 ps at SS (200.8 to 529.4 ps) and 209.6 ps at FF (129.9 to 339.5 ps) before balancing.
+    [INFO FLW-0915] Register-port clock mux input moved up 3 of 3 levels, to u_test_clock.group_clock\[0\], its flops from 613.3 / 380.1 ps to about 472.9 / 287.8 ps at SS / FF.
+    [INFO FLW-0911] Balancing pass 5: 41 delay buffers added, 3 removed, skew 84.4 ps at SS (505.9 to 590.3 ps) and 58.2 ps at FF (303.6 to 361.8 ps).
+
+The latest sinks were ``u_miss.buffer[1]`` words at 582.9 ps (``make measure-skew-slow`` on the tree's database).
+Their clock path showed group 0's gate at fault::
+
+     3   13.9  217.3  121.3  310.5 ^ u_test_clock.u_group0_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The step that moves the register-port clock mux up group 0's tree had taken it onto the gate's own output. The
+gate, an ICGx1 at *x* = 48.5 µm, then drove the mux at the west edge (*x* = 1.8 µm) over 47 µm, and every register
+of group 0 arrived about 70 ps late. The balancing's targets had been taken before the move, so no pass could
+correct it. ``flow/cts_balance.tcl`` now stops the move at the net of the gate's first buffer and takes the targets
+again after it. In ``release-1.3`` the move went up 2 of 2 levels and the balancing ended at 46.2 ps at SS and 30.2
+ps at FF::
+
+    [INFO FLW-0915] Register-port clock mux input moved up 2 of 2 levels, to clknet_0_u_test_clock.group_clock\[0\], its flops from 605.0 / 372.5 ps to about 520.8 / 314.7 ps at SS / FF.
+    [INFO FLW-0911] Balancing pass 5: 44 delay buffers added, 3 removed, skew 46.2 ps at SS (509.3 to 555.5 ps) and 30.2 ps at FF (310.8 to 341.0 ps).
+
+@@RELEASE@@
