@@ -3041,6 +3041,8 @@ module lsu_tb;
   longint window_loads[longint];        // load id by acceptance cycle
   bit [31:0] window_addresses[longint]; // load address by acceptance cycle
   bit [31:0] backlog_addresses[$];      // first byte of each backlog store, in drain order
+  int backlog_sizes[$];
+  bit [31:0] backlog_markers[$];        // byte whose write-back value shows that the store drained
 
   // Stores queue up until req_ready falls, which it does with one entry left.
   task automatic measure_store_queue(output int entries);
@@ -3067,6 +3069,72 @@ module lsu_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit overlaps(bit [31:0] address, bit [31:0] store_address, int store_size);
+    for (int i = 0; i < store_size; i++)
+      if (covers(address, store_address + 32'(i)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int bank_words(bit [31:0] address, int size);
+    return int'(((address + 32'(size) - 32'd1) >> 3) - (address >> 3)) + 1;
+  endfunction
+
+  // BACKLOG
+  // Every backlog store is 16 bytes wide and takes three bank words, the most that one store can write.
+  // In the throughput sweep every third store crosses from the victim line into the line after it and
+  // takes two entries. In the power backlog every store takes one entry. Drains win the bank write
+  // ports, and the tail store drains only after its own fill has written all eight words, so the first
+  // six stores write words 5 to 7 while fill words 0 to 2 arrive, and the rest write words 0 to 2 while
+  // fill words 5 to 7 arrive. The last store on the victim line starts at byte 1, which every load of the
+  // burst reads.
+  function automatic void plan_backlog(input bit pairs, input int entries, input bit [25:0] victim);
+    int used;
+    backlog_addresses.delete();
+    backlog_sizes.delete();
+    backlog_markers.delete();
+    used = 0;
+    for (int j = 0; pairs && used + 1 + int'(j % 3 == 1) <= entries; j++) begin
+      if (j % 3 == 1) begin
+        backlog_addresses.push_back(base_of(victim) + 32'(50 + j));
+        backlog_markers.push_back(base_of(victim) + 32'(60 + j / 3));
+      end else begin
+        backlog_addresses.push_back(base_of(victim) + 32'(1 + j % 7));
+        backlog_markers.push_back(base_of(victim) + 32'(8 + j));
+      end
+      backlog_sizes.push_back(16);
+      used += 1 + int'(j % 3 == 1);
+    end
+    for (int j = 0; !pairs && j < entries; j++) begin
+      if (j == entries - 1) begin
+        backlog_addresses.push_back(base_of(victim + 26'd1) + 1);
+        backlog_markers.push_back(base_of(victim + 26'd1) + 8);
+      end else if (j < 6) begin
+        backlog_addresses.push_back(base_of(victim) + 32'(41 + j));
+        backlog_markers.push_back(base_of(victim) + 32'(48 + j));
+      end else begin
+        backlog_addresses.push_back(base_of(victim) + 32'(1 + (entries - 2 - j) % 7));
+        backlog_markers.push_back(base_of(victim) + 32'(4 + j));
+      end
+      backlog_sizes.push_back(16);
+    end
+  endfunction
+
+  // Only the marker byte changes in each store's own write. The bytes that mark other stores are written
+  // with their current values, so that each marker still shows one store, and the rest take random data.
+  task automatic issue_backlog_store(input int index);
+    bit [127:0] data;
+    data = random_data();
+    for (int i = 0; i < backlog_sizes[index]; i++) begin
+      bit [31:0] address;
+      address = backlog_addresses[index] + 32'(i);
+      foreach (backlog_markers[j])
+        if (backlog_markers[j] == address)
+          data[8 * i +: 8] = j == index ? ~golden_byte(address) : golden_byte(address);
+    end
+    issue_store(backlog_addresses[index], backlog_sizes[index], data);
+  endtask
+
   // Drains are not visible at the ports, so each sweep iteration ends its burst with a probe load that
   // misses in the set of the victim line, to which the backlog stores write. Its claim stops further
   // drains into that line, and the write-back then shows how many backlog stores had drained by the
@@ -3078,9 +3146,9 @@ module lsu_tb;
   // load of the burst misses in its second line and takes the freed fill buffer, so that a third fill
   // follows the second with no gap. The sweep leaves that fill out, because its probes need the free
   // buffer, and nothing that the backlog waits on depends on it.
-  task automatic workload_iteration(input int iteration, input int probe_offset, input bit power, input int stores,
-                                    input bit [25:0] victim, input bit [25:0] other, input bit [25:0] third_line,
-                                    inout real loads, inout real load_cycles);
+  task automatic workload_iteration(input int iteration, input int probe_offset, input bit power, input bit pairs,
+                                    input int stores, input bit [25:0] victim, input bit [25:0] other,
+                                    input bit [25:0] third_line, inout real loads, inout real load_cycles);
     bit [25:0] below;
     bit [25:0] after;
     bit [25:0] spare;
@@ -3109,25 +3177,26 @@ module lsu_tb;
     make_resident(victim);
     make_dirty(victim, 32);
     make_resident(spare);
+    if (pairs)
+      make_resident(after);
+    else
+      make_resident(spare + 26'h4000);
     make_resident(other);
     make_resident(other + 1);
     if (power)
       make_resident(third_line);
 
-    // gate load, backlog on the victim line, tail store on the line after it
+    // gate load and backlog
     fill_beat_limit = beats_sent;
     issue_load(base_of(gate_line), 8);
-    backlog_addresses.delete();
-    for (int j = 0; j < stores; j++) begin
-      bit [31:0] address;
-      address = j < stores - 1 ? base_of(victim) + 32'(stores - 2 - j) : base_of(after);
-      issue_store(address, 1, {120'h0, ~golden_byte(address)});
-      backlog_addresses.push_back(address);
-    end
+    plan_backlog(pairs, stores, victim);
+    foreach (backlog_addresses[j])
+      issue_backlog_store(j);
     commit_through = stores_accepted;
     align();
     for (int waited = 0; waited < 600; waited++) begin
-      if (uncommitted.size() == 0 && fills.size() == 2 && credits_received - beats_sent >= 16 && !evict_active && !seen_evict_valid)
+      if (uncommitted.size() == 0 && fills.size() == (pairs ? 1 : 2) && credits_received - beats_sent >= (pairs ? 8 : 16)
+          && !evict_active && !seen_evict_valid)
         break;
       @(negedge clk);
     end
@@ -3178,7 +3247,7 @@ module lsu_tb;
       else if (!power && j >= burst - PROBE_LEAD)
         address = base_of(other) + 49 + 32'(j % 15);
       else
-        address = base_of(below) + 49 + 32'(j % 15);
+        address = base_of(below) + 50 + 32'(j % 14);
       issue_load(address, 16);
       if (power) begin
         window_loads[sent_cycle] = sent_id;
@@ -3203,7 +3272,7 @@ module lsu_tb;
     // probe claims the dirty victim, then crossing loads keep coming while its miss is served
     // Once the tail store's fill is done, the probe crosses into the line after the victim, so that a
     // claim there shows the tail store as well.
-    crossing_probe = !power && probe_offset >= stores;
+    crossing_probe = !power && !pairs && probe_offset >= stores;
     if (crossing_probe)
       issue_load(base_of(probe_line) + 56, 16);
     else
@@ -3224,17 +3293,17 @@ module lsu_tb;
     end
     drained = 0;
     bounded = 1'b1;
-    foreach (backlog_addresses[j]) begin
+    foreach (backlog_markers[j]) begin
       bit [25:0] line;
       int index;
       bit landed;
-      line = backlog_addresses[j][31:6];
+      line = backlog_markers[j][31:6];
       if (line != victim && !crossing_probe) begin
         bounded = drained < j;
         break;
       end
       index = find_eviction(line, probe_cycle);
-      landed = index >= 0 && evicted_byte(index, int'(backlog_addresses[j][5:0])) == golden_byte(backlog_addresses[j]);
+      landed = index >= 0 && evicted_byte(index, int'(backlog_markers[j][5:0])) == golden_byte(backlog_markers[j]);
       if (landed && drained != j)
         fail($sformatf("workload iteration %0d: store %0d of the backlog drained before store %0d", iteration, j, drained));
       if (landed)
@@ -3263,6 +3332,7 @@ module lsu_tb;
     int drains;
     int beats;
     int complete;
+    int words;
     int drain_at[$];
     cycles = 0;
     accepted = 0;
@@ -3270,6 +3340,7 @@ module lsu_tb;
     drains = 0;
     beats = 0;
     complete = 0;
+    words = 0;
     foreach (backlog_addresses[j]) begin
       int found;
       found = -1;
@@ -3277,6 +3348,8 @@ module lsu_tb;
         if (found < 0 && sweep_valid[relative] && sweep_drained[relative] > j)
           found = relative;
       drain_at.push_back(found);
+      if (found >= 0 && window_origin + found >= window_first && window_origin + found <= window_last)
+        words += bank_words(backlog_addresses[j], backlog_sizes[j]);
     end
     for (longint x = window_first; x <= window_last; x++) begin
       int relative;
@@ -3290,7 +3363,8 @@ module lsu_tb;
       if (window_loads.exists(x - 3) && results.exists(window_loads[x - 3])
           && results[window_loads[x - 3]].latency == FIRST_PASS_LATENCY)
         foreach (backlog_addresses[j])
-          if (drain_at[j] >= 0 && window_origin + drain_at[j] >= x - 1 && covers(window_addresses[x - 3], backlog_addresses[j]))
+          if (drain_at[j] >= 0 && window_origin + drain_at[j] >= x - 1
+              && overlaps(window_addresses[x - 3], backlog_addresses[j], backlog_sizes[j]))
             forward_here = 1'b1;
       drain_here = sweep_valid.exists(relative) && sweep_valid.exists(relative - 1) && sweep_valid[relative]
                    && sweep_valid[relative - 1] && sweep_drained[relative] == sweep_drained[relative - 1] + 1;
@@ -3305,26 +3379,70 @@ module lsu_tb;
         $display("window cycle %0d: load %b forwarding %b drain %b fill beat %b", x - window_first, load_here,
                  forward_here, drain_here, beat_here);
     end
-    $display("WINDOW cycles %0d loads accepted %0d forwarding %0d drains %0d fill beats %0d all four %0d", cycles,
-             accepted, forwarded, drains, beats, complete);
+    $display("WINDOW cycles %0d loads accepted %0d forwarding %0d drains %0d fill beats %0d all four %0d drain bank words %0d",
+             cycles, accepted, forwarded, drains, beats, complete, words);
     if (cycles == 0 || complete != cycles)
       fail($sformatf("power window: %0d of %0d cycles hold a load, forwarding, a drain and a fill beat", complete, cycles));
+  endfunction
+
+  // Draining starts after the last probe that saw no backlog store drained. Each later probe, up to the
+  // one that sees the whole backlog, gives the rate since then, and the sweep's rate is the lowest of them.
+  function automatic real sweep_drain_rate(input string what, input int stores);
+    int drain_start;
+    bit draining;
+    bit measured;
+    bit bracketed;
+    real rate;
+    drain_start = -1;
+    draining = 1'b0;
+    foreach (sweep_drained[k])
+      if (sweep_valid[k]) begin
+        draining |= sweep_drained[k] != 0;
+        if (!draining)
+          drain_start = k;
+      end
+    rate = 0.0;
+    measured = 1'b0;
+    bracketed = 1'b0;
+    foreach (sweep_drained[k])
+      if (drain_start >= 0 && k > drain_start && sweep_valid[k] && !bracketed) begin
+        real since;
+        since = real'(sweep_drained[k]) / real'(k - drain_start);
+        if (!measured || since < rate)
+          rate = since;
+        measured = 1'b1;
+        bracketed = sweep_drained[k] == stores;
+      end
+    foreach (sweep_drained[k])
+      $display("%s probe S2 at gate fill + %0d: %0d of %0d backlog stores drained%s", what, k, sweep_drained[k], stores,
+               sweep_valid[k] ? "" : " (claim not on first pass)");
+    if (!bracketed)
+      fail($sformatf("drain rate not measurable: the %s sweep did not bracket the backlog", what));
+    $display("%s sweep: %0d stores in %0d entries drain at %0.3f a cycle", what, stores, backlog_entries(), rate);
+    return rate;
+  endfunction
+
+  function automatic int backlog_entries();
+    int count;
+    count = 0;
+    foreach (backlog_addresses[j])
+      count += 1 + int'(crosses(backlog_addresses[j], backlog_sizes[j]));
+    return count;
   endfunction
 
   task automatic test_workload();
     int entries;
     int stores;
+    int pair_stores;
+    int iteration;
     real loads = 0.0;
     real load_cycles = 0.0;
     bit [25:0] victim;
     bit [25:0] other;
     bit [25:0] third_line;
-    int last_offset;
-    int drain_start;
-    bit draining;
-    bit measured;
-    bit bracketed;
-    real drains_per_cycle = 0.0;
+    real pair_rate;
+    real power_rate;
+    real drains_per_cycle;
 
     power_on();
     load_bound = 400;
@@ -3339,42 +3457,30 @@ module lsu_tb;
     other = line_at(20'h3D000, 6'd20);
     third_line = line_at(20'h3E000, 6'd30);
 
-    // sweep, then the power iteration
-    last_offset = stores + 3;
-    for (int offset = 0; offset <= last_offset; offset++)
-      workload_iteration(offset, offset, 1'b0, stores, victim, other, third_line, loads, load_cycles);
-    beat_logging = 1'b1;
-    workload_iteration(last_offset + 1, 0, 1'b1, stores, victim, other, third_line, loads, load_cycles);
-    beat_logging = 1'b0;
+    // throughput sweep with line-crossing stores
+    plan_backlog(1'b1, stores, victim);
+    pair_stores = backlog_addresses.size();
+    iteration = 0;
+    for (int offset = 0; offset <= pair_stores + 3; offset++) begin
+      workload_iteration(iteration, offset, 1'b0, 1'b1, stores, victim, other, third_line, loads, load_cycles);
+      iteration++;
+    end
+    pair_rate = sweep_drain_rate("pair", pair_stores);
 
-    // Draining starts after the last probe that saw no backlog store drained. Each later probe, up to the
-    // one that sees the whole backlog, gives the rate since then, and the figure is the lowest of them.
-    drain_start = -1;
-    draining = 1'b0;
-    foreach (sweep_drained[k])
-      if (sweep_valid[k]) begin
-        draining |= sweep_drained[k] != 0;
-        if (!draining)
-          drain_start = k;
-      end
-    drains_per_cycle = 0.0;
-    measured = 1'b0;
-    bracketed = 1'b0;
-    foreach (sweep_drained[k])
-      if (drain_start >= 0 && k > drain_start && sweep_valid[k] && !bracketed) begin
-        real rate;
-        rate = real'(sweep_drained[k]) / real'(k - drain_start);
-        if (!measured || rate < drains_per_cycle)
-          drains_per_cycle = rate;
-        measured = 1'b1;
-        bracketed = sweep_drained[k] == stores;
-      end
-    if (!bracketed)
-      fail("drain rate not measurable: the probe sweep did not bracket the backlog");
-    foreach (sweep_drained[k])
-      $display("probe S2 at gate fill + %0d: %0d of %0d backlog stores drained%s", k, sweep_drained[k], stores,
-               sweep_valid[k] ? "" : " (claim not on first pass)");
+    // power sweep, then the power iteration
+    sweep_drained.delete();
+    sweep_valid.delete();
+    gate_replay = -1;
+    for (int offset = 0; offset <= stores + 3; offset++) begin
+      workload_iteration(iteration, offset, 1'b0, 1'b0, stores, victim, other, third_line, loads, load_cycles);
+      iteration++;
+    end
+    beat_logging = 1'b1;
+    workload_iteration(iteration, 0, 1'b1, 1'b0, stores, victim, other, third_line, loads, load_cycles);
+    beat_logging = 1'b0;
+    power_rate = sweep_drain_rate("power", stores);
     check_window();
+    drains_per_cycle = pair_rate < power_rate ? pair_rate : power_rate;
 
     final_sweep();
     $display("FIGURE loads_per_cycle %0.3f", loads / load_cycles);
