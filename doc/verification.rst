@@ -17,10 +17,11 @@ Bench runs
    * - Run
      - Contents
    * - ``test=workload``
-     - store-queue depth, line fills, a committed backlog held by a load that misses, bursts of line-crossing
-       16-byte loads that forward from it while two fills send a beat every cycle, the miss bound under crossing
-       loads; prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power window, and
-       fails the run when a figure misses its limit or a cycle of the window lacks part of the peak (see `Power
+     - store-queue depth, line fills, committed backlogs of 16-byte stores held by a load that misses, one with
+       line-crossing stores and one of single-entry stores, bursts of line-crossing 16-byte loads that forward
+       from them, two fills sending a beat every cycle in the power window, the miss bound under crossing loads.
+       It prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power window, and fails
+       the run when a figure misses its limit or a cycle of the window lacks part of the peak (see `Power
        window`_)
    * - ``test=shift``
      - ``clk`` at 2.5 ns, ``scan_mode`` and ``scan_enable`` high for 2,400 test edges, each chain's ``scan_in`` bit
@@ -69,16 +70,18 @@ that ends the last, and every one of those cycles holds all four parts of the pe
 
 The last iteration is built this way:
 
-- A gate load misses, and 14 committed single-byte stores follow it. No store drains ahead of an older load, so
-  the backlog waits for the gate load. Thirteen stores write the victim line. The last one writes the line after
-  it, which misses and sends the second fill request.
+- A gate load misses, and 14 committed 16-byte stores follow it. Each lies inside one line, so it takes one
+  store-queue entry and writes three bank words. No store drains ahead of an older load, so the backlog waits
+  for the gate load. Thirteen stores write the victim line, the first six in words 5 to 7 and the other seven in
+  words 0 to 2. The last one writes words 0 to 2 of the line after it, which misses and sends the second fill
+  request.
 - The gate fill's beats go in first. The burst of crossing loads starts behind the gate load's replay, and the
   backlog drains one store a cycle from the gate load's response cycle, which is the first cycle of the window.
 - The second fill's beats are held until that cycle. The first load of the burst misses in its second line and
   takes the freed fill buffer, so the third fill's beats follow the second's with no gap. That load answers
   after the window.
-- The loads cross from the line below the victim into it. Each covers the byte of the thirteenth store, which
-  drains in the window's thirteenth cycle, so every load in the window forwards.
+- The loads cross from the line below the victim into it and read at least its bytes 0 and 1. The thirteenth
+  store covers bytes 1 to 16 and drains in the window's thirteenth cycle, so every load in the window forwards.
 
 The window cannot be longer. The link takes one request a cycle and the loads take every slot, so every drain in
 the window comes from the backlog. A request of either kind is accepted only while two store-queue entries are
@@ -87,8 +90,19 @@ design review puts the bound at the 16 entries, and this rule takes two off it. 
 entries and would cost a cycle, so the backlog holds single-entry stores only. The second and third fills give 16
 beats, which cover the 14 cycles.
 
-The run checks the window cycle by cycle, prints one ``WINDOW`` line with the count of each part and of the
-cycles that hold all four, and fails when any cycle lacks a part. A part is counted in cycle *c* as follows.
+The drains cannot be wider. A store takes one entry only when it stays inside one line, and 16 bytes inside one
+line span at most three 8-byte words, so three bank words is the most that one drain can write. A line-crossing
+store also writes at most three and takes two entries. The 14 drains of the window write 42 bank words (banks 5 to
+7 in its first six cycles, banks 0 to 2 after them), where the single-byte stores wrote 14. That is one bank write
+a cycle more than the power estimate assumes for the drain (Hondarribia-LSU specification, section Power estimate).
+The tail store drains only once its own fill has written all eight words, and drains win the bank write ports. The
+split at the sixth store leaves banks 0 to 2 free while fill words 0 to 2 arrive and banks 5 to 7 free while words
+5 to 7 arrive. With the split after the fourth store, word 2 arrived in the first cycle of the drains into banks 0
+to 2 and waited for them to end, and the tail store drained three cycles after the window.
+
+The run checks the window cycle by cycle, prints one ``WINDOW`` line with the count of each part, of the cycles
+that hold all four and of the bank words written by drains in the window, and fails when any cycle lacks a part.
+A drain's bank words are the 8-byte words that its store covers. A part is counted in cycle *c* as follows.
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +113,20 @@ cycles that hold all four, and fails when any cycle lacks a part. A part is coun
    * - load
      - a line-crossing 16-byte load is accepted in *c*
    * - forwarding
-     - the load in S3 in *c* (accepted in *c* - 3) answered on that first pass with a byte of a backlog store that
-       drained in its S2 cycle (*c* - 1) or later. Until that drain the byte was only in the store queue.
+     - the load in S3 in *c* (accepted in *c* - 3) answered on that first pass and overlaps a backlog store that
+       drained in its S2 cycle (*c* - 1) or later. Until that drain the store's bytes were only in the store queue.
    * - drain
      - the sweep's probe with its S2 in *c* saw one more backlog store drained than the probe with its S2 in
        *c* - 1
    * - fill beat
      - ``fill_valid`` is high in *c*
 
-The drains come from the sweep, which repeats the last iteration up to a probe load at 18 points, one cycle apart
-and counted from the gate fill's last beat. The sweep leaves out the third fill, because each probe needs a free
-fill buffer for its claim, and nothing that the backlog waits on depends on that fill. The last four probes cross
-into the line after the victim to show the fourteenth store. Every iteration must replay the gate load the same
-number of cycles after its fill's last beat, and the last iteration's own probe must find all thirteen stores of
-the victim line drained.
+The drains come from the power sweep, which repeats the last iteration up to a probe load at 18 points, one cycle
+apart and counted from the gate fill's last beat. The sweep leaves out the third fill, because each probe needs a
+free fill buffer for its claim, and nothing that the backlog waits on depends on that fill. The last four probes
+cross into the line after the victim to show the fourteenth store. Every iteration must replay the gate load the
+same number of cycles after its fill's last beat, and the last iteration's own probe must find all thirteen stores
+of the victim line drained.
 
 .. list-table:: ``WINDOW`` lines
    :header-rows: 1
@@ -124,15 +138,43 @@ the victim line drained.
      - ``WINDOW cycles 26 loads accepted 26 forwarding 21 drains 9 fill beats 16 all four 3``
    * - ``test=workload`` at commit 8931a83
      - ``WINDOW cycles 14 loads accepted 14 forwarding 14 drains 14 fill beats 14 all four 14``
+   * - ``test=workload`` at commit a73474e
+     - ``WINDOW cycles 14 loads accepted 14 forwarding 14 drains 14 fill beats 14 all four 14 drain bank words 42``
+
+The check still fails on a broken window. We held back one fill beat in the window's sixth cycle, in a copy of the
+bench outside the repository, and the beat went out a cycle later. The run printed ``window cycle 5: load 1
+forwarding 1 drain 1 fill beat 0`` and ``WINDOW cycles 14 loads accepted 14 forwarding 14 drains 14 fill beats 13
+all four 13 drain bank words 42`` and failed.
 
 In the old stimulus a head store waited for its own fill, so nothing drained until that fill's eight beats were in,
 and the fills ended before the drains did. The count of 9 there leaves out the head store's own drain, because it
 wrote a line that no probe claimed.
 
-The throughput figures are measured as before, over the same bursts. ``loads_per_cycle`` counts every burst of the
-sweep and the last iteration's burst without its first load, which misses. ``drains_per_cycle`` takes the sweep's
-probes from the last one that saw no store drained to the first one that saw the whole backlog. Both read 1.000,
-and ``load_hit_cycles`` reads 4.
+The throughput figures are measured over two bursts that share this method. The run starts with a throughput sweep
+of 14 iterations, whose backlog holds 10 stores in 13 entries. Every third store crosses from the victim line into
+the resident line after it, so three of them drain as pairs, and there is no tail store and no second fill. The
+power sweep and the last iteration follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Measured over
+     - Value at a73474e
+   * - ``loads_per_cycle``
+     - every burst of both sweeps, and the last iteration's burst without its first load, which misses
+     - 1.000
+   * - ``drains_per_cycle``
+     - each sweep's probes from the last one that saw no store drained to the first one that saw the whole backlog.
+       The figure is the lower of the two sweeps' rates, and both read 1.000
+     - 1.000
+   * - ``load_hit_cycles``
+     - every load of the run that answers on its first pass
+     - 4
+
+A pair counts as one drain, so a line-crossing store that took two cycles to drain would bring the throughput
+sweep's rate below 1.0 and fail the run.
 
 The window leaves out:
 
@@ -140,17 +182,15 @@ The window leaves out:
   in the four loads before each probe, which read another line to keep the victim line free for the claim.
 - A load response in every cycle. The load that opens the third fill misses, so the window's second cycle has no
   response.
-- Pair drains. No line-crossing store drains in the window, so ``drains_per_cycle`` no longer covers a pair
-  draining at full rate.
-- Wide drains. Every drain writes one byte into one bank (bank 1, then bank 0), where the power estimate allows
-  about two bank writes. The loads read three of banks 6, 7, 0 and 1.
+- Pair drains. No line-crossing store drains in the window. Pairs are covered by the throughput sweep.
 - Other queue sizes. At ``SQ_ENTRIES`` below 16 the last store would wait for the second fill, and the check would
   fail.
 
 We also ran the last iteration once with internal signals printed, in a copy outside the repository. It showed a
 drain, a fill beat and forwarded lanes in S3 in each of the 14 cycles, fill words written into all eight banks
-within the window, and both tag macros read in every cycle. The power and IR runs were not repeated on the new
-window.
+within the window, and both tag macros read in every cycle. For the wide backlog a second copy printed the bank
+write enables of every drain. It showed 14 drains in the 14 cycles, six into banks 5 to 7 and eight into banks 0
+to 2. The power and IR runs were not repeated on either window.
 
 Bank clusters
 -------------

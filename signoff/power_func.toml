@@ -1,5 +1,5 @@
 # FUNCTIONAL PEAK
-# workload window, 14 cycles each with a crossing 16-byte load, forwarding, a drain and a fill beat
+# workload window, 14 cycles each with a crossing 16-byte load, forwarding, a three-word drain and a fill beat
 [power]
 mode = "func"
 workload = "test=workload"
