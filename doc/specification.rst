@@ -949,15 +949,15 @@ and a fill beat every cycle.
      - 22.4
      - 8 × 2.5 (data banks) + 2 × 1.2 (tag macros)
    * - SRAM clock energy in Liberty
-     - 10.6
-     - about 9.25 gated edges a cycle × 1.345 pJ × 850 MHz
+     - 11.7
+     - about 10.25 gated edges a cycle × 1.345 pJ × 850 MHz
    * - total
-     - 78
+     - 79
      - grid designed for 80
 
-The edge count is three bank reads and two tag reads for the load, about two bank writes for the drain, and on
-average one bank write and one bank read a cycle for fills and victim copies (eight of each per fill), plus a
-quarter of a tag write. This is slightly above the 75 mW of Hondarribia-LSU architecture, Power grid, and we design
+The edge count is three bank reads and two tag reads for the load, three bank writes for the drain (an unaligned
+16-byte store inside one line writes three words), and on average one bank write and one bank read a cycle for
+fills and victim copies (eight of each per fill), plus a quarter of a tag write. This is slightly above the 75 mW of Hondarribia-LSU architecture, Power grid, and we design
 the grid for 80 mW.
 
 The static drop limit is 3% per rail at 1.25 times each peak load. Static drop is linear in current, so that is 2.4%
