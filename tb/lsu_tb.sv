@@ -142,7 +142,8 @@ module lsu_tb;
   task automatic finish_run();
     $display("%0d cycles, %0d loads, %0d stores, %0d fills, %0d evictions, %0d core resets",
              cycle, loads_accepted, stores_accepted, fill_log.size(), eviction_log.size(), resets_seen);
-    $display("reg_rdata: %0d clk_reg edges judged, %0d changes", rdata_edges, rdata_changes);
+    $display("reg_rdata: %0d holds from a reg_ack rise, %0d clk_reg edges judged inside them, %0d changes to 0 in a register-port reset",
+             rdata_holds, rdata_edges, rdata_resets);
     if (rdata_edges == 0)
       fail("reg_rdata never judged");
     if (failures == 0)
@@ -959,32 +960,59 @@ module lsu_tb;
 
   // REGISTER READ DATA
 
-  // Both outputs are sampled at falling edges of clk_reg, so each comparison spans one rising edge. A change
-  // to 0 is allowed while one of the last three samples of rst_reg_n is low, the reach of its synchronizer.
-  // The test modes clock the port from clk, so the watch stops there until the next register-port reset.
+  // reg_rdata holds from the clk_reg edge in which reg_ack rises until the edge at which the next request
+  // starts, the first that samples reg_req high after reg_ack was seen low. Outputs and reg_req are sampled at
+  // falling edges of clk_reg, so each comparison spans one rising edge. The agent raises reg_req at a falling
+  // edge, which may land before or after this sample, so the hold can end one edge early but never late.
+  // A change to 0 is allowed while one of the last three samples of rst_reg_n is low, the reach of its
+  // synchronizer, and the hold goes on through the reset. The test modes clock the port from clk, so the
+  // watch stops there until the next register-port reset.
   bit [2:0] reg_reset_samples = '1;     // rst_reg_n at the last three rising edges of clk_reg
   bit rdata_watch = '0;
+  bit rdata_hold = '0;
+  bit rdata_ack_low = '0;               // reg_ack seen low since the hold began
   bit [31:0] rdata_previous = '0;
   bit ack_previous = '0;
-  longint rdata_edges = '0;             // clk_reg edges judged
-  longint rdata_changes = '0;
+  longint rdata_holds = '0;             // holds begun
+  longint rdata_edges = '0;             // clk_reg edges judged inside a hold
+  longint rdata_resets = '0;            // changes to 0 in a register-port reset inside a hold
 
   always @(posedge clk_reg)
     reg_reset_samples = {reg_reset_samples[1:0], rst_reg_n};
 
-  always @(posedge scan_mode)
+  always @(posedge scan_mode) begin
     rdata_watch = 1'b0;
+    rdata_hold = 1'b0;
+  end
 
   always @(negedge clk_reg) begin
     if (scan_mode) begin
       rdata_watch = 1'b0;
+      rdata_hold = 1'b0;
     end else if (rdata_watch) begin
-      rdata_edges++;
-      if (reg_rdata != rdata_previous) begin
-        rdata_changes++;
-        if (!(reg_ack && !ack_previous) && !(reg_reset_samples != 3'b111 && reg_rdata == 32'h0))
-          fail($sformatf("reg_rdata changed from %h to %h at a clk_reg edge where reg_ack did not rise", rdata_previous,
-                         reg_rdata));
+
+      // judge the edge
+      if (rdata_hold) begin
+        rdata_edges++;
+        if (reg_rdata != rdata_previous) begin
+          if (reg_reset_samples != 3'b111 && reg_rdata == 32'h0)
+            rdata_resets++;
+          else
+            fail($sformatf("reg_rdata changed from %h to %h while held for a transfer whose reg_ack rose", rdata_previous,
+                           reg_rdata));
+        end
+      end
+
+      // track the hold
+      if (reg_ack && !ack_previous) begin
+        rdata_hold = 1'b1;
+        rdata_holds++;
+        rdata_ack_low = 1'b0;
+      end else if (rdata_hold) begin
+        if (!reg_ack)
+          rdata_ack_low = 1'b1;
+        if (rdata_ack_low && reg_req)
+          rdata_hold = 1'b0;
       end
     end else if (!reg_reset_samples[0]) begin
       rdata_watch = 1'b1;
@@ -4044,6 +4072,17 @@ module lsu_tb;
     register_access(1'b0, ADDRESS_ID, 32'h0, 1'b1);
     if (!reg_last_done || reg_last_rdata != IDENTIFIER)
       fail("identifier read in the first clk_reg cycle after reset failed");
+
+    // register-port reset with the port idle after a read
+    // The identifier read's hold lasts through the reset, so reg_rdata must go to 0 and stay there until
+    // the next request.
+    repeat (2) @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (8) @(negedge clk_reg);
+    if (reg_rdata != 32'h0)
+      fail($sformatf("reg_rdata reads %h after a register-port reset with the port idle, expected 0", reg_rdata));
     read_control_check();
     read_crossing_check();
     if (loads_accepted + stores_accepted - accepted < 20)
