@@ -316,10 +316,16 @@ Each point checks:
 The read back starts as soon as the window closes, so the bound is also held during the tag initialization. This is
 tighter than the round-trip monitor of the other runs, which skips eight ``clk_reg`` cycles after a core reset.
 
-Every run also has a monitor on ``reg_rdata``, which may change only in the ``clk_reg`` edge in which ``reg_ack``
-rises, or to 0 in a register-port reset (Hondarribia-LSU interface, section Register port). The bench takes that
-reset to act until the second edge after ``rst_reg_n`` is sampled high, for its two-flop synchronizer, and does not
-apply the monitor in the test modes. Each run prints how many edges and changes it judged.
+Every run also has a monitor on ``reg_rdata`` (Hondarribia-LSU interface, section Register port). A hold begins
+at the ``clk_reg`` edge in which ``reg_ack`` rises and ends at the edge at which the next request starts, the first
+that samples ``reg_req`` high after ``reg_ack`` was seen low. Inside a hold ``reg_rdata`` must not change, except to 0
+in a register-port reset, and the hold goes on through that reset. The bench takes the reset to act until the second
+edge after ``rst_reg_n`` is sampled high, for its two-flop synchronizer. While a transfer waits for ``reg_ack`` the
+value is not defined, and the monitor does not judge it. It is not applied in the test modes either. Each run prints
+the holds, the edges judged inside them and the changes to 0, and fails when it judged no edge.
+
+The monitor samples ``reg_rdata``, ``reg_ack`` and ``reg_req`` at falling edges of ``clk_reg``. The agent raises
+``reg_req`` at a falling edge as well, so a hold can end one edge before the request starts, but never after it.
 
 We ran the bench on commit ba81e66, on the RTL of af1c430, with ``signoff run signoff/lsu.toml --only
 design,bench``. We also ran it on a copy outside the repository with the register port as it was before the mend,
@@ -375,13 +381,68 @@ With the bound on a held ``reg_ack`` added in f4576c7, the worst held transfer t
 the first edge after the window (a CONTROL write with a 60-cycle reset at cycle 0 after the request), and no point
 failed. On a copy with that bound cut to two cycles, 54 of the 228 held points failed, all of them at three cycles.
 
-The ``reg_rdata`` monitor passed in all twelve runs on the RTL and judged 595 changes in the reset run. On a copy in
-which ``reg_rdata`` is loaded from the read data register at every ``clk_reg`` edge, the survivor that the mutant
-check had left in the register port, the monitor failed 11 of the 12 runs and no other check failed. Only
-``test=thrash`` passed there, because its one register write and read carry 0, so ``reg_rdata`` never changes. The
-mutant check (``--only design,bench,mutants``) then caught 29 of the 30 mutants drawn over all modules and 19 of the
-20 in control logic, that one among them, and proved two more equivalent. The two survivors are in the drain mask of
-the store lanes and in the bank write request of the miss unit. Both copies were deleted afterwards.
+The first version of the monitor (f4576c7) allowed a change only in the edge in which ``reg_ack`` rises. Since
+262fe1f the port loads ``reg_rdata`` from the read data register at every edge while a transfer waits, which that
+rule rejected in most runs. The monitor now holds the output only after the rise, as the interface does. On
+commit 9bfa6e4 all twelve runs passed (``signoff run signoff/lsu.toml --only design,bench -j 8``) with these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Holds
+     - Edges judged
+     - Changes to 0 in a reset
+   * - ``test=workload``
+     - 2
+     - 845
+     - 0
+   * - ``test=shift``
+     - 1
+     - 36
+     - 0
+   * - ``test=reset``
+     - 1,067
+     - 7,859
+     - 3
+   * - ``test=review``
+     - 158
+     - 2,802
+     - 0
+   * - ``test=second_review``
+     - 24
+     - 1,477
+     - 0
+   * - ``test=random``, seeds 1 to 5
+     - 76, 139, 112, 82, 166
+     - 3,420, 6,249, 4,143, 3,460, 6,618
+     - 0
+   * - ``test=thrash``
+     - 2
+     - 72
+     - 0
+   * - ``test=clusters``
+     - 3
+     - 121
+     - 0
+
+We ran copies of the repository outside it, each with one of two changes to the enable of ``reg_rdata`` in
+``lsu_regport.sv``:
+
+- Loaded while ``request_level`` is high, so also while ``reg_ack`` is high. All twelve runs passed. The read data
+  register is loaded only by a capture, and no capture happens from the rise of ``reg_ack`` until the next request,
+  so the output shows nothing different at the ports.
+- Loaded at every edge. With the new monitor and the stimulus as it stood, all twelve runs passed. Every
+  register-port reset in those runs was followed at once by a new request, so the reload after the reset fell
+  outside the hold. We added a step to ``test=reset``, a register-port reset with the port idle after an identifier read, after which
+  ``reg_rdata`` must read 0 until the next request. The copy then failed ``test=reset`` alone, in the monitor
+  (``reg_rdata changed from 00000000 to 4c535502``) and in the step's own check, and the other eleven runs passed.
+
+The full check on 9bfa6e4 (``--only design,bench,coverage,mutants -j 8``) reached 920 of 920 lines and 341 of 341
+branches and caught 29 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, with two more
+proved equivalent. None of the survivors is in the register port (see `Mutants`_). The copies were deleted
+afterwards.
 
 Not covered by the sweep:
 
@@ -389,7 +450,7 @@ Not covered by the sweep:
 - ``rst_reg_n`` together with ``rst_n``
 - metastability, since the synchronizers resolve at once in RTL simulation. In silicon an edge that meets the
   setup window of a synchronizer can resolve either way, which moves a point by one cycle of that clock
-- gate-level runs and coverage, which were not run for these changes
+- gate-level runs, which were not run for these changes
 
 Coverage
 --------
@@ -440,11 +501,14 @@ Mutants
 -------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL with
-``SQ_ENTRIES`` = 16 the bench catches 29 of 30 and 19 of 20, two more in control logic being proved equivalent
-(``signoff run signoff/lsu.toml --only lock,design,bench,coverage,mutants -j 4``, with the shift stagger checks).
-The same draw before those checks caught 28 of 30 and 18 of 20 and left both phase-counter mutants (9 and 110),
-which the shift run now catches. Each survivor of the current draw was examined and has no honest test at the
-ports:
+``SQ_ENTRIES`` = 16 the bench catches 29 of 30 and 18 of 20, two more in control logic being proved equivalent
+(``signoff run signoff/lsu.toml --only design,bench,coverage,mutants -j 8`` on 9bfa6e4). The survivors are 29
+(``lsu_store_lanes.sv``, the compare ``head_offset[5:4] == 2'(c)`` stuck at 1 in the drain mask), 97
+(``lsu_store_queue.sv``, the allocation condition ``first_vector[e] || second_vector[e]`` stuck at 1 where it
+loads ``pair``) and 105 (``lsu_miss.sv``, ``~written[f][k]`` stuck at 1 in the bank write request). Mutant 97 is
+new in this draw and has not been examined yet. On earlier RTL and bench the draw caught 29 of 30 and 19 of 20, and
+before the shift stagger checks 28 of 30 and 18 of 20, leaving both phase-counter mutants (9 and 110), which the
+shift run now catches. The two older survivors were examined and have no honest test at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +526,7 @@ ports:
        request left six cycles late), and every run still passed. The interface fixes neither when a fill
        completes nor when the next request leaves, only the 100-cycle miss bound, so no port-level rule tells the
        two apart.
-   * - ``lsu_store_lanes`` (mutant 28): in the synthesized netlist, the compare of the start chunk with chunk 1
+   * - ``lsu_store_lanes`` (mutant 28, in the expression of survivor 29): in the synthesized netlist, the compare of the start chunk with chunk 1
        held at 1 where it selects the upper lanes, in the odd half for lane 8 only
      - The mutant sets lane 8 of bank 3's drain mask in drains that start in chunk 0, 2 or 3 with lane 8 as an
        upper lane, and bank 3 is never written in those drains. The data banks take a drain mask only with its
