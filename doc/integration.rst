@@ -56,9 +56,8 @@ derived areas and tracks are in Hondarribia-LSU floorplan, sections Bank cluster
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.2 from the change's database into ``build/views/``, and ``make views
-VIEW_RELEASE=1.1`` those of release 1.1 into ``build/views_1_1/``. None of them is committed. Each step also runs
-alone (for example ``make views-models``) without rebuilding the flow.
+``make views`` builds every view from the final database into ``build/views/``. None of them is committed. Each step
+also runs alone (for example ``make views-models``) without rebuilding the flow.
 
 .. list-table::
    :header-rows: 1

@@ -631,6 +631,14 @@ Known weaknesses:
 - The ports do not show whether a drain and a fill word met on one bank in a given cycle. The drain-and-fill sweep
   reaches that meeting at four of its offsets on the current RTL, which only the broken copy with the write-port
   fault shows, and a changed pipeline depth can move it to other offsets of the sweep.
+- The bench's clocks are ideal, so its sweep of register transfers against core resets cannot show a clear of the
+  acknowledge synchronizer that lands within a flop's setup and hold window of a ``clk_reg`` edge. In that window
+  ``reg_ack`` may go metastable and rise or not, which the interface allows in the cycle before the core reset
+  acts. The case of review row G5, where such a clear split one decision between three flops, was shown and
+  checked on the revised RTL only by a random bench of the register port with added path delays, outside the
+  repository. Gate-level timing of that corner rests on the clear's 500 ps bound in the constraints.
+- The two stages of the acknowledge synchronizer are on no scan chain, and what the register port captures from
+  them in a capture pattern is unknown. No pattern and no fault count of the test modes is made here.
 
 
 Release 1.2 cases
