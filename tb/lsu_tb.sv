@@ -3621,6 +3621,73 @@ module lsu_tb;
     return count;
   endfunction
 
+  // CROSSING STORE STREAM
+  // A full queue of committed line-crossing stores, refilled from the link as it drains, must take a store
+  // in every cycle, because a crossing store drains both its entries in one cycle. A store that freed one
+  // entry at a time would leave a single entry free and hold the link back for a cycle. The second stream
+  // starts one entry later, so the pairs of the two streams start at every entry of the queue.
+  task automatic case_crossing_store_stream(output real rate);
+    bit [25:0] first;
+    int backlog;
+    int stream;
+    int gaps;
+    int accepted;
+    longint previous;
+    first = line_at(20'h3C000, 6'd40);
+    backlog = STORE_QUEUE_ENTRIES / 2;
+    stream = STORE_QUEUE_ENTRIES + 2;
+    $display("CASE crossing store stream, %0d stores behind a backlog of %0d, twice", stream, backlog);
+
+    // both lines resident and dirty, so no drain needs the tag write port
+    make_resident(first);
+    make_resident(first + 26'd1);
+    make_dirty(first, 40);
+    make_dirty(first + 26'd1, 20);
+
+    gaps = 0;
+    accepted = 0;
+    for (int turn = 0; turn < 2; turn++) begin
+      if (turn == 1) begin
+        issue_store(base_of(first) + 32, 8, random_data());
+        settle();
+      end
+
+      // backlog held uncommitted until the queue is full
+      for (int i = 0; i < backlog; i++) begin
+        issue_store(base_of(first) + 49 + 32'(i % 15), 16, random_data(), 20'h0, 24);
+        if (!sent_accepted)
+          fail($sformatf("crossing store stream: backlog store %0d not accepted", i));
+      end
+      wait_cycles(4);
+
+      // every store committed from here on, and the link offers one a cycle
+      commit_through = stores_accepted + stream;
+      previous = -1;
+      for (int i = 0; i < stream; i++) begin
+        issue_store(base_of(first) + 63 - 32'(i % 15), 16, random_data(), 20'h0, 60);
+        if (!sent_accepted) begin
+          fail($sformatf("crossing store stream %0d: store %0d not accepted", turn, i));
+          break;
+        end
+        if (previous >= 0) begin
+          gaps += int'(sent_cycle - previous - 1);
+          if (sent_cycle != previous + 1)
+            fail($sformatf("crossing store stream %0d: req_ready low for %0d cycles before store %0d",
+                           turn, sent_cycle - previous - 1, i));
+          accepted++;
+        end
+        previous = sent_cycle;
+      end
+      settle();
+    end
+
+    check_line(first);
+    check_line(first + 26'd1);
+    rate = real'(accepted) / real'(accepted + gaps);
+    $display("crossing store stream: %0d stores after the first of each stream, %0d cycles with req_ready low, %0.3f drains a cycle",
+             accepted, gaps, rate);
+  endtask
+
   task automatic test_workload();
     int entries;
     int stores;
@@ -3633,6 +3700,7 @@ module lsu_tb;
     bit [25:0] third_line;
     real pair_rate;
     real power_rate;
+    real stream_rate;
     real drains_per_cycle;
 
     power_on();
@@ -3671,7 +3739,10 @@ module lsu_tb;
     beat_logging = 1'b0;
     power_rate = sweep_drain_rate("power", stores);
     check_window();
+    case_crossing_store_stream(stream_rate);
     drains_per_cycle = pair_rate < power_rate ? pair_rate : power_rate;
+    if (stream_rate < drains_per_cycle)
+      drains_per_cycle = stream_rate;
 
     final_sweep();
     $display("FIGURE loads_per_cycle %0.3f", loads / load_cycles);
