@@ -19,10 +19,11 @@ Bench runs
    * - ``test=workload``
      - store-queue depth, line fills, committed backlogs of 16-byte stores held by a load that misses, one with
        line-crossing stores and one of single-entry stores, bursts of line-crossing 16-byte loads that forward
-       from them, two fills sending a beat every cycle in the power window, the miss bound under crossing loads.
-       It prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power window, and fails
-       the run when a figure misses its limit or a cycle of the window lacks part of the peak (see `Power
-       window`_)
+       from them, two fills sending a beat every cycle in the power window, the miss bound under crossing loads,
+       and a stream of committed line-crossing stores that refills a full store queue (see `Crossing store
+       stream`_). It prints ``loads_per_cycle``, ``drains_per_cycle``, ``load_hit_cycles`` and the power window,
+       and fails the run when a figure misses its limit or a cycle of the window lacks part of the peak (see
+       `Power window`_)
    * - ``test=shift``
      - ``clk`` at 2.5 ns, ``scan_mode`` and ``scan_enable`` high for 2,400 test edges, each chain's ``scan_in`` bit
        set before its group's edges, alternating from pulse to pulse in the first 400 edges (activity for the shift
@@ -167,8 +168,8 @@ power sweep and the last iteration follow it.
      - every burst of both sweeps, and the last iteration's burst without its first load, which misses
      - 1.000
    * - ``drains_per_cycle``
-     - each sweep's probes from the last one that saw no store drained to the first one that saw the whole backlog.
-       The figure is the lower of the two sweeps' rates, and both read 1.000
+     - each sweep's probes from the last one that saw no store drained to the first one that saw the whole backlog,
+       and the crossing store stream. The figure is the lowest of the three rates, and all read 1.000
      - 1.000
    * - ``load_hit_cycles``
      - every load of the run that answers on its first pass
@@ -192,6 +193,26 @@ drain, a fill beat and forwarded lanes in S3 in each of the 14 cycles, fill word
 within the window, and both tag macros read in every cycle. For the wide backlog a second copy printed the bank
 write enables of every drain. It showed 14 drains in the 14 cycles, six into banks 5 to 7 and eight into banks 0
 to 2. The power and IR runs were not repeated on either window.
+
+Crossing store stream
+---------------------
+
+A line-crossing store takes two store-queue entries and must free both in one drain (Hondarribia-LSU interface,
+section Commits). The sweeps above cannot show a store whose entries drain in two cycles from one particular entry,
+because their crossing stores need not start at every entry. The workload run therefore ends with two streams of
+16-byte crossing stores between two resident dirty lines:
+
+- Eight stores are sent uncommitted, which fills all 16 entries.
+- Commits then go out one a cycle in order, and 18 more stores are offered one a cycle. Each drain frees two
+  entries and the next store takes them, so the queue stays full and every store after the first must be accepted
+  in the cycle after the one before.
+- The second stream starts behind one single-entry store, so its pairs start at the odd entries where the first
+  stream's start at the even ones, and every entry starts a pair in one of them.
+
+A pair that drained one entry at a time would leave one entry free for a cycle, and ``req_ready`` would be low in
+that cycle. The run fails on any such cycle, and the stream's rate (stores accepted over cycles, after the first
+store of each stream) joins ``drains_per_cycle``. Both lines are read back afterwards against the golden memory.
+On the RTL the 34 stores after the first of each stream went in with no gap (1.000).
 
 Bank clusters
 -------------
@@ -541,14 +562,14 @@ Mutants
 -------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. On the current RTL with
-``SQ_ENTRIES`` = 16 the bench catches 29 of 30 and 18 of 20, two more in control logic being proved equivalent
-(``signoff run signoff/lsu.toml --only design,bench,coverage,mutants -j 8`` on 9bfa6e4). The survivors are 29
-(``lsu_store_lanes.sv``, the compare ``head_offset[5:4] == 2'(c)`` stuck at 1 in the drain mask), 97
-(``lsu_store_queue.sv``, the allocation condition ``first_vector[e] || second_vector[e]`` stuck at 1 where it
-loads ``pair``) and 105 (``lsu_miss.sv``, ``~written[f][k]`` stuck at 1 in the bank write request). Mutant 97 is
-new in this draw and has not been examined yet. On earlier RTL and bench the draw caught 29 of 30 and 19 of 20, and
-before the shift stagger checks 28 of 30 and 18 of 20, leaving both phase-counter mutants (9 and 110), which the
-shift run now catches. The two older survivors were examined and have no honest test at the ports:
+``SQ_ENTRIES`` = 16 the bench catches 29 of 30 and 19 of 20, two more in control logic (96 and 103) being proved
+equivalent (``signoff run signoff/lsu.toml --only design,bench,mutants -j 8`` on 30594e1, 320 s for the mutants).
+The survivors are 29 (``lsu_store_lanes.sv``, the compare ``head_offset[5:4] == 2'(c)`` stuck at 1 in the drain
+mask) and 105 (``lsu_miss.sv``, ``~written[f][k]`` stuck at 1 in the bank write request). The same draw on 9bfa6e4
+caught 18 of 20 in control logic and also left 97, which the crossing store stream now catches (see below). On
+earlier RTL and bench the draw caught 29 of 30 and 19 of 20, and before the shift stagger checks 28 of 30 and 18 of
+20, leaving both phase-counter mutants (9 and 110), which the shift run now catches. The two survivors were
+examined and have no honest test at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -586,6 +607,25 @@ line's set and way, with its beat's data and a full mask, and that no fill word 
 RTL it passes, with 514 fills. On a copy with the mutant at word 6 of buffer 0 it fails with 988 fill invariant
 errors, one for each repeated write of that word by the 303 fills of buffer 0, and no other error (run
 ``bank-writes-mutant-105``). This mutant also stays a survivor of sign-off's draw.
+
+Mutant 97 is the allocation condition ``first_vector[e] || second_vector[e]`` of ``lsu_store_queue.sv`` stuck at 1
+where it loads ``pair``. In the mutated netlist it acts on entry 8 alone, whose ``pair`` bit is then loaded with
+``first_vector[8] & allocate_cross`` in every cycle. The bit is set only in the cycle after a crossing store is
+allocated with its first half in entry 8, and clear from then on. That store then drains as two single-entry stores,
+entry 8 in one cycle and entry 9 in the next or later. The data does not change. Entry 8 writes only the top of its
+line (banks 6 and 7), entry 9 holds offset 0 and the banks of the second line, and until it drains it forwards its
+bytes to later loads, so the bytes that loads, evictions and later read-backs see are the same as on the RTL.
+Only the store-queue room shows it. Entry 8 frees one cycle before entry 9, so with the queue full ``req_ready``
+stays low for one cycle more.
+
+In the workload run of the earlier bench no crossing store took entry 8 for its first half (a copy with the
+allocations printed showed none), so its sweeps could not see the mutant. We reproduced the mutant on a copy of
+the repository outside it, with ``pair[8]`` loaded from ``first_vector[8] & allocate_cross`` also in the cycles
+that do not allocate entry 8, built with the sign-off bench's Verilator options. With
+the earlier bench all twelve runs passed, as in the draw. With the crossing store stream the workload run failed
+with ``req_ready low for 1 cycles before store 3`` and again before store 11 of the first stream (the pair in entries
+8 and 9 comes round every eight stores), and ``drains_per_cycle 0.944``. The other eleven runs passed. The copy was
+deleted afterwards.
 
 Draws on older RTL also left a register-port mutant (a new request no longer waits for the returned acknowledge to be
 low, which the shortest legal ``rst_reg_n`` pulse hides at 850 MHz against 100 MHz) and a store-queue mutant (the
