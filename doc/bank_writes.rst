@@ -232,15 +232,15 @@ check error, a time-out, a non-zero exit, or a last line other than the pass lin
 Mutants
 -------
 
-The sign-off mutation check leaves two survivors in the bank writes (mutants 28 and 105 in Hondarribia-LSU
-verification, section Mutants). ``make bank-write-test-mutant MUTANT=28`` or ``MUTANT=105`` makes the same
-change at source level in a copy of the RTL (``build/bank_writes/mutant_28`` or ``mutant_105``) and runs the
-test on it. The target passes when the check named for the mutant fails the run. That is the drain invariant for 28
+The sign-off mutation check leaves two survivors in the bank writes (mutants 29 and 105 in Hondarribia-LSU
+verification, section Mutants). ``make bank-write-test-mutant MUTANT=29`` or ``MUTANT=105`` makes the same
+change at source level in a copy of the RTL (``build/bank_writes/mutant_29`` or ``mutant_105``) and runs the
+test on it. The target passes when the check named for the mutant fails the run. That is the drain invariant for 29
 and the fill invariant for 105.
 
-In the netlist, mutant 28 holds the compare ``head_offset[5:4] == 2'(c)`` at 1 where it selects the upper
+In the netlist, mutant 29 holds the compare ``head_offset[5:4] == 2'(c)`` at 1 where it selects the upper
 lanes, for chunk 1 of the odd half and lane 8 only. It sets lane 8 of bank 3's mask when the store uses lane
-8 as an upper lane (``offset[3:0]`` at most 8) and starts in chunk 0, 2 or 3. Run ``bank-writes-mutant-28``
+8 as an upper lane (``offset[3:0]`` at most 8) and starts in chunk 0, 2 or 3. Run ``bank-writes-mutant-29``
 reports 6,084 drain invariant errors. Of these, 5,508 come from the store passes, one for each of the 324
 such shapes in each of the 17 passes, and 576 from the fill rounds, in which six of the eight stores have
 such a shape (offsets 0, 32 and 48 of the first line, 8, 40 and 56 of the second) in each of the 96 rounds.

@@ -7,20 +7,7 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-The block is signed off for release 1.2. Run ``release-1.2`` is one clean build with ``make signoff`` at commit
-669b428 (Hondarribia-LSU run record, Release 1.2). It rebuilt release 1.1 from synthesis, signed it off again, made
-release 1.2's metal-only change on its final database, and signed that off on its own configuration. The ``signoff
-run`` of 1.2 gave SIGNOFF PASS: it holds the base layers, placement, pins and clock tree to release 1.1's database,
-passes routing, DRC, LVS, setup and hold in every mode and corner, electrical, the clock, IR and power checks,
-proves the final netlist equal to the RTL and to the netlist synthesized from the patched RTL, and the project's
-skew script reads 66.3 ps of core-clock skew at SS. ``signoff run --release`` on that database gave SIGNOFF PASS, 30 checks passed with the record of ``runs/signoff.csv``.
-``make views`` builds every view below from the change's database: GDS, abstract, netlist, SPEF, SDC, scan
-definition, IR reports, the spare-cell list, and the timing models of ``func`` and ``shift`` at SS and FF, whose
-port arcs came within 2 ps of the database's timing on all 132 arcs compared (``make views`` on the database of ``release-1.2``, all seven steps passed). Release 1.1 (run
-``release-1.1``, commit 9fee852) stays available with ``make views VIEW_RELEASE=1.1``. It differs from release 1.0
-(run ``release-pass``, commit 3b1216f) by its spare cells, two clock-tree steps and the ECO's routing, each start
-in a process of its own. The floorplan, pins and chains of all three releases are those of 1.0.
-Figures that name an earlier run come from a pass with the same floorplan, and the open items are listed at the end.
+@@INTSTATUS@@
 
 Floorplan
 ---------
@@ -31,7 +18,7 @@ the centre. The two tag macros stand side by side at the centre of the south edg
 takes the full height of the core, and a strip over each cluster holds the logic of its banks. The reasons and the
 derived areas and tracks are in Hondarribia-LSU floorplan, sections Bank clusters and Regions.
 
-.. list-table:: Macros as placed (run ``release-1.1``)
+.. list-table:: Macros as placed (run ``release-1.3``)
    :header-rows: 1
    :widths: 34 30 16 20
 

@@ -587,17 +587,17 @@ examined and have no honest test at the ports:
        request left six cycles late), and every run still passed. The interface fixes neither when a fill
        completes nor when the next request leaves, only the 100-cycle miss bound, so no port-level rule tells the
        two apart.
-   * - ``lsu_store_lanes`` (mutant 28, in the expression of survivor 29): in the synthesized netlist, the compare of the start chunk with chunk 1
+   * - ``lsu_store_lanes`` (mutant 29): in the synthesized netlist, the compare of the start chunk with chunk 1
        held at 1 where it selects the upper lanes, in the odd half for lane 8 only
      - The mutant sets lane 8 of bank 3's drain mask in drains that start in chunk 0, 2 or 3 with lane 8 as an
        upper lane, and bank 3 is never written in those drains. The data banks take a drain mask only with its
        bank's write, so no bank content and no port changes.
 
-The bank write test (Hondarribia-LSU bank write test) settles mutant 28 as far as its shape argument goes. It drives
+The bank write test (Hondarribia-LSU bank write test) settles mutant 29 as far as its shape argument goes. It drives
 all 1,024 store shapes (64 offsets, sizes 1 to 16) from each of the 16 head entries and checks in every drain that
 exactly the banks with a non-zero mask are written. On the RTL it passes (run ``bank-writes``). On a copy with the
 mutant it fails with 5,508 drain invariant errors in the store passes, 576 more from the stores of its fill rounds,
-and no content, read-back or fill error (run ``bank-writes-mutant-28``). The mutant stays a survivor of sign-off's
+and no content, read-back or fill error (run ``bank-writes-mutant-29``). The mutant stays a survivor of sign-off's
 draw, whose benches see only the ports.
 
 The same test catches mutant 105. Its fill part sends misses that keep both fill buffers busy, evicts dirty

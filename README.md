@@ -54,8 +54,8 @@ of runs/measure-hold.rst.
 | the flow SDC's test controls against the mean clock arrival | af1c430 |
 | the clock tree: the register-port clock mux never moves onto the group gate's own output | a29b683 |
 | `make signoff` and `make views` judge the flow's final database; release 1.2's make files move to `eco/`; the chain check leaves out the two asynchronously cleared flops | e75b6d7 |
-| the bench's sweep of register transfers against core resets, its `reg_rdata` and held-acknowledge checks | ba81e66, f4576c7, @@BENCH2@@ |
-| the power window of the workload run and its per-cycle check | 8931a83, @@WL2@@ |
+| the bench's sweep of register transfers against core resets, its `reg_rdata` and held-acknowledge checks | ba81e66, f4576c7, 9bfa6e4 |
+| the power window of the workload run, its per-cycle check and three-word drains; a line-crossing store stream behind a full queue (catches mutant 97) | 8931a83, a73474e, 30594e1 |
 | the interface's eight clarifications | 9b87a13 |
 
 Release 1.2
