@@ -7,7 +7,17 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-@@INTSTATUS@@
+Release 1.3 is laid out again from sources that carry release 1.2's function and mend the register port across a
+core reset. Its build, run ``release-1.3`` (Hondarribia-LSU run record, Release 1.3), is not signed off: the ``signoff
+run`` passed 27 checks, among them routing, DRC, LVS, setup in every mode and corner, electrical, clocks, IR, power,
+crossings, equivalence with the synthesized netlist and the RTL comparison, and failed ``slack`` on hold at FF,
+-2.8 ps on six endpoints from ``req_addr[6]`` into the load queue's address registers. The project's skew script
+reads 66.0 ps of core-clock skew at SS. ``make views`` built every view below from that database, and the timing
+models' port arcs came within 2 ps of the database's timing on all 132 arcs compared. The last signed-off release
+is 1.2 (run ``release-1.2``, commit 669b428), a metal-only change on release 1.1's database, with the register-port
+erratum listed under `Register port`_. Its procedure runs at commit 1607712. The floorplan, pins and outline of
+every release are those of 1.0, and figures that name an earlier run come from a pass with the same floorplan.
+The open items are listed at the end.
 
 Floorplan
 ---------
@@ -209,8 +219,8 @@ Clocks and resets
 
 Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in every mode. ``clk`` enters at the west edge and
 reaches every register through the four shift-group gates, whose enables are all high outside shift. The timing
-models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 475.1
-to 541.4 ps at SS and 278.6 to 322.8 ps at FF over every ``clk`` sink, without derates (run ``release-1.1``).
+models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 472.2
+to 538.2 ps at SS and 277.3 to 307.6 ps at FF over every ``clk`` sink, without derates (run ``release-1.3``).
 
 Each reset enters through a two-flop synchronizer on its own clock, and is asserted and released with that clock
 running. The two resets are independent, and their order is free.
@@ -301,7 +311,7 @@ Every stage inverts through QN. Position 0 of a chain takes ``scan_in``, a flop 
 inverse of the bit applied, and a chain of odd length inverts from ``scan_in`` to ``scan_out``. The chains of run
 ``release-1.3`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
 ``scripts/check_chains.py`` traced each of them through the placed database of that run, from its scan input
-through every link to its scan output. It found all 8,582 scan flops in the chains, lengths that differ by at most
+through every link to its scan output. It found all 8,584 scan flops in the chains, lengths that differ by at most
 0.19% and each chain inside its group. The two phase-counter flops and the 57 spare flops are in no chain.
 
 The two stages of the register port's acknowledge synchronizer are in no chain either, because they have an
@@ -316,14 +326,14 @@ Chain  Scan input        Scan output        Group  Length  Inverting
 0      ``scan_in[0]``    ``scan_out[0]``    0      536     no
 1      ``scan_in[1]``    ``scan_out[1]``    0      536     no
 2      ``scan_in[2]``    ``scan_out[2]``    0      536     no
-3      ``scan_in[3]``    ``scan_out[3]``    0      536     no
+3      ``scan_in[3]``    ``scan_out[3]``    0      537     yes
 4      ``scan_in[4]``    ``scan_out[4]``    1      536     no
 5      ``scan_in[5]``    ``scan_out[5]``    1      537     yes
 6      ``scan_in[6]``    ``scan_out[6]``    1      536     no
 7      ``scan_in[7]``    ``scan_out[7]``    1      537     yes
 8      ``scan_in[8]``    ``scan_out[8]``    2      536     no
 9      ``scan_in[9]``    ``scan_out[9]``    2      537     yes
-10     ``scan_in[10]``   ``scan_out[10]``   2      536     no
+10     ``scan_in[10]``   ``scan_out[10]``   2      537     yes
 11     ``scan_in[11]``   ``scan_out[11]``   2      537     yes
 12     ``scan_in[12]``   ``scan_out[12]``   3      536     no
 13     ``scan_in[13]``   ``scan_out[13]``   3      537     yes
@@ -598,8 +608,7 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (runs ``release-1.1`` and
-``release-1.2``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.3``):
 
 .. list-table::
    :header-rows: 1
@@ -607,33 +616,28 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
 
    * - Item
      - Release
+   * - hold at FF
+     - -2.8 ps in capture and shift and -2.5 ps in func on up to six endpoints, ``req_addr[6]`` into
+       ``u_load_queue.addr[*][6]``. The ECO's hold buffers judged them at +1.9 ps on the placement estimate of the
+       new nets. A hold buffer in front of each endpoint on the routed database has not been run
    * - crossings
      - the floorplan check's count of nets across the clusters' inner edges stays over its plan
        (``signoff/pending``)
    * - setup margin
-     - +2.4 ps at SS (1.0: +9.1 ps), set by the ECO's threshold swaps at their 2 ps margin; the twenty worst
-       endpoints are limited by clock skew (`Timing margin`_)
-   * - router's report
-     - closed: the 9 violations that release 1.0's report kept were markers of a stopped route start, and every
-       routing stage of 1.1 and 1.2 ended with none
-   * - flow SDC at SS
-     - the flow's merged SDC times ``scan_mode`` and ``scan_enable`` with their earliest change at the fast
-       corner's mean arrival, so ``make measure`` reads hold -7.8 ps at SS on 1.1 and -102.3 ps on 1.2 where
-       sign-off's mode SDCs pass; the fix is written and held for the next change of the base layers
-       (Hondarribia-LSU run record, Hold at SS in the flow's merged constraints). The hand-off views use the mode
-       SDCs
-   * - release 1.2
-     - closed: signed off on its own configuration and with ``--release`` in run ``release-1.2``, a clean build
-   * - erratum of 1.1
-     - with a way disabled and CONTROL bit 2 set, loads can stall without end (`Register port`_); fixed in 1.2
+     - +7.3 ps at SS (1.2: +2.4 ps)
+   * - flow SDC
+     - closed: the merged SDC takes the test controls' earliest change from the mean clock arrival, and ``make
+       measure`` reads hold +7.3 ps at SS. At FF it reads -3.1 ps on the endpoints of the hold miss above
+   * - errata of 1.0 to 1.2
+     - the register port across a core reset, fixed in 1.3, and the livelock of 1.0 and 1.1, fixed in 1.2
+       (`Register port`_)
    * - test exclusion
-     - the CROSSING flop and its decode are not scanned (Hondarribia-LSU specification, section Test modes and
-       clock gating)
+     - the two stages of the acknowledge synchronizer are not scanned (Hondarribia-LSU specification, section Test
+       modes and clock gating)
 
 For integration this means:
 
-* The GDS of ``release-1.1`` and of ``release-1.2`` is clean in the sign-off routing, DRC and LVS checks; DRC ran on 40 of the die's 196
-  windows.
+* The GDS of ``release-1.3`` is clean in the sign-off routing, DRC and LVS checks.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
 * The timing models are true to the release's database. Their port arcs are the ones to budget against.
 * A logic fix after the base layers can use the spare cells (`Spare cells`_) by a metal-only change.

@@ -56,9 +56,10 @@ Runs
      - the floorplan's macro step stopped on ``STA-0562``: the scan swap had replaced the reset synchronizer's
        flops, and the written SDC kept the bound with an empty ``-from``. The bound is now given from ``clk``
        (ef8d4b2)
-   * - ``release-1.3`` (@@COMMIT@@)
+   * - ``release-1.3`` (6b11dca)
      - the release build
-     - @@RESULT@@
+     - every stage from synthesis for the revised sources; ``signoff run`` 27 passed, ``slack`` failed on hold at
+       FF (-2.8 ps, six endpoints); the project's seven steps of ``make signoff`` and ``make views`` passed
 
 The late group 0
 ----------------
@@ -84,4 +85,98 @@ ps at FF::
     [INFO FLW-0915] Register-port clock mux input moved up 2 of 2 levels, to clknet_0_u_test_clock.group_clock\[0\], its flops from 605.0 / 372.5 ps to about 520.8 / 314.7 ps at SS / FF.
     [INFO FLW-0911] Balancing pass 5: 44 delay buffers added, 3 removed, skew 46.2 ps at SS (509.3 to 555.5 ps) and 30.2 ps at FF (310.8 to 341.0 ps).
 
-@@RELEASE@@
+Release run (release-1.3)
+-------------------------
+
+``release-1.3`` ran in one clone, first made at af1c430 for ``r13-mux`` and moved forward for each later start. The
+RTL change of 262fe1f and the SDC change of ef8d4b2 changed the synthesis stage's input hash, so ``make final`` ran
+every stage from synthesis for the sources of ef8d4b2. The clone was then moved to 6b11dca, which changes only the
+bench, documents and a comment of ``signoff/power_func.toml``, and ``make signoff`` found every flow stamp unchanged
+and ran its eight steps. Eight threads throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``release-1.2``
+     - ``release-1.3``
+   * - synthesized cells, cells at the end
+     - 43,839 (1.1's netlist), 54,100 and 627 spares and ties
+     - 43,702, 53,551
+   * - tree skew on the estimate, SS and FF
+     - 42.2, 31.9 ps
+     - 46.2, 30.2 ps
+   * - global route
+     - 565,403 µm, no overflow
+     - 551,024 µm, no overflow
+   * - detailed route
+     - 113.9 min, 0 violations
+     - 95.4 min, 24,813 after the first pass, 0 at the end
+   * - routed timing on the ECO's view, SS
+     - setup -43.6 ps, hold -73.5 ps
+     - setup +7.2 ps, hold -9.5 ps
+   * - ECO hold buffers, nets rerouted
+     - 149, 153
+     - 13, 11; the first start stopped on DRT-1231, the second ended at 0 violations (31.6 min)
+   * - setup SS, hold FF and SS (sign-off)
+     - +2.4, +1.9, +10.2 ps
+     - +7.3, -2.8, +6.9 ps
+   * - skew SS and FF (skew script, extracted)
+     - 66.3, 44.2 ps
+     - 66.0, 30.4 ps
+   * - functional peak, IR VDD and VSS
+     - 51.3 mW, 1.422%, 1.237%
+     - 58.3 mW, 1.559%, 1.255%
+   * - shift peak, IR VDD and VSS
+     - 11.10 mW, 0.266%, 0.257%
+     - 10.79 mW, 0.267%, 0.270%
+   * - SLVT, hold-buffer area
+     - 7.8%, 6.35%
+     - 7.9%, 5.88%
+
+``make signoff``'s steps::
+
+    pass  chains-final
+    pass  spares-final
+    pass  reset-sim-synth
+    pass  reset-sim
+    pass  scan-sim
+    pass  measure
+    pass  signoff-shift-peak
+    FAIL  signoff-run
+
+and the sign-off run ended::
+
+    FAIL  slack        51 of 54 items passed, 1151 s
+            fail hold/func/FF: -0.002498 ns (at least 0), req_addr[6] to u_load_queue.addr[2][6]$_DFFE_PP_/D; 2 of 18698 endpoints miss, by 0.00283 ns in all
+            fail hold/capture/FF: -0.002817 ns (at least 0), req_addr[6] to u_load_queue.addr[2][6]$_DFFE_PP_/D; 6 of 18721 endpoints miss, by 0.003771 ns in all
+            fail hold/shift/FF: -0.002817 ns (at least 0), req_addr[6] to u_load_queue.addr[2][6]$_DFFE_PP_/D; 6 of 17223 endpoints miss, by 0.003771 ns in all
+    SIGNOFF FAIL lsu-func (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Equivalence proved 291 outputs, 8,611 registers and 1,380 macro inputs against the synthesized netlist, crossings
+passed 10 of 10 items with 23 crossings, coverage read 920 of 920 lines and 341 of 341 branches, and mutants 29 of 30
+and 19 of 20 (survivors 29 and 105). ``make views`` passed all seven steps, with 132 model arcs within 2 ps.
+
+The hold miss
+~~~~~~~~~~~~~
+
+The failing endpoints are the load queue's address bit 6 registers, fed from ``req_addr[6]``. The ECO's swaps found
+no cell left on these paths (``FLW-0926``), and its second run put hold buffers in front of them, judged on the
+placement estimate of the new nets::
+
+    [INFO FLW-0921] ECO hold_buffers, fast: setup 324.2 ps (TNS 0.0 ns), hold 1.9 ps (TNS 0.0 ns)
+
+On the routed and extracted database they read -2.5 to -2.8 ps in sign-off and -3.1 ps in ``make measure``'s own
+timing of the merged constraints at FF. A hold buffer in front of each failing endpoint on the routed database, as
+a scripted stage with its own route start, is the fix. It was not run in this build, and the miss stands in
+``signoff/pending``.
+
+Not run
+-------
+
+- ``signoff run --release``, which needs SIGNOFF PASS.
+- The ECO for the hold miss above.
+- ``make timing-record TIMING_RUN=release-1.3``.
+- The protocol models, the metal trial on the new database, and the seed sweeps of the random runs.
+

@@ -90,3 +90,7 @@ release-1.1-repeat,release-1.1.rst,"make signoff at 19808be in a clean clone on 
 cross-forward-first,release-1.2.rst,"make cross-forward and signoff run signoff/lsu_cross_forward.toml on release-1.1-repeat's final database: first change file (cluster 0 emptied), 68 pins, 19 new nets, detailed route 33.8 min, finish, whole signoff run with [frozen]; the spare check with the change file then read 29.3 um of reach",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",-,"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 48 nets rerouted; SIGNOFF PASS",8074
 cross-forward,release-1.2.rst,"make cross-forward and make signoff-1-2 on release-1.1-repeat's final database: second change file (one gate a pair from clusters 0, 4, 1, 5, 2, 6), 64 pins, 19 new nets, detailed route 43.2 min, finish, whole signoff run with [frozen], shift peak, scan and reset simulations, measure, capture and spare checks",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",-,"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 56 nets rerouted; SIGNOFF PASS; --release SIGNOFF PASS (30, record 22/22)",8074
 release-1.2,release-1.2.rst,"one clean build with make signoff (started at 8fa35ee, restarted after the flow at 669b428 with the flow inputs unchanged): release 1.1 rebuilt to the figure and signed off, the change with the drain hold (73 pins, 22 new nets, detailed route 35.4 min), whole signoff run with [frozen], shift peak, scan and reset simulations, measure, capture, chain and spare checks",16,54727,+2.4 (func SS extracted),0.0,"+1.9 (met in every mode and corner)",0 (global route),"router 0; sign-off routing, DRC and LVS pass; frozen: 0 cells changed, 60 nets rerouted; SIGNOFF PASS; --release SIGNOFF PASS (30, record 22/22)",8074
+r13-mux,release-1.3.rst,"make final at af1c430: the sources with release 1.2's function, the first register-port mend and the flow SDC fix; the clock tree's balancing ended at 84.4 ps of skew at SS on the estimate (the mux on group 0's gate output); stopped at the start of detailed routing",16,53538,-,-,-,0 (global route),not run,-
+r13-review,release-1.3.rst,"make final at a29b683 with the clock-tree fix; stopped in the tree stage when review row G5 required an RTL change",16,-,-,-,-,not run,not run,-
+r13-sdc,release-1.3.rst,"make final at 262fe1f with the revised register port; the floorplan's macro step stopped on STA-0562 (the clear's bound by cell name lost in the written SDC)",16,-,-,-,-,not run,not run,-
+release-1.3,release-1.3.rst,"make final (every stage from synthesis for ef8d4b2's sources) and make signoff at 6b11dca: tree skew 46.2/30.2 ps on the estimate, 13 ECO hold buffers, sign-off 27 passed and slack failed on hold at FF; the project's seven steps and make views passed",16,53551,+7.3 (func SS extracted),0.0,"-2.8 (FF capture and shift, 6 endpoints; -2.5 func, 2)",0 (global route),"detailed route 0; ECO route: DRT-1231 in the first start, 0 in the second; sign-off routing, DRC and LVS pass; SIGNOFF FAIL (slack)",7987

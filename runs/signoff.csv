@@ -44,18 +44,18 @@ lsu-func,bench_load_hit_cycles,4
 lsu-func,bench_loads_per_cycle,1
 lsu-func,bench_shift_end_ns,1417.5
 lsu-func,bench_shift_start_ns,417.5
-lsu-func,bench_workload_end_ns,6680.86
-lsu-func,bench_workload_start_ns,6650.28
-lsu-func,cell_area_um2,8074.11
+lsu-func,bench_workload_end_ns,12956.6
+lsu-func,bench_workload_start_ns,12940.1
+lsu-func,cell_area_um2,7987.26
 lsu-func,core_area_um2,16620.8
 lsu-func,die_area_um2,17353.8
-lsu-func,excepted_endpoints,70
-lsu-func,exceptions,12
-lsu-func,hold_slack_ns,0.001928
-lsu-func,max_delays_ns,13.676
+lsu-func,excepted_endpoints,74
+lsu-func,exceptions,13
+lsu-func,hold_slack_ns,-0.002817
+lsu-func,max_delays_ns,14.176
 lsu-func,period_ns,1.176
-lsu-func,power_mw,51.3024
-lsu-func,setup_slack_ns,0.002425
-lsu-func,synth_cells,43839
-lsu-func,timed_endpoints,55562
-lsu-func,wire_length_um,467958
+lsu-func,power_mw,58.3239
+lsu-func,setup_slack_ns,0.007271
+lsu-func,synth_cells,43702
+lsu-func,timed_endpoints,55540
+lsu-func,wire_length_um,453842

@@ -16,7 +16,14 @@ side at the centre of that edge. Each cluster's lane select and forward merge ar
 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
 review.
 
-@@STATUS@@
+The block is **not signed off** as release 1.3. Run `release-1.3`, `make final` and `make signoff` in a clone at
+commit 6b11dca (runs/release-1.3.rst), laid the block out again from synthesis. Its `signoff run` passed 27 checks
+and failed one, `slack`: hold at FF misses by 2.8 ps on 6 endpoints in capture and shift and by 2.5 ps on 2 in
+func, all on paths from `req_addr[6]` into the load queue's address registers (`signoff/pending`). Every other
+check passed, and so did the project's own seven scripts of `make signoff`. The ECO on the routed database that
+would fix those endpoints was not run, and `signoff run --release` was not run. Release 1.2 (run `release-1.2`,
+commit 669b428) stays the last signed-off release, with the register-port errata of doc/integration.rst, section
+Register port.
 
 The block carries 57 clusters of spare cells for metal-only changes. The flow places and routes with the
 clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics
@@ -26,7 +33,9 @@ each endpoint that the swaps leave under 2 ps and routes only the nets it change
 process of its own. `make views` builds the hand-off views from the final database; doc/integration.rst has the
 integration notes.
 
-@@OPEN@@
+What is open: the hold miss above; the floorplan check's count of nets across the clusters' inner edges
+(`signoff/pending`); and `make measure`'s own timing of the flow's merged constraints, which reads hold -3.1 ps at
+FF on the same endpoints. With the merged SDC's fix its hold at SS reads +7.3 ps (runs/release-1.3.rst).
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, again to clock the macros' gates from their shift groups (doc/specification.rst), and for release 1.3.
@@ -44,7 +53,20 @@ a window that holds a line-crossing 16-byte load, forwarding, a store drain and 
 The flow's merged SDC takes the earliest change of `scan_mode` and `scan_enable` from the mean clock arrival, the fix
 of runs/measure-hold.rst.
 
-@@REL13@@
+Release 1.3 figures come from run `release-1.3`, with release 1.2's beside them:
+
+| figure | release 1.2 (`release-1.2`) | release 1.3 (`release-1.3`) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks with frozen; `--release` 30 | SIGNOFF FAIL, 27 passed, `slack` failed (hold at FF); `--release` not run |
+| setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +7.3, -2.8, +6.9 ps |
+| skew slow and fast, extracted | 66.3, 44.2 ps | 66.0, 30.4 ps |
+| functional peak power, IR drop VDD and VSS | 51.3 mW, 1.422%, 1.237% (a lighter window) | 58.3 mW, 1.559%, 1.255% |
+| shift peak power, IR drop VDD and VSS | 11.10 mW, 0.266%, 0.257% | 10.79 mW, 0.267%, 0.270% |
+| SLVT, hold buffers | 7.8%, 6.35% | 7.9%, 5.88% |
+| ECO hold buffers, detailed route | 149, 113.9 min | 13, 95.4 min, both ending at 0 violations |
+| staggered shift simulation, reset simulations | pass | pass, 4,292 shift edges |
+| spares, worst reach | 548 unused, 19.1 um | 570, 15.1 um |
+
 
 | change since 1.2 | commits |
 |---|---|
@@ -99,39 +121,38 @@ Hand-off views).
 Targets
 -------
 
-Figures name the run that made them. `release-1.2` is one clean build with `make signoff` at commit 669b428: release
-1.1's flow from synthesis, its sign-off, release 1.2's metal-only change, the whole `signoff run` on
-`signoff/lsu_cross_forward.toml` (recorded in runs/signoff.csv), the shift-peak run and the project's scripts on the
-change's database (runs/release-1.2.rst). Release 1.1's figure from run `release-1.1` (runs/release-1.1.rst) stands
-in parentheses where 1.2 changed it. runs/runs.csv has every run, release 1.0's `release-pass` among them.
+Figures name the run that made them. `release-1.3` is `make final` and `make signoff` at commit 6b11dca in one
+clone, with every stage from synthesis run for that commit's sources (runs/release-1.3.rst), and `make views` on its
+final database. Release 1.2's figure from run `release-1.2` stands in parentheses where 1.3 changed it. runs/runs.csv
+has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.2 |
-| store drains per cycle while committed stores wait | at least 1.0 | 1.000 | release-1.2 |
-| load hit latency from the registered request | at most 5 cycles | 4 | release-1.2 |
-| bench coverage, lines and branches | 90% | 100% (905 lines) and 100% (333 branches), one reasoned exclusion (1.1: 899 and 329) | release-1.2 |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.2 |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved, 8,608 registers (1.1: 8,607) | release-1.2 |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 8,660 registers on random runs | release-1.2 |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 44,698 at detailed placement with `SQ_ENTRIES` = 16 (spares included), 54,100 at the end with 570 spares and 57 ties apart | release-1.2 |
-| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 548 unused after the change, 1.00%, within 19.1 um (1.1: 570, 1.04%, 15.4 um) | release-1.2 |
-| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.2 |
-| global route | no overflow | none | release-1.2 |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +2.4 ps at SS | release-1.2 |
-| hold, three modes, SS and FF, extracted | slack at least 0 | met, +1.9 ps at FF, +10.2 ps at SS | release-1.2 |
-| slew and capacitance | within the library limits | pass | release-1.2 |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.422% VDD, 1.237% VSS at the peak on 51.3 mW, at the tag macros | release-1.2 |
-| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.266% VDD, 0.257% VSS at the peak on 11.10 mW | release-1.2 |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; the router's report ended at 0 in every routing stage and in the change's routing | release-1.2 |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 31.5 ps at SS, clock-pin slew 53.6 ps at TT | release-1.2 |
-| SLVT share of cells | at most 35% | 7.8% | release-1.2 |
-| hold buffers | under 8% of cell area | 6.35% | release-1.2 |
-| core-clock skew over every `clk` sink | within 80 ps | 66.3 ps slow, 44.2 ps fast, extracted | release-1.2 |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group, spare flops in none; the CROSSING flop is an unscanned test exclusion | release-1.2 |
-| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.2 |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.2 |
-| metal-only change on the release's database | frozen base layers, clean routing, equivalence | no cell added, removed, resized or moved, base layers, clock tree and M8/M9 unchanged, 60 nets rerouted with 0 router violations, DRC and LVS pass, equivalent to the netlist synthesized from the patched RTL | release-1.2 |
+| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.3 |
+| store drains per cycle while committed stores wait, line-crossing pairs included | at least 1.0 | 1.000 | release-1.3 |
+| load hit latency from the registered request | at most 5 cycles | 4 | release-1.3 |
+| bench coverage, lines and branches | 90% | 100% (920 lines) and 100% (341 branches), one reasoned exclusion (1.2: 905 and 333) | release-1.3 |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.3 |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved, 8,611 registers, 291 outputs, 1,380 macro inputs | release-1.3 |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,496 compare points on random runs | release-1.3 |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,702 synthesized, 53,551 at the end with 570 spares (1.2: 54,100) | release-1.3 |
+| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 570 unused, 1.06%, within 15.2 um (1.2: 548, 19.1 um) | release-1.3 |
+| starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.3 |
+| global route | no overflow | none, 551,024 um | release-1.3 |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +7.3 ps at SS (1.2: +2.4) | release-1.3 |
+| hold, three modes, SS and FF, extracted | slack at least 0 | **missed** at FF: -2.8 ps in capture and shift, -2.5 ps in func, `req_addr[6]` to the load queue (1.2: +1.9); met at SS, +6.9 ps | release-1.3 |
+| slew and capacitance | within the library limits | pass | release-1.3 |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.559% VDD at bank 7, 1.255% VSS at the peak on 58.3 mW, a window with all four streams in each of its 14 cycles (1.2: 1.422% on 51.3 mW, a lighter window) | release-1.3 |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.267% VDD, 0.270% VSS at the peak on 10.79 mW | release-1.3 |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; detailed route ended at 0 violations, the ECO's second route start at 0 | release-1.3 |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 34.6 ps at SS, clock-pin slew 43.6 ps at TT | release-1.3 |
+| SLVT share of cells | at most 35% | 7.9% | release-1.3 |
+| hold buffers | under 8% of cell area | 5.88% | release-1.3 |
+| core-clock skew over every `clk` sink | within 80 ps | 66.0 ps slow, 30.4 ps fast, extracted | release-1.3 |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group; spares, the phase counter and the acknowledge synchronizer's two stages in none | release-1.3 |
+| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.3 |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.3 |
+| hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, scan definition, IR reports | `make views`, 7 of 7 steps, 132 model arcs within 2 ps of the database | release-1.3 |
 
 Building and testing
 --------------------
