@@ -154,6 +154,9 @@ and the sign-off run ended::
             fail hold/shift/FF: -0.002817 ns (at least 0), req_addr[6] to u_load_queue.addr[2][6]$_DFFE_PP_/D; 6 of 17223 endpoints miss, by 0.003771 ns in all
     SIGNOFF FAIL lsu-func (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second ``signoff run`` on the same database, with the miss in ``signoff/pending``, ended
+``SIGNOFF OPEN lsu-func (not signed off): 28 passed; open: slack``.
+
 Equivalence proved 291 outputs, 8,611 registers and 1,380 macro inputs against the synthesized netlist, crossings
 passed 10 of 10 items with 23 crossings, coverage read 920 of 920 lines and 341 of 341 branches, and mutants 29 of 30
 and 19 of 20 (survivors 29 and 105). ``make views`` passed all seven steps, with 132 model arcs within 2 ps.

@@ -21,7 +21,8 @@ commit 6b11dca (runs/release-1.3.rst), laid the block out again from synthesis. 
 and failed one, `slack`: hold at FF misses by 2.8 ps on 6 endpoints in capture and shift and by 2.5 ps on 2 in
 func, all on paths from `req_addr[6]` into the load queue's address registers (`signoff/pending`). Every other
 check passed, and so did the project's own seven scripts of `make signoff`. The ECO on the routed database that
-would fix those endpoints was not run, and `signoff run --release` was not run. Release 1.2 (run `release-1.2`,
+would fix those endpoints was not run, and `signoff run --release` was not run. A second `signoff run` on the same
+database with the miss in `signoff/pending` gave SIGNOFF OPEN (28 passed, `slack` open). Release 1.2 (run `release-1.2`,
 commit 669b428) stays the last signed-off release, with the register-port errata of doc/integration.rst, section
 Register port.
 
