@@ -157,6 +157,20 @@ export ECO_ROUTE_END_ITERATION = 15
 export ECO_ROUTE_ATTEMPTS = 4
 export ECO_RIPUP_ROUNDS = 2
 
+# HOLD ECO
+# Rounds on the routed database after the ECO (flow/hold_eco.tcl), each on parasitics extracted from
+# the routed wires. Every endpoint under HOLD_ECO_ENDPOINT_SLACK ps at either corner is listed before
+# any edit and gets at least HOLD_ECO_MIN_BUFFERS of the ECO's hold buffers in front of its pin, and
+# more, HOLD_ECO_CHAIN at most, until it has HOLD_ECO_MARGIN ps on the placement estimate. In run
+# release-1.3 the ECO's estimate judged six loads of req_addr[6] at +4.7 to +9.1 ps that missed hold
+# at FF by up to 2.8 ps once routed. The changed nets are routed as in the ECO. After
+# HOLD_ECO_ROUNDS rounds that changed the database, one more round must find no endpoint under 0 ps.
+export HOLD_ECO_ENDPOINT_SLACK = 2
+export HOLD_ECO_MIN_BUFFERS = 1
+export HOLD_ECO_CHAIN = 6
+export HOLD_ECO_MARGIN = 4
+export HOLD_ECO_ROUNDS = 2
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 

@@ -28,6 +28,8 @@ cts_inputs := flow/cts_setup.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/p
 route_inputs := flow/fastroute.tcl flow/route_setup.tcl
 eco_inputs := flow/eco_extract.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_end.tcl \
   flow/eco_reroute.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+hold_eco_inputs := flow/hold_eco_extract.tcl flow/eco_common.tcl flow/hold_eco.tcl flow/hold_eco_route_end.tcl \
+  flow/hold_eco_reroute.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
@@ -55,7 +57,10 @@ $(FLOW_STAMPS)/detail_route.sha: $(FLOW_STAMPS)/route.sha FORCE
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/detail_route.sha FORCE
 	@$(call keep_if_changed,cat $< $(eco_inputs); $(call config_section,ECO))
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha FORCE
+$(FLOW_STAMPS)/hold_eco.sha: $(FLOW_STAMPS)/eco.sha FORCE
+	@$(call keep_if_changed,cat $< $(hold_eco_inputs); $(call config_section,HOLD ECO))
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/hold_eco.sha FORCE
 	@$(call keep_if_changed,cat $< $(finish_inputs); $(call config_section,FINISH))
 
 # STAGES
@@ -80,14 +85,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The ECO takes the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so finish reads
-# the repaired database under the flow's own name. Its first run swaps threshold flavours on the
-# extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds buffers for what is
-# left and routes the nets that they change (flow/eco_route.tcl). A route that must start again
-# leaves 5_4_eco_reroute.odb, and each further start (flow/eco_reroute.tcl) routes it in a new
-# OpenROAD process, six starts at most.
+# The ECO and the hold ECO take the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so
+# finish reads the repaired database under the flow's own name. The ECO's first run swaps threshold
+# flavours on the extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds
+# buffers for what is left and routes the nets that they change (flow/eco_route.tcl). A route that
+# must start again leaves 5_4_eco_reroute.odb, and each further start (flow/eco_reroute.tcl) routes
+# it in a new OpenROAD process, six starts at most. The ECO writes 5_4_eco_final.odb.
 ECO_REROUTE := $(FLOW_RESULTS)/5_4_eco_reroute.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_RESULTS)/5_4_eco_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_3_fillcell.spef \
 	  $(FLOW_RESULTS)/5_4_eco_route.odb $(FLOW_RESULTS)/5_4_eco_route.sdc $(ECO_REROUTE) $(basename $(ECO_REROUTE)).state
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
@@ -99,16 +104,42 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fillcell
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt || exit 1; \
 	  done; \
 	  [ ! -f $(ECO_REROUTE) ] || { echo "ECO route still not final after six starts"; exit 1; }; \
-	  cp $(FLOW_RESULTS)/5_4_eco_route.odb $@ && cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	  cp $(FLOW_RESULTS)/5_4_eco_route.odb $@ && cp $(FLOW_RESULTS)/5_4_eco_route.sdc $(FLOW_RESULTS)/5_4_eco_final.sdc; \
 	else \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $@ && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $@ && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_final.sdc; \
 	fi
+
+# The hold ECO (flow/hold_eco.tcl) runs in rounds, each on a fresh extraction of the routed
+# database (flow/hold_eco_extract.tcl), with further route starts as in the ECO
+# (flow/hold_eco_reroute.tcl). A round that leaves the database unchanged writes 5_5_hold_eco.done,
+# and the database that it read becomes 5_route.odb.
+HOLD_ECO := $(FLOW_RESULTS)/5_5_hold_eco
+HOLD_ECO_ROUNDS := $(shell sed -n 's/^export HOLD_ECO_ROUNDS = //p' flow/config.mk)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/hold_eco.sha $(FLOW_RESULTS)/5_4_eco_final.odb
+	rm -f $(HOLD_ECO)_in.* $(HOLD_ECO)_out.* $(HOLD_ECO)_reroute.* $(HOLD_ECO).done
+	cp $(FLOW_RESULTS)/5_4_eco_final.odb $(HOLD_ECO)_in.odb && cp $(FLOW_RESULTS)/5_4_eco_final.sdc $(HOLD_ECO)_in.sdc
+	for round in $$(seq 1 $$(($(HOLD_ECO_ROUNDS) + 1))); do \
+	  rm -f $(HOLD_ECO)_in.spef $(HOLD_ECO)_out.* $(HOLD_ECO)_reroute.*; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco_extract.tcl RUN_LOG_NAME_STEM=5_5_hold_eco_extract_$$round || exit 1; \
+	  HOLD_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco_$$round || exit 1; \
+	  [ ! -f $(HOLD_ECO).done ] || break; \
+	  for attempt in 2 3 4 5 6; do \
+	    [ -f $(HOLD_ECO)_reroute.odb ] || break; \
+	    HOLD_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco_reroute.tcl \
+	      RUN_LOG_NAME_STEM=5_5_hold_eco_$${round}_route_$$attempt || exit 1; \
+	  done; \
+	  [ ! -f $(HOLD_ECO)_reroute.odb ] || { echo "Hold ECO route still not final after six starts"; exit 1; }; \
+	  [ -f $(HOLD_ECO)_out.odb ] || { echo "Hold ECO round $$round wrote no database"; exit 1; }; \
+	  mv $(HOLD_ECO)_out.odb $(HOLD_ECO)_in.odb && mv $(HOLD_ECO)_out.sdc $(HOLD_ECO)_in.sdc; \
+	done
+	[ -f $(HOLD_ECO).done ] || { echo "Hold ECO did not end"; exit 1; }
+	cp $(HOLD_ECO)_in.odb $@ && cp $(HOLD_ECO)_in.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # TARGETS
-.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan check-spares power-sources cts grt route eco final FORCE
+.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan check-spares power-sources cts grt route eco hold-eco final FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -116,7 +147,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
-eco: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco_final.odb
+hold-eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 ci-place-odb:

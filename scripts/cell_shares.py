@@ -7,7 +7,7 @@ from pathlib import Path
 import odb
 
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
-HOLD_NAME = re.compile(r"(eco_)?hold\d+(_\d+)?$")
+HOLD_NAME = re.compile(r"((eco_)?hold\d+(_\d+)?|eco_hold_r\d+_\d+)$")
 
 parser = argparse.ArgumentParser(description="SLVT share, hold-buffer area and utilization of an lsu database")
 parser.add_argument("odb", type=Path)
@@ -90,7 +90,8 @@ judge(slvt_share <= args.slvt_max,
 # HOLD BUFFERS
 # OpenROAD names the buffers of repair_timing -hold holdN, and the other repair and tree buffers
 # differently (inputN, outputN, placeN, rebufferN, clkbuf_*), so the name finds them. The ECO's
-# second run names its hold buffers eco_holdN (flow/eco_route.tcl).
+# second run names its hold buffers eco_holdN (flow/eco_route.tcl), and the hold ECO's round R names
+# them eco_hold_rR_N (flow/hold_eco.tcl).
 hold = [inst for inst in cells if HOLD_NAME.match(inst.getName())]
 cell_area = sum(map(area, cells))
 hold_area = sum(map(area, hold))
