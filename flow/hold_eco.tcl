@@ -22,6 +22,10 @@ set spef $::env(RESULTS_DIR)/5_5_hold_eco_in.spef
 if {![file exists $spef]} {
   error "Hold ECO needs $spef extracted from 5_5_hold_eco_in.odb"
 }
+# The fillers go before the parasitics are read: removed after them, they leave the estimator
+# with invalid parasitics, and insert_buffer stops on EST-0104. They hold no signal pin, so no
+# slack changes. A round that changes nothing writes no database.
+remove_fillers
 load_timing $spef
 report_timing "hold round $round, routed"
 
@@ -59,6 +63,7 @@ set failing [hold_endpoints 0]
 utl::info FLW 950 "Hold round $round found [llength $listed] endpoints under $::env(HOLD_ECO_ENDPOINT_SLACK) ps\
   and [llength $failing] under 0 ps on the routed parasitics."
 set hold_pins {}
+set routed [dict create]
 foreach name $listed {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
@@ -69,6 +74,7 @@ foreach name $listed {
     continue
   }
   lappend hold_pins $name
+  dict set routed $name [get_property $pin slack_min]
 }
 if {![llength $hold_pins]} {
   utl::info FLW 952 "Hold round $round leaves the database unchanged."
@@ -85,7 +91,6 @@ if {$round > $::env(HOLD_ECO_ROUNDS)} {
   exit
 }
 
-remove_fillers
 global_route -start_incremental
 set cells_routed [cell_record]
 set nets_routed [net_record]
@@ -99,7 +104,6 @@ foreach name $hold_pins {
   if {[llength $pin] != 1} {
     error "Hold ECO cannot buffer the endpoint $name, which is not a cell pin."
   }
-  set before [get_property $pin slack_min]
   set added 0
   while {$added < $::env(HOLD_ECO_CHAIN) && ($added < $::env(HOLD_ECO_MIN_BUFFERS) ||
       [get_property $pin slack_min] < $::env(HOLD_ECO_MARGIN))} {
@@ -117,7 +121,7 @@ foreach name $hold_pins {
     incr added
   }
   utl::info FLW 953 [format "Hold round %d at %s: %.1f ps routed, %.1f ps on the estimate after %d buffers,\
-    setup %.1f ps" $round $name $before [get_property $pin slack_min] $added [get_property $pin slack_max]]
+    setup %.1f ps" $round $name [dict get $routed $name] [get_property $pin slack_min] $added [get_property $pin slack_max]]
 }
 utl::info FLW 954 "Hold round $round inserted $hold_buffers buffers of $::env(ECO_HOLD_BUFFER)."
 report_timing "hold round $round, buffered"
