@@ -380,7 +380,7 @@ across a core reset. G1 to G3 were found by probing release 1.2's register port 
 and G4 by counting what the functional-peak power window holds. The mend was then read against the requirements,
 the interface and the RTL, independently of its writing, with a random bench of the register port that added
 path delays, and G5 to G8 were found. The fixes of G5 to G8 are in the RTL and constraints that release 1.3 is
-built from.
+built from. G9 was found by sign-off's ``slack`` check on the first release build, and its fix is a flow stage.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +455,16 @@ built from.
      - low
      - The reasons say both
      - sign-off ``crossings`` lists them
+   * - G9
+     - The ECO chose its hold buffers on the placement estimate of the nets that it changed. After one buffer on
+       one load of ``req_addr[6]``'s input buffer, the estimate of that net judged its other loads at +4.7 to
+       +9.1 ps; once routed and extracted, six of them missed hold at FF by up to 2.8 ps (run ``release-1.3``)
+     - high
+     - A hold ECO stage after the ECO (``flow/hold_eco.tcl``) lists every endpoint under 2 ps on parasitics
+       extracted from the routed wires before any edit, gives each at least one hold buffer, routes the changed
+       nets, and extracts again, until a round finds none under 2 ps; after two rounds that changed the
+       database, a round that finds one under 0 ps fails the stage
+     - run ``release-1.3-hold``
 
 Points worked through and found to hold: the 6-cycle handshake bounds (``reg_ack`` rises by the fourth
 ``clk_reg`` edge and falls by the third); the release of the clear, since the acknowledge level stays low from the
