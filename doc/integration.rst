@@ -8,15 +8,16 @@ neighbours see at the ports is specified in Hondarribia-LSU interface, and these
 needs beyond it.
 
 Release 1.3 is laid out again from sources that carry release 1.2's function and mend the register port across a
-core reset. Its build, run ``release-1.3`` (Hondarribia-LSU run record, Release 1.3), is not signed off: the ``signoff
-run`` passed 27 checks, among them routing, DRC, LVS, setup in every mode and corner, electrical, clocks, IR, power,
-crossings, equivalence with the synthesized netlist and the RTL comparison, and failed ``slack`` on hold at FF,
--2.8 ps on six endpoints from ``req_addr[6]`` into the load queue's address registers. The project's skew script
-reads 66.0 ps of core-clock skew at SS. ``make views`` built every view below from that database, and the timing
-models' port arcs came within 2 ps of the database's timing on all 132 arcs compared. The last signed-off release
-is 1.2 (run ``release-1.2``, commit 669b428), a metal-only change on release 1.1's database, with the register-port
-erratum listed under `Register port`_. Its procedure runs at commit 1607712. The floorplan, pins and outline of
-every release are those of 1.0, and figures that name an earlier run come from a pass with the same floorplan.
+core reset (Hondarribia-LSU run record, Release 1.3). Its layout, run ``release-1.3``, missed hold at FF by 2.8 ps,
+and run ``release-1.3-hold`` finished it with the flow's hold ECO stage. That database is signed off: ``signoff
+run`` gave SIGNOFF PASS (28 checks: routing, DRC, LVS, setup and hold in every mode and corner, electrical, clocks,
+IR, power, crossings, equivalence with the synthesized netlist and the RTL comparison among them), and so did
+``signoff run --release`` (29 checks). The project's skew script reads 66.0 ps of core-clock skew at SS. ``make
+views`` built every view below from that database, and the timing models' port arcs came within 2 ps of
+the database's timing on all 132 arcs compared. Release 1.2 (run ``release-1.2``, commit 669b428), a
+metal-only change on release 1.1's database, has the register-port erratum listed under `Register port`_. Its
+procedure runs at commit 1607712. The floorplan, pins and outline of every release are those of 1.0, and figures
+that name an earlier run come from a pass with the same floorplan.
 The open items are listed at the end.
 
 Floorplan
@@ -220,7 +221,7 @@ Clocks and resets
 Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in every mode. ``clk`` enters at the west edge and
 reaches every register through the four shift-group gates, whose enables are all high outside shift. The timing
 models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 472.2
-to 538.2 ps at SS and 277.3 to 307.6 ps at FF over every ``clk`` sink, without derates (run ``release-1.3``).
+to 538.2 ps at SS and 277.3 to 307.6 ps at FF over every ``clk`` sink, without derates (run ``release-1.3-hold``).
 
 Each reset enters through a two-flop synchronizer on its own clock, and is asserted and released with that clock
 running. The two resets are independent, and their order is free.
@@ -357,7 +358,7 @@ Spare cells
 -----------
 
 The block carries 57 clusters of spare cells for metal-only changes, 570 spares in all
-(1.04% of the standard cells, run ``release-1.1``). Every cluster has two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``,
+(1.06% of the standard cells, run ``release-1.3-hold``). Every cluster has two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``,
 one ``AOI22x1``, one ``OAI22x1``, one ``BUFx2`` and one ``DFFHQNx1``, all LVT, and one ``TIELOx1``. The plan, the
 count and the grid are in Hondarribia-LSU floorplan, section Spare cells.
 
@@ -368,20 +369,20 @@ count and the grid are in Hondarribia-LSU floorplan, section Spare cells.
   are dont_touch. A change disconnects the input it uses from the tie net.
 * The flop's clock pin is on the nearest leaf net of its shift group's tree, so a change can use it without a new
   clock connection. Its data input is tied low.
-* Every point of the core outside the macros, their halos and their channels lies within 15.4 µm of a spare of
-  each kind. A point deep in a bank channel lies up to 48.3 µm away, and a change there takes a spare from
-  the strip above.
+* Every point of the core outside the macros, their halos and their channels lies within 15.2 µm of a spare of
+  each kind (run ``release-1.3-hold``). A point deep in a bank channel lies up to 47.6 µm away, and a change there
+  takes a spare from the strip above.
 * The spare flops are outside the scan chains. They hold no state of the design, so no fault on them reaches an
   output. A spare flop that a change puts to use is not scanned.
 
 Sign-off's ``structure``, ``equiv``, ``rtl``, ``placement``, ``power`` and ``clocks`` checks passed with the spares in
-and no entry for them (run ``release-1.1``).
+and no entry for them (runs ``release-1.1`` and ``release-1.3-hold``).
 
 A metal-only change is a scripted stage on a copy of the final database (``make metal-eco``), which reads the
 change from a file in ``eco/`` and holds the result to the release's database with ``signoff/lsu_eco.toml``. Its one
 trial is recorded in Hondarribia-LSU run record, Release 1.1, section Metal-only trial.
 
-Release 1.2 used 22 spares (``eco/cross_forward.tsv``, run ``release-1.2``). For CROSSING: the flop, OAI22,
+Release 1.3 is laid out again, so all 570 spares are unused. Release 1.2 used 22 spares (``eco/cross_forward.tsv``, run ``release-1.2``). For CROSSING: the flop, OAI22,
 AOI22, buffer, a NAND2, a NOR2 and an inverter of cluster 1, a NAND2, a NOR2 and an inverter of clusters 0 and 4,
 a NAND2, a NOR2 and an inverter of cluster 5, a NAND2 and a NOR2 of cluster 2, a NOR2 of cluster 6, and the AOI22
 of cluster 36. For the drain hold: a NAND2 of cluster 36 and a NAND2 and an inverter of cluster 27. ``lsu_spares.csv``
@@ -408,13 +409,13 @@ them as to any cell. Setup and hold are single values against the clock pin. Clo
 the output load and hold only the late path.
 
 ``scripts/compare_models.py`` checks a few port arcs of each model against the same paths timed on the database
-with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On release 1.1
-(run ``release-1.1``) all 132 compared arcs of the four models agreed within that bound, as on the fifth pass and
-on release 1.0. On the third pass (run
+with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On release 1.3
+(run ``release-1.3-hold``) all 132 compared arcs of the four models agreed within that bound, the largest
+difference 1.0 ps, as on release 1.1 (run ``release-1.1``), the fifth pass and release 1.0. On the third pass (run
 ``views-third``) they agreed within 0.7 ps. A copy of the shift model with one setup
 arc raised by 5 ps failed, and so did the third pass's original ``func`` model, on 30 missing arcs.
 
-.. list-table:: Model and database, ps (run ``release-1.1``)
+.. list-table:: Model and database, ps (run ``release-1.3-hold``)
    :header-rows: 1
    :widths: 22 26 13 13 13 13
 
@@ -426,57 +427,57 @@ arc raised by 5 ps failed, and so did the third pass's original ``func`` model, 
      - FF database
    * - ``req_valid``
      - setup to ``clk``, rise
-     - 104.0
-     - 103.8
-     - 52.2
-     - 52.2
+     - 95.1
+     - 95.1
+     - 19.3
+     - 19.4
    * - ``req_valid``
      - hold to ``clk``, rise
-     - 310.5
-     - 310.5
-     - 202.1
-     - 202.1
+     - 348.2
+     - 348.2
+     - 216.5
+     - 216.5
    * - ``fill_valid``
      - setup to ``clk``, rise
-     - -204.1
-     - -203.5
-     - -147.9
-     - -148.0
+     - -208.6
+     - -208.6
+     - -146.2
+     - -146.2
    * - ``resp_valid``
      - ``clk`` to output, rise
-     - 608.2
-     - 608.2
-     - 350.3
-     - 350.3
+     - 631.5
+     - 631.5
+     - 358.3
+     - 358.3
    * - ``fill_credit``
      - ``clk`` to output, rise
-     - 597.7
-     - 597.7
-     - 345.2
-     - 345.2
+     - 620.9
+     - 620.9
+     - 356.8
+     - 356.8
    * - ``reg_req``
      - setup to ``clk_reg``, rise
-     - 49.0
-     - 48.8
-     - 17.9
-     - 18.1
+     - 84.5
+     - 84.2
+     - 35.1
+     - 34.6
    * - ``scan_in[0]``
      - setup to ``clk`` (shift), rise
-     - -243.8
-     - -243.7
-     - -167.8
-     - -167.8
+     - -249.8
+     - -249.8
+     - -171.5
+     - -172.1
    * - ``scan_out[15]``
      - ``clk`` to output (shift), rise
-     - 760.4
-     - 760.4
-     - 454.6
-     - 454.6
+     - 802.4
+     - 802.4
+     - 471.5
+     - 471.5
 
-On the compared outputs the early clock-to-output on the database lies 13 to 40 ps below the model's late figure
-(``resp_valid`` 579.1 ps at SS and 336.7 ps at FF in ``release-1.1``). The models do not carry it, so hold at the top must leave that
-margin or be checked on the netlist and SPEF. The inputs' hold values reach 362 ps (``req_addr[5]`` at SS), because
-the clock reaches the registers that long after the pin.
+On the compared outputs the early clock-to-output on the database lies 13 to 44 ps below the model's late figure
+(``resp_valid`` 601.0 ps at SS and 344.1 ps at FF in ``release-1.3-hold``). The models do not carry it, so hold at
+the top must leave that margin or be checked on the netlist and SPEF. The compared inputs' hold values reach
+352 ps (``req_addr[5]`` at SS), because the clock reaches the registers that long after the pin.
 
 
 Timing margin
@@ -494,6 +495,16 @@ are release 1.1's within 1.1 ps, but for the capture mode's port setup at SS (+1
 setup and hold path through each of the 46 nets that the change made or rewired, in every mode and corner. Through
 the change's new nets the worst setup slack is +108.4 ps (the drain hold into the S2 allocation enable at SS) and
 the worst hold slack +12.5 ps (the CROSSING bit's D input at FF). ``scan_mode`` has no timed path in any mode, since each holds it by case analysis.
+
+``runs/timing-release-1.3-hold.txt`` is the record of release 1.3 (run ``release-1.3-hold``); every worst slack
+in it equals sign-off's. Setup is +7.3 ps at SS in ``func`` (``u_tag_lookup.written_hit[1]`` into
+``u_miss.claim_way[1]``, with 59.8 ps of skew against it), and hold +11.6 ps at SS. Hold at FF is the thin side:
++0.9 ps in ``func`` and +1.6 ps in ``capture`` and ``shift``, on ``req_addr[6]`` through its input buffer into
+``u_load_queue.addr[13][6]``, a load of that input that read 2 ps or more in the hold ECO's first two rounds and
+was left with no buffer.
+Of the twenty worst ``func`` endpoints at SS, 13 are in the load queue (7 limited by the port budget of
+``req_store``, 6 by clock skew), 2 in ``u_miss``, 2 at data-bank write clock gates, 2 at top-level clock-gate
+enables limited by ``req_store``'s port budget, and 1 in ``u_tag_lookup``.
 
 .. list-table:: Worst paths of release 1.1 (run ``release-1.1``), ps, with release 1.0's slack (run ``release-pass``)
    :header-rows: 1
@@ -548,7 +559,7 @@ listed in Hondarribia-LSU floorplan, section Bump sites, which also gives the dr
 read. The pad size and the grid's phase are assumptions that the chip's bump plan must confirm. The LEF's supply
 pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites of each build.
 
-.. list-table:: Power and static drop at the peak loads (sign-off of run ``third-pass``, TT)
+.. list-table:: Power and static drop at the peak loads (sign-off of run ``release-1.3-hold``, TT)
    :header-rows: 1
    :widths: 26 37 37
 
@@ -556,23 +567,27 @@ pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites
      - Functional peak
      - Shift peak
    * - workload
-     - ``test=workload``, line-crossing loads with forwarding, a drain and a fill beat every cycle
+     - ``test=workload``: a line-crossing 16-byte load with forwarding, a store drain and a fill beat in every cycle
+       of the window, which the bench checks cycle by cycle
      - ``+test=shift +shift_period_ns=2.5``, every group shifting an alternating pattern
    * - window
-     - 6,649.1 to 6,679.68 ns
-     - 415 to 1,415 ns
+     - 12,940.12 to 12,956.58 ns, 14 ``clk`` cycles
+     - 417.5 to 1,417.5 ns
    * - power
-     - 52.93 mW, 37.11 mW of it in the macros (estimate)
-     - 11.00 mW, 2.29 mW in the macros (estimate)
+     - 58.32 mW, 43.35 mW of it in the macros (estimate)
+     - 10.79 mW, 2.29 mW in the macros (estimate)
    * - drop on VDD
-     - 3.26% (22.8 mV) at tag macro 0, (139.71, 9.65) µm
-     - 0.411% (2.88 mV) at the clock buffers by the ``clk`` pin
+     - 1.559% (10.9 mV) at data bank 7, (273.1, 18.05) µm
+     - 0.267% (1.87 mV) at a clock-tree buffer at the die's centre, (140.6, 35.4) µm
    * - drop on VSS
-     - 3.22% (22.6 mV) at tag macro 0, (139.71, 8.88) µm
-     - 0.326% (2.28 mV) at the clock buffers by the ``clk`` pin
+     - 1.255% (8.78 mV) at tag macro 1, (142.77, 8.88) µm
+     - 0.270% (1.89 mV) at the register tree's root buffer beside it, (139.6, 35.6) µm
    * - against 2.4% at the peak
-     - missed
      - met
+     - met
+   * - third pass (run ``third-pass``)
+     - 52.93 mW; 3.26% (22.8 mV) on VDD and 3.22% (22.6 mV) on VSS at tag macro 0, missed
+     - 11.00 mW; 0.411% (2.88 mV) on VDD and 0.326% (2.28 mV) on VSS at the clock buffers by the ``clk`` pin, met
    * - fourth pass (run ``fourth-pass``)
      - 50.95 mW; 1.41% (9.9 mV) on VDD at tag macro 1 and 1.23% (8.6 mV) on VSS at tag macro 0, met
      - 11.02 mW; 0.268% (1.88 mV) on VDD and 0.242% (1.69 mV) on VSS, met
@@ -585,6 +600,10 @@ pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites
    * - release 1.1 (run ``release-1.1``)
      - 51.30 mW; 1.422% (9.95 mV) on VDD at tag macro 1 and 1.237% (8.66 mV) on VSS at tag macro 0, met
      - 11.10 mW; 0.266% (1.87 mV) on VDD and 0.257% (1.80 mV) on VSS at clock buffers, met
+
+The functional windows of the earlier rows were lighter than the peak that the requirements define: in release
+1.1's window, a store drain and a fill beat fell in the same cycle in 4 of its 26 cycles. Their functional figures
+are therefore not figures at the functional peak. The first row is the peak as defined.
 
 The limit is 3% per rail at 1.25 times each peak, which is 2.4% at the peak itself. The block uses all of it,
 because it is fed from the bumps directly. Any drop in the bumps, the package or a chip-level grid adds to it and
@@ -608,7 +627,7 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.3``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.3-hold``):
 
 .. list-table::
    :header-rows: 1
@@ -616,10 +635,11 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
 
    * - Item
      - Release
-   * - hold at FF
-     - -2.8 ps in capture and shift and -2.5 ps in func on up to six endpoints, ``req_addr[6]`` into
-       ``u_load_queue.addr[*][6]``. The ECO's hold buffers judged them at +1.9 ps on the placement estimate of the
-       new nets. A hold buffer in front of each endpoint on the routed database has not been run
+   * - hold margin
+     - met in sign-off, but thin: +0.9 ps at FF in ``func`` and +1.6 ps in ``capture`` and ``shift``. The hold
+       ECO's last round left three endpoints between 0 and 2 ps on the flow's extraction. Flat timing at the top,
+       with the block's neighbours' parasitics, can read hold inside a block a few ps worse than the block alone;
+       that check is the chip's
    * - crossings
      - the floorplan check's count of nets across the clusters' inner edges stays over its plan
        (``signoff/pending``)
@@ -627,7 +647,7 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
      - +7.3 ps at SS (1.2: +2.4 ps)
    * - flow SDC
      - closed: the merged SDC takes the test controls' earliest change from the mean clock arrival, and ``make
-       measure`` reads hold +7.3 ps at SS. At FF it reads -3.1 ps on the endpoints of the hold miss above
+       measure`` reads hold +11.6 ps at SS and +1.4 ps at FF
    * - errata of 1.0 to 1.2
      - the register port across a core reset, fixed in 1.3, and the livelock of 1.0 and 1.1, fixed in 1.2
        (`Register port`_)
@@ -637,7 +657,7 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
 
 For integration this means:
 
-* The GDS of ``release-1.3`` is clean in the sign-off routing, DRC and LVS checks.
+* The GDS of ``release-1.3-hold`` is clean in the sign-off routing, DRC and LVS checks.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
 * The timing models are true to the release's database. Their port arcs are the ones to budget against.
 * A logic fix after the base layers can use the spare cells (`Spare cells`_) by a metal-only change.

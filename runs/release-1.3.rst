@@ -164,22 +164,116 @@ and 19 of 20 (survivors 29 and 105). ``make views`` passed all seven steps, with
 The hold miss
 ~~~~~~~~~~~~~
 
-The failing endpoints are the load queue's address bit 6 registers, fed from ``req_addr[6]``. The ECO's swaps found
-no cell left on these paths (``FLW-0926``), and its second run put hold buffers in front of them, judged on the
-placement estimate of the new nets::
+The failing endpoints are the load queue's address bit 6 registers, fed from ``req_addr[6]`` through its input
+buffer ``input180`` (17 loads). The ECO's swaps found no cell left on these paths (``FLW-0926``), and its second
+run put one hold buffer in front of ``u_load_queue.addr[10][6]``. That change put the input buffer's net on the
+placement estimate, which then judged the other loads listed under 2 ps at +4.7 to +9.1 ps, so they got none::
 
+    [INFO FLW-0941] ECO hold at u_load_queue.addr[10][6]$_DFFE_PP_/D: -0.8 ps, 30.6 ps after 1 buffers
+    [INFO FLW-0941] ECO hold at u_load_queue.addr[12][6]$_DFFE_PP_/D: 7.8 ps, 7.8 ps after 0 buffers
     [INFO FLW-0921] ECO hold_buffers, fast: setup 324.2 ps (TNS 0.0 ns), hold 1.9 ps (TNS 0.0 ns)
 
 On the routed and extracted database they read -2.5 to -2.8 ps in sign-off and -3.1 ps in ``make measure``'s own
-timing of the merged constraints at FF. A hold buffer in front of each failing endpoint on the routed database, as
-a scripted stage with its own route start, is the fix. It was not run in this build, and the miss stands in
-``signoff/pending``.
+timing of the merged constraints at FF. The miss stood in ``signoff/pending`` for this build. The hold ECO stage
+below mends it (run ``release-1.3-hold``).
 
-Not run
--------
+Not run on this build: ``signoff run --release``, which needs SIGNOFF PASS, and ``make timing-record``. Both ran
+on the build of ``release-1.3-hold`` below.
 
-- ``signoff run --release``, which needs SIGNOFF PASS.
-- The ECO for the hold miss above.
-- ``make timing-record TIMING_RUN=release-1.3``.
-- The protocol models, the metal trial on the new database, and the seed sweeps of the random runs.
+Hold ECO (release-1.3-hold)
+---------------------------
+
+The flow has a stage after the ECO, the hold ECO (``flow/hold_eco.tcl``, 61589e9 and f124e0b). Each round extracts
+the routed database in a run of its own, lists every endpoint under 2 ps at either corner on those parasitics before
+any edit, gives each at least one ``BUFx2_ASAP7_75t_R`` in front of its pin, legalizes only the new cells, and
+routes the nets it changed, each route start in an OpenROAD process of its own. A round that finds no endpoint
+under 2 ps ends the stage. After two rounds that changed the database, the next round ends it if no endpoint is
+under 0 ps and fails it otherwise. The ECO now writes ``5_4_eco_final.odb`` and the hold ECO ``5_route.odb``.
+
+How it was run: in the clone of ``release-1.3`` (the stage hashes include the clone's path), moved to f124e0b, on a
+copy of that run's flow folder. The ECO's result, ``5_route.odb``, was copied to ``5_4_eco_final.odb``, the name
+that the ECO now writes. The hashes of every stage up to the ECO were unchanged, so ``make final`` ran the hold ECO
+and finish only. ``make signoff`` then ran at 61b4cf9, which removes the hold row from ``signoff/pending`` and
+changes no flow input. Eight threads throughout. The first start, at 61589e9, stopped in round 1 on
+``EST-0104`` (``inconsistent parasitics state``) at the first ``insert_buffer``: removing the fillers after the
+SPEF was read had left parasitics to update. A probe on the same database passed the insert with the fillers
+removed before the parasitics were read, and f124e0b does that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Round
+     - routed hold at FF, endpoints under 2 ps / under 0 ps
+     - buffers, nets rerouted
+     - route
+   * - 1
+     - -3.1 ps, 10 / 7
+     - 10 (eight loads of ``req_addr[6]``, ``next_frame[12][0]``, ``store_data[54]``), 3
+     - 36.0 min, 0 violations
+   * - 2
+     - -0.2 ps, 3 / 1
+     - 3 (``addr[15][6]``, ``addr[4][6]``, ``next_frame[5][0]``), 2
+     - 33.5 min, 0 violations
+   * - 3
+     - +1.4 ps, 3 / 0
+     - none; the stage ends with 3 endpoints between 0 and 2 ps (``FLW-0958``)
+     - none
+
+Setup at SS read +7.3 ps and hold at SS +11.6 ps on the routed parasitics in every round. Round 1's new routes of
+the two input buffers' nets moved their other loads: ``addr[15][6]`` went from over 2 ps to -0.2 ps and
+``next_frame[5][0]`` to +1.9 ps, which round 2 buffered. The stage took about 80 minutes.
+
+Sign-off of ``release-1.3-hold``: ``signoff run`` gave ``SIGNOFF PASS lsu-func: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``, ``slack`` 54 of 54 items, and all eight steps of ``make signoff`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``release-1.3``
+     - ``release-1.3-hold``
+   * - setup SS; hold FF (func, capture and shift) and SS (sign-off)
+     - +7.3; -2.5, -2.8, -2.8; +6.9 ps
+     - +7.3; +0.9, +1.6, +1.6; +11.6 ps
+   * - ``make measure``'s merged constraints, hold FF and SS
+     - -3.1, +7.3 ps
+     - +1.4, +11.6 ps
+   * - cells placed, cell area
+     - 53,551, 7,987.3 µm²
+     - 53,564, 7,988.2 µm²
+   * - hold buffers, share of cell area
+     - 6,386, 5.88%
+     - 6,399, 5.89%
+   * - functional peak, IR VDD and VSS
+     - 58.3 mW, 1.559%, 1.255%
+     - 58.3 mW, 1.559% (bank 7), 1.255% (tag macro 1)
+   * - shift peak, IR VDD and VSS
+     - 10.79 mW, 0.267%, 0.270%
+     - 10.79 mW, 0.267%, 0.270%
+   * - skew SS and FF (skew script), SLVT
+     - 66.0, 30.4 ps, 7.9%
+     - 66.0, 30.4 ps, 7.9%
+   * - spares, worst reach
+     - 570, 1.06%, 15.2 µm
+     - 570, 1.06%, 15.2 µm
+   * - wire length (sign-off)
+     - 453,842 µm
+     - 453,865 µm
+
+``signoff run signoff/lsu.toml --release --out build/signoff/lsu-release`` on the same database ended::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lsu-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` passed all seven steps, with the 132 compared model arcs within 1.0 ps of the database. ``make
+timing-record TIMING_RUN=release-1.3-hold`` (``runs/timing-release-1.3-hold.txt``) equals sign-off's worst slack in
+every mode and corner. Its worst hold path at FF is ``req_addr[6]`` into ``u_load_queue.addr[13][6]``, +0.9 ps, a
+load of the same input buffer that read 2 ps or more in the first two rounds. ``make picture`` drew doc/layout.png
+from this database.
+
+Not run on ``release-1.3-hold``: the protocol models, the metal trial on the new database, and the seed sweeps of the
+random runs. The congestion picture (doc/congestion.png) is the global route of ``release-1.3``, which this run
+shares.
 

@@ -10,33 +10,35 @@ tag macros.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run `release-1.3` (`make picture`). The eight data banks stand in two clusters on
-the south edge, the even banks at the west end and the odd banks at the east end, and the two tag macros side by
-side at the centre of that edge. Each cluster's lane select and forward merge are built at the cluster, so 64
-merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst keeps its
-review.
+The picture is the routed block of run `release-1.3-hold` (`make picture`). The eight data banks stand in two
+clusters on the south edge, the even banks at the west end and the odd banks at the east end, and the two tag
+macros side by side at the centre of that edge. Each cluster's lane select and forward merge are built at the
+cluster, so 64 merged bits leave it for the rotate. doc/floorplan.rst derives the floorplan, and doc/design_review.rst
+keeps its review.
 
-The block is **not signed off** as release 1.3. Run `release-1.3`, `make final` and `make signoff` in a clone at
-commit 6b11dca (runs/release-1.3.rst), laid the block out again from synthesis. Its `signoff run` passed 27 checks
-and failed one, `slack`: hold at FF misses by 2.8 ps on 6 endpoints in capture and shift and by 2.5 ps on 2 in
-func, all on paths from `req_addr[6]` into the load queue's address registers (`signoff/pending`). Every other
-check passed, and so did the project's own seven scripts of `make signoff`. The ECO on the routed database that
-would fix those endpoints was not run, and `signoff run --release` was not run. A second `signoff run` on the same
-database with the miss in `signoff/pending` gave SIGNOFF OPEN (28 passed, `slack` open). Release 1.2 (run `release-1.2`,
-commit 669b428) stays the last signed-off release, with the register-port errata of doc/integration.rst, section
-Register port.
+Release 1.3 is **signed off**. Run `release-1.3` laid the block out again from synthesis (runs/release-1.3.rst), and
+its sign-off failed hold at FF by 2.8 ps on loads of `req_addr[6]`. Run `release-1.3-hold` added the flow's hold
+ECO stage on that run's routed database, in the same clone with every earlier stage's hash unchanged, and
+`make signoff` at commit 61b4cf9 gave SIGNOFF PASS (28 checks passed) with all eight steps passing.
+`signoff run signoff/lsu.toml --release` on that database gave SIGNOFF PASS (29 checks, the record of
+runs/signoff.csv 22 of 22 among them), and `make views` passed 7 of 7 steps, with 132 model arcs within 2 ps.
+Release 1.3 is built from commit 61b4cf9 by `make signoff`. Its build reused the stages of `release-1.3` up to the
+ECO, whose input hashes the commit leaves unchanged; one clean clone building every stage at 61b4cf9 was not run.
 
 The block carries 57 clusters of spare cells for metal-only changes. The flow places and routes with the
-clock-tree repair bounding fanout to 32 loads, and an ECO stage on the routed database works on parasitics
-extracted in a run of its own: its first run swaps threshold flavours (clock buffers for skew, then drivers for
-slew, cells on the worst setup and hold paths), and its second (`flow/eco_route.tcl`) puts hold buffers in front of
-each endpoint that the swaps leave under 2 ps and routes only the nets it changes, each route start in an OpenROAD
-process of its own. `make views` builds the hand-off views from the final database; doc/integration.rst has the
-integration notes.
+clock-tree repair bounding fanout to 32 loads. An ECO stage on the routed database works on parasitics extracted in
+a run of its own: its first run swaps threshold flavours (clock buffers for skew, then drivers for slew, cells on
+the worst setup and hold paths), and its second (`flow/eco_route.tcl`) puts hold buffers in front of each endpoint
+that the swaps leave under 2 ps and routes only the nets it changes, each route start in an OpenROAD process of its
+own. The hold ECO stage (`flow/hold_eco.tcl`) then works in rounds, each on a new extraction of the routed wires:
+every endpoint under 2 ps gets at least one hold buffer, and the changed nets are routed again, until a round finds
+none under 2 ps, or after two changing rounds none under 0 ps. `make views` builds the hand-off views from the
+final database; doc/integration.rst has the integration notes.
 
-What is open: the hold miss above; the floorplan check's count of nets across the clusters' inner edges
-(`signoff/pending`); and `make measure`'s own timing of the flow's merged constraints, which reads hold -3.1 ps at
-FF on the same endpoints. With the merged SDC's fix its hold at SS reads +7.3 ps (runs/release-1.3.rst).
+What is open: the floorplan check's count of nets across the clusters' inner edges (`signoff/pending`). Hold at FF
+is met with little margin: three endpoints are left between 0 and 2 ps by the hold ECO's last round, and sign-off
+reads the worst at +0.9 ps in func (doc/integration.rst, Open items). Not run for release 1.3: the protocol models,
+the metal trial on the new database and the seed sweeps of the random runs.
 
 The RTL changed after freeze for the floorplan, with the third pass's routing report and review rows F1 and F2 as
 its reason, again to clock the macros' gates from their shift groups (doc/specification.rst), and for release 1.3.
@@ -54,19 +56,20 @@ a window that holds a line-crossing 16-byte load, forwarding, a store drain and 
 The flow's merged SDC takes the earliest change of `scan_mode` and `scan_enable` from the mean clock arrival, the fix
 of runs/measure-hold.rst.
 
-Release 1.3 figures come from run `release-1.3`, with release 1.2's beside them:
+Release 1.3 is laid out by run `release-1.3` and finished by the hold ECO of run `release-1.3-hold`, whose figures
+these are, with release 1.2's beside them:
 
-| figure | release 1.2 (`release-1.2`) | release 1.3 (`release-1.3`) |
+| figure | release 1.2 (`release-1.2`) | release 1.3 (`release-1.3-hold`) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks with frozen; `--release` 30 | SIGNOFF FAIL, 27 passed, `slack` failed (hold at FF); `--release` not run |
-| setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +7.3, -2.8, +6.9 ps |
+| sign-off | SIGNOFF PASS, 29 checks with frozen; `--release` 30 | SIGNOFF PASS, 28 checks; `--release` 29 |
+| setup SS, hold FF and SS | +2.4, +1.9, +10.2 ps | +7.3, +0.9, +11.6 ps (`release-1.3` before the hold ECO: hold FF -2.8 ps) |
 | skew slow and fast, extracted | 66.3, 44.2 ps | 66.0, 30.4 ps |
 | functional peak power, IR drop VDD and VSS | 51.3 mW, 1.422%, 1.237% (a lighter window) | 58.3 mW, 1.559%, 1.255% |
 | shift peak power, IR drop VDD and VSS | 11.10 mW, 0.266%, 0.257% | 10.79 mW, 0.267%, 0.270% |
-| SLVT, hold buffers | 7.8%, 6.35% | 7.9%, 5.88% |
-| ECO hold buffers, detailed route | 149, 113.9 min | 13, 95.4 min, both ending at 0 violations |
+| SLVT, hold buffers | 7.8%, 6.35% | 7.9%, 5.89% |
+| ECO hold buffers, detailed route | 149, 113.9 min | ECO 13, hold ECO 10 and 3 in two rounds; 95.4 min; every route start ending at 0 violations |
 | staggered shift simulation, reset simulations | pass | pass, 4,292 shift edges |
-| spares, worst reach | 548 unused, 19.1 um | 570, 15.1 um |
+| spares, worst reach | 548 unused, 19.1 um | 570, 15.2 um |
 
 
 | change since 1.2 | commits |
@@ -76,6 +79,7 @@ Release 1.3 figures come from run `release-1.3`, with release 1.2's beside them:
 | the clear's 500 ps bound, given from the clock | 262fe1f, ef8d4b2 |
 | the flow SDC's test controls against the mean clock arrival | af1c430 |
 | the clock tree: the register-port clock mux never moves onto the group gate's own output | a29b683 |
+| the hold ECO stage on the routed database, in rounds on extracted parasitics | 61589e9, f124e0b |
 | `make signoff` and `make views` judge the flow's final database; release 1.2's make files move to `eco/`; the chain check leaves out the two asynchronously cleared flops | e75b6d7 |
 | the bench's sweep of register transfers against core resets, its `reg_rdata` and held-acknowledge checks | ba81e66, f4576c7, 9bfa6e4 |
 | the power window of the workload run, its per-cycle check and three-word drains; a line-crossing store stream behind a full queue (catches mutant 97) | 8931a83, a73474e, 30594e1 |
@@ -122,38 +126,39 @@ Hand-off views).
 Targets
 -------
 
-Figures name the run that made them. `release-1.3` is `make final` and `make signoff` at commit 6b11dca in one
-clone, with every stage from synthesis run for that commit's sources (runs/release-1.3.rst), and `make views` on its
-final database. Release 1.2's figure from run `release-1.2` stands in parentheses where 1.3 changed it. runs/runs.csv
-has every run.
+Figures name the run that made them. `release-1.3` is `make final` at commit 6b11dca in one clone, with every stage
+from synthesis run for that commit's sources; `release-1.3-hold` is the hold ECO and finish on that build, `make
+signoff` at 61b4cf9, `signoff run --release`, `make views` and `make timing-record` on its final database
+(runs/release-1.3.rst). Release 1.2's figure from run `release-1.2` stands in parentheses where 1.3 changed it.
+runs/runs.csv has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.3 |
-| store drains per cycle while committed stores wait, line-crossing pairs included | at least 1.0 | 1.000 | release-1.3 |
-| load hit latency from the registered request | at most 5 cycles | 4 | release-1.3 |
-| bench coverage, lines and branches | 90% | 100% (920 lines) and 100% (341 branches), one reasoned exclusion (1.2: 905 and 333) | release-1.3 |
-| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.3 |
-| equivalence of the final and the synthesized netlists | every output, register and macro input | proved, 8,611 registers, 291 outputs, 1,380 macro inputs | release-1.3 |
-| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,496 compare points on random runs | release-1.3 |
-| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,702 synthesized, 53,551 at the end with 570 spares (1.2: 54,100) | release-1.3 |
-| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 570 unused, 1.06%, within 15.2 um (1.2: 548, 19.1 um) | release-1.3 |
+| loads per cycle, line-crossing hits with forwarding | at least 1.0 | 1.000 | release-1.3-hold |
+| store drains per cycle while committed stores wait, line-crossing pairs included | at least 1.0 | 1.000 | release-1.3-hold |
+| load hit latency from the registered request | at most 5 cycles | 4 | release-1.3-hold |
+| bench coverage, lines and branches | 90% | 100% (920 lines) and 100% (341 branches), one reasoned exclusion (1.2: 905 and 333) | release-1.3-hold |
+| mutants caught (all / control) | 85% / 70% | 29 of 30 / 19 of 20 | release-1.3-hold |
+| equivalence of the final and the synthesized netlists | every output, register and macro input | proved, 8,611 registers, 291 outputs, 1,380 macro inputs | release-1.3-hold |
+| RTL comparison of the final netlist | every output, register and macro input | passes, 6 of 27,496 compare points on random runs | release-1.3-hold |
+| cells as placed | about 48,000 (`SQ_ENTRIES` 8 to 16) | 43,702 synthesized, 53,564 at the end with 570 spares (1.2: 54,100) | release-1.3-hold |
+| spare cells | about 1% of the cells, every free point within about 20 um of each kind | 570 unused, 1.06%, within 15.2 um (1.2: 548, 19.1 um) | release-1.3-hold |
 | starting utilization, outline | 52%, 4.5:1, die at most 17,400 um2 | 51.6% from synthesis, 279.45 x 62.10 um die (17,354 um2) | release-1.3 |
 | global route | no overflow | none, 551,024 um | release-1.3 |
-| setup, three modes, SS and FF, extracted | slack at least 0 | met, +7.3 ps at SS (1.2: +2.4) | release-1.3 |
-| hold, three modes, SS and FF, extracted | slack at least 0 | **missed** at FF: -2.8 ps in capture and shift, -2.5 ps in func, `req_addr[6]` to the load queue (1.2: +1.9); met at SS, +6.9 ps | release-1.3 |
-| slew and capacitance | within the library limits | pass | release-1.3 |
-| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.559% VDD at bank 7, 1.255% VSS at the peak on 58.3 mW, a window with all four streams in each of its 14 cycles (1.2: 1.422% on 51.3 mW, a lighter window) | release-1.3 |
-| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.267% VDD, 0.270% VSS at the peak on 10.79 mW | release-1.3 |
-| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; detailed route ended at 0 violations, the ECO's second route start at 0 | release-1.3 |
-| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 34.6 ps at SS, clock-pin slew 43.6 ps at TT | release-1.3 |
-| SLVT share of cells | at most 35% | 7.9% | release-1.3 |
-| hold buffers | under 8% of cell area | 5.88% | release-1.3 |
-| core-clock skew over every `clk` sink | within 80 ps | 66.0 ps slow, 30.4 ps fast, extracted | release-1.3 |
-| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group; spares, the phase counter and the acknowledge synchronizer's two stages in none | release-1.3 |
-| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.3 |
-| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.3 |
-| hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, scan definition, IR reports | `make views`, 7 of 7 steps, 132 model arcs within 2 ps of the database | release-1.3 |
+| setup, three modes, SS and FF, extracted | slack at least 0 | met, +7.3 ps at SS (1.2: +2.4) | release-1.3-hold |
+| hold, three modes, SS and FF, extracted | slack at least 0 | met: +0.9 ps at FF in func, +1.6 ps in capture and shift, +11.6 ps at SS (`release-1.3` before the hold ECO: -2.8 ps at FF; 1.2: +1.9) | release-1.3-hold |
+| slew and capacitance | within the library limits | pass | release-1.3-hold |
+| static IR drop per rail at 1.25 times the functional peak | 3% (2.4% at the peak) | 1.559% VDD at bank 7, 1.255% VSS at the peak on 58.3 mW, a window with all four streams in each of its 14 cycles (1.2: 1.422% on 51.3 mW, a lighter window) | release-1.3-hold |
+| static IR drop per rail at 1.25 times the shift peak | 3% (2.4% at the peak) | 0.267% VDD, 0.270% VSS at the peak on 10.79 mW | release-1.3-hold |
+| routing, DRC and LVS | clean, DRC with no class beyond a stock block's | pass; detailed route ended at 0 violations, the ECO's second route start and both hold-ECO rounds at 0 | release-1.3-hold |
+| clock ports and clock pins | sign-off's port skew and slew limits | pass: port skew 34.6 ps at SS, clock-pin slew 43.6 ps at TT | release-1.3-hold |
+| SLVT share of cells | at most 35% | 7.9% | release-1.3-hold |
+| hold buffers | under 8% of cell area | 5.89% | release-1.3-hold |
+| core-clock skew over every `clk` sink | within 80 ps | 66.0 ps slow, 30.4 ps fast, extracted | release-1.3-hold |
+| scan chains | 16, lengths within 2%, each in one shift group | 16 chains of 536 or 537 flops (spread 0.19%), four a group; spares, the phase counter and the acknowledge synchronizer's two stages in none | release-1.3-hold |
+| staggered shift simulation through every chain | passes on the final netlist | passes, 4,292 shift edges | release-1.3-hold |
+| four-state reset simulation | no control output unknown | passes on the synthesized and final netlists | release-1.3-hold |
+| hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, scan definition, IR reports | `make views`, 7 of 7 steps, 132 model arcs within 2 ps of the database | release-1.3-hold |
 
 Building and testing
 --------------------
@@ -168,7 +173,7 @@ CI runs `.ci/run`, which calls `make test`.
 |---|---|
 | `make test` | the CI test: reference-model tests, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with the scan chains and spare cells, `signoff --early` on the placed database, the floorplan check, the scan chain check, the spare-cell check and the bank write test |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make` alone builds to GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make hold-eco`, `make final` | the flow stages to GDS, each restarted only when its inputs' content changes; `make eco` swaps threshold flavours on the routed database for clock skew, slew, setup and hold, on parasitics extracted in a run of its own, then buffers the hold endpoints left under 2 ps and routes the nets it changed; `make hold-eco` buffers, in rounds on a new extraction of the routed wires each, every endpoint under 2 ps and routes the nets it changed; `make` alone builds to GDS |
 | `make congestion-picture` | doc/congestion.png, the global-route congestion map |
 | `make signoff` | rebuilds to GDS where needed, then runs eight steps side by side on the final database: `signoff` on the functional peak, its power and IR on the shift peak, the staggered shift simulation, the four-state reset simulations on the synthesized and final netlists, the measuring scripts, and the chain and spare checks (hours; outside CI) |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF with a pin list, timing models of the func and shift modes at both corners checked against the database, netlist, SPEF, SDC, the scan definition, the IR reports of both peak loads and the spare-cell list |
