@@ -220,6 +220,12 @@ removed before the parasitics were read, and f124e0b does that.
      - none; the stage ends with 3 endpoints between 0 and 2 ps (``FLW-0958``)
      - none
 
+The stage's end check was seen to fail on a bad input (probe ``hold-eco-limit``, at 5a2be3d, four threads): round 3,
+one past the limit, given the ECO's database of ``release-1.3`` with its hold misses, stopped the stage::
+
+    [INFO FLW-0950] Hold round 3 found 10 endpoints under 2 ps and 7 under 0 ps on the routed parasitics.
+    Error: hold_eco.tcl, 92 Hold ECO still finds 7 endpoints under 0 ps after 2 rounds.
+
 Setup at SS read +7.3 ps and hold at SS +11.6 ps on the routed parasitics in every round. Round 1's new routes of
 the two input buffers' nets moved their other loads: ``addr[15][6]`` went from over 2 ps to -0.2 ps and
 ``next_frame[5][0]`` to +1.9 ps, which round 2 buffered. The stage took about 80 minutes.

@@ -96,3 +96,4 @@ r13-sdc,release-1.3.rst,"make final at 262fe1f with the revised register port; t
 release-1.3,release-1.3.rst,"make final (every stage from synthesis for ef8d4b2's sources) and make signoff at 6b11dca: tree skew 46.2/30.2 ps on the estimate, 13 ECO hold buffers, sign-off 27 passed and slack failed on hold at FF; the project's seven steps and make views passed",16,53551,+7.3 (func SS extracted),0.0,"-2.8 (FF capture and shift, 6 endpoints; -2.5 func, 2)",0 (global route),"detailed route 0; ECO route: DRT-1231 in the first start, 0 in the second; sign-off routing, DRC and LVS pass; SIGNOFF FAIL (slack)",7987
 r13-hold-est,release-1.3.rst,"make final at 61589e9 on release-1.3's build: the hold ECO's round 1 listed 10 endpoints under 2 ps (7 under 0) and stopped on EST-0104 at its first insert_buffer, since the fillers were removed after the SPEF was read",16,-,-,-,-,not run,not run,-
 release-1.3-hold,release-1.3.rst,"the hold ECO stage (two rounds, 10 and 3 hold buffers, each route ending at 0 violations) and finish on release-1.3's routed database in its clone, make signoff at 61b4cf9: SIGNOFF PASS, 28 passed; the eight steps of make signoff passed",16,53564,+7.3 (func SS extracted),0.0,"+0.9 (FF func), +1.6 (FF capture and shift), +11.6 (SS)",0 (global route of release-1.3),"ECO and hold-ECO routes 0; sign-off routing, DRC and LVS pass; SIGNOFF PASS",7988
+hold-eco-limit,release-1.3.rst,"flow/hold_eco.tcl as round 3 (past the two-round limit) on the ECO database of release-1.3, extracted in a run of its own: the stage stopped with 7 endpoints under 0 ps, as it must",16,53551,+7.3 (SS flow extraction),0.0,-3.1 (FF flow extraction),not run,not run,-
