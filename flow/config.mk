@@ -171,6 +171,15 @@ export HOLD_ECO_CHAIN = 6
 export HOLD_ECO_MARGIN = 4
 export HOLD_ECO_ROUNDS = 2
 
+# SCAN ECO
+# The kit has no scan flop with an asynchronous clear, so the acknowledge synchronizer's two
+# DFFASRHQNx1 stages keep their plain master through the swap. The scan ECO gives each an
+# SCAN_ECO_MUX in front of D, with scan data and scan_enable on A1 and A2 and the functional D and
+# scan_enable inverted by one SCAN_ECO_INVERTER on B1 and B2, and chains both stages in order at the
+# link of their shift group that adds the least wire. Capture and functional mode take D as before.
+export SCAN_ECO_MUX = AO22x1_ASAP7_75t_R
+export SCAN_ECO_INVERTER = INVx1_ASAP7_75t_R
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 

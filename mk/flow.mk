@@ -30,6 +30,8 @@ eco_inputs := flow/eco_extract.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_rou
   flow/eco_reroute.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 hold_eco_inputs := flow/hold_eco_extract.tcl flow/eco_common.tcl flow/hold_eco.tcl flow/hold_eco_route_end.tcl \
   flow/hold_eco_reroute.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
+scan_eco_inputs := flow/scan_eco.tcl flow/scan_eco_splice.tcl flow/scan_eco_route_end.tcl flow/scan_eco_reroute.tcl \
+  flow/scan_eco_extract.tcl flow/scan_eco_check.tcl flow/eco_common.tcl constraints/lsu_flow.sdc constraints/lsu_interface.tcl
 finish_inputs := flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.sha: FORCE
@@ -60,7 +62,10 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/detail_route.sha FORCE
 $(FLOW_STAMPS)/hold_eco.sha: $(FLOW_STAMPS)/eco.sha FORCE
 	@$(call keep_if_changed,cat $< $(hold_eco_inputs); $(call config_section,HOLD ECO))
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/hold_eco.sha FORCE
+$(FLOW_STAMPS)/scan_eco.sha: $(FLOW_STAMPS)/hold_eco.sha FORCE
+	@$(call keep_if_changed,cat $< $(scan_eco_inputs); $(call config_section,SCAN ECO))
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/scan_eco.sha FORCE
 	@$(call keep_if_changed,cat $< $(finish_inputs); $(call config_section,FINISH))
 
 # STAGES
@@ -85,9 +90,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/detail_route.sha $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The ECO and the hold ECO take the place of the flow's copy of 5_3_fillcell.odb to 5_route.odb, so
-# finish reads the repaired database under the flow's own name. The ECO's first run swaps threshold
-# flavours on the extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds
+# The ECO, the hold ECO and the scan ECO take the place of the flow's copy of 5_3_fillcell.odb to
+# 5_route.odb, so finish reads the repaired database under the flow's own name. The ECO's first run
+# swaps threshold flavours on the extracted parasitics (flow/eco.tcl). Its second, with ECO_ROUTE = 1 only, adds
 # buffers for what is left and routes the nets that they change (flow/eco_route.tcl). A route that
 # must start again leaves 5_4_eco_reroute.odb, and each further start (flow/eco_reroute.tcl) routes
 # it in a new OpenROAD process, six starts at most. The ECO writes 5_4_eco_final.odb.
@@ -112,10 +117,10 @@ $(FLOW_RESULTS)/5_4_eco_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_3_fi
 # The hold ECO (flow/hold_eco.tcl) runs in rounds, each on a fresh extraction of the routed
 # database (flow/hold_eco_extract.tcl), with further route starts as in the ECO
 # (flow/hold_eco_reroute.tcl). A round that leaves the database unchanged writes 5_5_hold_eco.done,
-# and the database that it read becomes 5_route.odb.
+# and the database that it read becomes 5_5_hold_final.odb.
 HOLD_ECO := $(FLOW_RESULTS)/5_5_hold_eco
 HOLD_ECO_ROUNDS := $(shell sed -n 's/^export HOLD_ECO_ROUNDS = //p' flow/config.mk)
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/hold_eco.sha $(FLOW_RESULTS)/5_4_eco_final.odb
+$(FLOW_RESULTS)/5_5_hold_final.odb: $(FLOW_STAMPS)/hold_eco.sha $(FLOW_RESULTS)/5_4_eco_final.odb
 	rm -f $(HOLD_ECO)_in.* $(HOLD_ECO)_out.* $(HOLD_ECO)_reroute.* $(HOLD_ECO).done
 	cp $(FLOW_RESULTS)/5_4_eco_final.odb $(HOLD_ECO)_in.odb && cp $(FLOW_RESULTS)/5_4_eco_final.sdc $(HOLD_ECO)_in.sdc
 	for round in $$(seq 1 $$(($(HOLD_ECO_ROUNDS) + 1))); do \
@@ -133,13 +138,34 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/hold_eco.sha $(FLOW_RESULTS)/5_4_eco
 	  mv $(HOLD_ECO)_out.odb $(HOLD_ECO)_in.odb && mv $(HOLD_ECO)_out.sdc $(HOLD_ECO)_in.sdc; \
 	done
 	[ -f $(HOLD_ECO).done ] || { echo "Hold ECO did not end"; exit 1; }
-	cp $(HOLD_ECO)_in.odb $@ && cp $(HOLD_ECO)_in.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(HOLD_ECO)_in.odb $@ && cp $(HOLD_ECO)_in.sdc $(FLOW_RESULTS)/5_5_hold_final.sdc
+
+# The scan ECO (flow/scan_eco.tcl) chains the flops that have no scan twin, routes the nets that it
+# changes, with further starts as in the ECO (flow/scan_eco_reroute.tcl), and is judged on the
+# parasitics extracted from its routed wires (flow/scan_eco_check.tcl). It rewrites
+# scan_chains.json, the scan definition beside the database.
+SCAN_ECO := $(FLOW_RESULTS)/5_6_scan_eco
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/scan_eco.sha $(FLOW_RESULTS)/5_5_hold_final.odb
+	rm -f $(SCAN_ECO)_out.* $(SCAN_ECO)_reroute.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_eco.tcl RUN_LOG_NAME_STEM=5_6_scan_eco
+	for attempt in 2 3 4 5 6; do \
+	  [ -f $(SCAN_ECO)_reroute.odb ] || break; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_scan_eco_route_$$attempt || exit 1; \
+	done
+	[ ! -f $(SCAN_ECO)_reroute.odb ] || { echo "Scan ECO route still not final after six starts"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_eco_extract.tcl RUN_LOG_NAME_STEM=5_6_scan_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_eco_check.tcl RUN_LOG_NAME_STEM=5_6_scan_eco_check
+	cp $(SCAN_ECO)_out.odb $@ && cp $(SCAN_ECO)_out.sdc $(FLOW_RESULTS)/5_route.sdc
+
+# The chain check in CI reads the placed database with the scan ECO's splice applied.
+$(FLOW_RESULTS)/3_3_place_gp_scan.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scan_eco_placed.tcl flow/scan_eco_splice.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_eco_placed.tcl RUN_LOG_NAME_STEM=3_3_place_gp_scan
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # TARGETS
-.PHONY: synth floorplan place ci-place ci-place-odb place-odb check-floorplan check-spares power-sources cts grt route eco hold-eco final FORCE
+.PHONY: synth floorplan place ci-place ci-place-odb ci-scan-odb place-odb check-floorplan check-spares power-sources cts grt route eco hold-eco scan-eco final FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -148,7 +174,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_4_eco_final.odb
-hold-eco: $(FLOW_RESULTS)/5_route.odb
+hold-eco: $(FLOW_RESULTS)/5_5_hold_final.odb
+scan-eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 ci-place-odb:
@@ -156,6 +183,9 @@ ci-place-odb:
 
 place-odb:
 	@echo $(FLOW_RESULTS)/3_place.odb
+
+ci-scan-odb:
+	@echo $(FLOW_RESULTS)/3_3_place_gp_scan.odb
 
 CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 check-floorplan: $(CHECK_ODB)

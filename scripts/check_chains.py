@@ -63,8 +63,42 @@ def traced_group(net, depth):
     return groups.pop() if len(groups) == 1 else None
 
 
+def port_source(net, depth=0):
+    """The input port that drives a net through buffers and inverters, with the inversions on the way."""
+    if net is None or depth > 40:
+        return None, 0
+    if net.getBTerms():
+        return net.getBTerms()[0].getName(), 0
+    inst = driver(net)
+    if inst is None or not PASS_THROUGH.match(inst.getMaster().getName()):
+        return None, 0
+    port, inversions = port_source(inst.findITerm("A").getNet(), depth + 1)
+    return port, inversions + inst.getMaster().getName().startswith(("INV", "CKINV"))
+
+
+def scan_mux_output(iterm):
+    """The output net of an AO22 that passes this input while scan_enable is high and its other pair while it is low."""
+    inst = iterm.getInst()
+    if not inst.getMaster().getName().startswith("AO22"):
+        return None
+    pin = iterm.getMTerm().getName()
+    pairs = {"A": ("A1", "A2"), "B": ("B1", "B2")}
+    own, other = (pairs["A"], pairs["B"]) if pin in pairs["A"] else (pairs["B"], pairs["A"])
+    partner = own[1] if pin == own[0] else own[0]
+
+    def enable(name):
+        return port_source(inst.findITerm(name).getNet())
+
+    if enable(partner) != ("scan_enable", 0):
+        return None
+    if ("scan_enable", 1) not in (enable(other[0]), enable(other[1])):
+        return None
+    return output_net(inst)
+
+
 def successors(net):
-    """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversions on the way."""
+    """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversions on the way.
+    A plain flop counts when the net reaches its D through a scan mux."""
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -83,6 +117,9 @@ def successors(net):
                 found.append((inst, inversions))
             elif PASS_THROUGH.match(master):
                 pending.append((output_net(inst), inversions + master.startswith(("INV", "CKINV"))))
+            elif scan_mux_output(iterm) is not None:
+                found += [(load.getInst(), inversions) for load in scan_mux_output(iterm).getITerms()
+                          if load.getMTerm().getName() == "D" and load.getInst().getMaster().getName().startswith("DFF")]
     return found
 
 
@@ -98,9 +135,7 @@ flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getNam
 test_control = {inst.getName() for inst in flops if inst.getName().startswith("u_test_clock.")}
 # Spare flops are a test exclusion: tied off and unused, they hold no state of the design.
 spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_")}
-# The acknowledge synchronizer's two stages have an asynchronous clear, and no ASAP7 scan flop has one.
-cleared_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")}
-scan_flops = {inst.getName() for inst in flops} - test_control - spare_flops - cleared_flops
+scan_flops = {inst.getName() for inst in flops} - test_control - spare_flops
 
 # TRACE
 chains = []
@@ -144,15 +179,12 @@ broken = [f"chain {chain['index']}: {chain['error'] or 'ends on ' + chain['end']
 check(not broken, f"{CHAINS} chains each run from scan_in[c] to scan_out[c] ({'; '.join(broken) or 'all'})")
 
 # MEMBERSHIP
-unexpected = sorted(name for name in cleared_flops if not name.startswith("u_regport.u_acknowledge_sync."))
-check(len(cleared_flops) == 2 and not unexpected,
-      f"{len(cleared_flops)} asynchronously cleared flops, the acknowledge synchronizer's two stages expected"
-      f"{': also ' + ', '.join(unexpected[:3]) if unexpected else ''}")
 missing = sorted(scan_flops - set(chain_of))
-stray = sorted(set(chain_of) & (test_control | spare_flops | cleared_flops))
+stray = sorted(set(chain_of) & (test_control | spare_flops))
+muxed = sum(1 for name in chain_of if not block.findInst(name).getMaster().getName().startswith("SDF"))
 check(not missing and not stray,
-      f"{len(chain_of)} of {len(scan_flops)} flops in a chain, {len(test_control)} test-control, {len(spare_flops)} spare"
-      f" and {len(cleared_flops)} asynchronously cleared flops in none"
+      f"{len(chain_of)} of {len(scan_flops)} flops in a chain ({muxed} through a scan mux), {len(test_control)} test-control"
+      f" and {len(spare_flops)} spare flops in none"
       f"{': missing ' + ', '.join(missing[:3]) if missing else ''}{': excluded flop chained ' + ', '.join(stray) if stray else ''}")
 
 # LENGTHS

@@ -42,7 +42,9 @@ function_result() {
 step "flow to global placement" make ci-place
 step "signoff early" bash -c 'signoff run signoff/lsu.toml --early "$(make -s --no-print-directory ci-place-odb)"'
 step "floorplan check" make check-floorplan
-step "scan chain check" make check-chains
+# The flow chains the flops without a scan twin after routing (flow/scan_eco.tcl), so the check
+# reads the placed database with that splice applied.
+step "scan chain check" bash -c 'make check-chains CHECK_ODB="$(make -s --no-print-directory ci-scan-odb)"'
 step "spare cell check" make check-spares
 step "bank write test" make bank-write-test
 step "signoff function" function_result

@@ -51,7 +51,7 @@ def cell_library(netlist, work):
     parts = ["`timescale 1ns/10ps", *primitives.values()]
     for base, flavour in used:
         text = modules[base].replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{flavour}", 1)
-        if "altos_dff (" in text:
+        if re.search(r"\baltos_dff(_sr_0)? \(", text):
             text, count = re.subn(r"\bbuf \((QN?), ", rf"buf #({CLOCK_TO_OUTPUT_NS}) (\1, ", text)
             if count != 1:
                 fail(f"cannot find the output of {base} to delay")
