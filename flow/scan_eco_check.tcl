@@ -15,7 +15,9 @@ report_timing "scan ECO, routed"
 proc report_pins {net_name} {
   set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ni {D SI A1}} continue
+    set cell [get_cells -of_objects $pin]
+    set link [list [get_property $cell ref_name] [get_property $pin lib_pin_name]]
+    if {![regexp {^((DFF|SDF)\S* D|SDF\S* SI|AO22\S* A1)$} $link]} continue
     utl::info FLW 965 [format "Scan ECO link into %s: setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
       [get_property $pin slack_max] [get_property $pin slack_min]]
   }
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
   set muxed [[$inst findITerm Y] getNet]
   report_pins [$muxed getName]
   foreach iterm [$muxed getITerms] {
-    if {[$iterm getInst] ne $inst} { report_pins [[[$iterm getInst] findITerm QN] getNet] getName] }
+    if {[$iterm getInst] ne $inst} { report_pins [[[[$iterm getInst] findITerm QN] getNet] getName] }
   }
 }
 
