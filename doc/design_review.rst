@@ -381,6 +381,8 @@ and G4 by counting what the functional-peak power window holds. The mend was the
 the interface and the RTL, independently of its writing, with a random bench of the register port that added
 path delays, and G5 to G8 were found. The fixes of G5 to G8 are in the RTL and constraints that release 1.3 is
 built from. G9 was found by sign-off's ``slack`` check on the first release build, and its fix is a flow stage.
+G10 was found by reading the signed-off release against the requirement of full scan, and its fix is a flow
+stage as well.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +467,17 @@ built from. G9 was found by sign-off's ``slack`` check on the first release buil
        nets, and extracts again, until a round finds none under 2 ps; after two rounds that changed the
        database, a round that finds one under 0 ps fails the stage
      - run ``release-1.3-hold``
+   * - G10
+     - G1's clear made both stages of the acknowledge synchronizer DFFASRHQNx1, which has no scan twin, so the
+       swap left them out of every chain. Capture patterns then had to mask ``reg_ack``, the pending request, the
+       request level, the request fields and ``reg_rdata``, the stuck-at test lost the stages and the logic
+       around them, and the chain check had been changed to leave them out, so full scan was not met
+     - high
+     - A scan ECO stage after the hold ECO (``flow/scan_eco.tcl``) puts an AO22 in front of each stage's D,
+       selected by ``scan_enable``, and chains both stages in order in group 0. The chain check again requires
+       every flop outside test control and the spares on a chain. G7's list no longer applies
+     - ``scripts/check_chains.py`` and the staggered shift simulation on the final database of run
+       ``release-1.4-scan``; sign-off ``equiv`` and ``crossings`` on the same database
 
 Points worked through and found to hold: the 6-cycle handshake bounds (``reg_ack`` rises by the fourth
 ``clk_reg`` edge and falls by the third); the release of the clear, since the acknowledge level stays low from the

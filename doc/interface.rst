@@ -514,8 +514,8 @@ Test modes
 In functional operation ``scan_mode`` and ``scan_enable`` are both 0. In the test modes (``scan_mode`` high) ``clk``
 carries the test clock, ``clk_reg`` is not used, and the register-port flip-flops are clocked from ``clk``. Nothing
 at the functional ports is defined in the test modes. While ``scan_enable`` is high the SRAM macros are neither read
-nor written. The chains, their order and their lengths are given by the scan definition that the flow writes. The
-two stages of the register port's acknowledge synchronizer are on no chain.
+nor written. The chains, their order and their lengths are given by the scan definition that the flow writes. Every
+functional flip-flop is on a chain.
 
 CROSSING bit 0 is gated by ``scan_mode`` before both of its uses, the forwarding check and the read data. In the
 test modes both of its uses see 0, so capture patterns see a known forwarding check. The ports stay undefined.

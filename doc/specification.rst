@@ -509,7 +509,8 @@ Resets
 Both resets are active low, asynchronous at the pins and synchronized inside by ``lsu_sync`` (two flops, no reset).
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The one
 exception is the register port's acknowledge synchronizer, whose two stages (DFFASRHQNx1) the synchronized core
-reset clears asynchronously (`Register port and crossing`_). They are on no scan chain.
+reset clears asynchronously (`Register port and crossing`_). Each reaches its scan chain through a mux
+(`Test modes and clock gating`_).
 
 * ``rst_n`` resets every ``clk``-domain control register: queue valid bits, pointers, wait state, fill and eviction
   buffer state, credit counts, LRU bits, CONTROL, CROSSING, pipeline valid bits and the outputs. Data registers (store data,
@@ -559,13 +560,12 @@ on a free 850 MHz clock.
 In the test modes the register-port flops take group 0's clock through ``lsu_clock_mux`` instead of ``clk_reg``.
 Full scan with SDFH flops is inserted by the flow, and the chains invert through QN.
 
-The design departs from full scan by two flip-flops, the stages of the acknowledge synchronizer, because no ASAP7
-scan flop has an asynchronous clear. ``scan_mode`` holds their clear off in the test modes, so they are plain flops
-on group 0's clock whose value no pattern loads. Capture patterns see the synchronized acknowledge as unknown, and
-``reg_ack``, the pending request, the request level, the request fields and ``reg_rdata`` can capture unknown
-values, which the tester must mask. The stuck-at test loses the faults of the two stages and of the clear's OR gate, and some of the
-register port's handshake logic behind them. CROSSING is an ordinary scanned register, and its two uses are still
-ANDed with ``~scan_mode``.
+The two stages of the acknowledge synchronizer have no scan twin, because no ASAP7 scan flop has an asynchronous
+clear. After routing, the flow puts an AO22 in front of each stage's D, which passes the chain's data while
+``scan_enable`` is high and the functional D while it is low, and chains the first stage and then the second into a
+chain of group 0. ``scan_mode`` holds their clear off in the test modes, so in capture they take their functional D
+on group 0's clock like the other register-port flops, and no capture pattern has to mask a register-port flop.
+CROSSING is an ordinary scanned register, and its two uses are still ANDed with ``~scan_mode``.
 
 
 Shift staggering and groups
@@ -1114,7 +1114,9 @@ Chain rules:
 
 * each group has four chains, stitched by placement order, and no chain leaves its group, because a staggered group
   would otherwise capture a bit that its neighbour had already shifted
-* the phase counter, the group gates and the two stages of the acknowledge synchronizer are in no chain
+* the phase counter and the group gates are in no chain
+* a flop with no scan twin (the two stages of the acknowledge synchronizer) takes a mux in front of D, selected by
+  ``scan_enable``, and joins a chain of its group in its place in the data flow
 * the register-port flops are in group 0's chains
 * no chain ends on the first flop of a synchronizer, whose only load must be the second flop
 

@@ -632,10 +632,13 @@ low, which the shortest legal ``rst_reg_n`` pulse hides at 850 MHz against 100 M
 second entry of a draining crossing store claiming every bank, which only delays fill-word writes within the
 interface's bounds). Neither is in the current draw.
 
-The chain check (``scripts/check_chains.py``) holds the flops outside the chains to the phase counter, the spares
-and the two stages of the acknowledge synchronizer. On a copy of the placed database of ``release-1.3`` with one
-more asynchronously cleared flop (``u_pipeline.extra_clear``) it failed with ``3 asynchronously cleared flops, the
-acknowledge synchronizer's two stages expected: also u_pipeline.extra_clear``.
+The chain check (``scripts/check_chains.py``) requires every flop outside the phase counter and the spares on a
+chain, and follows a chain through a scan mux only where it traces the mux's select to ``scan_enable``. On the final
+database of ``release-1.3-hold``, which leaves the acknowledge synchronizer's two stages out of the chains, it fails
+with ``8584 of 8586 flops in a chain (0 through a scan mux) ... missing u_regport.u_acknowledge_sync.q$_DFF_PN0_,
+u_regport.u_acknowledge_sync.stage1$_DFF_PN0_``. On a copy of the scan ECO's splice in which the first mux's
+select came from ``scan_mode`` in place of ``scan_enable``, chain 1 ended after the flop ahead of that mux
+(``0 scan loads``) and the check failed three items.
 
 Checks that were made to fail on a broken copy of the RTL:
 

@@ -104,7 +104,7 @@ model = ["macros/fakeregfile_32x46.sv"]
 hold = { scan_mode = 0, scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in and the chains stitched after placement, and the two stages of the acknowledge synchronizer, which have no scan twin, join a chain through a mux after routing"
 
 # COVERAGE
 [[coverage.exclude]]
