@@ -7,11 +7,13 @@ only the block's supply grid, which takes its current from bumps directly above 
 neighbours see at the ports is specified in Hondarribia-LSU interface, and these notes add what chip integration
 needs beyond it.
 
-Release 1.3 is laid out again from sources that carry release 1.2's function and mend the register port across a
-core reset (Hondarribia-LSU run record, Release 1.3). Its layout, run ``release-1.3``, missed hold at FF by 2.8 ps,
-and run ``release-1.3-hold`` finished it with the flow's hold ECO stage. That database is signed off: ``signoff
-run`` gave SIGNOFF PASS (28 checks: routing, DRC, LVS, setup and hold in every mode and corner, electrical, clocks,
-IR, power, crossings, equivalence with the synthesized netlist and the RTL comparison among them), and so did
+Release 1.4 is release 1.3's layout with full scan. Release 1.3 is laid out again from sources that carry release
+1.2's function and mend the register port across a core reset (Hondarribia-LSU run record, Release 1.3). Its
+layout, run ``release-1.3``, missed hold at FF by 2.8 ps, and run ``release-1.3-hold`` finished it with the flow's
+hold ECO stage. Run ``release-1.4-scan`` then put the register port's acknowledge synchronizer on a scan chain with
+the flow's scan ECO stage (Hondarribia-LSU run record, Release 1.4). That database is signed off: ``signoff run``
+gave SIGNOFF PASS (28 checks: routing, DRC, LVS, setup and hold in every mode and corner, electrical, clocks, IR,
+power, crossings, equivalence with the synthesized netlist and the RTL comparison among them), and so did
 ``signoff run --release`` (29 checks). The project's skew script reads 66.0 ps of core-clock skew at SS. ``make
 views`` built every view below from that database, and the timing models' port arcs came within 2 ps of
 the database's timing on all 132 arcs compared. Release 1.2 (run ``release-1.2``, commit 669b428), a
@@ -221,7 +223,7 @@ Clocks and resets
 Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in every mode. ``clk`` enters at the west edge and
 reaches every register through the four shift-group gates, whose enables are all high outside shift. The timing
 models carry the clock-tree path of ``clk`` in their arcs. The project's skew script read insertion delays of 472.2
-to 538.2 ps at SS and 277.3 to 307.6 ps at FF over every ``clk`` sink, without derates (run ``release-1.3-hold``).
+to 538.2 ps at SS and 277.3 to 307.6 ps at FF over every ``clk`` sink, without derates (run ``release-1.4-scan``).
 
 Each reset enters through a two-flop synchronizer on its own clock, and is asserted and released with that clock
 running. The two resets are independent, and their order is free.
@@ -273,7 +275,7 @@ as CONTROL bit 2 does for every overlapping load, so bring-up can stop forwardin
 it for loads inside one line. CONTROL and CROSSING reset to 0 with ``rst_n`` and keep their values through
 ``rst_reg_n`` (Hondarribia-LSU interface, section Register port). The ID reads 0x4C53_5502, as in release 1.2,
 whose registers and their function release 1.3 keeps. Release 1.1 has no register at 0x08 and reads 0x4C53_5501.
-Software cannot tell 1.2 from 1.3 by the ID.
+Software cannot tell 1.2, 1.3 or 1.4 apart by the ID. Release 1.4 differs from 1.3 only in its test logic.
 
 Earlier releases have two errata that release 1.3 fixes:
 
@@ -287,6 +289,9 @@ Earlier releases have two errata that release 1.3 fixes:
   each other's lines without end, while the oldest load waits for that store to drain. Software on 1.1 must not set
   CONTROL bit 2 with a way disabled. Release 1.2 and later hold every load's allocation during such a wait
   (Hondarribia-LSU specification, section Victims).
+
+Release 1.3 leaves the acknowledge synchronizer's two stages out of the chains, so its capture patterns must mask
+``reg_ack``, the pending request, the request level, the request fields and ``reg_rdata``. Release 1.4 chains them.
 
 
 Test
@@ -306,26 +311,26 @@ Shift protocol, as ``lsu_scan.txt`` states it for a test tool:
   after ``scan_enable`` rises, so each group shifts at 100 MHz and the groups are one test period apart
 * change a group's ``scan_in`` bits while ``clk`` is low before that group's edge, and read its ``scan_out`` bits
   after it
-* one pattern loads in 2,148 test edges (537 pulses of group 3), 5.37 µs
+* one pattern loads in 2,149 test edges (538 pulses of group 0), 5.37 µs
 
 Every stage inverts through QN. Position 0 of a chain takes ``scan_in``, a flop at an odd position holds the
 inverse of the bit applied, and a chain of odd length inverts from ``scan_in`` to ``scan_out``. The chains of run
-``release-1.3`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
-``scripts/check_chains.py`` traced each of them through the placed database of that run, from its scan input
-through every link to its scan output. It found all 8,584 scan flops in the chains, lengths that differ by at most
-0.19% and each chain inside its group. The two phase-counter flops and the 57 spare flops are in no chain.
+``release-1.4-scan`` below come from its chain file (``scan_chains.json``) through ``scripts/scan_definition.py``.
+``scripts/check_chains.py`` traced each of them through the final database of that run, from its scan input
+through every link to its scan output. It found all 8,586 functional flops in the chains, lengths that differ by at
+most 0.37% and each chain inside its group. The two phase-counter flops and the 57 spare flops are in no chain.
 
-The two stages of the register port's acknowledge synchronizer are in no chain either, because they have an
-asynchronous clear and no ASAP7 scan flop has one. ``scan_mode`` holds the clear off, so in the test modes they
-are plain flops that no pattern loads. A test tool should treat them as unknown in every pattern, and with them
-what ``reg_ack``, the pending request, the request level, the request fields and ``reg_rdata`` capture (Hondarribia-LSU specification,
-section Test modes and clock gating). CROSSING is scanned, and its two uses are gated by ``scan_mode``.
+The two stages of the register port's acknowledge synchronizer have an asynchronous clear, and no ASAP7 scan flop
+has one. Each is a DFFASRHQNx1 behind an AO22 that takes the chain's data while ``scan_enable`` is high, at
+positions 1 and 2 of chain 1 (``lsu_scan.txt`` names the pins). ``scan_mode`` holds the clear off, so in capture
+they take their functional D like every other flop, and no pattern has to mask a register-port flop. CROSSING is
+scanned, and its two uses are gated by ``scan_mode``.
 
 =====  ================  =================  =====  ======  =========
 Chain  Scan input        Scan output        Group  Length  Inverting
 =====  ================  =================  =====  ======  =========
 0      ``scan_in[0]``    ``scan_out[0]``    0      536     no
-1      ``scan_in[1]``    ``scan_out[1]``    0      536     no
+1      ``scan_in[1]``    ``scan_out[1]``    0      538     no
 2      ``scan_in[2]``    ``scan_out[2]``    0      536     no
 3      ``scan_in[3]``    ``scan_out[3]``    0      537     yes
 4      ``scan_in[4]``    ``scan_out[4]``    1      536     no
@@ -351,14 +356,15 @@ chains.
 The staggered shift simulation passed through every chain of the third pass's final netlist (4,244 shift edges,
 each group 1,061 pulses, run ``third-pass``). On the final netlists of the fourth, fifth and sixth passes and of
 both releases it passes too (runs ``fourth-pass``, ``fifth-pass``, ``sixth-pass``, ``release-pass`` and
-``release-1.1``, the last two over 4,292 staggered shift edges).
+``release-1.1``, the last two over 4,292 staggered shift edges), and on release 1.4's over 4,300 (run
+``release-1.4-scan``).
 
 
 Spare cells
 -----------
 
 The block carries 57 clusters of spare cells for metal-only changes, 570 spares in all
-(1.06% of the standard cells, run ``release-1.3-hold``). Every cluster has two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``,
+(1.06% of the standard cells, run ``release-1.4-scan``). Every cluster has two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``,
 one ``AOI22x1``, one ``OAI22x1``, one ``BUFx2`` and one ``DFFHQNx1``, all LVT, and one ``TIELOx1``. The plan, the
 count and the grid are in Hondarribia-LSU floorplan, section Spare cells.
 
@@ -370,19 +376,19 @@ count and the grid are in Hondarribia-LSU floorplan, section Spare cells.
 * The flop's clock pin is on the nearest leaf net of its shift group's tree, so a change can use it without a new
   clock connection. Its data input is tied low.
 * Every point of the core outside the macros, their halos and their channels lies within 15.2 µm of a spare of
-  each kind (run ``release-1.3-hold``). A point deep in a bank channel lies up to 47.6 µm away, and a change there
+  each kind (run ``release-1.4-scan``). A point deep in a bank channel lies up to 47.6 µm away, and a change there
   takes a spare from the strip above.
 * The spare flops are outside the scan chains. They hold no state of the design, so no fault on them reaches an
   output. A spare flop that a change puts to use is not scanned.
 
 Sign-off's ``structure``, ``equiv``, ``rtl``, ``placement``, ``power`` and ``clocks`` checks passed with the spares in
-and no entry for them (runs ``release-1.1`` and ``release-1.3-hold``).
+and no entry for them (runs ``release-1.1``, ``release-1.3-hold`` and ``release-1.4-scan``).
 
 A metal-only change is a scripted stage on a copy of the final database (``make metal-eco``), which reads the
 change from a file in ``eco/`` and holds the result to the release's database with ``signoff/lsu_eco.toml``. Its one
 trial is recorded in Hondarribia-LSU run record, Release 1.1, section Metal-only trial.
 
-Release 1.3 is laid out again, so all 570 spares are unused. Release 1.2 used 22 spares (``eco/cross_forward.tsv``, run ``release-1.2``). For CROSSING: the flop, OAI22,
+Release 1.3 is laid out again and release 1.4's scan ECO adds new cells, so all 570 spares are unused. Release 1.2 used 22 spares (``eco/cross_forward.tsv``, run ``release-1.2``). For CROSSING: the flop, OAI22,
 AOI22, buffer, a NAND2, a NOR2 and an inverter of cluster 1, a NAND2, a NOR2 and an inverter of clusters 0 and 4,
 a NAND2, a NOR2 and an inverter of cluster 5, a NAND2 and a NOR2 of cluster 2, a NOR2 of cluster 6, and the AOI22
 of cluster 36. For the drain hold: a NAND2 of cluster 36 and a NAND2 and an inverter of cluster 27. ``lsu_spares.csv``
@@ -409,13 +415,13 @@ them as to any cell. Setup and hold are single values against the clock pin. Clo
 the output load and hold only the late path.
 
 ``scripts/compare_models.py`` checks a few port arcs of each model against the same paths timed on the database
-with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On release 1.3
-(run ``release-1.3-hold``) all 132 compared arcs of the four models agreed within that bound, the largest
-difference 1.0 ps, as on release 1.1 (run ``release-1.1``), the fifth pass and release 1.0. On the third pass (run
+with its SPEF at that corner, under the same conditions, and fails on a difference over 2 ps. On release 1.4
+(run ``release-1.4-scan``) all 132 compared arcs of the four models agreed within that bound, the largest
+difference 1.0 ps, as on release 1.3 (run ``release-1.3-hold``), release 1.1 (run ``release-1.1``), the fifth pass and release 1.0. On the third pass (run
 ``views-third``) they agreed within 0.7 ps. A copy of the shift model with one setup
 arc raised by 5 ps failed, and so did the third pass's original ``func`` model, on 30 missing arcs.
 
-.. list-table:: Model and database, ps (run ``release-1.3-hold``)
+.. list-table:: Model and database, ps (run ``release-1.4-scan``)
    :header-rows: 1
    :widths: 22 26 13 13 13 13
 
@@ -475,7 +481,7 @@ arc raised by 5 ps failed, and so did the third pass's original ``func`` model, 
      - 471.5
 
 On the compared outputs the early clock-to-output on the database lies 13 to 44 ps below the model's late figure
-(``resp_valid`` 601.0 ps at SS and 344.1 ps at FF in ``release-1.3-hold``). The models do not carry it, so hold at
+(``resp_valid`` 601.0 ps at SS and 344.1 ps at FF in ``release-1.4-scan``). The models do not carry it, so hold at
 the top must leave that margin or be checked on the netlist and SPEF. The compared inputs' hold values reach
 352 ps (``req_addr[5]`` at SS), because the clock reaches the registers that long after the pin.
 
@@ -496,12 +502,13 @@ setup and hold path through each of the 46 nets that the change made or rewired,
 the change's new nets the worst setup slack is +108.4 ps (the drain hold into the S2 allocation enable at SS) and
 the worst hold slack +12.5 ps (the CROSSING bit's D input at FF). ``scan_mode`` has no timed path in any mode, since each holds it by case analysis.
 
-``runs/timing-release-1.3-hold.txt`` is the record of release 1.3 (run ``release-1.3-hold``); every worst slack
+``runs/timing-release-1.4-scan.txt`` is the record of release 1.4 (run ``release-1.4-scan``); every worst slack
 in it equals sign-off's. Setup is +7.3 ps at SS in ``func`` (``u_tag_lookup.written_hit[1]`` into
 ``u_miss.claim_way[1]``, with 59.8 ps of skew against it), and hold +11.6 ps at SS. Hold at FF is the thin side:
-+0.9 ps in ``func`` and +1.6 ps in ``capture`` and ``shift``, on ``req_addr[6]`` through its input buffer into
++1.1 ps in ``func`` and +1.4 ps in ``capture`` and ``shift``, on ``req_addr[6]`` through its input buffer into
 ``u_load_queue.addr[13][6]``, a load of that input that read 2 ps or more in the hold ECO's first two rounds and
-was left with no buffer.
+was left with no buffer. Release 1.3's record (``runs/timing-release-1.3-hold.txt``) read the same path at +0.9
+and +1.6 ps.
 Of the twenty worst ``func`` endpoints at SS, 13 are in the load queue (7 limited by the port budget of
 ``req_store``, 6 by clock skew), 2 in ``u_miss``, 2 at data-bank write clock gates, 2 at top-level clock-gate
 enables limited by ``req_store``'s port budget, and 1 in ``u_tag_lookup``.
@@ -559,7 +566,7 @@ listed in Hondarribia-LSU floorplan, section Bump sites, which also gives the dr
 read. The pad size and the grid's phase are assumptions that the chip's bump plan must confirm. The LEF's supply
 pins are the strap pieces under these pads, and ``abstract.txt`` lists the sites of each build.
 
-.. list-table:: Power and static drop at the peak loads (sign-off of run ``release-1.3-hold``, TT)
+.. list-table:: Power and static drop at the peak loads (sign-off of run ``release-1.4-scan``, TT)
    :header-rows: 1
    :widths: 26 37 37
 
@@ -627,7 +634,7 @@ The other estimates of the design are listed in Hondarribia-LSU specification, s
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.3-hold``):
+Every miss stands in ``signoff/pending`` with its figure and cause. In short (run ``release-1.4-scan``):
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +643,7 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
    * - Item
      - Release
    * - hold margin
-     - met in sign-off, but thin: +0.9 ps at FF in ``func`` and +1.6 ps in ``capture`` and ``shift``. The hold
+     - met in sign-off, but thin: +1.1 ps at FF in ``func`` and +1.4 ps in ``capture`` and ``shift``. The hold
        ECO's last round left three endpoints between 0 and 2 ps on the flow's extraction. Flat timing at the top,
        with the block's neighbours' parasitics, can read hold inside a block a few ps worse than the block alone;
        that check is the chip's
@@ -648,16 +655,13 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In short (ru
    * - flow SDC
      - closed: the merged SDC takes the test controls' earliest change from the mean clock arrival, and ``make
        measure`` reads hold +11.6 ps at SS and +1.4 ps at FF
-   * - errata of 1.0 to 1.2
-     - the register port across a core reset, fixed in 1.3, and the livelock of 1.0 and 1.1, fixed in 1.2
-       (`Register port`_)
-   * - test exclusion
-     - the two stages of the acknowledge synchronizer are not scanned (Hondarribia-LSU specification, section Test
-       modes and clock gating)
+   * - errata of 1.0 to 1.3
+     - the register port across a core reset, fixed in 1.3, the livelock of 1.0 and 1.1, fixed in 1.2, and
+       release 1.3's two unscanned flops, fixed in 1.4
 
 For integration this means:
 
-* The GDS of ``release-1.3-hold`` is clean in the sign-off routing, DRC and LVS checks.
+* The GDS of ``release-1.4-scan`` is clean in the sign-off routing, DRC and LVS checks.
 * The abstract's outline, pins and supply pins follow this floorplan, which did not change since the fourth pass.
 * The timing models are true to the release's database. Their port arcs are the ones to budget against.
 * A logic fix after the base layers can use the spare cells (`Spare cells`_) by a metal-only change.

@@ -97,3 +97,6 @@ release-1.3,release-1.3.rst,"make final (every stage from synthesis for ef8d4b2'
 r13-hold-est,release-1.3.rst,"make final at 61589e9 on release-1.3's build: the hold ECO's round 1 listed 10 endpoints under 2 ps (7 under 0) and stopped on EST-0104 at its first insert_buffer, since the fillers were removed after the SPEF was read",16,-,-,-,-,not run,not run,-
 release-1.3-hold,release-1.3.rst,"the hold ECO stage (two rounds, 10 and 3 hold buffers, each route ending at 0 violations) and finish on release-1.3's routed database in its clone, make signoff at 61b4cf9: SIGNOFF PASS, 28 passed; the eight steps of make signoff passed",16,53564,+7.3 (func SS extracted),0.0,"+0.9 (FF func), +1.6 (FF capture and shift), +11.6 (SS)",0 (global route of release-1.3),"ECO and hold-ECO routes 0; sign-off routing, DRC and LVS pass; SIGNOFF PASS",7988
 hold-eco-limit,release-1.3.rst,"flow/hold_eco.tcl as round 3 (past the two-round limit) on the ECO database of release-1.3, extracted in a run of its own: the stage stopped with 7 endpoints under 0 ps, as it must",16,53551,+7.3 (SS flow extraction),0.0,-3.1 (FF flow extraction),not run,not run,-
+r14-scan-check,release-1.4.rst,"make final at 97f27b6 on release-1.3-hold's build: the scan ECO chained both acknowledge synchronizer stages and routed 6 nets to 0 violations in 36.7 min; its check read no miss and then stopped on a wrong call in its link report, so no 5_route.odb",16,-,+7.3 (SS flow extraction),0.0,+1.4 (FF flow extraction),not run,0 (scan ECO route),-
+scan-eco-check-limit,release-1.4.rst,"flow/scan_eco_check.tcl at 57c7901 given the ECO database of release-1.3 as its result: it stopped with hold -3.1 ps at fast, as it must",16,53551,+7.3 (SS flow extraction),0.0,-3.1 (FF flow extraction),not run,not run,-
+release-1.4-scan,release-1.4.rst,"the scan ECO (two AO22x1 and one INVx1, 6 nets rerouted to 0 violations) and finish on release-1.3-hold's routed database in its clone at 57c7901, make signoff at 5d5be0c: SIGNOFF PASS, 28 passed; the eight steps of make signoff passed; --release SIGNOFF PASS, 29 passed",16,53567,+7.3 (func SS extracted),0.0,"+1.1 (FF func), +1.4 (FF capture and shift), +11.6 (SS)",0 (global route of release-1.3),"scan ECO route 0; sign-off routing, DRC and LVS pass; SIGNOFF PASS",7988.5

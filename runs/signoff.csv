@@ -46,16 +46,16 @@ lsu-func,bench_shift_end_ns,1417.5
 lsu-func,bench_shift_start_ns,417.5
 lsu-func,bench_workload_end_ns,12956.6
 lsu-func,bench_workload_start_ns,12940.1
-lsu-func,cell_area_um2,7988.21
+lsu-func,cell_area_um2,7988.51
 lsu-func,core_area_um2,16620.8
 lsu-func,die_area_um2,17353.8
-lsu-func,excepted_endpoints,74
+lsu-func,excepted_endpoints,72
 lsu-func,exceptions,13
-lsu-func,hold_slack_ns,0.000931
+lsu-func,hold_slack_ns,0.001055
 lsu-func,max_delays_ns,14.176
 lsu-func,period_ns,1.176
-lsu-func,power_mw,58.3247
+lsu-func,power_mw,58.3248
 lsu-func,setup_slack_ns,0.007272
 lsu-func,synth_cells,43702
 lsu-func,timed_endpoints,55540
-lsu-func,wire_length_um,453865
+lsu-func,wire_length_um,453900
